@@ -214,8 +214,12 @@ slot disabled while it runs          the step finishes; no further step starts
 ===================================  ==========================================
 
 The schedule sequencer issues one schedule word per cycle. Among the slots
-whose next word is due, it issues from the slot that has issued the fewest
-words in its current step, and from the lowest slot among equals.
+whose next word is due, it issues from the slot with the lowest sum of the
+words that it has issued in its current step and 24 times its slot number,
+and from the lowest slot among equals. The slots therefore keep close to one
+another, and no slot falls behind as it would under a fixed priority, while
+the offset of 24 words a slot keeps their end waits and their history work
+apart in time.
 
 Throughput
 ----------

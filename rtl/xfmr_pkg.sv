@@ -34,6 +34,9 @@ package xfmr_pkg;
   // cycles from a schedule's last word to the solve decision
   localparam int END_WAIT = 18;
 
+  // issue choice offset, in words a slot
+  localparam int SLOT_STAGGER = 24;
+
   // link receiver waits this many link cycles after its reset before the first credit
   localparam int CREDIT_START_DELAY = 32;
   localparam int FIFO_DEPTH = 16;
@@ -66,7 +69,6 @@ package xfmr_pkg;
   localparam logic [2:0] DEST_LREG = 3'd3;
   localparam logic [2:0] DEST_BCAST = 3'd4;
   localparam logic [2:0] DEST_BANK_BCAST = 3'd5;
-  localparam logic [2:0] DEST_LREG_BCAST = 3'd6;
 
   // flag kinds
   localparam logic [1:0] FLAG_NONE = 2'd0;

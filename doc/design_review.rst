@@ -1,0 +1,257 @@
+Design review
+=============
+
+Before any design work, the plan was reviewed by engineers who had no part in
+writing it. They were given only the block requirements and the plan, and
+they tried to break it by working concrete cases through it step by step:
+area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. They
+recomputed its budgets and reported only faults that they could show with a
+failing case, and the plan was then fixed. A later change to the architecture
+gets the same review. A second review, of the plan as fixed after the first,
+found the cases in rows B1 to B5. Rows C1 to C5 list the other changes made to
+the architecture, each with its reason.
+
+A finding is high when the design would miss a target, lose data or stop,
+medium when a figure or an outcome is wrong without that, and low when the
+design works but costs more area or effort than it needs. A change that was
+not prompted by a failing case is listed with the reason for it.
+
+Each row names the testbench run or case, the flow check or the report that
+covers it. The README says which of them pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - A1
+     - A slot's solve is longer than its share of the interleave. With a
+       reciprocal from two Newton steps on the 4-cycle FMA (17 cycles), a
+       pivot costs 27 to 32 cycles, and a 16-level chain with its backward
+       substitution, assembly and curve loop takes about 500 cycles, so a
+       solve costs about 126 cycles instead of 96.
+     - high
+     - The pivot reciprocal takes 8 cycles (row C1). Results are forwarded
+       from the write bus, so a consumer can issue 5 cycles after its
+       producer. The forward substitution is folded into the factorization
+       and U is stored pre-scaled. The compiler orders the nodes for a short
+       elimination tree and fails a schedule whose critical path is over its
+       limit.
+     - schedule compiler's report (critical path), workload
+   * - A2
+     - The step does not close. 16 x 96 = 1,536 cycles leave 64. Three
+       re-solves per slot cost at least 12 restamp holds, and with all slots
+       ending together the history and Norton work ran past cycle 1,600. A
+       measurement window across step boundaries gave about 99.6 cycles per
+       solve.
+     - high
+     - History sources are read from the history banks, so the history unit
+       does not write a factor bank. At most one capture happens in a cycle, so
+       restamps cannot fall due together. BUSY_CYCLES
+       counts only cycles in which a slot is not idle, and each NORTON packet
+       is checked against its deadline. The throughput budget of the plan counts
+       holds, end waits and the history tail and gives the word budget. The
+       fixed slot priority first chosen here was replaced (row B1).
+     - workload (cycles per solve and deadline), schedule compiler's report
+       (word budget)
+   * - A3
+     - The op format cannot do the backward substitution without extra
+       loads. An op read only its accumulator from a bank, but each backward
+       term needs a U entry as a multiplicand, which adds about 47 load ops
+       (about 407 ops, 102 words at full packing).
+     - high
+     - An op reads one operand from a bank, either its accumulator or a
+       multiplicand. Row sums accumulate in a lane register while U streams
+       from the banks, and the solution values are broadcast.
+     - schedule compiler's report (op count, word count), single_step,
+       workload
+   * - A4
+     - The restamp left the history source on the old segment. A re-solve
+       across a knee (L from 1 H to 0.01 H) carried 1.020 A where the curve
+       gives 1.040 A.
+     - high
+     - The restamp writes the segment's conductance and history offset as one
+       64-bit word, and the next assembly forms the branch's history source
+       from the flux term and that word.
+     - saturation (a knee crossing, checked against the reference model)
+   * - A5
+     - A reset of one domain broke framing and lost credits. A core reset
+       with 6 flits queued flushed them without returning their credits, and
+       after two such resets the link was dead. A flush in mid-packet made
+       the next payload flit decode as a header. A link reset alone left this
+       tile's sender at zero credits. A Gray pointer cleared on one side
+       raced the reset bridge.
+     - high
+     - rst_link_n is shared by both ends of a link. Each FIFO entry carries a
+       start-of-packet bit, and only whole packets are sent. The two pointers
+       are cleared together through a request and acknowledgement at a packet
+       boundary. No credit is returned while the core is in reset, and the
+       decoder then skips to the next packet start.
+     - reset runs with the link partner model (each reset alone and both,
+       at the minimum length, in each cycle of a transfer)
+   * - A6
+     - The history banks did not fit the west edge. Two stacks of two 28 um
+       register files with a 10 um gap and halos need 126 to 134 um against
+       a 125 um core, and the 133 link pins would have had to pass a 10 um
+       window.
+     - high
+     - The four history banks stand in two columns of two in the north-west
+       corner, about 64 um high, and the link pins and logic sit on the west
+       edge below them.
+     - floorplan and placement checks of the flow
+   * - A7
+     - A configuration write held back the packet stream. A CONFIG_WRITE
+       held until every slot was idle left the VOLTAGE packets behind it
+       queued, and three slots missed the step.
+     - medium
+     - A memory write while a slot runs is dropped and counted as a dropped
+       write. Register writes take effect at once, so configuration does not
+       wait in the packet stream.
+     - config_while_running
+   * - A8
+     - The restamp hold did not hold the reciprocal unit. Two holds between
+       a pivot's capture and its reciprocal's write let the next pivot's
+       reciprocal overwrite the buffer before the last consumer of the old
+       one had read it.
+     - medium
+     - A hold stops the whole issue pipeline, the pivot division included,
+       and nothing is captured in a held cycle. Each slot has two reciprocal
+       registers, selected by the pivot flag.
+     - the testbench's check of each bank and register read against writes
+       in flight, in saturation and workload
+   * - A9
+     - A word's issue distance was known only after the word issued. With
+       one slot active, word 2 depends on word 1 with a distance of 7, but
+       the sequencer learned the distance only when it read word 2, one cycle
+       after it could have issued.
+     - medium
+     - Each word carries the issue distance to the slot's next word.
+     - dependent_words
+   * - A10
+     - The power estimate was below that of the SRAMs alone. Their Liberty
+       gives 1.345 pJ an edge, about 41 mW for 19 clock pins, and the IR
+       limit adds 4 mW each (44 mW), against 90 mW claimed for the tile.
+       Sparse straps over a 12 mA register file dropped about 69 mV.
+     - medium
+     - The estimate is about 120 mW, or 190 mA at 0.63 V, so the grid must
+       hold an effective 0.1 ohm. Each macro gets several M5 straps with M6
+       feeds no more than 10 um apart, and the drop is judged at the slow
+       corner.
+     - sign-off IR check
+   * - A11
+     - The cell area and count were understated. 12,500 scan flip-flops (not
+       11,000) at 0.3645 um2, 2,000 to 3,500 hold buffers for the SRAMs' 50 ps
+       hold, and the unit table's own 55,000 cells give 9,000 to 9,500 um2
+       and 57,000 or more instances.
+     - medium
+     - The plan carries 9,500 um2 of cells and a core of about 196 x 131 um.
+       The trial synthesis sets LANES and the cell count before the outline
+       is frozen.
+     - trial synthesis cell count in the run table, floorplan checks of the
+       flow (utilization)
+   * - B1
+     - With fixed slot priority and 95-word schedules, a full step cannot
+       finish in 1,600 cycles. Slot 3 gets only the issue cycles that slots
+       0 to 2 leave, and after they finish it runs its remaining solves
+       alone at the pace of its critical path.
+     - high
+     - The sequencer issues from the slot with the lowest sum of its words
+       issued in the step and 24 times its slot number. No slot falls far
+       behind, and the offset keeps the end waits and history work of the
+       slots apart, so only the last slot's tail is exposed. Even so, 16
+       schedules of 95 words do not fit with the holds and that tail, so the
+       plan (section Throughput) derives a word budget per schedule, which
+       the compiler enforces.
+     - workload, schedule compiler's report (word count, word budget)
+   * - B2
+     - The next step's VOLTAGE packet can overwrite the terminal voltages of
+       a slot that is still solving, so its re-solves read the next step's
+       voltages.
+     - high
+     - Each slot has two voltage sets. A VOLTAGE packet writes the set that
+       the slot does not use, and the slot switches sets when it starts a
+       step.
+     - workload (VOLTAGE packets during the step), late_and_early
+   * - B3
+     - A dependent op issued 6 cycles after its producer reads a stale value
+       when another slot takes the issue cycle in between. Its bank read
+       falls in the producer's write cycle and returns the old word, and the
+       forwarding from the write bus has already passed.
+     - high
+     - Results are forwarded from the write bus and from a copy one cycle
+       older, so an issue distance of 5 or more (13 or more for reciprocals)
+       sees the result whatever other slots issue in between.
+     - dependent_words (distances 5 to 7 with other slots issuing in
+       between), workload
+   * - B4
+     - Credits are lost when the two ends of a link leave reset at different
+       times. The end that leaves first returns its credits while the
+       other's sender is still in reset and drops them, and the link stalls.
+     - high
+     - The receiver returns its first credit 32 link cycles after its reset
+       ends, and the two ends of a link may leave reset at most 16 ns apart.
+     - release-skew run
+   * - B5
+     - A STATUS reply longer than 16 flits blocks the transmit path. It cannot
+       be whole in the 16-entry transmit FIFO, so neither it nor the
+       NORTON packets behind it leave.
+     - high
+     - A STATUS reply holds at most 15 words. A larger count, or a count of
+       0, is refused with code 2.
+     - bad_packets (counts of 0, 15 and 16), config_readback
+   * - C1
+     - The planned reciprocal, a 12-bit seed table and one Newton step, is
+       within one unit in the last place but not correctly rounded, so the
+       reference model would have to copy the table and the Newton step bit
+       for bit to agree with the RTL.
+     - low
+     - The pivot reciprocal is a correctly rounded, pipelined division of 8
+       cycles, in a similar area. The model and the RTL then agree without a
+       table.
+     - single_step, saturation, zero_pivot
+   * - C2
+     - The curve search had a separate FP32 FMA, only to add the flux term
+       to the scaled branch voltage.
+     - low
+     - Fluxes are held scaled by 2/dt, and the lane forms the flux in the
+       capture op from the flux term (its bank operand, from the history
+       bank) and the branch voltage. The curve search needs no FMA, and the
+       loop takes 12 cycles from a branch voltage to its restamp, against
+       the limit of 14.
+     - saturation, schedule compiler's report (op count, with one capture op
+       per saturable branch)
+   * - C3
+     - A core reset in the middle of a packet write left a partial packet in
+       the transmit FIFO, which the neighbor would read with the next
+       packet's header as payload.
+     - high
+     - The transmit FIFO shows a packet only once its last flit is written,
+       so a core reset removes a partly written packet. The receive FIFO is
+       not flushed by a core reset, and the decoder drops flits up to the
+       next start of a packet, each returning its credit.
+     - reset runs with the link partner model (a core reset in each cycle of
+       a packet write), bad_packets
+   * - C4
+     - The plan left open how many saturable branches, segments and records a
+       slot has, so neither the curve memories nor the history bank had a
+       fixed map.
+     - medium
+     - A slot has at most 8 saturable branches of 8 segments each, at fixed
+       curve addresses, and 16 history records.
+     - config_readback (curve and history maps), saturation
+   * - C5
+     - The plan did not say where the history unit gets the solved values,
+       and reading them from the factor banks would take read cycles that the
+       running slots use. Nor did it define the current source of the Norton
+       equivalent.
+     - medium
+     - The history unit works on the values that capture ops put on the
+       write bus. The Norton equivalent of terminal k is its terminal
+       conductance g(k) with the current source -g(k) x(k).
+     - single_step and saturation (NORTON packets against the reference
+       model), workload

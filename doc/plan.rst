@@ -1,0 +1,607 @@
+Transformer engine plan
+=======================
+
+The transformer engine (``xfmr_engine``) is one tile of a real-time
+power-system simulator chip. It holds the magnetic models of up to four
+three-phase transformers, one in each of its four slots. In each time step of
+2 us (1,600 cycles of clk_core) a network solver sends it the winding terminal
+voltages of each transformer, and the engine returns a Norton equivalent for
+each winding terminal. The tile is built in ASAP7 from about 58,000 standard
+cells, all of them from the approved cell list, and 11 SRAM macros. clk_core
+runs at 800 MHz and clk_link at 1.0 GHz.
+
+The design is one flat hardened level with no partitions. The timing that the
+sign-off command reports is therefore the flat timing of the tile, and no
+timing or IR-drop budget is shared out between levels inside it.
+
+The ports, packets, registers, memory maps and op format are specified in the
+interface specification, and the signals between the units in the unit
+connections. This plan gives the design behind them and derives its main sizes
+and margins. Figures that rest on an estimate are marked as such, and the
+section Open figures lists what settles them.
+
+Model
+-----
+
+Each transformer is a duality-derived saturable-core model. The legs, yokes
+and leakage paths of the core map by duality to inductors, which ideal
+transformers couple to the windings. The legs and yokes saturate, and each of
+them follows a piecewise-linear curve. The linear part of the nodal matrix,
+with the ideal transformers referred into it, is prepared by the schedule
+compiler and written into the factor banks, so the engine itself works on a
+network of conductances and current sources with up to 16 nodes and six
+winding terminals.
+
+Trapezoidal integration turns each inductive branch into a conductance G in
+parallel with a history current source J. For a linear branch of inductance L
+and a time step dt, G = dt/(2L), and after each step the branch is updated as
+
+.. code-block:: text
+
+   i     = G v + J
+   J_new = G v + i
+
+A saturable branch is integrated in flux. Fluxes are held in volts and scaled
+by 2/dt, so the trapezoidal rule becomes an addition:
+
+.. code-block:: text
+
+   flux          = flux_term + v
+   flux_term_new = 2 flux - flux_term
+
+On segment k of its curve the branch current is i = G(k) flux + h(k), where
+G(k) is the segment conductance and h(k) its history offset, both in the same
+scaled units. In the nodal equations the branch is G(k) in parallel with the
+source J = G(k) flux_term + h(k). The assembly at the start of each solve forms
+that source from the flux term and the segment word, so the source always
+belongs to the segment that the conductance came from.
+
+The engine solves Y x = b for the node voltages x by sparse LU on an
+elimination schedule that the compiler stores in the schedule memory. The
+right-hand side is carried as an extra column of Y, so the forward
+substitution is finished when the factorization ends. Each row of U is stored
+already multiplied by its pivot reciprocal, so a term of the backward
+substitution costs one FMA. The pivot reciprocal is a correctly rounded
+division. The schedule ends with capture ops that form the flux of each
+saturable branch.
+
+The curve search compares each flux with the breakpoints of the branch's
+current segment and moves the segment down or up by one. When a segment
+moves, the curve search rewrites the branch's conductance and offset in the
+factor banks (the restamp), and the slot solves again. A step has at most
+four solves. If a segment still moves in the fourth solve, the slot keeps the
+fourth solution and the step counts as not converged.
+
+After the last solve the history unit updates the branches by the rules
+above, working on the values that the capture ops put on the write bus. The
+Norton equivalent of terminal k is its terminal conductance g(k) in parallel
+with the current source
+
+.. code-block:: text
+
+   I(k) = -g(k) x(k)
+
+where x(k) is the captured node voltage of the terminal. The order of the
+update and the arithmetic rules are given in the interface specification,
+sections History update and Norton stage, and Arithmetic.
+
+Step sequence
+-------------
+
+A slot starts a step when it is enabled and idle, its VOLTAGE packet has
+arrived and a strobe is pending for it. It then switches to the voltage set
+that the packet wrote. Each slot has two voltage sets, so you can send the
+VOLTAGE packet of the next step while the slot is still solving. A step of one
+slot runs as follows:
+
+1. The first words of the schedule assemble the matrix (the linear part plus
+   the branch conductances) and the right-hand side (the history sources and
+   the terminal voltages, read from the slot's history bank).
+2. The schedule factors and solves the matrix and ends with the capture ops
+   of the saturable branches.
+3. The curve search checks each flux as it appears on the write bus and
+   restamps each branch whose segment moved.
+4. The slot waits 18 cycles after its last word. If a segment moved and the
+   slot has solved fewer than four times, it runs the schedule again from the
+   assembly.
+5. The history unit updates the slot's histories, the Norton output writes
+   the NORTON packet into the transmit FIFO, and the slot goes idle.
+
+The sequencer issues one schedule word a cycle. Among the slots whose next
+word is due it takes the slot with the lowest sum of its words issued in the
+step and 24 times its slot number, and the lowest slot among equals. Each slot
+therefore runs about 24 words ahead of the next one and no further. No slot is
+left with most of its solves to run alone, as under a fixed priority, and the
+offset keeps the 18-cycle end waits of the slots and their history work apart
+in time, so that other slots issue while one waits. Only the last slot's end
+wait, history update and NORTON packet are exposed at the end of the step.
+
+The table shows a step of the sustained workload (four slots, four solves
+each) at the word budget derived below. The cycle figures count from the
+strobe edge and are estimates.
+
+==============  ================  ================  ================  ================
+Cycles          Slot 0            Slot 1            Slot 2            Slot 3
+==============  ================  ================  ================  ================
+0 to 10         start, first      start             start             start
+                words
+10 to 1,300     solves 1 to 4,    solves 1 to 4,    solves 1 to 4,    solves 1 to 4,
+                about 24 words    about 24 words    about 24 words    24 words behind
+                ahead of slot 1   ahead of slot 2   ahead of slot 3   slot 2
+1,300 to 1,400  history, NORTON,  solve 4 ends,     solve 4           solve 4
+                idle              history, NORTON
+1,400 to 1,460  idle              idle              history, NORTON   solve 4 ends
+1,460 to 1,540  idle              idle              idle              end wait, history,
+                                                                      NORTON
+1,540 to 1,600  idle              idle              idle              idle
+==============  ================  ================  ================  ================
+
+VOLTAGE packets of the next step can arrive at any time and go into the set
+that each slot does not use.
+
+Units
+-----
+
+The cell estimates include flip-flops and count the tile at LANES = 4. The
+signals between the units are listed in the unit connections.
+
+=================  ==============================  ==============================================  ============
+Unit               Modules                         Function                                        Cells
+=================  ==============================  ==============================================  ============
+Link port          link_port, cdc_fifo, sync_bit   boundary registers, credits, two 16-entry       4,500
+                                                   asynchronous FIFOs, flush handshake
+Packet control     pkt_ctrl                        packet decoder, registers, status replies,      2,500
+                                                   transmit arbitration
+Sequencer          sched_seq, pivot_recip,         slots and issue choice, word fetch and          7,000
+                   sram_sched                      fan-out, broadcast buffer, pivot division
+FMA lanes          fma_lane, fp_fma                FP32 FMA with per-slot lane registers,          4 x 6,500
+                                                   one per lane
+Crossbar           lane_xbar, sram_fact            lanes to factor banks and history banks,        3,500
+                                                   read and write
+Curve search       curve_search, sram_curve        segment registers, compare and select,          2,500
+                                                   restamp
+History update     hist_update, fp_fma, sram_hist  history and Norton arithmetic on its own FMA     7,000
+Norton output      norton_out                      NORTON packets                                  1,500
+Top                xfmr_engine, clk_gate           reset synchronizers, clock gates                small
+Hold buffers                                       hold repair on the SRAM inputs                  3,500
+Total                                                                                              about 58,000
+=================  ==============================  ==============================================  ============
+
+When you build with LANES = 3, the total is about 51,500 cells and the
+compiler leaves one op of each word empty. A fifth lane would have no
+operands, because the schedule word holds four ops and the four factor banks
+give one read each, so LANES is 3 or 4.
+
+All arithmetic is FP32 with one rounding per FMA, and a single ``fp_fma``
+module (four stages) serves the lanes and the history unit. The curve search
+has no FMA, because the flux is formed by a lane in the capture op. The pivot
+division takes 8 cycles and is correctly rounded, so the reference model gets
+the same reciprocal from an ordinary FP32 division.
+
+Memories
+--------
+
+Every macro sits behind a wrapper that instantiates it and nothing else.
+Simulation uses the project's own models of the four macro types, whose read
+behaviour is given in the unit connections, section Memory wrappers.
+
+===================  ====================  =====  ===========  ===================================================
+Memory               Macro                 Count  Wrapper      Contents
+===================  ====================  =====  ===========  ===================================================
+Curve breakpoints    fakeram_256x64        1      sram_curve   lower and upper flux of each segment
+Segment conductance  fakeram_256x64        1      sram_curve   conductance and history offset of each segment
+History banks        fakeregfile_64x64     4      sram_hist    one per slot: voltage sets, terminal values,
+                                                               16 branch records
+Factor banks         fakeregfile_128x64    4      sram_fact    32 words of each slot in each bank: matrix,
+                                                               factors, conductance words, reciprocals
+Schedule             fakeram_256x128       1      sram_sched   words of four ops, shared by slots with the
+                                                               same topology
+===================  ====================  =====  ===========  ===================================================
+
+A slot has at most 8 saturable branches of 8 segments each, at fixed curve
+addresses, and 16 history records. The maps of all memories are in the
+interface specification, sections Address map and Memories.
+
+Issue pipeline
+--------------
+
+A word moves through the issue pipeline in fixed cycles. The figures are
+parameters of the RTL package, which the schedule compiler reads.
+
+=====  =====================================================================
+Cycle  Stage
+=====  =====================================================================
+0      slot select, schedule address
+1      schedule memory read (218 ps access)
+2      word fan-out, registered next to each pair of lanes
+3      bank read address, register read
+4      bank data through the crossbar
+5-8    FMA
+9      write through the crossbar, write bus seen by the curve search, the
+       history unit and the pivot division
+=====  =====================================================================
+
+The RTL has no dependency interlock. Instead, the schedule keeps the issue
+distances given in the interface specification, section Timing of the issue
+pipeline (2 to the slot's next word, 5 to a consumer of a result and 13 to a
+consumer of a reciprocal), and each word carries the distance to the slot's
+next word so that the sequencer knows it before the next word is read.
+
+The distances come from forwarding. A consumer issued 5 cycles after its
+producer takes its operand in cycle 9 of the producer, from the write bus. At
+distance 6 its bank read falls in the producer's write cycle and returns the
+old word, so the result is also forwarded from a copy of the write bus one
+cycle older. From distance 7 on, the bank or register holds the result. The
+forwarding matches slot and address, so it holds whatever other slots issue
+in between. The pivot division takes its input from the write bus in cycle 9
+and delivers the reciprocal 8 cycles later, which a consumer issued 13 cycles
+after the pivot's op reads in its cycle 4. The reciprocals are kept in two
+registers per slot, selected by the pivot flag, so a new pivot does not
+overwrite a reciprocal that is still being read.
+
+A restamp takes the write port of a factor bank. In that cycle the whole
+issue pipeline holds: nothing issues, each op in flight keeps its place (the
+lanes hold through their clock gates and the FMA enable), the pivot division
+holds, and nothing is written or captured. Issue distances count only cycles
+that are not held. At most one capture happens in a cycle, so two restamps
+cannot fall due together.
+
+Curve loop
+----------
+
+The block requirements allow at most 14 cycles from a solved branch voltage
+to its restamped conductance in the factor banks, and one cycle for the
+compare and segment select after the registered SRAM read. As built, the loop
+takes 12 cycles. The table counts from the cycle in which the branch voltage
+is on the write bus, with the capture op issued at the least distance of 5.
+
+=====  ======================================================================
+Cycle  Step
+=====  ======================================================================
+0      the branch voltage is on the write bus and is forwarded to the capture
+       op, whose bank operand is the flux term from the history bank
+1-4    the lane forms flux = flux term + branch voltage
+5      the flux is on the write bus, and the curve search takes it
+6      the breakpoint memory reads the branch's current segment
+7      the breakpoints are registered
+8      compare and select the segment below, the same or above
+9      the hold is decided, and the conductance memory reads the new segment
+10     the hold is registered, and the conductance word is registered
+11     the hold fans out, and the word crosses to the factor banks
+12     restamp write, with the issue pipeline held
+=====  ======================================================================
+
+Two cycles remain for a register stage that placement may need on the way
+across the floorplan. The 18 cycles that a slot waits after its last word
+cover the worst case, a capture op in the last word, whose compare falls 12
+cycles and whose restamp 16 cycles after that word issued. The next assembly
+therefore reads the new conductance word.
+
+Clocks and resets
+-----------------
+
+The two clocks are asynchronous to each other. Both enter as ports, and each
+has a separate tree.
+
+=========  ==========  =============================================  ==========  =================================
+Clock      Period      Sinks                                          Pin edge    Tree
+=========  ==========  =============================================  ==========  =================================
+clk_core   1.25 ns     about 11,000 flip-flops, 19 macro clock pins   south       about 30 ps skew and 300 ps
+                                                                                  insertion at SS
+clk_link   1.0 ns      about 1,500 flip-flops                         west        short, near the west edge
+=========  ==========  =============================================  ==========  =================================
+
+The macro clock pins hang on the register tree of clk_core. The trunks of
+clk_core are routed with double spacing.
+
+The design runs in two modes, and timing is checked at SS (0.63 V, 100 C, with
+OCV) for setup and at SS and FF for hold. Setup uncertainty is 3% of each
+period and hold uncertainty is 10 ps.
+
+=====  =========  =======  ========================
+Mode   test_mode  scan_en  Clocks
+=====  =========  =======  ========================
+func   0          0        800 MHz and 1.0 GHz
+shift  1          1        both at 100 MHz
+=====  =========  =======  ========================
+
+The approved list has no flip-flop with asynchronous set or reset, so both
+resets act synchronously. Each reset input passes a three-flop ``sync_bit`` in
+the domain of its clock, and a reset takes effect only while its clock runs. Control
+registers are reset, and data registers are not. The minimum reset length,
+the release skew between the two ends of a link, the delay of the first
+credit and the outcome of each reset alone and of both together are given in
+the interface specification, section Resets.
+
+The 64 ns minimum length is about twice what the flush needs. Each
+synchronizer crossing in the table counts one extra cycle of the receiving
+clock for the phase between the clocks.
+
+======================================================  =========
+Part                                                    Time
+======================================================  =========
+rst_link_n synchronizer, 3 link cycles                  3 ns
+flush request into the core, 4 core cycles              5 ns
+core reaches a packet boundary, up to 16 core cycles    20 ns
+acknowledgement back, 4 link cycles                     4 ns
+Total                                                   32 ns
+======================================================  =========
+
+The first credit after a link reset leaves 32 link cycles after the receiver
+leaves reset. The two ends leave reset at most 16 ns apart, so the credit
+reaches a sender that has been out of reset for at least 16 ns and counts it.
+
+The table lists the asynchronous paths of the design:
+
+=======================  ===================  ===============================================
+Crossing                 Synchronizer         Constraint
+=======================  ===================  ===============================================
+FIFO pointers            Gray code, sync_bit  max delay of one clk_link period, so that at most
+                                              one pointer bit is in flight, and no hold check
+flush handshake          sync_bit             max delay of one clk_link period, and no hold
+                                              check
+reset inputs             sync_bit             false path to the first stage, because the inputs
+                                              are asynchronous
+=======================  ===================  ===============================================
+
+Clock gating and scan
+---------------------
+
+Clock gates sit on each lane's pipeline, on the history, curve and Norton
+units and on the configuration registers. Each is an ICG cell (ICGx1 or
+larger) behind the ``clk_gate`` wrapper, and its test enable is driven from
+scan_en, so gated registers shift like the others.
+
+The design is full scan with SDFH flip-flops. They are swapped in after the
+floorplan and stitched by location after a first global placement. The
+approved list has no lockup latch, so each of the 16 chains stays inside one
+clock domain, and the chains are balanced to within 10% inside each domain.
+
+==========  ======================  ======  ============
+Domain      Flip-flops (estimate)   Chains  Length
+==========  ======================  ======  ============
+clk_core    11,000                  14      about 790
+clk_link    1,500                   2       about 750
+==========  ======================  ======  ============
+
+SDFH has only an inverted output, so each chain inverts at each stage. The
+scan shift simulation allows for this when it compares the pattern that comes
+out of scan_out with the one shifted in. While test_mode is 1, link_tx_valid
+and link_rx_credit are held at 0.
+
+Cells and threshold voltage
+---------------------------
+
+A script derives the approved list at build time from the RVT, LVT and SLVT
+libraries of the kit (families AO, OA, INVBUF, SEQ and SIMPLE). It removes:
+
+- each logic cell whose drive is below x1 (the ``xp`` sizes)
+- each AOI or OAI with three transistors in series in either network (AOI211,
+  AOI221, AOI222 and those with a three-input group)
+- each flip-flop with asynchronous set or reset
+- each latch that is not an integrated clock gate
+
+Tap, filler and decap cells are outside the rule. Multi-bit flip-flop views
+that have no layout in the kit are not listed. Each stage of the flow marks
+the cells outside the list as dont_use, the clock tree and all repair
+included, and a script fails on any banned instance in the routed netlist.
+
+LVT is the base flavor and RVT stays in the list. SLVT is used only where
+repair needs it, and a script fails when SLVT cells exceed 25% of the logic
+instances (taps, fillers, decaps and macros are not counted). The HB delay
+cells are xp67 and therefore banned, so hold repair uses chains of BUFx2. The
+SRAMs need 50 ps of hold at the fast corner, which takes about 2,000 to 3,500
+buffers on their 1,430 address, data and control pins. Those buffers also
+add 50 to 100 ps to each SRAM input path at the slow corner, so each such
+path starts at a flip-flop placed next to the macro.
+
+Floorplan
+---------
+
+The core is about 196 um wide and 131 um high (derived below). The outline
+snaps to the row height of 0.27 um and the site width of 0.054 um. Data comes
+in at the west edge, runs through the core and goes back out at the west
+edge, and the macros are placed along that flow.
+
+Each macro keeps its M4 pins on a vertical edge (R0 for pins facing west, MY
+for pins facing east) and has a 2 um halo and a channel of at least 6 um on
+its pin side.
+
+===================  ===========  ===========  ======================================================
+Memory               Size (um)    Orientation  Place
+===================  ===========  ===========  ======================================================
+History banks (4)    8.36 x 28.0  MY           north-west corner, two columns of two, about 64 um
+                                               high with halos, 6 um channel between the columns,
+                                               facing hist_update and curve_search
+Curve memories (2)   16.72 x 42   MY           one above the other (about 88 um), west of the
+                                               factor block, next to curve_search
+Factor banks (4)     8.36 x 33.6  R0 and MY    a 2 x 2 block at the centre: two back-to-back pairs
+                                               stacked with a 4 um gap, facing lanes 0 and 2 on the
+                                               west and lanes 1 and 3 on the east
+Schedule             16.72 x 84   R0           east edge, facing the sequencer and the pivot
+                                               division
+===================  ===========  ===========  ======================================================
+
+The crossbar sits around the factor block and the lanes fill the four
+quadrants next to it. The word fan-out registers of lanes 0 and 2 sit north
+and south of the factor block. The link port, its FIFOs, pkt_ctrl and
+norton_out sit at the west edge below the history banks. The floorplan script
+finds the macros by master name and places them by these rules. The placement
+is judged by congestion, the length of the fan-out and broadcast nets, and
+the slack of the curve loop.
+
+Pins
+~~~~
+
+=====  ========================================================  ============  ==================
+Edge   Pins                                                      Layers        Span
+=====  ========================================================  ============  ==================
+west   clk_link and the link ports (133 pins)                    M4, M6        about 33 to 65 um
+                                                                               from the south edge
+south  clk_core, step_strobe, rst_core_n, rst_link_n,            M5, M7        middle of the edge
+       test_mode, scan_en, scan_in, scan_out (38 pins)
+=====  ========================================================  ============  ==================
+
+The link pins stay below the history banks, which take the top 64 um of the
+west edge. At 133 pins in about 32 um they are spaced about 0.48 um on each
+of the two layers, which is about ten M4 tracks. The scan pins of the two
+clk_link chains sit at the west end of the south group.
+
+Power grid
+~~~~~~~~~~
+
+The block's VDD and VSS pins are on M8 and M9, and signals use M1 to M7.
+
+=====  ===========  ==========================================================
+Layer  Direction    Use
+=====  ===========  ==========================================================
+M1-M2  horizontal   cell rails
+M5     vertical     straps across the core, and several over each macro to
+                    reach its M4 power pins
+M6     horizontal   feeds, no more than 10 um apart over the macros
+M8     horizontal   top grid and pins
+M9     vertical     top grid and pins
+=====  ===========  ==========================================================
+
+The vias from M6 to M8 are stacked through M7. The grid script sets the strap
+pitch for the resistance derived below.
+
+Budgets
+-------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+===========================  ============  ============  ============
+Item                         Count         Area each     Area (um2)
+===========================  ============  ============  ============
+Scan flip-flops (SDFHx1)     12,500        0.3645        4,556
+Other logic cells            42,000        about 0.1     4,200
+Hold buffers (BUFx2)         3,500         0.0729        255
+Tap cells                    about 5,800   0.0292        170
+Sum                                                      9,181
+Carried in the plan                                      9,500
+===========================  ============  ============  ============
+
+The plan carries 9,500 um2, which leaves about 320 um2 (3%) over the sum. The
+figure was set while the curve search still had a separate FMA, and the
+difference is kept as margin until the trial synthesis gives the real count.
+
+==================  ============  =====  ============
+Macro               Size (um)     Count  Area (um2)
+==================  ============  =====  ============
+fakeram_256x64      16.72 x 42.0  2      1,404
+fakeram_256x128     16.72 x 84.0  1      1,404
+fakeregfile_64x64   8.36 x 28.0   4      936
+fakeregfile_128x64  8.36 x 33.6   4      1,124
+Total                             11     4,869
+==================  ============  =====  ============
+
+Utilization counts the cells with taps and the macros, without fillers and
+decaps, over the core area. At 56% the core needs (9,500 + 4,869) / 0.56 =
+25,659 um2. At an aspect ratio of 3:2 that gives a width of 196 um and a
+height of 131 um (25,676 um2). A project script measures utilization
+on the routed design.
+
+Throughput
+~~~~~~~~~~
+
+The target is 96 cycles per solve at four lanes, which the sign-off limits
+hold as 384 lane cycles, so three lanes may take 128 cycles. BUSY_CYCLES
+counts the cycles in which any slot is not idle, and SOLVES the solves. In
+the sustained workload a step has 16 solves, so it may be busy for at most
+16 x 96 = 1,536 cycles. Each issued word takes one cycle and each restamp
+hold one more, so the schedule gets what remains after the fixed costs.
+
+======================================================  ============
+Item                                                    Cycles
+======================================================  ============
+Step budget, 16 solves at 96                            1,536
+Pipeline fill, from the strobe to a full issue rate     10
+Restamp holds, two per solve                            32
+End wait of the last slot's last solve                  18
+History and Norton work of the last slot                60
+Left for schedule words                                 1,416
+Word budget per schedule, 1,416 / 16                    88
+======================================================  ============
+
+The offset between the slots lets other slots issue during each end wait, so
+only the last one is exposed. The history line assumes the full 16 records,
+read at two words a record, and six words for the terminals: about 44 cycles
+for the update and 15 for the NORTON packet. The hold line allows two holds a
+solve. Four solves need at least 12 a step, one in each of the first three
+solves of each slot.
+
+The word budget is 88 words, or 352 ops at full packing. It holds only while a
+slot's dependencies let it issue at its share of the issue rate, so the
+critical path of a solve, from its first word to its last, must not exceed
+four times the word count. When you compile a model, the schedule compiler
+reports the op count, the word count, the critical path and the word budget,
+and it fails a schedule that exceeds either limit. The workload run measures
+the result.
+
+The deadline is met with room. The last NORTON packet is written about 1,540
+cycles after the strobe and leaves the link about 10 cycles later, against
+1,600.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+===================================================  ============
+Item                                                 Power
+===================================================  ============
+SRAM clocks                                          41 mW
+SRAMs at 4 mW each for the IR limit                  44 mW
+Logic (estimate)                                     35 mW
+Total                                                about 120 mW
+===================================================  ============
+
+The SRAM Liberty charges 1.345 pJ on each edge of a clock pin, so 19 clock
+pins at 800 MHz and two edges a cycle draw 41 mW.
+
+At the slow corner's 0.63 V, 120 mW is about 190 mA. The limit of 3% per rail
+is 18.9 mV, so the grid must hold an effective resistance of 0.1 ohm from the
+M9 pins to the farthest rail, on each of VDD and VSS. A 1R1W register file
+draws about 12 mA through its M4 pins, which is why each macro gets several
+M5 straps with M6 feeds no more than 10 um apart. The IR drop is judged at the
+slow corner.
+
+Port timing
+~~~~~~~~~~~
+
+The link ports face a neighbor tile across a channel (a BUFx4_ASAP7_75t_R
+driver and a 10 fF load). Each link port is registered at the boundary in the
+clk_link domain.
+
+=======================  ==========  =======  ===========  ==============
+Path                     Period      Outside  Uncertainty  Inside the tile
+=======================  ==========  =======  ===========  ==============
+link input to register   1,000 ps    450 ps   30 ps        520 ps
+link register to output  1,000 ps    450 ps   30 ps        520 ps
+step_strobe to register  1,250 ps    625 ps   37.5 ps      587 ps
+=======================  ==========  =======  ===========  ==============
+
+About 520 ps is left inside the tile for each link path, so each boundary
+register is placed next to its pin, with at most a short buffer chain
+between them. The
+output path also carries the insertion delay of clk_link, which is why that
+tree is kept short and near the west edge.
+
+Open figures
+------------
+
+Treat the following figures as estimates until the runs named below
+replace them:
+
+- The cell count, the average cell area and the flip-flop count rest on the
+  plan. The trial synthesis sets the final cell count and LANES, and the
+  outline is derived again from the first full pass and frozen at RTL freeze.
+- The SRAM timing (218 ps access, 50 ps hold) and power (1.345 pJ an edge)
+  come from a typical-only Liberty model at 0.7 V and 25 C, so the slow and
+  fast corner paths through the macros, the hold buffer count and the power
+  and IR figures built on them are estimates.
+- The logic power of 35 mW waits for the activity of the workload run.
+- The word budget rests on the history length of a full 16-record model and
+  two holds per solve. The first estimate of about 380 ops a solve (95 words)
+  is above it, so the op count of a real model, measured by the schedule
+  compiler, decides whether four lanes meet 96 cycles per solve.
