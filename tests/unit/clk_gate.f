@@ -1,0 +1,4 @@
+-v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+tests/unit/ICGx2_ASAP7_75t_L.sv
+rtl/clk_gate.sv
+tests/unit/clk_gate_tb.sv
