@@ -1,0 +1,782 @@
+#!/usr/bin/env python3
+"""Test cases for the testbench."""
+
+import argparse
+import functools
+import math
+import os
+import random
+import sys
+
+if __package__ in (None, ""):
+    sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+from model import compiler, fp32, images, isa, network, packets, transformer  # noqa: E402
+from model.casegen import CaseError, Session  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+OUTPUT = os.path.join(ROOT, "tests", "cases")
+
+STEP = 1600
+f32 = fp32.bits
+
+CASES = []
+
+
+def case(function):
+    CASES.append(function)
+    return function
+
+
+# shared models
+
+@functools.lru_cache(maxsize=None)
+def transformer_program():
+    return compiler.compile_network(transformer.build())
+
+
+def step_volts(step, magnitude=1.0, angle=0.0, start=0.0):
+    return [f32(volt) for volt in transformer.terminal_voltages(start + step * network.DT, magnitude, angle)]
+
+
+def configure(session, slot, program, state, base, schedule=True):
+    """Write a slot's memories and registers."""
+    image = images.build(program, state, slot, base)
+    words = program.encoded() if schedule else None
+    session.write_blocks(images.config_blocks(image, base if schedule else None, words))
+    return image
+
+
+def enable(session, mask):
+    session.write(packets.REG_CONTROL, [mask])
+
+
+def expect_registers(session, slot=None, tag=0x100):
+    """Read back the counters and flags at the end of a case."""
+    session.read(packets.REG_STATE, 6, tag)
+    if slot is not None:
+        session.read(packets.REG_SLOT_STATUS + slot, 1, tag + 1)
+    else:
+        session.read(packets.REG_SLOT_STATUS, 4, tag + 1)
+
+
+def read_history(session, slot, tag=0x200):
+    """Read a slot's history bank in five requests."""
+    for start in range(0, 64, 15):
+        count = min(15, 64 - start)
+        session.read(packets.hist_address(slot, start), count, tag + start)
+
+
+# cases
+
+@case
+def config_readback():
+    """CONFIG_WRITE and STATUS_READ of every memory and register.
+
+    Several words of each memory are written and read back, among them both
+    halves of schedule words and the last word of every range; every
+    writable register is written and every register is read. Reads of 15
+    words, of 16 and of 0 words, reads that leave the map, and writes to a
+    register address without a register and to an address outside the map
+    check the reply codes and the dropped-write count.
+    """
+    session = Session("config_readback")
+    generator = random.Random(1)
+
+    def words(count):
+        return [generator.getrandbits(64) for _ in range(count)]
+
+    blocks = [
+        (packets.CURVE_BP_BASE, words(4)),
+        (packets.CURVE_BP_BASE + 252, words(4)),
+        (packets.SEG_COND_BASE, words(4)),
+        (packets.SEG_COND_BASE + 252, words(4)),
+        (packets.SCHED_BASE, words(6)),
+        (packets.SCHED_BASE + 254, words(4)),
+        (packets.SCHED_BASE + 508, words(4)),
+    ]
+    for slot in range(4):
+        blocks.append((packets.hist_address(slot, 0), words(3)))
+        blocks.append((packets.hist_address(slot, 61), words(3)))
+    for bank in range(4):
+        blocks.append((packets.fact_address(bank, 0), words(2)))
+        blocks.append((packets.fact_address(bank, 63), words(2)))
+        blocks.append((packets.fact_address(bank, 126), words(2)))
+    for address, values in blocks:
+        session.write(address, values)
+    session.sync()
+
+    tag = 0x10
+    for address, values in blocks:
+        session.read(address, len(values), tag)
+        tag += 1
+
+    # write and read 15 words
+    session.write(packets.hist_address(2, 20), words(15))
+    session.read(packets.hist_address(2, 20), 15, tag)
+    tag += 1
+
+    # set only bits that the registers ignore, then every writable register
+    session.write(packets.REG_CONTROL, [0xFFFFFFFFFFFFFFF0])
+    session.write(packets.REG_FLAGS, [0xF])
+    for slot in range(4):
+        session.write(packets.REG_SLOT_CONFIG + slot, [generator.getrandbits(64)])
+        session.write(packets.REG_SEGMENTS + slot, [generator.getrandbits(64)])
+    session.read(packets.REG_ID, 8, tag)
+    session.read(packets.REG_SLOT_CONFIG, 4, tag + 1)
+    session.read(packets.REG_SLOT_STATUS, 4, tag + 2)
+    session.read(packets.REG_SEGMENTS, 4, tag + 3)
+    session.write(packets.REG_CONTROL, [0x5])
+    session.read(packets.REG_CONTROL, 1, tag + 4)
+    session.write(packets.REG_CONTROL, [0x0])
+    session.read(packets.REG_CONTROL, 1, tag + 5)
+    tag += 6
+
+    # read bad counts and addresses
+    session.read(packets.REG_ID, 15, tag)
+    session.read(packets.REG_ID, 16, tag + 1)
+    session.read(packets.REG_ID, 0, tag + 2)
+    session.read(packets.REG_SEGMENTS + 3, 31, tag + 3)
+    session.read(0x100, 1, tag + 4)
+    session.read(0xFA, 10, tag + 5)
+    session.read(packets.CURVE_BP_BASE + 250, 7, tag + 6)
+    session.read(packets.hist_address(0, 64), 1, tag + 7)
+    session.read(packets.hist_address(3, 60), 5, tag + 8)
+    session.read(packets.fact_address(3, 127), 2, tag + 9)
+    session.read(packets.SCHED_BASE + 511, 2, tag + 10)
+    session.read(0x00060000, 1, tag + 11)
+    session.read(0xFFFFFFFF, 1, tag + 12)
+    tag += 13
+
+    # write where nothing can be written
+    session.write(0x08, [0x1234])
+    session.write(packets.REG_SEGMENTS + 4, [0x5678])
+    session.write(0x00060000, [0x9ABC])
+    session.write(packets.REG_ID, [0])
+    session.read(0x08, 1, tag)
+    session.read(packets.REG_SEGMENTS + 4, 1, tag + 1)
+    session.read(packets.REG_ID, 8, tag + 2)
+    session.drain()
+    session.end()
+    return session
+
+
+@case
+def single_step():
+    """One slot with the transformer model and one step of one solve.
+
+    The step starts from the unsaturated steady state, so every flux stays
+    inside its segment. The NORTON packet, the counters and the history bank
+    after the history update are checked.
+    """
+    program = transformer_program()
+    net = program.network
+    session = Session("single_step")
+    state = transformer.phasor_state(net)
+    configure(session, 0, program, state, 0)
+    enable(session, 0x1)
+    session.sync()
+    session.send(packets.voltage(0, 1, step_volts(0)))
+    session.wait(100)
+    session.strobe(1)
+    session.drain()
+    expect_registers(session, 0)
+    read_history(session, 0)
+    session.drain()
+    session.end()
+    return session
+
+
+def crossing_state(net, branch, breakpoint, steps_ahead=0, magnitude=1.0, angle=0.0):
+    """Steady state plus a standing flux that takes one branch across a knee.
+
+    The flux of the branch reaches the breakpoint (V*s) halfway through step
+    steps_ahead, by the branch voltage of the unsaturated steady state.
+    """
+    base = transformer.phasor_state(net, magnitude, angle)
+    element = net.saturable[branch]
+    voltage = network.branch_voltage(base.nodes, element.p, element.q)
+    flux_before = base.flux_terms[branch] - voltage
+    scale = 2.0 / net.dt
+    wanted = breakpoint * scale - voltage * (2 * steps_ahead + 1)
+    offsets = [0.0] * len(net.saturable)
+    offsets[branch] = (wanted - flux_before) / scale
+    return transformer.phasor_state(net, magnitude, angle, offsets)
+
+
+def knee(branch_curve, index):
+    """Upper breakpoint of a curve's segment, in V*s."""
+    return branch_curve.segments[index].upper * network.DT / 2.0
+
+
+def conductance_word_address(slot, branch, params):
+    word = params["SLOT_WORDS"] * slot + params["COND_WORD"] + branch // 4
+    return packets.fact_address(branch % 4, word)
+
+
+def force_segment(session, slot, branch, segment, program):
+    """Move a branch to another segment from the host, as an initial state."""
+    engine = session.engine
+    segments = list(engine.segments[slot])
+    segments[branch] = segment
+    value = sum(number << (3 * index) for index, number in enumerate(segments))
+    curve = program.network.saturable[branch].curve
+    word = images.segment_word(curve.segments[min(segment, len(curve.segments) - 1)])
+    session.write(conductance_word_address(slot, branch, engine.params), [word])
+    session.write(packets.REG_SEGMENTS + slot, [value])
+
+
+@case
+def saturation():
+    """Steps that cross knees and re-solve, on one slot.
+
+    Leg a carries a standing flux that it pushes across the 1.1 per-unit knee
+    in the first step, where both the conductance and the offset of the
+    segment change, so the offset of the restamp reaches the NORTON packet
+    (two solves). Before each later step the host puts leg a two, three and
+    four segments below its flux, which gives three solves, four solves that
+    converge and four solves that do not converge.
+    """
+    program = transformer_program()
+    net = program.network
+    session = Session("saturation")
+    leg = net.saturable[0].curve
+    state = crossing_state(net, 0, knee(leg, 4))
+    configure(session, 0, program, state, 0)
+    enable(session, 0x1)
+    session.sync()
+    expected_solves = [2, 3, 4, 4]
+    for step, below in enumerate([0, 2, 3, 4]):
+        if below:
+            current = session.engine.segments[0][0]
+            force_segment(session, 0, 0, current - below, program)
+        session.send(packets.voltage(0, step + 1, step_volts(step)))
+        session.wait(100)
+        session.strobe(step + 1)
+        session.drain()
+        result = session.step_results[-1]
+        if result.solves != expected_solves[step] or result.converged != (step < 3):
+            raise CaseError("step %d took %d solves" % (step + 1, result.solves))
+    expect_registers(session, 0)
+    session.read(packets.REG_SOLVES, 2, 0x120)
+    session.read(packets.REG_SEGMENTS, 1, 0x122)
+    read_history(session, 0)
+    session.drain()
+    session.end()
+    return session
+
+
+WORKLOAD_STEPS = 8
+
+
+def workload_states(net):
+    """Four operating points, one for each slot."""
+    leg = net.saturable[0].curve
+    yoke = net.saturable[3].curve
+    return [
+        transformer.phasor_state(net),
+        crossing_state(net, 1, knee(leg, 2), steps_ahead=2, magnitude=1.05),
+        crossing_state(net, 3, knee(yoke, 3), steps_ahead=4, angle=0.3),
+        crossing_state(net, 2, knee(leg, 5), steps_ahead=6, magnitude=1.1, angle=-0.4),
+    ]
+
+
+WORKLOAD_VOLTS = [(1.0, 0.0), (1.05, 0.0), (1.0, 0.3), (1.1, -0.4)]
+
+
+@case
+def workload():
+    """The sustained workload on four slots.
+
+    Four transformers share one schedule and run eight steps strobed every
+    1,600 cycles, with the VOLTAGE packets of step n + 1 sent while step n
+    runs, under a 1,600-cycle deadline. Slot 0 runs at rated voltage without
+    saturation. Slots 1 to 3 carry a standing flux that takes one branch
+    across a knee in one step of the run, which then re-solves once. A real
+    transformer's flux moves by less than a thousandth of its peak in a 2 us
+    step, so no legitimate operating point re-solves in every step.
+    """
+    program = transformer_program()
+    net = program.network
+    session = Session("workload")
+    states = workload_states(net)
+    for slot in range(4):
+        configure(session, slot, program, states[slot], 0, schedule=slot == 0)
+    enable(session, 0xF)
+    session.sync()
+    session.set_deadline(STEP)
+
+    def send_volts(step):
+        for slot in range(4):
+            magnitude, angle = WORKLOAD_VOLTS[slot]
+            session.send(packets.voltage(slot, step + 1, step_volts(step, magnitude, angle)))
+
+    send_volts(0)
+    session.wait(100)
+    for step in range(WORKLOAD_STEPS):
+        session.strobe(step + 1)
+        session.wait(100)
+        if step + 1 < WORKLOAD_STEPS:
+            send_volts(step + 1)
+        session.wait(STEP - 101)
+    session.drain()
+    session.read(packets.REG_FLAGS, 5, 0x110)
+    session.read(packets.REG_SLOT_STATUS, 4, 0x111)
+    session.drain()
+    session.end()
+    return session
+
+
+@case
+def config_while_running():
+    """Configuration packets while two slots run.
+
+    A memory CONFIG_WRITE between the VOLTAGE packets of the next step is
+    dropped and counted, a SEGMENTS write to a running slot is dropped and
+    counted, register writes to an idle slot apply at once, and a
+    SLOT_CONFIG write during a step changes the terminal mask only from the
+    next step, which the NORTON packets show. Both slots keep the
+    1,600-cycle deadline.
+    """
+    program = transformer_program()
+    net = program.network
+    session = Session("config_while_running")
+    states = [transformer.phasor_state(net), transformer.phasor_state(net, 1.0, 0.5)]
+    for slot in range(2):
+        configure(session, slot, program, states[slot], 0, schedule=slot == 0)
+    probe = packets.hist_address(2, 50)
+    session.write(probe, [0x0123456789ABCDEF])
+    enable(session, 0x3)
+    session.sync()
+    session.set_deadline(STEP)
+    angles = [0.0, 0.5]
+
+    def send_volts(slot, step):
+        session.send(packets.voltage(slot, step + 1, step_volts(step, 1.0, angles[slot])))
+
+    send_volts(0, 0)
+    send_volts(1, 0)
+    session.wait(100)
+    session.strobe(1)
+
+    # send the next VOLTAGE packets with a memory write between them
+    session.wait(150)
+    send_volts(0, 1)
+    session.write(probe, [0xFEDCBA9876543210])
+    send_volts(1, 1)
+    session.write(packets.REG_SEGMENTS + 0, [0])
+    session.write(packets.REG_SEGMENTS + 2, [0o76543210])
+    session.write(packets.REG_SLOT_CONFIG + 2, [images.slot_config(net, 0)])
+    session.wait(STEP - 151)
+
+    # change the terminal mask of slot 0 while step 2 runs
+    session.strobe(2)
+    session.wait(150)
+    config = images.slot_config(net, 0) & ~(0x38 << 32)
+    session.write(packets.REG_SLOT_CONFIG + 0, [config])
+    send_volts(0, 2)
+    send_volts(1, 2)
+    session.wait(STEP - 151)
+    session.strobe(3)
+    session.drain()
+    session.read(probe, 1, 0x130)
+    session.read(packets.REG_ERRORS, 1, 0x131)
+    session.read(packets.REG_SLOT_CONFIG, 3, 0x132)
+    session.read(packets.REG_SEGMENTS, 3, 0x133)
+    expect_registers(session)
+    session.drain()
+    session.end()
+    return session
+
+
+@case
+def late_and_early():
+    """Strobes and VOLTAGE packets out of their usual order, on one slot.
+
+    Step 1 is strobed before its VOLTAGE packet arrives (a late packet, and
+    the step still runs). The VOLTAGE packet of step 2 arrives while step 1
+    runs and is used at the next strobe. Step 3 gets a second strobe while
+    the first is pending (a missed strobe) before its late VOLTAGE packet.
+    Step 4 gets two VOLTAGE packets before its strobe (a voltage overrun),
+    and the step uses the second.
+    """
+    program = transformer_program()
+    net = program.network
+    session = Session("late_and_early")
+    configure(session, 0, program, transformer.phasor_state(net), 0)
+    enable(session, 0x1)
+    session.sync()
+
+    # strobe before the packet
+    session.strobe(1)
+    session.wait(200)
+    session.send(packets.voltage(0, 1, step_volts(0)))
+
+    # send the next step's packet early
+    session.wait(150)
+    session.send(packets.voltage(0, 2, step_volts(1)))
+    session.drain()
+    session.strobe(2)
+    session.drain()
+
+    # strobe twice
+    session.strobe(3)
+    session.wait(150)
+    session.strobe(3)
+    session.wait(150)
+    session.send(packets.voltage(0, 3, step_volts(2)))
+    session.drain()
+
+    # overrun the voltage, so that the step uses the second packet
+    session.send(packets.voltage(0, 4, step_volts(40)))
+    session.wait(150)
+    session.send(packets.voltage(0, 4, step_volts(3)))
+    session.wait(150)
+    session.strobe(4)
+    session.drain()
+    session.read(packets.REG_ERRORS, 1, 0x140)
+    expect_registers(session, 0)
+    session.drain()
+    session.end()
+    return session
+
+
+def zero_pivot_network():
+    """Four nodes whose saturable branch has a flat first segment.
+
+    Node 2 hangs on node 1 through the saturable branch alone, so while the
+    branch is in its zero-conductance segment the matrix has a zero pivot.
+    """
+    dt = network.DT
+    flat = network.Curve([
+        network.Segment(-math.inf, 2.0e6, 0.0, 5.0),
+        network.Segment(2.0e6, math.inf, 1.0e-6, 3.0),
+    ])
+    nodes = ["t0", "t1", "a", "b"]
+    terminals = [network.Terminal("T0", 0, 2.0), network.Terminal("T1", 1, 4.0)]
+    conductances = [network.Conductance("R02", 0, 2, 1.0),
+                    network.Conductance("R12", 1, 2, 0.5)]
+    linear = [network.LinearBranch("L2", 2, None, 0.05)]
+    saturable = [network.SaturableBranch("flat", 2, 3, flat)]
+    net = network.Network("zero_pivot", nodes, terminals, conductances, linear, saturable, dt)
+    net.validate()
+    return net
+
+
+@functools.lru_cache(maxsize=None)
+def zero_pivot_program():
+    return compiler.compile_network(zero_pivot_network())
+
+
+@case
+def zero_pivot():
+    """A step whose matrix has a zero pivot.
+
+    The reciprocal of the zero pivot is zero of its sign, so the isolated
+    node solves to zero and the rest of the network solves normally. FLAGS
+    bit 2 is set, and it clears when 1 is written to it.
+    """
+    program = zero_pivot_program()
+    net = program.network
+    session = Session("zero_pivot")
+    state = network.State([100.0, -50.0], [1.0e6], [0.25], [0.0], [0], [0.0] * net.size)
+    configure(session, 0, program, state, 0)
+    enable(session, 0x1)
+    session.sync()
+    volts = [f32(120.0), f32(-80.0)] + [0] * 4
+    session.send(packets.voltage(0, 1, volts))
+    session.wait(100)
+    session.strobe(1)
+    session.drain()
+    session.read(packets.REG_FLAGS, 1, 0x150)
+    session.drain()
+    session.write(packets.REG_FLAGS, [0x4])
+    session.read(packets.REG_FLAGS, 1, 0x151)
+    read_history(session, 0)
+    session.drain()
+    if session.engine.flags != 0 or not session.step_results:
+        raise CaseError("zero pivot flag not cleared")
+    session.end()
+    return session
+
+
+@case
+def bad_packets():
+    """Bad packets, then a correct step.
+
+    Packets of an unknown type, NORTON and STATUS packets sent to the engine,
+    VOLTAGE packets of two wrong lengths and a STATUS_READ with a payload are
+    dropped with their payloads and counted; payload flits that look like
+    headers must not be decoded. A step afterwards uses only the good
+    VOLTAGE packet.
+    """
+    program = transformer_program()
+    net = program.network
+    session = Session("bad_packets")
+    configure(session, 0, program, transformer.phasor_state(net), 0)
+    enable(session, 0x1)
+    session.sync()
+    fake_read = packets.status_read(packets.REG_ID, 1, 0x77).header.encode()
+    fake_volt = packets.Header(packets.VOLTAGE, slot=0, length=3, tag=0x55).encode()
+    bad = [
+        packets.Packet(packets.Header(0, length=2), [fake_read, fake_read]),
+        packets.Packet(packets.Header(15, length=0)),
+        packets.Packet(packets.Header(packets.NORTON, slot=0, length=6, tag=9),
+                       [fake_volt, fake_read, 0, 0, 0, 0]),
+        packets.Packet(packets.Header(packets.STATUS, length=1, count=1), [fake_read]),
+        packets.Packet(packets.Header(packets.VOLTAGE, slot=0, length=2, tag=7), step_volts(5)[:2]),
+        packets.Packet(packets.Header(packets.VOLTAGE, slot=0, length=4, tag=8),
+                       [fake_read] + [v | v << 32 for v in step_volts(6)[:3]]),
+        packets.Packet(packets.Header(packets.STATUS_READ, length=1, count=1), [fake_read]),
+    ]
+    session.send_all(bad)
+    session.wait(200)
+    session.send(packets.voltage(0, 1, step_volts(0)))
+    session.wait(100)
+    session.strobe(1)
+    session.drain()
+    session.read(packets.REG_ERRORS, 1, 0x160)
+    expect_registers(session, 0)
+    session.drain()
+    session.end()
+    return session
+
+
+def hand_op(source, x=isa.SEL_ONE, y=isa.SEL_ZERO, bank_is_a=None, neg=0, dest=isa.DEST_NONE,
+            dsel=0, flag=isa.FLAG_NONE):
+    """One op; source is ('f', bank, word, half) or ('h', word, half)."""
+    if source[0] == "h":
+        fields = {"hist": 1, "addr": isa.hist_addr(source[1], source[2])}
+    else:
+        fields = {"bank": source[1], "addr": isa.fact_addr(source[2], source[3])}
+    if bank_is_a is None:
+        bank_is_a = 1 if (x, y) == (isa.SEL_ONE, isa.SEL_ZERO) else 0
+    return isa.Op(bank_is_a=bank_is_a, xsel=x, ysel=y, neg=neg, dest=dest, dsel=dsel, flag=flag, **fields)
+
+
+BCAST = isa.DEST_BCAST
+BANK = isa.DEST_BANK
+OTHER = isa.DEST_BANK_OTHER
+LREG = isa.DEST_LREG
+
+
+def b(entry):
+    return isa.SEL_BCAST0 + entry
+
+
+def hand_schedule():
+    """Words and issue times of the hand-made schedule of dependent_words.
+
+    Conductance words are read at 0, 2 and 9. Results are read 5 cycles
+    after their producers at 5 and 7 (registers and a lane register), 6
+    cycles after at 11 and 13 (registers and factor bank words), and the
+    reciprocals 13 and 14 cycles after their pivots at 13 and 16. The flux
+    captures at 18 and 20 restamp banks 0 and 1 at cycles 34 and 36, which
+    the bank writes of the words at 25 and 27 meet. Each result reaches one
+    of the six terminal captures.
+    """
+    capture = isa.FLAG_CAPTURE
+    words = [
+        (0, [hand_op(("f", 0, 28, 0), dest=BCAST, dsel=0),
+             hand_op(("f", 1, 28, 0), dest=BCAST, dsel=1),
+             hand_op(("f", 2, 0, 0), flag=isa.FLAG_PIVOT0),
+             hand_op(("h", 0, 0), dest=BCAST, dsel=2)]),
+        (2, [hand_op(("f", 0, 28, 1), dest=LREG, dsel=0),
+             hand_op(("f", 2, 1, 0), flag=isa.FLAG_PIVOT1),
+             hand_op(("h", 0, 1), dest=BCAST, dsel=3),
+             hand_op(("f", 3, 0, 0), dest=BCAST, dsel=4)]),
+        (5, [hand_op(("f", 0, 0, 0), b(0), b(2), dest=BCAST, dsel=5),
+             hand_op(("f", 1, 0, 0), b(1), isa.SEL_ONE, dest=OTHER),
+             None, None]),
+        (7, [hand_op(("f", 0, 2, 0), isa.SEL_LREG0, b(3), dest=BCAST, dsel=6),
+             None, None,
+             hand_op(("f", 3, 1, 0), b(4), b(4), dest=BANK)]),
+        (9, [None,
+             hand_op(("f", 1, 28, 1), dest=BCAST, dsel=10),
+             None, None]),
+        (11, [None,
+              hand_op(("f", 1, 0, 1), b(5), isa.SEL_TWO, dest=BCAST, dsel=7),
+              None, None]),
+        (13, [None, None, None,
+              hand_op(("f", 3, 1, 0), b(6), isa.SEL_RECIP0, dest=BCAST, dsel=8)]),
+        (16, [None, None,
+              hand_op(("f", 2, 0, 1), b(7), isa.SEL_RECIP1, neg=1, dest=BCAST, dsel=9),
+              None]),
+        (18, [hand_op(("h", 16, 1), b(2), isa.SEL_ONE, flag=capture), None, None, None]),
+        (20, [None, hand_op(("h", 18, 1), b(3), isa.SEL_ONE, flag=capture, dsel=1), None, None]),
+        (23, [hand_op(("f", 0, 3, 0), b(8), b(9), dest=BANK), None, None, None]),
+        (25, [hand_op(("f", 0, 2, 1), b(8), isa.SEL_ONE, dest=BANK),
+              hand_op(("f", 1, 2, 0), b(9), isa.SEL_TWO, dest=BANK), None, None]),
+        (27, [hand_op(("f", 0, 3, 1), b(5), isa.SEL_ONE, dest=BANK),
+              hand_op(("f", 1, 3, 0), b(7), b(6), neg=1, dest=BANK), None, None]),
+        (30, [hand_op(("f", 0, 2, 1), b(8), isa.SEL_ONE, flag=capture, dsel=0, dest=1), None, None, None]),
+        (32, [None, hand_op(("f", 1, 3, 0), b(6), isa.SEL_ONE, flag=capture, dsel=1, dest=1), None, None]),
+        (34, [hand_op(("f", 0, 3, 0), b(9), isa.SEL_ONE, flag=capture, dsel=2, dest=1), None, None, None]),
+        (36, [None, hand_op(("f", 1, 2, 0), b(10), isa.SEL_ONE, flag=capture, dsel=3, dest=1), None, None]),
+        (38, [hand_op(("f", 0, 3, 1), b(1), b(0), flag=capture, dsel=4, dest=1), None, None, None]),
+        (40, [None, None, None, hand_op(("f", 3, 1, 0), b(10), b(5), neg=1, flag=capture, dsel=5, dest=1)]),
+    ]
+    encoded = []
+    for index, (time, ops) in enumerate(words):
+        distance = words[index + 1][0] - time if index + 1 < len(words) else 0
+        encoded.append(isa.encode_word([op or isa.EMPTY for op in ops], distance))
+    return encoded, [time for time, _ in words]
+
+
+HAND_CONSTANTS = {
+    (0, 0): (1.5, 0.0), (1, 0): (-2.25, 0.0), (2, 0): (4.0, 0.75), (2, 1): (-0.625, 0.0),
+    (3, 0): (3.0, 0.0), (3, 1): (0.5, 0.0), (0, 2): (0.125, -1.0), (0, 3): (2.5, 7.0),
+    (1, 2): (-3.5, 0.0), (1, 3): (1.25, 0.0),
+}
+HAND_CURVES = [
+    [(-math.inf, 10.0, 0.5, 0.25), (10.0, math.inf, 2.0, -15.0)],
+    [(-math.inf, -4.0, 0.75, -1.0), (-4.0, math.inf, 0.125, 1.5)],
+]
+HAND_FLUX_TERMS = [8.0, -1.0]
+HAND_VOLTS = [3.0, -2.5, 1.0, 0.5, -0.25, 2.0]
+
+
+def hand_images(slot, base):
+    """Factor bank, history bank and curve words of the hand-made schedule."""
+    fact = {}
+    for bank in range(4):
+        for word in range(32):
+            fact[(bank, word)] = 0
+    for (bank, word), (low, high) in HAND_CONSTANTS.items():
+        fact[(bank, word)] = images.pack(f32(low), f32(high))
+    curve_bp = {}
+    seg_cond = {}
+    for branch, segments in enumerate(HAND_CURVES):
+        lower, upper, conductance, offset = segments[0]
+        fact[(branch % 4, 28 + branch // 4)] = images.pack(f32(conductance), f32(offset))
+        for number in range(8):
+            lower, upper, conductance, offset = segments[min(number, len(segments) - 1)]
+            index = 64 * slot + 8 * branch + number
+            curve_bp[index] = images.pack(f32(lower), f32(upper))
+            seg_cond[index] = images.pack(f32(conductance), f32(offset))
+    hist = [0] * 64
+    volts = [f32(volt) for volt in HAND_VOLTS]
+    for word in range(3):
+        hist[word] = images.pack(volts[2 * word], volts[2 * word + 1])
+        hist[3 + word] = hist[word]
+        hist[6 + word] = images.pack(fp32.ONE, fp32.ONE)
+    for branch, term in enumerate(HAND_FLUX_TERMS):
+        hist[16 + 2 * branch] = images.pack(0, f32(term))
+    config = base | 0x3 << 8 | 0x3F << 32
+    return fact, hist, curve_bp, seg_cond, config
+
+
+def write_hand_slot(session, slot, base, curves=True):
+    fact, hist, curve_bp, seg_cond, config = hand_images(slot, base)
+    for bank in range(4):
+        session.write(packets.fact_address(bank, 32 * slot), [fact[(bank, word)] for word in range(32)])
+    session.write(packets.hist_address(slot, 0), hist)
+    if curves:
+        start = 64 * slot
+        session.write(packets.CURVE_BP_BASE + start, [curve_bp.get(start + i, 0) for i in range(16)])
+        session.write(packets.SEG_COND_BASE + start, [seg_cond.get(start + i, 0) for i in range(16)])
+    session.write(packets.REG_SLOT_CONFIG + slot, [config])
+    session.write(packets.REG_SEGMENTS + slot, [0])
+
+
+HAND_BASE = 0
+TRANSFORMER_BASE = 32
+
+
+@case
+def dependent_words():
+    """A hand-made schedule at its least issue distances, alone and interleaved.
+
+    The schedule of slot 0 (see hand_schedule) runs two solves, since both
+    flux captures move their branch to segment 1 and restamp it. The step
+    runs once alone and once with slots 1 to 3 running the transformer
+    schedule at the same time, which stretches the distances; slot 0 starts
+    from the same state both times, so its two NORTON packets carry the same
+    values. With g = 1 each NORTON current is minus a captured result.
+    """
+    program = transformer_program()
+    net = program.network
+    session = Session("dependent_words")
+    words, _ = hand_schedule()
+    session.write(packets.sched_address(2 * HAND_BASE), images.schedule_halves(words))
+    write_hand_slot(session, 0, HAND_BASE)
+    states = workload_states(net)
+    for slot in range(1, 4):
+        configure(session, slot, program, states[slot], TRANSFORMER_BASE, schedule=slot == 1)
+    enable(session, 0x1)
+    session.sync()
+
+    # run alone
+    session.send(packets.voltage(0, 1, [f32(volt) for volt in HAND_VOLTS]))
+    session.wait(100)
+    session.strobe(1)
+    session.drain()
+    alone = session.step_results[-1]
+
+    # run again from the same state, with three other slots
+    write_hand_slot(session, 0, HAND_BASE, curves=False)
+    enable(session, 0xF)
+    session.sync()
+    session.send(packets.voltage(0, 2, [f32(volt) for volt in HAND_VOLTS]))
+    for slot in range(1, 4):
+        magnitude, angle = WORKLOAD_VOLTS[slot]
+        session.send(packets.voltage(slot, 2, step_volts(0, magnitude, angle)))
+    session.wait(100)
+    session.strobe(2)
+    session.drain()
+    together = [result for result in session.step_results if result.slot == 0][-1]
+    if alone.norton.payload != together.norton.payload or alone.solves != 2:
+        raise CaseError("slot 0 does not repeat its step")
+    session.read(packets.REG_SEGMENTS, 1, 0x170)
+    session.read(packets.REG_SOLVES, 2, 0x171)
+    read_history(session, 0)
+    session.drain()
+    session.end()
+    return session
+
+
+def main(argv=None):
+    """Write tests/cases/NAME.hex for every case, or compare with them."""
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", default=OUTPUT, help="folder for the case files")
+    parser.add_argument("--only", action="append", help="write only this case")
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files in the folder instead of writing them")
+    args = parser.parse_args(argv)
+    failed = 0
+    os.makedirs(args.out, exist_ok=True)
+    for function in CASES:
+        name = function.__name__
+        if args.only and name not in args.only:
+            continue
+        try:
+            session = function()
+        except CaseError as error:
+            print("FAIL %s: %s" % (name, error))
+            failed += 1
+            continue
+        text = session.text()
+        path = os.path.join(args.out, name + ".hex")
+        lines = text.count("\n") - 1
+        if args.check:
+            current = open(path).read() if os.path.exists(path) else None
+            status = "same" if current == text else "DIFFERS"
+            if current != text:
+                failed += 1
+            print("%-22s %6d lines  %s" % (name, lines, status))
+        else:
+            with open(path, "w") as handle:
+                handle.write(text)
+            print("%-22s %6d lines  %s" % (name, lines, describe(session)))
+    return 1 if failed else 0
+
+
+def describe(session):
+    solves = [result.solves for result in session.step_results]
+    if not solves:
+        return "no step"
+    return "%d steps, solves per step %s, last cycle %d" % (len(solves), ",".join(map(str, solves)), session.time)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,236 @@
+"""Test case files: format, freshness and what each case claims to cover."""
+
+import os
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, ROOT)
+
+from model import casegen, fp32, images, isa, make_cases, packets, params  # noqa: E402
+from model.engine import Engine  # noqa: E402
+
+CASE_FOLDER = os.path.join(ROOT, "tests", "cases")
+
+_sessions = {}
+
+
+def session_of(name):
+    if name not in _sessions:
+        _sessions[name] = getattr(make_cases, name)()
+    return _sessions[name]
+
+
+def test_every_case_file_is_current():
+    names = [function.__name__ for function in make_cases.CASES]
+    assert len(names) == 9
+    for name in names:
+        path = os.path.join(CASE_FOLDER, name + ".hex")
+        assert os.path.isfile(path), "missing %s; run model/make_cases.py" % path
+        with open(path) as handle:
+            assert handle.read() == session_of(name).text(), "%s is stale; run model/make_cases.py" % path
+        print("%s is current" % name)
+
+
+def test_case_format():
+    for function in make_cases.CASES:
+        path = os.path.join(CASE_FOLDER, function.__name__ + ".hex")
+        with open(path) as handle:
+            text = handle.read()
+        assert casegen.check_text(text) == [], function.__name__
+
+
+def test_format_check_fails_on_bad_files():
+    text = session_of("single_step").text()
+    lines = text.split("\n")
+    reply = next(number for number, line in enumerate(lines) if line.startswith("04"))
+    cases = {
+        "header": "\n".join(lines[1:]),
+        "command": text.replace("\n03", "\n09", 1),
+        "width": text.replace("\n03", "\n003", 1),
+        "cut packet": "\n".join(lines[:reply + 1] + lines[reply + 2:]),
+        "no end": "\n".join(lines[:-2]) + "\n",
+    }
+    for label, bad in cases.items():
+        assert casegen.check_text(bad), "check passed a file with a bad %s" % label
+
+
+def test_single_step_and_history():
+    session = session_of("single_step")
+    results = session.step_results
+    assert [result.solves for result in results] == [1]
+    assert session.engine.steps[0] == 1 and session.engine.flags == 0
+
+
+def test_saturation_solves_and_offset():
+    session = session_of("saturation")
+    results = session.step_results
+    assert [result.solves for result in results] == [2, 3, 4, 4]
+    assert [result.converged for result in results] == [True, True, True, False]
+    assert session.engine.nonconv[0] == 1
+
+    # the first step's knee crossing changes the offset, and the NORTON packet shows it
+    first = results[0]
+    old, new = first.traces[0].moves[0][1:]
+    curve = make_cases.transformer_program().network.saturable[0].curve
+    assert curve.segments[old].offset != curve.segments[new].offset
+
+    class KeepOffset(Engine):
+        def curve_search(self, slot, branch, flux):
+            word = self.fact[branch % 4][32 * slot + 28 + branch // 4]
+            move = Engine.curve_search(self, slot, branch, flux)
+            if move is not None:
+                physical = 32 * slot + 28 + branch // 4
+                rewritten = self.fact[branch % 4][physical]
+                self.fact[branch % 4][physical] = (rewritten & 0xFFFFFFFF) | (word & ~0xFFFFFFFF)
+            return move
+
+    program = make_cases.transformer_program()
+    state = make_cases.crossing_state(program.network, 0, make_cases.knee(curve, 4))
+    payloads = []
+    for engine in (Engine(), KeepOffset()):
+        images.load_engine(engine, images.build(program, state, 0, 0), 0, program.encoded())
+        engine.control = 1
+        engine.receive(packets.voltage(0, 1, make_cases.step_volts(0)))
+        engine.strobe()
+        result = engine.take_started()[0]
+        payloads.append((result.solves, result.norton.payload))
+    assert payloads[0] == (2, first.norton.payload)
+    assert payloads[1][1] != payloads[0][1]
+
+
+def test_workload():
+    session = session_of("workload")
+    results = session.step_results
+    assert len(results) == 4 * make_cases.WORKLOAD_STEPS
+    assert sorted({result.slot for result in results}) == [0, 1, 2, 3]
+    assert sum(result.solves > 1 for result in results) >= 3
+    for *_, strobe, arrival in session.norton_log:
+        assert arrival - strobe <= make_cases.STEP - 100
+    # step n + 1's VOLTAGE packets reach the engine while step n runs
+    print("solves per step: %s" % [result.solves for result in results])
+
+
+def test_late_and_early_counters():
+    engine = session_of("late_and_early").engine
+    assert (engine.steps[0], engine.late[0], engine.missed[0], engine.err_overrun) == (4, 2, 1, 1)
+
+
+def test_config_while_running():
+    session = session_of("config_while_running")
+    engine = session.engine
+    assert engine.err_dropped == 2
+    assert engine.hist[2][50] == 0x0123456789ABCDEF
+    last = [result for result in session.step_results if result.slot == 0][-1]
+    currents = [word >> 32 for word in last.norton.payload]
+    assert currents[3:] == [fp32.POS_ZERO] * 3 and all(currents[:3])
+    second = [result for result in session.step_results if result.slot == 0][-2]
+    assert all(word >> 32 for word in second.norton.payload)
+
+
+def test_zero_pivot_and_bad_packets():
+    zero = session_of("zero_pivot")
+    assert zero.step_results and zero.engine.flags == 0
+    bad = session_of("bad_packets")
+    assert bad.engine.err_bad == 7 and bad.engine.err_framing == 0
+    assert bad.step_results[0].tag == 1
+
+
+def issue_times(words):
+    times = []
+    time = 0
+    for word in words:
+        times.append(time)
+        time += isa.decode_word(word)[1]
+    return times
+
+
+def test_hand_schedule_distances():
+    """The hand-made schedule reads at exactly the distances it claims."""
+    words, claimed = make_cases.hand_schedule()
+    times = issue_times(words)
+    assert times == claimed
+    package = params.get()
+    writes = {}
+    bank_writes = []
+    pivots = {}
+    distances = set()
+    recip_distances = set()
+    word_gaps = {later - earlier for earlier, later in zip(times, times[1:])}
+    captures = []
+    for time, word in zip(times, words):
+        ops, _ = isa.decode_word(word)
+        for lane, op in enumerate(ops):
+            if op.empty:
+                continue
+            keys = []
+            for code in (op.xsel, op.ysel):
+                if code < 16:
+                    keys.append(("b", code))
+                elif code < 20:
+                    keys.append(("l", lane, code - 16))
+                elif code in (24, 25):
+                    recip_distances.add(time - pivots[code - 24])
+            if not op.hist:
+                keys.append(("f", op.bank, op.word, op.half))
+            for key in keys:
+                if key in writes:
+                    distances.add(time - writes[key])
+        for lane, op in enumerate(ops):
+            if op.empty:
+                continue
+            if op.flag in (isa.FLAG_PIVOT0, isa.FLAG_PIVOT1):
+                pivots[op.flag - 1] = time
+            if op.flag == isa.FLAG_CAPTURE:
+                captures.append((time, isa.capture_index(op)))
+                continue
+            if op.dest == isa.DEST_BCAST:
+                writes[("b", op.dsel)] = time
+            if op.dest == isa.DEST_LREG:
+                writes[("l", lane, op.dsel & 3)] = time
+            if op.dest in (isa.DEST_BANK, isa.DEST_BANK_OTHER):
+                half = op.half ^ 1 if op.dest == isa.DEST_BANK_OTHER else op.half
+                writes[("f", op.bank, op.word, half)] = time
+                bank_writes.append((op.bank, time + package["WRITE_STAGE"]))
+    assert min(distances) == package["DEPENDENT_DISTANCE"] and 6 in distances
+    assert recip_distances == {package["RECIP_DISTANCE"], package["RECIP_DISTANCE"] + 1}
+    assert package["MIN_DISTANCE"] in word_gaps
+    # the restamps of branches 0 and 1 meet lane writes to banks 0 and 1
+    restamp = package["WRITE_STAGE"] + package["RESTAMP_STAGE"]
+    flux_times = {index: time for time, index in captures if index < 2}
+    for branch in (0, 1):
+        due = flux_times[branch] + restamp
+        assert (branch, due) in bank_writes
+    assert len({index for _, index in captures if index >= 16}) == 6
+
+
+def test_dependent_words_repeats():
+    session = session_of("dependent_words")
+    slot0 = [result for result in session.step_results if result.slot == 0]
+    assert len(slot0) == 2 and slot0[0].norton.payload == slot0[1].norton.payload
+    assert slot0[0].solves == 2 and slot0[0].holds == 2
+
+
+def test_id_and_status_codes():
+    session = session_of("config_readback")
+    assert session.engine.err_dropped == 3
+    text = session.text()
+    identity = "%016x" % (0x58464D45 << 32 | 1 << 16 | 4 << 8 | 4)
+    assert identity in text
+    codes = []
+    pending = 0
+    for line in text.split("\n")[1:]:
+        if not line.startswith("04"):
+            continue
+        if pending:
+            pending -= 1
+            continue
+        header = packets.decode_header(int(line[8:], 16))
+        pending = header.length
+        codes.append(header.code)
+    assert codes.count(packets.CODE_BAD_COUNT) == 3
+    assert codes.count(packets.CODE_BAD_ADDRESS) >= 8
+
+
+if __name__ == "__main__":
+    from runner import run
+    sys.exit(run(globals()))
