@@ -154,7 +154,7 @@ module sched_seq
 
   assign strobe_edge = strobe_sample & ~strobe_last;
 
-  // choose among due slots, fewest words first, lowest slot among equals
+  // choose among due slots, fewest words plus the slot offset first, lowest slot among equals
   assign eligible = due & {SLOTS{~hold}};
 
   always_comb begin
@@ -181,13 +181,13 @@ module sched_seq
     end
   end
 
-  // Compare the word counts one cycle late to keep the compare off the
-  // address path. A slot that issued in the last cycle is not due, so its
+  // Compare the word counts, each offset by SLOT_STAGGER words a slot, one
+  // cycle late to keep the compare off the address path. A slot that issued in the last cycle is not due, so its
   // stale entries are never used.
   always_ff @(posedge clk) begin
     for (int first = 0; first < SLOTS; first++) begin
       for (int second = first + 1; second < SLOTS; second++) begin
-        ahead[first][second] <= (words[first] <= words[second]);
+        ahead[first][second] <= ({1'b0, words[first]} <= {1'b0, words[second]} + (COUNT_WIDTH + 1)'((second - first) * SLOT_STAGGER));
       end
     end
   end

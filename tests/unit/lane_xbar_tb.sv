@@ -677,10 +677,10 @@ module lane_xbar_tb
         end
       end
 
-      // the winner has the fewest words, then the lowest slot
+      // the winner has the fewest words plus its slot offset, then the lowest slot
       if (!hold) begin
         for (int slot = 0; slot < SLOTS; slot++) begin
-          if (due[slot] && (best < 0 || issued_words[slot] < issued_words[best])) begin
+          if (due[slot] && (best < 0 || issued_words[slot] + slot * SLOT_STAGGER < issued_words[best] + best * SLOT_STAGGER)) begin
             best = slot;
           end
         end

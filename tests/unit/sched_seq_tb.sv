@@ -298,7 +298,7 @@ module sched_seq_tb;
 
       if (!hold) begin
         for (int slot = 0; slot < SLOTS; slot++) begin
-          if (due[slot] && (best < 0 || issued_words[slot] < issued_words[best])) begin
+          if (due[slot] && (best < 0 || issued_words[slot] + slot * SLOT_STAGGER < issued_words[best] + best * SLOT_STAGGER)) begin
             best = slot;
           end
         end
