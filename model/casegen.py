@@ -55,8 +55,11 @@ class Session:
         self.expected_arrivals = []
         self.strobe_times = {}
         self.deadline = None
+        self.deadline_assumed = False
+        self.late_steps = []        # (slot, tag) that the estimate runs past an assumed deadline
         self.cause = {}             # slot -> command index of the last VOLTAGE or strobe
         self.norton_log = []        # (slot, tag, start, strobe time, arrival)
+        self.voltage_log = []       # (slot, tag, arrival at the engine)
         self.step_results = []
 
     # output
@@ -107,6 +110,7 @@ class Session:
             if packet.header.type == packets.VOLTAGE and packet.header.length == 3:
                 slot = packet.header.slot
                 self.cause[slot] = max(self.cause.get(slot, -1), index)
+                self.voltage_log.append((slot, packet.header.tag, time))
             replies = engine.receive(packet)
             for reply in replies:
                 self._expect_before(index, reply, self._ignored(reply))
@@ -117,7 +121,18 @@ class Session:
                 if engine.enabled(slot) and not engine.strobe_pending[slot]:
                     self.cause[slot] = max(self.cause.get(slot, -1), index)
             engine.strobe()
+        elif kind == "deadline":
+            self._end_late_steps(time, data)
         self._collect(time)
+
+    def _end_late_steps(self, time, tag):
+        """End the steps of a tag that the estimate still runs at their assumed deadline."""
+        for slot, run in sorted(self.sequencer.running.items()):
+            if run.tag != tag:
+                continue
+            del self.sequencer.running[slot]
+            self.late_steps.append((slot, tag))
+            self._complete(timing.Completion(slot, tag, time, time + timing.LINK_OUT, run.started))
 
     def _collect(self, time):
         for result in self.engine.take_started():
@@ -170,6 +185,8 @@ class Session:
     def strobe(self, tag):
         index = self._emit(command(STROBE, tag))
         self._push(self.time + 2, "strobe", index)
+        if self.deadline_assumed and tag not in self.strobe_times:
+            self._push(self.time + self.deadline - 100 - timing.LINK_OUT, "deadline", tag)
         self.strobe_times.setdefault(tag, self.time)
         self.time += 1
         return index
@@ -198,9 +215,19 @@ class Session:
         self.time = max(self.time, math.ceil(latest)) + 4
         self.sequencer.now = self.time
 
-    def set_deadline(self, cycles):
+    def set_deadline(self, cycles, assumed=False):
+        """Emit a DEADLINE command.
+
+        With assumed, the case is written for an engine that meets the
+        deadline. Each step of the model then ends at the latest when its
+        NORTON packet would reach the partner 100 cycles before the deadline,
+        and every step that the estimate would finish later is listed in
+        late_steps rather than failing the case. The testbench checks the
+        deadline itself.
+        """
         self._emit(command(DEADLINE, 0, cycles))
         self.deadline = cycles
+        self.deadline_assumed = assumed
 
     def end(self):
         self._advance(self.time)

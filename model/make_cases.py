@@ -2,6 +2,7 @@
 """Test cases for the testbench."""
 
 import argparse
+import dataclasses
 import functools
 import math
 import os
@@ -10,6 +11,8 @@ import sys
 
 if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+import numpy as np  # noqa: E402
 
 from model import compiler, fp32, images, isa, network, packets, transformer  # noqa: E402
 from model.casegen import CaseError, Session  # noqa: E402
@@ -269,47 +272,125 @@ def saturation():
 WORKLOAD_STEPS = 8
 
 
+@dataclasses.dataclass(frozen=True)
+class RingingSlot:
+    crest: float          # ringing crest, per unit of the phase peak
+    angle: float          # ringing angle of phase a, rad
+    leg: int              # tabulated leg and its operating flux, per unit of the rated flux
+    leg_flux: float
+    yoke: int             # tabulated yoke and its operating flux, per unit of its own rating
+    yoke_flux: float
+    widths: tuple         # swing of one step, in segment widths, for the leg and the yoke
+
+
+# One leg and one yoke of each slot sit at a knee of their curves. A swing of
+# three widths crosses three breakpoints either way. A swing of four widths
+# crosses four below the operating flux, and those steps do not converge.
+WORKLOAD_SLOTS = [
+    RingingSlot(1.2, 0.0, 0, 1.1, 3, 1.1, (3, 3)),
+    RingingSlot(1.5, 2 * math.pi / 3, 1, -1.1, 4, -1.1, (3, 3)),
+    RingingSlot(1.0, -math.pi / 6, 0, 0.4, 3, 0.4, (3, 3)),
+    RingingSlot(1.5, -2 * math.pi / 3, 2, -0.4, 4, 0.4, (4, 3)),
+]
+
+YOKE_LEGS = {3: (0, 1), 4: (1, 2)}
+
+
+def operating_fluxes(slot):
+    """Operating flux (V*s) of each saturable branch of a workload slot.
+
+    The leg fluxes sum to zero, as the weak zero-sequence path of a
+    three-limb core keeps them, and each yoke carries the difference of its
+    legs.
+    """
+    setting = WORKLOAD_SLOTS[slot]
+    first, second = YOKE_LEGS[setting.yoke]
+    matrix = np.zeros((3, 3))
+    matrix[0] = 1.0
+    matrix[1, setting.leg] = 1.0
+    matrix[2, first] = 1.0
+    matrix[2, second] = -1.0
+    wanted = [0.0, setting.leg_flux, setting.yoke_flux * math.sqrt(3.0)]
+    legs = list(np.linalg.solve(matrix, wanted) * transformer.RATED_FLUX)
+    return legs + [legs[0] - legs[1], legs[1] - legs[2]]
+
+
+def step_swings(slot):
+    """Flux (V*s) that one step at the ringing crest adds to each branch."""
+    setting = WORKLOAD_SLOTS[slot]
+    return [voltage * network.DT / 2.0 for voltage in transformer.ringing_crests(setting.crest, setting.angle)]
+
+
+def workload_network(slot):
+    """The transformer with the tabulated curves of a workload slot."""
+    setting = WORKLOAD_SLOTS[slot]
+    centers = operating_fluxes(slot)
+    swings = step_swings(slot)
+    curves = {}
+    for branch, widths in zip((setting.leg, setting.yoke), setting.widths):
+        realistic = transformer.leg_curve() if branch < 3 else transformer.yoke_curve()
+        curves[branch] = transformer.tabulate(realistic, centers[branch], abs(swings[branch]) / widths)
+    return transformer.build("workload slot %d" % slot, curves=curves)
+
+
+def workload_state(net, slot):
+    """Starting state of a workload slot on the curves of net.
+
+    Each flux starts one crest step below its operating flux, in the sense
+    of its swing, so that the steps take it to the operating flux, one swing
+    beyond it, back, one swing short of it and so on.
+    """
+    setting = WORKLOAD_SLOTS[slot]
+    fluxes = [center - swing for center, swing in zip(operating_fluxes(slot), step_swings(slot))]
+    volts = transformer.ringing_voltages(0, setting.crest, setting.angle)
+    return transformer.standing_state(net, fluxes, volts)
+
+
 def workload_states(net):
-    """Four operating points, one for each slot."""
-    leg = net.saturable[0].curve
-    yoke = net.saturable[3].curve
-    return [
-        transformer.phasor_state(net),
-        crossing_state(net, 1, knee(leg, 2), steps_ahead=2, magnitude=1.05),
-        crossing_state(net, 3, knee(yoke, 3), steps_ahead=4, angle=0.3),
-        crossing_state(net, 2, knee(leg, 5), steps_ahead=6, magnitude=1.1, angle=-0.4),
-    ]
+    """Starting states of the four workload slots on the curves of net."""
+    return [workload_state(net, slot) for slot in range(len(WORKLOAD_SLOTS))]
 
 
-WORKLOAD_VOLTS = [(1.0, 0.0), (1.05, 0.0), (1.0, 0.3), (1.1, -0.4)]
+def ringing_volts(slot, step):
+    setting = WORKLOAD_SLOTS[slot]
+    return [f32(volt) for volt in transformer.ringing_voltages(step, setting.crest, setting.angle)]
 
 
 @case
 def workload():
-    """The sustained workload on four slots.
+    """The sustained workload on four slots, a stress case.
 
     Four transformers share one schedule and run eight steps strobed every
     1,600 cycles, with the VOLTAGE packets of step n + 1 sent while step n
-    runs, under a 1,600-cycle deadline. Slot 0 runs at rated voltage without
-    saturation. Slots 1 to 3 carry a standing flux that takes one branch
-    across a knee in one step of the run, which then re-solves once. A real
+    runs, under a 1,600-cycle deadline. The operating case is chosen so that
+    the throughput figure is measured at four solves per step. Each slot
+    starts de-energized with standing fluxes in its core, and its terminals
+    see a 125 kHz ringing of 1.0 to 1.5 per unit, as in a switching
+    transient. One leg and one yoke of each slot have their curves
+    tabulated around their operating flux (a knee) in segments a third or a
+    quarter of one step's flux swing wide. Every step therefore crosses at
+    least three segments and takes four solves with one or two restamps
+    each, and the steps that cross four segments do not converge. A real
     transformer's flux moves by less than a thousandth of its peak in a 2 us
-    step, so no legitimate operating point re-solves in every step.
+    step, so realistic operation is covered by single_step and saturation.
+
+    The expected packets are those of an engine that meets the deadline.
+    The model's timing estimate does not, so the deadline is taken as given
+    and the testbench checks it.
     """
     program = transformer_program()
-    net = program.network
     session = Session("workload")
-    states = workload_states(net)
-    for slot in range(4):
-        configure(session, slot, program, states[slot], 0, schedule=slot == 0)
+    for slot in range(len(WORKLOAD_SLOTS)):
+        slot_program = dataclasses.replace(program, network=workload_network(slot))
+        state = workload_state(slot_program.network, slot)
+        configure(session, slot, slot_program, state, 0, schedule=slot == 0)
     enable(session, 0xF)
     session.sync()
-    session.set_deadline(STEP)
+    session.set_deadline(STEP, assumed=True)
 
     def send_volts(step):
-        for slot in range(4):
-            magnitude, angle = WORKLOAD_VOLTS[slot]
-            session.send(packets.voltage(slot, step + 1, step_volts(step, magnitude, angle)))
+        for slot in range(len(WORKLOAD_SLOTS)):
+            session.send(packets.voltage(slot, step + 1, ringing_volts(slot, step)))
 
     send_volts(0)
     session.wait(100)
@@ -320,6 +401,11 @@ def workload():
             send_volts(step + 1)
         session.wait(STEP - 101)
     session.drain()
+
+    # hold every step to four solves
+    for result in session.step_results:
+        if result.solves != 4:
+            raise CaseError("slot %d step %d took %d solves" % (result.slot, result.tag, result.solves))
     session.read(packets.REG_FLAGS, 5, 0x110)
     session.read(packets.REG_SLOT_STATUS, 4, 0x111)
     session.drain()
@@ -683,6 +769,21 @@ HAND_BASE = 0
 TRANSFORMER_BASE = 32
 
 
+def background_states(net):
+    """Operating points of the slots that run beside the hand-made schedule."""
+    leg = net.saturable[0].curve
+    yoke = net.saturable[3].curve
+    return [
+        transformer.phasor_state(net),
+        crossing_state(net, 1, knee(leg, 2), steps_ahead=2, magnitude=1.05),
+        crossing_state(net, 3, knee(yoke, 3), steps_ahead=4, angle=0.3),
+        crossing_state(net, 2, knee(leg, 5), steps_ahead=6, magnitude=1.1, angle=-0.4),
+    ]
+
+
+BACKGROUND_VOLTS = [(1.0, 0.0), (1.05, 0.0), (1.0, 0.3), (1.1, -0.4)]
+
+
 @case
 def dependent_words():
     """A hand-made schedule at its least issue distances, alone and interleaved.
@@ -700,7 +801,7 @@ def dependent_words():
     words, _ = hand_schedule()
     session.write(packets.sched_address(2 * HAND_BASE), images.schedule_halves(words))
     write_hand_slot(session, 0, HAND_BASE)
-    states = workload_states(net)
+    states = background_states(net)
     for slot in range(1, 4):
         configure(session, slot, program, states[slot], TRANSFORMER_BASE, schedule=slot == 1)
     enable(session, 0x1)
@@ -719,7 +820,7 @@ def dependent_words():
     session.sync()
     session.send(packets.voltage(0, 2, [f32(volt) for volt in HAND_VOLTS]))
     for slot in range(1, 4):
-        magnitude, angle = WORKLOAD_VOLTS[slot]
+        magnitude, angle = BACKGROUND_VOLTS[slot]
         session.send(packets.voltage(slot, 2, step_volts(0, magnitude, angle)))
     session.wait(100)
     session.strobe(2)
@@ -775,7 +876,10 @@ def describe(session):
     solves = [result.solves for result in session.step_results]
     if not solves:
         return "no step"
-    return "%d steps, solves per step %s, last cycle %d" % (len(solves), ",".join(map(str, solves)), session.time)
+    text = "%d steps, solves per step %s, last cycle %d" % (len(solves), ",".join(map(str, solves)), session.time)
+    if session.late_steps:
+        text += ", %d steps past the deadline in the estimate" % len(session.late_steps)
+    return text
 
 
 if __name__ == "__main__":

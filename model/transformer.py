@@ -5,7 +5,8 @@ import math
 
 import numpy as np
 
-from .network import Conductance, Curve, LinearBranch, Network, SaturableBranch, State, Terminal
+from .network import (DT, Conductance, Curve, LinearBranch, Network, SaturableBranch, State, Terminal,
+                      inject, stamp)
 
 RATED_MVA = 250.0
 RATED_KV = 230.0
@@ -27,6 +28,7 @@ LEG_SLOPES = (150.0, 400.0, 12.0, 0.25)
 YOKE_SLOPES = (600.0, 1500.0, 40.0, 1.0)
 
 PHASES = "abc"
+RINGING = (1.0, 0.0, -1.0, 0.0)
 
 
 def leg_curve(scale=1.0):
@@ -39,7 +41,7 @@ def yoke_curve(scale=1.0):
     return Curve.from_slopes(knees, YOKE_SLOPES)
 
 
-def build(name="transformer", leg_scale=1.0, yoke_scale=1.0):
+def build(name="transformer", leg_scale=1.0, yoke_scale=1.0, curves=None):
     """Return the 16-node network; the scales stretch the curves' flux axis.
 
     The model is a 250 MVA, 230 kV/69 kV, 60 Hz three-phase, two-winding,
@@ -78,7 +80,9 @@ def build(name="transformer", leg_scale=1.0, yoke_scale=1.0):
     of two leg fluxes, so the yoke curve has the same knees at sqrt(3) times
     the flux, with slopes of 600 H, 1500 H, 40 H and 1.0 H. Both curves have
     seven segments, so segment 7 of the curve memories is never reached and
-    repeats segment 6.
+    repeats segment 6. curves maps saturable branches (0 to 4, legs a to c
+    and then the yokes) to curves that replace their own. The rest of the
+    network, and with it the schedule, stays the same.
 
     The values are typical of large power transformers as given in
     "Transformer Modeling for Low- and Mid-Frequency Transients - A Review",
@@ -127,6 +131,8 @@ def build(name="transformer", leg_scale=1.0, yoke_scale=1.0):
                  for phase in PHASES]
     saturable.append(SaturableBranch("yoke_ab", index["ca"], index["cb"], yoke_curve(yoke_scale)))
     saturable.append(SaturableBranch("yoke_bc", index["cb"], index["cc"], yoke_curve(yoke_scale)))
+    for branch, curve in (curves or {}).items():
+        saturable[branch].curve = curve
 
     network = Network(name, nodes, terminals, conductances, linear, saturable)
     network.validate()
@@ -208,3 +214,93 @@ def phasor_state(network, magnitude=1.0, angle=0.0, flux_offsets=None):
     volts = [at(phasor, 0.0) for phasor in phasors]
     node_values = [at(value, before) for value in nodes]
     return State(volts, flux_terms, linear_sources, linear_currents, segments, node_values)
+
+
+def ringing_voltages(step, magnitude=1.0, angle=0.0):
+    """HV and LV phase voltages (V) of a balanced ringing at 125 kHz.
+
+    The ringing has a quarter of the step rate and starts at its crest, so
+    the steps see the crest, zero, minus the crest and zero in turn. With
+    the trapezoidal rule each step then moves a flux by the crest voltage
+    times dt/2, alternately up twice and down twice. A ringing at half the
+    step rate would move no flux at all.
+    """
+    crest = RINGING[step % len(RINGING)]
+    volts = []
+    for phase in range(3):
+        shift = angle - 2 * math.pi * phase / 3
+        volts.append(crest * magnitude * PHASE_PEAK * math.cos(shift))
+    return volts + volts
+
+
+def ringing_crests(magnitude=1.0, angle=0.0):
+    """Voltage (V) of each saturable branch at the crest of the ringing.
+
+    The core branches draw far less current than the leakage paths pass, so
+    each leg sees its phase voltage and each yoke the difference of its two
+    legs.
+    """
+    legs = ringing_voltages(0, magnitude, angle)[:3]
+    return legs + [legs[0] - legs[1], legs[1] - legs[2]]
+
+
+def current_at(curve, flux):
+    """Current (A) of a curve at a flux in V*s."""
+    scaled = flux * 2.0 / DT
+    segment = curve.segments[curve.segment_of(scaled)]
+    return segment.conductance * scaled + segment.offset
+
+
+def tabulate(curve, center, width):
+    """Sample a curve at seven breakpoints width apart around center (V*s).
+
+    The breakpoints run from 3.5 widths below the center to 2.5 widths above
+    it, so the center lies in the middle of segment 4 of the eight segments.
+    Segments that contain a knee of the curve take the chord across it.
+    """
+    fluxes = [center + (index - 3.5) * width for index in range(7)]
+    return Curve.from_points(fluxes, [current_at(curve, flux) for flux in fluxes])
+
+
+def standing_state(network, fluxes, volts):
+    """State of a de-energized transformer whose core holds standing fluxes.
+
+    fluxes gives each saturable branch a flux in V*s, as remanence or a DC
+    bias leaves it. Its magnetizing current, taken from the branch's curve,
+    circulates through the windings and terminal leads with every inductor
+    at zero voltage, which this DC solution finds. volts are the terminal
+    voltages of step 0.
+    """
+    size = network.size
+    inductors = len(network.linear)
+    matrix = np.zeros((size + inductors, size + inductors))
+    rhs = np.zeros(size + inductors)
+
+    # stamp the leads, resistors and magnetizing currents
+    for terminal in network.terminals:
+        matrix[terminal.node, terminal.node] += terminal.conductance
+    for element in network.conductances:
+        stamp(matrix, element.p, element.q, element.conductance)
+    for element, flux in zip(network.saturable, fluxes):
+        inject(rhs, element.p, element.q, current_at(element.curve, flux))
+
+    # hold every inductor at zero voltage
+    for index, element in enumerate(network.linear):
+        row = size + index
+        matrix[element.p, row] += 1.0
+        matrix[row, element.p] = 1.0
+        if element.q is not None:
+            matrix[element.q, row] -= 1.0
+            matrix[row, element.q] = -1.0
+    solution = np.linalg.solve(matrix, rhs)
+    nodes = [float(value) for value in solution[:size]]
+    linear_currents = [float(value) for value in solution[size:]]
+
+    scale = 2.0 / network.dt
+    flux_terms = []
+    segments = []
+    for element, flux in zip(network.saturable, fluxes):
+        voltage = nodes[element.p] - (nodes[element.q] if element.q is not None else 0.0)
+        flux_terms.append(flux * scale + voltage)
+        segments.append(element.curve.segment_of(flux * scale))
+    return State(list(volts), flux_terms, list(linear_currents), linear_currents, segments, nodes)

@@ -1,12 +1,15 @@
 """Test case files: format, freshness and what each case claims to cover."""
 
+import dataclasses
+import math
 import os
 import sys
+import types
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, ROOT)
 
-from model import casegen, fp32, images, isa, make_cases, packets, params  # noqa: E402
+from model import casegen, compiler, fp32, images, isa, make_cases, packets, params, timing  # noqa: E402
 from model.engine import Engine  # noqa: E402
 
 CASE_FOLDER = os.path.join(ROOT, "tests", "cases")
@@ -98,16 +101,103 @@ def test_saturation_solves_and_offset():
     assert payloads[1][1] != payloads[0][1]
 
 
+def workload_problems(session):
+    """Problems of a workload session, such as a step without four solves or a packet outside its step."""
+    problems = []
+    slots = len(make_cases.WORKLOAD_SLOTS)
+    steps = make_cases.WORKLOAD_STEPS
+    tags = list(range(1, steps + 1))
+    results = {(result.slot, result.tag): result for result in session.step_results}
+    if sorted(results) != [(slot, tag) for slot in range(slots) for tag in tags]:
+        problems.append("steps run: %s" % sorted(results))
+
+    # count the solves and where the segments move
+    for (slot, tag), result in sorted(results.items()):
+        setting = make_cases.WORKLOAD_SLOTS[slot]
+        if result.solves != 4:
+            problems.append("slot %d step %d took %d solves" % (slot, tag, result.solves))
+        if not all(trace.moves for trace in result.traces[:3]):
+            problems.append("slot %d step %d crossed fewer than three segments" % (slot, tag))
+        moves = [move[0] for trace in result.traces for move in trace.moves]
+        counts = [moves.count(branch) for branch in (setting.leg, setting.yoke)]
+        if len(moves) != sum(counts) or min(counts) < 3:
+            problems.append("slot %d step %d moved branches %s" % (slot, tag, moves))
+
+    # check the strobes, deadline and NORTON packets
+    strobes = [session.strobe_times.get(tag) for tag in tags]
+    if None in strobes or any(later - earlier != make_cases.STEP for earlier, later in zip(strobes, strobes[1:])):
+        problems.append("strobes at %s" % strobes)
+    if session.deadline != make_cases.STEP:
+        problems.append("deadline %s" % session.deadline)
+    nortons = sorted((slot, tag) for slot, tag, *_ in session.norton_log)
+    if nortons != sorted(results):
+        problems.append("NORTON packets for %s" % nortons)
+    for slot, tag, _, strobe, arrival in session.norton_log:
+        if strobe is None or arrival - strobe > make_cases.STEP - 100:
+            problems.append("slot %d step %d NORTON at %s after its strobe" % (slot, tag, strobe and arrival - strobe))
+
+    # send each step's VOLTAGE packets while the step before runs
+    arrivals = {(slot, tag): time for slot, tag, time in session.voltage_log}
+    ends = {(slot, tag): arrival - timing.LINK_OUT for slot, tag, _, _, arrival in session.norton_log}
+    starts = {(slot, tag): start for slot, tag, start, _, _ in session.norton_log}
+    for slot in range(slots):
+        for tag in tags[1:]:
+            arrival = arrivals.get((slot, tag))
+            before = (slot, tag - 1)
+            if arrival is None or not starts.get(before, math.inf) < arrival < ends.get(before, -math.inf):
+                problems.append("slot %d step %d VOLTAGE at %s, outside step %d" % (slot, tag, arrival, tag - 1))
+    return problems
+
+
 def test_workload():
     session = session_of("workload")
-    results = session.step_results
-    assert len(results) == 4 * make_cases.WORKLOAD_STEPS
-    assert sorted({result.slot for result in results}) == [0, 1, 2, 3]
-    assert sum(result.solves > 1 for result in results) >= 3
-    for *_, strobe, arrival in session.norton_log:
-        assert arrival - strobe <= make_cases.STEP - 100
-    # step n + 1's VOLTAGE packets reach the engine while step n runs
-    print("solves per step: %s" % [result.solves for result in results])
+    problems = workload_problems(session)
+    assert problems == [], problems
+    for slot in range(len(make_cases.WORKLOAD_SLOTS)):
+        results = [result for result in session.step_results if result.slot == slot]
+        print("slot %d: solves per step %s, not converged %d, holds %d"
+              % (slot, [result.solves for result in results], session.engine.nonconv[slot],
+                 sum(result.holds for result in results)))
+    print("estimate past the deadline in %d of %d steps" % (len(session.late_steps), len(session.step_results)))
+
+
+def test_workload_check_fails_on_bad_sessions():
+    session = session_of("workload")
+    short = dataclasses.replace(session.step_results[5], solves=3, traces=session.step_results[5].traces[:3])
+    late = list(session.norton_log)
+    late[2] = late[2][:4] + (late[2][3] + make_cases.STEP,)
+    strobes = dict(session.strobe_times)
+    strobes[4] += 1
+    bad = {
+        "three solves": {"step_results": session.step_results[:5] + [short] + session.step_results[6:]},
+        "missing step": {"step_results": session.step_results[1:]},
+        "late NORTON": {"norton_log": late},
+        "late VOLTAGE": {"voltage_log": [(slot, tag, time + 2 * make_cases.STEP)
+                                         for slot, tag, time in session.voltage_log]},
+        "strobe spacing": {"strobe_times": strobes},
+    }
+    for label, change in bad.items():
+        fields = dict(vars(session), **change)
+        assert workload_problems(types.SimpleNamespace(**fields)), "check passed a workload with a %s" % label
+        print("workload check catches a %s" % label)
+
+
+def test_workload_keeps_the_schedule():
+    """The slots share the compiled transformer schedule and differ only in two curves."""
+    session = session_of("workload")
+    program = make_cases.transformer_program()
+    words = program.encoded()
+    assert session.engine.sched[:len(words)] == words
+    assert all(config & 0xFF == 0 for config in session.engine.slot_config)
+    plain = program.network
+    for slot, setting in enumerate(make_cases.WORKLOAD_SLOTS):
+        net = make_cases.workload_network(slot)
+        assert net.nodes == plain.nodes and net.terminals == plain.terminals
+        assert net.conductances == plain.conductances and net.linear == plain.linear
+        changed = [branch for branch, (ours, theirs) in enumerate(zip(net.saturable, plain.saturable))
+                   if ours.curve != theirs.curve]
+        assert changed == sorted((setting.leg, setting.yoke)), slot
+    assert compiler.compile_network(make_cases.workload_network(3)).encoded() == words
 
 
 def test_late_and_early_counters():
