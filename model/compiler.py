@@ -4,7 +4,7 @@ import heapq
 import random
 from dataclasses import dataclass, field
 
-from . import isa, params as params_module
+from . import isa, params as params_module, timing
 
 WORK = 1
 CONST = 0
@@ -92,7 +92,10 @@ class Program:
     @property
     def dependency_path(self):
         """Longest latency chain of the ops, without resource limits."""
-        return max(op.priority for op in self.ops) + self.params["END_WAIT"]
+        path = {}
+        for op in sorted(self.ops, key=lambda candidate: -candidate.rank):
+            path[op] = max((successor.preds[op] + path[successor] for successor in op.succs), default=0)
+        return max(path.values()) + self.params["END_WAIT"]
 
     @property
     def span(self):
@@ -175,7 +178,13 @@ def _select(operand):
 # ordering
 
 def eliminate(network, variant=0):
-    """Minimum-degree order; return (order, later neighbours with fill)."""
+    """Minimum-degree order; return (order, later neighbours with fill).
+
+    Bit 0 of variant breaks ties by the higher node number rather than the
+    lower. Bit 1 breaks ties of degree first by the height that the node's
+    subtree of the elimination tree has reached, so that the tree stays
+    shallow.
+    """
     size = network.size
     adjacency = {node: set() for node in range(size)}
     for p, q in network.edges():
@@ -185,11 +194,13 @@ def eliminate(network, variant=0):
     remaining = set(range(size))
     order = []
     neighbors = {}
+    height = {node: 1 for node in range(size)}
     while remaining:
         def key(node):
             degree = len(adjacency[node] & remaining)
             tie = node if variant % 2 == 0 else -node
-            return (degree, tie)
+            depth = height[node] if variant & 2 else 0
+            return (degree, depth, tie)
         node = min(remaining, key=key)
         later = adjacency[node] & remaining
         later.discard(node)
@@ -200,10 +211,70 @@ def eliminate(network, variant=0):
         neighbors[node] = sorted(later)
         order.append(node)
         remaining.discard(node)
+        for other in later:
+            height[other] = max(height[other], height[node] + 1)
     position = {node: index for index, node in enumerate(order)}
     for node in neighbors:
         neighbors[node].sort(key=lambda other: position[other])
     return order, neighbors
+
+
+def fill(network, order):
+    """Later neighbours of each node, with fill, when the nodes go in order."""
+    adjacency = {node: set() for node in range(network.size)}
+    for p, q in network.edges():
+        if q is not None:
+            adjacency[p].add(q)
+            adjacency[q].add(p)
+    position = {node: index for index, node in enumerate(order)}
+    neighbors = {}
+    for node in order:
+        later = {other for other in adjacency[node] if position[other] > position[node]}
+        for a in later:
+            adjacency[a] |= later - {a}
+        neighbors[node] = sorted(later, key=lambda other: position[other])
+    return neighbors
+
+
+def pivot_order(order, neighbors, params):
+    """Reorder the elimination so that the two reciprocals stay busy.
+
+    Each pivot holds one reciprocal until its readers issue, RECIP_DISTANCE
+    cycles later, and a node's pivot follows the pivot of every node that
+    updates its diagonal by about RECIP_DISTANCE + DEPENDENT_DISTANCE. The
+    pivots are list-scheduled on the two reciprocals under these two rules,
+    the one with the longest chain of later pivots first, and the nodes are
+    eliminated in that order, which keeps the fill.
+    """
+    recip = params["RECIP_DISTANCE"]
+    lag = recip + params["DEPENDENT_DISTANCE"]
+    position = {node: index for index, node in enumerate(order)}
+    chain = {}
+    for node in reversed(order):
+        chain[node] = max((lag + chain[other] for other in neighbors[node]), default=0)
+    updaters = {node: [] for node in order}
+    for node in order:
+        for other in neighbors[node]:
+            updaters[other].append(node)
+    placed = {}
+    free = [0, 0]
+    last = -params["MIN_DISTANCE"]
+    sequence = []
+    while len(sequence) < len(order):
+        buffer = 0 if free[0] <= free[1] else 1
+        start = max(free[buffer], last + params["MIN_DISTANCE"])
+        candidates = []
+        for node in order:
+            if node in placed or any(other not in placed for other in updaters[node]):
+                continue
+            ready = max((placed[other] + lag for other in updaters[node]), default=0)
+            candidates.append((max(ready, start), -chain[node], position[node], node))
+        time, _, _, node = min(candidates)
+        placed[node] = time
+        free[buffer] = time + recip
+        last = time
+        sequence.append(node)
+    return sequence, placed
 
 
 def tree_height(order, neighbors):
@@ -511,8 +582,15 @@ class _Builder:
 
 # bank assignment
 
-def assign_banks(cells, params, saturable_count, variant=0):
-    """Place each cell in a factor bank word; return the word of the 1.0 constants."""
+def assign_banks(cells, params, saturable_count, rotation=0, ops=()):
+    """Place each cell in a factor bank word; return the word of the 1.0 constants.
+
+    Ops that become ready together should read different banks, so that
+    they can share a word: the readers of one reciprocal above all, then the
+    successors of any one op. Each cell, in the order of first use, goes to
+    the bank where it meets the fewest such partners already placed, then to
+    the bank with the most free words, starting the count from bank rotation.
+    """
     slot_words = params["SLOT_WORDS"]
     cond_word = params["COND_WORD"]
     reserved = {bank: set() for bank in range(4)}
@@ -530,15 +608,31 @@ def assign_banks(cells, params, saturable_count, variant=0):
                                                         cell.name))
     if sum(len(words) for words in free.values()) < len(ordered):
         raise CompileError("%d entries do not fit the factor banks" % len(ordered))
-    bank = variant % 4
+
+    # weigh the pairs of cells that should sit in different banks
+    partners = {cell: {} for cell in ordered}
+
+    def group(members, weight):
+        members = [member for member in set(members) if member in partners]
+        for first in members:
+            for second in members:
+                if first is not second:
+                    partners[first][second] = partners[first].get(second, 0) + weight
+
+    for op in ops:
+        group([successor.source[1] for successor in op.succs if successor.source[0] == "cell"], 1)
+        if op.flag is not None and op.flag[0] == "pivot":
+            group([reader.source[1] for reader in op.flag[1].readers if reader.source[0] == "cell"], 8)
+
+    rotation %= 4
     for cell in ordered:
-        for _ in range(4):
-            if free[bank]:
-                break
-            bank = (bank + 1) % 4
+        def cost(bank):
+            meets = sum(weight for other, weight in partners[cell].items() if other.bank == bank)
+            return (meets, -len(free[bank]), (bank - rotation) % 4)
+        bank = min((bank for bank in range(4) if free[bank]), key=cost)
         cell.bank = bank
         cell.word = free[bank].pop(0)
-        bank = (bank + 1) % 4
+        rotation = (bank + 1) % 4
     return one_word
 
 
@@ -566,31 +660,73 @@ def _rank(ops):
         raise CompileError("the op graph has a cycle")
 
 
-def _priorities(ops):
-    """Longest latency path from each op to the end of the schedule."""
-    for op in sorted(ops, key=lambda candidate: -candidate.rank):
-        best = 0
-        for successor in op.succs:
-            latency = successor.preds[op]
-            best = max(best, latency + successor.priority)
-        op.priority = best
+def _priorities(ops, extra=()):
+    """Longest latency path from each op to the end of the schedule.
+
+    extra holds (before, after, latency) edges that count for the priority
+    only, such as the order in which the pivots share the reciprocals.
+    """
+    later = {op: [(successor, successor.preds[op]) for successor in op.succs] for op in ops}
+    for before, after, latency in extra:
+        later[before].append((after, latency))
+    waiting = {op: len(later[op]) for op in ops}
+    earlier = {op: [] for op in ops}
+    for op in ops:
+        for successor, latency in later[op]:
+            earlier[successor].append(op)
+    stack = [op for op in ops if waiting[op] == 0]
+    done = 0
+    while stack:
+        op = stack.pop()
+        op.priority = max((latency + successor.priority for successor, latency in later[op]), default=0)
+        done += 1
+        for predecessor in earlier[op]:
+            waiting[predecessor] -= 1
+            if waiting[predecessor] == 0:
+                stack.append(predecessor)
+    if done != len(ops):
+        raise CompileError("the priority edges form a cycle")
 
 
-def schedule(ops, params, target, seed=None, in_order=False, lanes=isa.LANES):
+def schedule(ops, params, target, seed=None, in_order=False, lanes=isa.LANES, extra=()):
     """Place ops into words; return (rows, times).
 
-    A word issues only when it is full or when one of its ops has no slack
-    left against target, the issue time by which the last word should go.
-    A seed adds a small jitter to the priorities. In order, an op issues only
-    after every op of a lower rank, which never runs out of registers when
-    the ops in rank order do not, but packs words poorly.
+    Every cycle at least MIN_DISTANCE after the last word, the ready ops are
+    taken in priority order, each into the word if it keeps the rules of the
+    word, finds a destination register and, for a pivot, a free reciprocal.
+    The lanes are matched to the ops only once the word is complete, so that
+    an op bound to the lane of its lane register still finds it. The word
+    issues when one of its ops has no slack left against target, the issue
+    time by which the last word should go, or when it is full. A pivot can
+    take a reciprocal whose last readers go into the same word, because
+    they still read the old value. A seed adds a small jitter to the
+    priorities. In order, an op issues only after every op of a lower rank,
+    which never runs out of registers when the ops in rank order do not, but
+    packs words poorly.
     """
     min_distance = params["MIN_DISTANCE"]
-    _priorities(ops)
-    remaining = set(ops)
-    bcast_free = [0] * params["BROADCASTS"]
+    _priorities(ops, extra)
+    if in_order:
+        ordered = sorted(ops, key=lambda op: op.rank)
+    elif seed is None:
+        ordered = sorted(ops, key=lambda op: (-op.priority, op.index))
+    else:
+        generator = random.Random(seed)
+        jitter = {op: generator.random() for op in ops}
+        ordered = sorted(ops, key=lambda op: (-op.priority - 3 * jitter[op], op.index))
+    place = {op: number for number, op in enumerate(ordered)}
+
+    # ops whose predecessors are all placed, in priority order, with the cycle from which they may go
+    unplaced = {op: len(op.preds) for op in ops}
+    earliest = {}
+    candidates = [op for op in ordered if not op.preds]
+    for op in candidates:
+        earliest[op] = 0
+    ranks = [op.rank for op in ops]
+    heapq.heapify(ranks)
+    placed_ranks = set()
+
     bcast_owner = [None] * params["BROADCASTS"]
-    lane_free = [[0] * params["LANE_REGS"] for _ in range(lanes)]
     lane_owner = [[None] * params["LANE_REGS"] for _ in range(lanes)]
     buffer_owner = [None, None]
     buffer_last = [1]
@@ -599,61 +735,74 @@ def schedule(ops, params, target, seed=None, in_order=False, lanes=isa.LANES):
     times = []
     time = 0
     stalled = 0
-    if in_order:
-        by_priority = sorted(ops, key=lambda op: op.rank)
-    elif seed is None:
-        by_priority = sorted(ops, key=lambda op: (-op.priority, op.index))
-    else:
-        generator = random.Random(seed)
-        jitter = {op: generator.random() for op in ops}
-        by_priority = sorted(ops, key=lambda op: (-op.priority - 3 * jitter[op], op.index))
 
     def ready(op):
-        for pred, latency in op.preds.items():
-            if pred.time is None or pred.time >= time or pred.time + latency > time:
-                return False
-        return True
-
-    def buffer_available(index):
-        owner = buffer_owner[index]
-        return owner is None or all(reader.time is not None for reader in owner.readers)
+        return op in earliest and earliest[op] <= time
 
     def plan():
         """Choose the ops of a word at this time without changing any state."""
-        row = [None] * lanes
         banks = set()
-        hist_used = False
-        flag_used = False
+        used = {"hist": False, "flag": False}
         taken_bcast = set()
-        taken_lane = set()
         freed_bcast = set()
-        freed_lane = set()
         uses = {}
-        choices = []
+        entries = []
+        chosen = set()
         buffers = set()
-        oldest = min(op.rank for op in remaining)
+        oldest = ranks[0]
 
         def free_bcast():
             return [index for index in range(params["BROADCASTS"])
-                    if ((bcast_owner[index] is None and bcast_free[index] <= time) or index in freed_bcast)
-                    and index not in taken_bcast]
+                    if (bcast_owner[index] is None or index in freed_bcast) and index not in taken_bcast]
 
-        def free_lane(candidate):
+        def free_lane(lane, own):
             return [index for index in range(params["LANE_REGS"])
-                    if ((lane_owner[candidate][index] is None and lane_free[candidate][index] <= time)
-                        or (candidate, index) in freed_lane)
-                    and (candidate, index) not in taken_lane]
+                    if lane_owner[lane][index] is None or (lane, index) in own]
 
-        for op in by_priority:
-            if op not in remaining or not ready(op):
-                continue
-            if in_order and op.rank != oldest + len(choices):
-                continue
+        def buffer_available(index):
+            owner = buffer_owner[index]
+            return owner is None or all(reader.time is not None or reader in chosen for reader in owner.readers)
+
+        def lanes_of(trial):
+            """Give each op a lane of its own among those that it allows, or return None."""
+            if len(trial) > lanes:
+                return None
+            order = sorted(range(len(trial)), key=lambda index: len(trial[index]))
+            taken = {}
+            for index in order:
+                lane = next((lane for lane in trial[index] if lane not in taken), None)
+                if lane is None:
+                    break
+                taken[lane] = index
+            else:
+                return {index: lane for lane, index in taken.items()}
+
+            # the most constrained ops first took a lane that another one needed: try every way
+            taken = {}
+
+            def assign(position):
+                if position == len(order):
+                    return True
+                index = order[position]
+                for lane in trial[index]:
+                    if lane not in taken:
+                        taken[lane] = index
+                        if assign(position + 1):
+                            return True
+                        del taken[lane]
+                return False
+
+            if not assign(0):
+                return None
+            return {index: lane for lane, index in taken.items()}
+
+        def take(op):
+            """Add op to the word if it fits; return None, or the reason that it does not."""
             source = op.source[0]
-            if source == "hist" and hist_used:
-                continue
-            if op.flag is not None and flag_used:
-                continue
+            if source == "hist" and used["hist"]:
+                return "hist"
+            if op.flag is not None and used["flag"]:
+                return "flag"
             bank = None
             if source == "cell":
                 bank = op.source[1].bank
@@ -662,46 +811,42 @@ def schedule(ops, params, target, seed=None, in_order=False, lanes=isa.LANES):
             elif source == "one":
                 options = [candidate for candidate in range(4) if candidate not in banks]
                 if not options:
-                    continue
+                    return "bank"
                 bank = options[0]
             if bank is not None and bank in banks:
-                continue
+                return "bank"
 
-            # take the lane of a lane-register operand, else any free lane
+            # a lane-register operand fixes the lane; its register is free for the op's own result
             lane = None
+            own = set()
             for operand in (op.x, op.y):
                 if operand[0] == "value" and operand[1].local:
                     lane = operand[1].register[1]
-            candidates = [lane] if lane is not None else list(range(lanes))
-            candidates = [index for index in candidates if row[index] is None]
-            if not candidates:
-                continue
+                    if uses.get(operand[1], 0) + 1 == pending[operand[1]]:
+                        own.add(operand[1].register[1:])
+            allowed = {candidate: None for candidate in ([lane] if lane is not None else range(lanes))}
 
             # find a destination register, counting those that this word frees
-            dest_value = None
-            if op.dest is not None and op.dest[0] in ("value", "same+value"):
-                dest_value = op.dest[1]
             register = None
-            if dest_value is not None:
+            if op.dest is not None and op.dest[0] in ("value", "same+value"):
                 # the oldest op, and the readers of a reciprocal that a pivot waits for,
                 # may take the last registers, so that the schedule always advances
                 privileged = op.rank == oldest or (
                     op.group is not None and any(owner is op.group for owner in buffer_owner))
-                reserve_lane = 0 if privileged else LANE_RESERVE
-                reserve_bcast = 0 if privileged else BCAST_RESERVE
-                if dest_value.local:
-                    for candidate in candidates:
-                        spare = free_lane(candidate)
-                        if len(spare) > reserve_lane:
-                            register = ("lane", candidate, spare[0])
-                            break
-                    if register is None:
-                        continue
-                    candidates = [register[1]]
+                if op.dest[1].local:
+                    reserve = 0 if privileged else LANE_RESERVE
+                    for candidate in list(allowed):
+                        spare = free_lane(candidate, own)
+                        if len(spare) > reserve:
+                            allowed[candidate] = ("lane", candidate, spare[0])
+                        else:
+                            del allowed[candidate]
+                    if not allowed:
+                        return "register"
                 else:
                     spare = free_bcast()
-                    if len(spare) <= reserve_bcast:
-                        continue
+                    if len(spare) <= (0 if privileged else BCAST_RESERVE):
+                        return "register"
                     register = ("bcast", spare[0])
 
             buffer = None
@@ -711,42 +856,67 @@ def schedule(ops, params, target, seed=None, in_order=False, lanes=isa.LANES):
                         buffer = index
                         break
                 if buffer is None:
-                    continue
+                    return "buffer"
 
-            lane = candidates[0]
-            row[lane] = op
-            choices.append((op, lane, bank, register, buffer))
+            if lanes_of([entry[1] for entry in entries] + [allowed]) is None:
+                return "lane"
+            entries.append((op, allowed, bank, register, buffer))
+            chosen.add(op)
             if buffer is not None:
                 buffers.add(buffer)
             if bank is not None:
                 banks.add(bank)
             if source == "hist":
-                hist_used = True
+                used["hist"] = True
             if op.flag is not None:
-                flag_used = True
+                used["flag"] = True
             if register is not None:
-                if register[0] == "bcast":
-                    taken_bcast.add(register[1])
-                else:
-                    taken_lane.add(register[1:])
+                taken_bcast.add(register[1])
             for operand in (op.x, op.y):
                 if operand[0] == "value":
                     consumed = operand[1]
                     uses[consumed] = uses.get(consumed, 0) + 1
-                    if uses[consumed] == pending[consumed]:
-                        if consumed.register[0] == "bcast":
-                            freed_bcast.add(consumed.register[1])
-                        else:
-                            freed_lane.add(consumed.register[1:])
+                    if uses[consumed] == pending[consumed] and consumed.register[0] == "bcast":
+                        freed_bcast.add(consumed.register[1])
+            return None
+
+        def take_with_readers(op):
+            """Take a pivot together with the last readers of a reciprocal that it can reuse."""
+            for owner in buffer_owner:
+                if owner is None:
+                    continue
+                late = [reader for reader in owner.readers if reader.time is None and reader not in chosen]
+                if all(ready(reader) for reader in late):
+                    for reader in late:
+                        if take(reader) is not None:
+                            break
+                    else:
+                        if take(op) is None:
+                            return
+
+        for op in candidates:
+            if not ready(op) or op in chosen:
+                continue
+            if in_order and op.rank != oldest + len(entries):
+                continue
+            if take(op) == "buffer" and not in_order:
+                take_with_readers(op)
+
+        # give each op its lane, and a lane-register destination its register
+        row = [None] * lanes
+        choices = []
+        assignment = lanes_of([entry[1] for entry in entries]) or {}
+        for index, (op, allowed, bank, register, buffer) in enumerate(entries):
+            lane = assignment[index]
+            row[lane] = op
+            choices.append((op, lane, bank, allowed[lane] or register, buffer))
         return row, choices
 
     def release(value):
         register = value.register
         if register[0] == "bcast":
-            bcast_free[register[1]] = time
             bcast_owner[register[1]] = None
         else:
-            lane_free[register[1]][register[2]] = time
             lane_owner[register[1]][register[2]] = None
 
     def commit(choices):
@@ -762,7 +932,8 @@ def schedule(ops, params, target, seed=None, in_order=False, lanes=isa.LANES):
             op.time = time
             op.lane = lane
             op.bank = bank
-            remaining.discard(op)
+            candidates.remove(op)
+            placed_ranks.add(op.rank)
             if register is not None:
                 value = op.dest[1]
                 value.register = register
@@ -777,8 +948,20 @@ def schedule(ops, params, target, seed=None, in_order=False, lanes=isa.LANES):
                 op.flag[1].buffer = buffer
                 buffer_owner[buffer] = op.flag[1]
                 buffer_last[0] = buffer
+        while ranks and ranks[0] in placed_ranks:
+            heapq.heappop(ranks)
 
-    while remaining:
+        # release the successors whose predecessors are now all placed
+        for op, *_ in choices:
+            for successor in op.succs:
+                unplaced[successor] -= 1
+                if unplaced[successor] == 0:
+                    earliest[successor] = max(pred.time + max(latency, 1)
+                                              for pred, latency in successor.preds.items())
+                    candidates.append(successor)
+        candidates.sort(key=place.get)
+
+    while ranks:
         row, choices = plan()
         if choices:
             urgent = any(target - op.priority <= time for op, *_ in choices)
@@ -793,9 +976,10 @@ def schedule(ops, params, target, seed=None, in_order=False, lanes=isa.LANES):
                 continue
         time += 1
         stalled += 1
-        if stalled > 400:
-            names = sorted(op.name for op in remaining)[:12]
-            raise CompileError("scheduler stalled with %d ops left: %s" % (len(remaining), ", ".join(names)))
+        # registers and reciprocals free up only when a word issues, so nothing will change
+        if stalled > 400 or (not choices and all(earliest[op] < time for op in candidates)):
+            names = sorted(op.name for op in ops if op.time is None)[:12]
+            raise CompileError("scheduler stalled with %d ops left: %s" % (len(ranks), ", ".join(names)))
     return rows, times
 
 
@@ -814,7 +998,61 @@ def finish_words(rows, times, lanes=isa.LANES):
     return out_rows, out_times, distances
 
 
-def compile_network(network, params=None, span_limit=330, check=True):
+def priority_edges(builder, ops, params, captures=True):
+    """Edges that count for the priorities only, for two resources that paths miss.
+
+    The pivots share two reciprocals, so in the order of elimination each
+    pivot waits for the one two places before it and for that pivot's
+    readers. With captures, the captures, which can take only one place a
+    word, are chained at the least issue distance in the order in which
+    their operands can be ready, saturable fluxes first among equals.
+    """
+    edges = []
+    sequence = [builder.pivots[node] for node in builder.order]
+    for earlier, later in zip(sequence, sequence[2:]):
+        edges.append((earlier.op, later.op, params["RECIP_DISTANCE"]))
+        for reader in earlier.readers:
+            edges.append((reader, later.op, 0))
+    if captures:
+        ready = {}
+        for op in sorted(ops, key=lambda candidate: candidate.rank):
+            ready[op] = max((ready[pred] + max(latency, 1) for pred, latency in op.preds.items()), default=0)
+        flagged = [op for op in ops if op.flag is not None and op.flag[0] == "capture"]
+        flagged.sort(key=lambda op: (ready[op], op not in builder.flux_captures, op.index))
+        for earlier, later in zip(flagged, flagged[1:]):
+            edges.append((earlier, later, params["MIN_DISTANCE"]))
+    return edges
+
+
+def step_cycles(program):
+    """Cycles that every slot needs for MAX_SOLVES solves when all start together."""
+    return timing.shared_step(program.distances, program.params, history_items(program.network, program.params))
+
+
+MODES = ("plain", "reordered", "pivots", "captures")
+
+
+def _attempt(network, params, variant, rotation, mode, slack, seed, in_order=False):
+    """Compile with one setting of the search; mode says how much of the pivot plan to use."""
+    order, neighbors = eliminate(network, variant)
+    if mode != "plain":
+        order, _ = pivot_order(order, neighbors, params)
+        neighbors = fill(network, order)
+    builder = _Builder(network, order, neighbors, params)
+    ops = builder.build()
+    one_word = assign_banks(builder.cells, params, len(network.saturable), rotation, ops)
+    extra = []
+    if mode in ("pivots", "captures"):
+        extra = priority_edges(builder, ops, params, mode == "captures")
+    _priorities(ops, extra)
+    target = 0 if slack is None else max(op.priority for op in ops) + slack
+    rows, times = schedule(ops, params, target, seed=seed, in_order=in_order, extra=extra)
+    rows, times, distances = finish_words(rows, times)
+    return Program(network, order, neighbors, builder.cells, ops, rows, times,
+                   distances, one_word, params, tree_height(order, neighbors))
+
+
+def compile_network(network, params=None, check=True):
     """Compile a network into the schedule that a slot runs once per solve.
 
     The schedule assembles the working matrix and the right-hand side,
@@ -838,40 +1076,55 @@ def compile_network(network, params=None, span_limit=330, check=True):
       scaled U entries stream from the banks as multiplicands and the
       solution values come from broadcast entries.
 
-    The ops are list-scheduled into words by their longest path to the end,
-    under every rule of the op format and the issue distances of the RTL
-    package. The search runs over two orderings, four bank rotations, two
-    issue targets and ten fixed priority jitters, and keeps the schedule with
-    the fewest words whose span stays within span_limit. With check, a
-    schedule over the critical path limit or the word budget raises
-    CompileError.
+    The nodes go in minimum-degree order, rearranged so that the pivots
+    keep both reciprocals busy (see pivot_order). The ops are
+    list-scheduled into words by their longest path to the end, under every
+    rule of the op format and the issue distances of the RTL package. A
+    first search runs over four minimum-degree orders, two bank rotations,
+    four uses of the pivot plan (MODES) and three issue targets. A second
+    one tries eight priority jitters and four targets on the three best of
+    those settings. The schedule kept is the one with which four slots
+    finish their solves soonest on the sequencer (step_cycles), then the
+    one with the fewest words and then the shortest. With check, a schedule
+    that breaks a limit of check_limits raises CompileError.
     """
     params = params or params_module.get()
     network.validate()
-    best = None
-    attempts = [(variant, target, seed, False) for variant in range(8) for target in (240, 280)
-                for seed in (None,) + tuple(range(10))]
-    attempts += [(variant, 240, None, True) for variant in range(8)]
-    for variant, target, seed, in_order in attempts:
-        if in_order and best is not None:
-            break
-        order, neighbors = eliminate(network, variant)
-        builder = _Builder(network, order, neighbors, params)
-        ops = builder.build()
-        one_word = assign_banks(builder.cells, params, len(network.saturable), variant // 2)
-        try:
-            rows, times = schedule(ops, params, target, seed=seed, in_order=in_order)
-        except CompileError:
-            continue
-        rows, times, distances = finish_words(rows, times)
-        program = Program(network, order, neighbors, builder.cells, ops, rows, times,
-                          distances, one_word, params, tree_height(order, neighbors))
-        key = (program.span > span_limit, program.word_count, program.span)
-        if best is None or key < best[0]:
-            best = (key, program)
-    if best is None:
+    found = []
+    settings = {}
+
+    def keep(program):
+        key = (step_cycles(program), program.word_count, program.span)
+        found.append((key, len(found), program))
+        return key
+
+    for variant in range(4):
+        for rotation in (0, 2):
+            for mode in MODES:
+                for slack in (None, 0, 15):
+                    try:
+                        key = keep(_attempt(network, params, variant, rotation, mode, slack, None))
+                    except CompileError:
+                        continue
+                    setting = (variant, rotation, mode)
+                    settings[setting] = min(settings.get(setting, key), key)
+    for setting in sorted(settings, key=settings.get)[:3]:
+        for seed in range(8):
+            for slack in (0, 8, 15, 25):
+                try:
+                    keep(_attempt(network, params, *setting, slack, seed))
+                except CompileError:
+                    continue
+    if not found:
+        for variant in range(4):
+            try:
+                keep(_attempt(network, params, variant, 0, "plain", None, None, in_order=True))
+                break
+            except CompileError:
+                continue
+    if not found:
         raise CompileError("%s: no schedule fits the registers" % network.name)
-    program = best[1]
+    program = min(found, key=lambda entry: entry[:2])[2]
     if check:
         problems = check_limits(program)
         if problems:
@@ -881,14 +1134,20 @@ def compile_network(network, params=None, span_limit=330, check=True):
 
 # budget
 
-def history_ops(network):
-    return len(network.saturable) + 2 * len(network.linear) + len(network.terminals)
+def history_items(network, params=None):
+    """Records and terminals that the history unit visits after a slot's last solve."""
+    params = params or params_module.get()
+    return len(network.saturable) + len(network.linear) + params["TERMINALS"]
 
 
 def word_budget(network, params=None, holds=None):
     """Words per solve that keep four slots of four solves inside one step.
 
-    Returns (budget, table) where table lists the terms of the derivation.
+    The issue pipeline takes one word a cycle, so the words of all solves,
+    the held cycles and what no word can overlap must fit the step: the
+    start of the first slot, the end wait of the last solve and the history
+    and NORTON work of the last slot. Returns (budget, table) where table
+    lists the terms of the derivation.
     """
     params = params or params_module.get()
     contexts = params["CONTEXTS"]
@@ -896,26 +1155,39 @@ def word_budget(network, params=None, holds=None):
     step = 96 * contexts * solves
     if holds is None:
         holds = contexts * (solves - 1)
-    fill = params["WRITE_STAGE"]
+    start = timing.START_LATENCY
     end_wait = params["END_WAIT"]
-    tail = history_ops(network) + params["FMA_LATENCY"] + 2 + 7
-    available = step - holds - fill - end_wait - tail
+    tail = (timing.HISTORY_START + 2 * history_items(network, params) + timing.HISTORY_FILL
+            + timing.NORTON_CYCLES)
+    available = step - holds - start - end_wait - tail
     budget = available // (contexts * solves)
     table = [("cycles per step for %d solves" % (contexts * solves), step),
              ("restamp holds (one per re-solve)", -holds),
-             ("pipeline fill", -fill),
+             ("start of the step to the first word", -start),
              ("END_WAIT after the last word", -end_wait),
-             ("exposed history and Norton work of the last slot", -tail),
+             ("history and NORTON work of the last slot", -tail),
              ("words per solve", budget)]
     return budget, table
 
 
 def check_limits(program, network=None):
+    """Problems of a schedule against the throughput requirement, empty when it meets it.
+
+    A slot alone must fit its MAX_SOLVES solves into a step of 96 cycles a
+    solve and slot, the words must fit the budget, and CONTEXTS slots that
+    start together must finish within the step on the sequencer.
+    """
     params = program.params
     budget, _ = word_budget(network or program.network, params)
+    step = 96 * params["CONTEXTS"] * params["MAX_SOLVES"]
+    alone = step // params["CONTEXTS"]
     problems = []
-    if program.span > 384:
-        problems.append("critical path %d cycles exceeds 384" % program.span)
+    if program.span > alone:
+        problems.append("critical path %d cycles exceeds %d" % (program.span, alone))
     if program.word_count > budget:
         problems.append("%d words exceed the budget of %d" % (program.word_count, budget))
+    shared = step_cycles(program)
+    if shared > step:
+        problems.append("%d slots of %d solves take %d cycles, more than %d"
+                        % (params["CONTEXTS"], params["MAX_SOLVES"], shared, step))
     return problems

@@ -16,6 +16,7 @@ class ScheduleError(Exception):
 class SolveTrace:
     words: list = field(default_factory=list)     # (address, distance)
     moves: list = field(default_factory=list)     # (branch, old, new)
+    restamps: list = field(default_factory=list)  # position in words of each capture that moved
 
 
 @dataclass
@@ -28,6 +29,7 @@ class StepResult:
     traces: list
     norton: packets.Packet
     history_ops: int
+    history_items: int = 0    # saturable and linear records and terminals that the history unit visits
 
 
 class Engine:
@@ -375,8 +377,11 @@ class Engine:
             self.nonconv[slot] += 1
         history_ops = self.history_update(slot, masks)
         norton = self.norton_packet(slot, tag)
+        saturable = masks["sat"]
+        linear = masks["lin"] & ~saturable
+        items = bin(saturable).count("1") + bin(linear).count("1") + self.params["TERMINALS"]
         return StepResult(slot, tag, len(traces), converged, self.holds - holds_before,
-                          traces, norton, history_ops)
+                          traces, norton, history_ops, items)
 
     def norton_packet(self, slot, tag):
         conductances = []
@@ -681,3 +686,4 @@ class _ScheduleRun:
             move = engine.curve_search(self.slot, index, value)
             if move is not None:
                 self.trace.moves.append((index,) + move)
+                self.trace.restamps.append(len(self.trace.words) - 1)

@@ -14,7 +14,7 @@ if __package__ in (None, ""):
 
 import numpy as np  # noqa: E402
 
-from model import compiler, fp32, images, isa, network, packets, transformer  # noqa: E402
+from model import casegen, compiler, fp32, images, isa, network, packets, transformer  # noqa: E402
 from model.casegen import CaseError, Session  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -374,9 +374,9 @@ def workload():
     transformer's flux moves by less than a thousandth of its peak in a 2 us
     step, so realistic operation is covered by single_step and saturation.
 
-    The expected packets are those of an engine that meets the deadline.
-    The model's timing estimate does not, so the deadline is taken as given
-    and the testbench checks it.
+    The timing estimate brings every NORTON packet in at least 100 cycles
+    before the deadline, or the case is not written, and the testbench
+    checks the deadline on the RTL.
     """
     program = transformer_program()
     session = Session("workload")
@@ -386,7 +386,7 @@ def workload():
         configure(session, slot, slot_program, state, 0, schedule=slot == 0)
     enable(session, 0xF)
     session.sync()
-    session.set_deadline(STEP, assumed=True)
+    session.set_deadline(STEP)
 
     def send_volts(step):
         for slot in range(len(WORKLOAD_SLOTS)):
@@ -399,7 +399,7 @@ def workload():
         session.wait(100)
         if step + 1 < WORKLOAD_STEPS:
             send_volts(step + 1)
-        session.wait(STEP - 101)
+        session.wait(STEP - 100 - casegen.STROBE_CYCLES)
     session.drain()
 
     # hold every step to four solves
@@ -453,7 +453,7 @@ def config_while_running():
     session.write(packets.REG_SEGMENTS + 0, [0])
     session.write(packets.REG_SEGMENTS + 2, [0o76543210])
     session.write(packets.REG_SLOT_CONFIG + 2, [images.slot_config(net, 0)])
-    session.wait(STEP - 151)
+    session.wait(STEP - 150 - casegen.STROBE_CYCLES)
 
     # change the terminal mask of slot 0 while step 2 runs
     session.strobe(2)
@@ -462,7 +462,7 @@ def config_while_running():
     session.write(packets.REG_SLOT_CONFIG + 0, [config])
     send_volts(0, 2)
     send_volts(1, 2)
-    session.wait(STEP - 151)
+    session.wait(STEP - 150 - casegen.STROBE_CYCLES)
     session.strobe(3)
     session.drain()
     session.read(probe, 1, 0x130)
@@ -877,8 +877,10 @@ def describe(session):
     if not solves:
         return "no step"
     text = "%d steps, solves per step %s, last cycle %d" % (len(solves), ",".join(map(str, solves)), session.time)
-    if session.late_steps:
-        text += ", %d steps past the deadline in the estimate" % len(session.late_steps)
+    if session.deadline is not None:
+        latency = max((arrival - strobe for _, _, _, strobe, arrival in session.norton_log if strobe is not None),
+                      default=0)
+        text += ", NORTON at most %d cycles after its strobe" % latency
     return text
 
 

@@ -21,10 +21,12 @@ def main(argv=None):
     """Print each schedule's op count, word count and critical path.
 
     The transformer model and the zero-pivot model are compiled, and the
-    hand-made schedule of the dependent_words case is listed with them. Each
-    compiled transformer schedule is also run through the model and compared
-    with numpy's solution of the same matrix. Returns 1 when a schedule
-    breaks a limit.
+    hand-made schedule of the dependent_words case is listed with them. The
+    last column estimates four slots that start together and run the
+    schedule four times each, for which the throughput requirement allows
+    1,536 cycles. The compiled transformer schedule is also run through the
+    model and compared with numpy's solution of the same matrix. Returns 1
+    when a schedule breaks a limit.
     """
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--listing", action="store_true", help="print the transformer schedule word by word")
@@ -48,11 +50,13 @@ def main(argv=None):
     rows.append(("zero_pivot", zero))
     print()
 
-    print("%-14s %5s %5s %9s %11s %7s" % ("schedule", "ops", "words", "path (cy)", "chain (cy)", "budget"))
+    print("%-14s %5s %5s %9s %11s %7s %14s" % ("schedule", "ops", "words", "path (cy)", "chain (cy)", "budget",
+                                              "4 slots (cy)"))
     for name, candidate in rows:
         own_budget, _ = compiler.word_budget(candidate.network, package)
-        print("%-14s %5d %5d %9d %11d %7d" % (name, candidate.op_count, candidate.word_count,
-                                            candidate.span, candidate.dependency_path, own_budget))
+        print("%-14s %5d %5d %9d %11d %7d %14d" % (name, candidate.op_count, candidate.word_count,
+                                                 candidate.span, candidate.dependency_path, own_budget,
+                                                 compiler.step_cycles(candidate)))
         for problem in compiler.check_limits(candidate):
             print("  FAIL %s" % problem)
             failed = True

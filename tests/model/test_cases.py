@@ -135,6 +135,9 @@ def workload_problems(session):
     for slot, tag, _, strobe, arrival in session.norton_log:
         if strobe is None or arrival - strobe > make_cases.STEP - 100:
             problems.append("slot %d step %d NORTON at %s after its strobe" % (slot, tag, strobe and arrival - strobe))
+    solves = sum(result.solves for result in session.step_results)
+    if not solves or session.sequencer.busy_cycles > 96 * solves:
+        problems.append("%d busy cycles for %d solves" % (session.sequencer.busy_cycles, solves))
 
     # send each step's VOLTAGE packets while the step before runs
     arrivals = {(slot, tag): time for slot, tag, time in session.voltage_log}
@@ -158,7 +161,9 @@ def test_workload():
         print("slot %d: solves per step %s, not converged %d, holds %d"
               % (slot, [result.solves for result in results], session.engine.nonconv[slot],
                  sum(result.holds for result in results)))
-    print("estimate past the deadline in %d of %d steps" % (len(session.late_steps), len(session.step_results)))
+    latency = max(arrival - strobe for _, _, _, strobe, arrival in session.norton_log)
+    print("estimated NORTON latency at most %d cycles, %.1f busy cycles a solve"
+          % (latency, session.sequencer.busy_cycles / sum(result.solves for result in session.step_results)))
 
 
 def test_workload_check_fails_on_bad_sessions():
@@ -175,6 +180,7 @@ def test_workload_check_fails_on_bad_sessions():
         "late VOLTAGE": {"voltage_log": [(slot, tag, time + 2 * make_cases.STEP)
                                          for slot, tag, time in session.voltage_log]},
         "strobe spacing": {"strobe_times": strobes},
+        "slow sequencer": {"sequencer": types.SimpleNamespace(busy_cycles=97 * 128)},
     }
     for label, change in bad.items():
         fields = dict(vars(session), **change)

@@ -20,13 +20,27 @@ def transformer_program():
 def test_transformer_fits():
     program = transformer_program()
     budget, table = compiler.word_budget(program.network)
-    print("ops %d, words %d, critical path %d cycles, budget %d words"
-          % (program.op_count, program.word_count, program.span, budget))
+    shared = compiler.step_cycles(program)
+    print("ops %d, words %d, critical path %d cycles, chain %d cycles, budget %d words, four slots %d cycles"
+          % (program.op_count, program.word_count, program.span, program.dependency_path, budget, shared))
     assert program.network.size == 16
     assert program.word_count <= budget
     assert program.span <= 384
+    assert shared <= 96 * 16
     assert not compiler.check_limits(program)
     assert table[-1] == ("words per solve", budget)
+
+
+def test_schedule_keeps_close_to_its_bounds():
+    """The critical path stays within 30 % of the dependency chain or two cycles a word.
+
+    Neither bound counts the two reciprocals that the 16 pivots share or the
+    one capture a word, which keep the path above both.
+    """
+    program = transformer_program()
+    bound = max(program.dependency_path, 2 * program.word_count + program.params["END_WAIT"])
+    print("critical path %d cycles against a bound of %d" % (program.span, bound))
+    assert program.span <= 1.3 * bound
 
 
 def test_limits_catch_a_long_schedule():
@@ -40,6 +54,8 @@ def test_limits_catch_a_long_schedule():
     assert any("budget" in problem for problem in problems), problems
     slow = dataclasses.replace(program, times=program.times[:-1] + [400])
     assert any("critical path" in problem for problem in compiler.check_limits(slow))
+    spread = dataclasses.replace(program, distances=[15] * (program.word_count - 1) + [0])
+    assert any("slots of" in problem for problem in compiler.check_limits(spread))
 
 
 def test_compile_is_deterministic():
