@@ -161,7 +161,7 @@ covers it. The README says which of them pass.
        alone at the pace of its critical path.
      - high
      - The sequencer issues from the slot with the lowest sum of its words
-       issued in the step and 24 times its slot number. No slot falls far
+       issued in the step and 16 times its slot number. No slot falls far
        behind, and the offset keeps the end waits and history work of the
        slots apart, so only the last slot's tail is exposed. Even so, 16
        schedules of 95 words do not fit with the holds and that tail, so the

@@ -136,17 +136,17 @@ Fields that a type does not use are sent as 0 and ignored on receipt.
 Packet types
 ~~~~~~~~~~~~
 
-============  ======  ======  ==================================================
-Type          Code    Length  Payload
-============  ======  ======  ==================================================
-VOLTAGE       1       3       flit k holds V(2k) in bits 31:0 and V(2k+1) in
-                              bits 63:32, the six terminal voltages of the slot
-NORTON        2       6       flit k holds terminal k's conductance g(k) in
-                              bits 31:0 and current source I(k) in bits 63:32
-CONFIG_WRITE  3       0 to 15 flit i is written to address + i
-STATUS_READ   4       0       none; count words are read from address
-STATUS        5       0 to 15 flit i is the word at address + i
-============  ======  ======  ==================================================
+============  ======  =======  ==================================================
+Type          Code    Length   Payload
+============  ======  =======  ==================================================
+VOLTAGE       1       3        flit k holds V(2k) in bits 31:0 and V(2k+1) in
+                               bits 63:32, the six terminal voltages of the slot
+NORTON        2       6        flit k holds terminal k's conductance g(k) in
+                               bits 31:0 and current source I(k) in bits 63:32
+CONFIG_WRITE  3       0 to 15  flit i is written to address + i
+STATUS_READ   4       0        none; count words are read from address
+STATUS        5       0 to 15  flit i is the word at address + i
+============  ======  =======  ==================================================
 
 VOLTAGE and CONFIG_WRITE and STATUS_READ are received. NORTON and STATUS are
 sent. The engine answers every STATUS_READ with one STATUS packet that copies
@@ -215,20 +215,26 @@ slot disabled while it runs          the step finishes; no further step starts
 
 The schedule sequencer issues one schedule word per cycle. Among the slots
 whose next word is due, it issues from the slot with the lowest sum of the
-words that it has issued in its current step and 24 times its slot number,
+words that it has issued in its current step and 16 times its slot number,
 and from the lowest slot among equals. The slots therefore keep close to one
 another, and no slot falls behind as it would under a fixed priority, while
-the offset of 24 words a slot keeps their end waits and their history work
+the offset of 16 words a slot keeps their end waits and their history work
 apart in time.
 
 Throughput
 ----------
 
+The tile is built with three FMA lanes (LANES in the ID register), and it
+can be built with four. The throughput requirement is 384 lane cycles a
+solve, so it scales with the lane count.
+
 BUSY_CYCLES counts the cycles in which any slot is not idle and SOLVES the
 solves completed. Their quotient is the cost of one solve, which must be at
-most 96 cycles with four lanes, interleaving four slots of four solves each
-with strobes 1,600 cycles apart. Every NORTON packet of a step must leave
-within 1,600 cycles of its strobe.
+most 384 / LANES cycles (128 with three lanes, 96 with four) when four slots
+of four solves each are interleaved. The strobes of that load come
+ceil(1,600 x 4 / LANES) cycles apart (2,134 with three lanes, 1,600 with
+four), and every NORTON packet of a step must leave within that interval of
+its strobe.
 
 Address map
 -----------
@@ -236,17 +242,17 @@ Address map
 The address counts 64-bit words. A CONFIG_WRITE or STATUS_READ of several
 words covers consecutive addresses.
 
-=======================  =====================================================
-Address                  Contents
-=======================  =====================================================
-0x0000_0000 to 0x0000_00FF   registers, below
-0x0001_0000 + i          curve breakpoint memory, word i (0 to 255)
-0x0002_0000 + i          segment conductance memory, word i (0 to 255)
-0x0003_0000 + 256s + i   history bank of slot s, word i (0 to 63)
-0x0004_0000 + 256b + i   factor bank b, word i (0 to 127)
-0x0005_0000 + i          schedule memory, word i/2, bits 63:0 for even i and
-                         bits 127:64 for odd i (i from 0 to 511)
-=======================  =====================================================
+===============================  =====================================================
+Address                          Contents
+===============================  =====================================================
+0x0000_0000 to 0x0000_00FF       registers, below
+0x0001_0000 + i                  curve breakpoint memory, word i (0 to 255)
+0x0002_0000 + i                  segment conductance memory, word i (0 to 255)
+0x0003_0000 + 256s + i           history bank of slot s, word i (0 to 63)
+0x0004_0000 + 256b + i           factor bank b, word i (0 to 127)
+0x0005_0000 + i                  schedule memory, word i/2, bits 63:0 for even i and
+                                 bits 127:64 for odd i (i from 0 to 511)
+===============================  =====================================================
 
 Any other address is outside the map. A CONFIG_WRITE word to an address
 outside the map, or to a register address that holds no register, is
@@ -269,8 +275,8 @@ and are ignored on a write. Counters wrap and are cleared only by rst_core_n.
 ===========  ===========  ======  ==================================================
 Address      Name         Access  Fields
 ===========  ===========  ======  ==================================================
-0x00         ID           RO      7:0 LANES; 15:8 CONTEXTS (4); 23:16 version (1);
-                                  63:32 0x58464D45
+0x00         ID           RO      7:0 LANES (3); 15:8 CONTEXTS (4);
+                                  23:16 version (1); 63:32 0x58464D45
 0x01         CONTROL      RW      3:0 slot enable
 0x02         STATE        RO      3:0 slot not idle; 7:4 VOLTAGE waiting;
                                   11:8 strobe pending; 15:12 active voltage set
@@ -365,7 +371,8 @@ top bit of each op forms the issue distance to the slot's next word, with
 op 0's bit as the least significant. A distance of 0 marks the last word of
 the schedule. A distance of 1 breaks the rule and is taken as 2. A slot's
 schedule starts at the address in its SLOT_CONFIG, and several slots can
-share one.
+share one. With three lanes, op 3 has no lane and is ignored apart from its
+distance bit, so a schedule for three lanes leaves it empty.
 
 Op format
 ---------

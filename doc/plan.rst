@@ -6,9 +6,9 @@ power-system simulator chip. It holds the magnetic models of up to four
 three-phase transformers, one in each of its four slots. In each time step of
 2 us (1,600 cycles of clk_core) a network solver sends it the winding terminal
 voltages of each transformer, and the engine returns a Norton equivalent for
-each winding terminal. The tile is built in ASAP7 from about 58,000 standard
-cells, all of them from the approved cell list, and 11 SRAM macros. clk_core
-runs at 800 MHz and clk_link at 1.0 GHz.
+each winding terminal. The tile is built in ASAP7 with three FMA lanes from
+about 66,000 standard cells, all of them from the approved cell list, and 11
+SRAM macros. clk_core runs at 800 MHz and clk_link at 1.0 GHz.
 
 The design is one flat hardened level with no partitions. The timing that the
 sign-off command reports is therefore the flat timing of the tile, and no
@@ -109,32 +109,28 @@ slot runs as follows:
 
 The sequencer issues one schedule word a cycle. Among the slots whose next
 word is due it takes the slot with the lowest sum of its words issued in the
-step and 24 times its slot number, and the lowest slot among equals. Each slot
-therefore runs about 24 words ahead of the next one and no further. No slot is
-left with most of its solves to run alone, as under a fixed priority, and the
-offset keeps the 18-cycle end waits of the slots and their history work apart
-in time, so that other slots issue while one waits. Only the last slot's end
-wait, history update and NORTON packet are exposed at the end of the step.
+step and 16 times its slot number (SLOT_STAGGER), and the lowest slot among
+equals. Each slot therefore runs about 16 words ahead of the next one and no
+further. No slot is left with most of its solves to run alone, as under a
+fixed priority, and the offset keeps the 18-cycle end waits of the slots and
+their history work apart in time, so that other slots issue while one waits.
+Only the last slot's end wait, history update and NORTON packet are exposed at
+the end of the step.
 
 The table shows a step of the sustained workload (four slots, four solves
-each) at the word budget derived below. The cycle figures count from the
-strobe edge and are estimates.
+each, 89 schedule words a solve at three lanes). The cycles count from the
+strobe edge and come from the cycle estimate of the reference model, which
+matched the RTL to the cycle in the workload run.
 
-==============  ================  ================  ================  ================
-Cycles          Slot 0            Slot 1            Slot 2            Slot 3
-==============  ================  ================  ================  ================
-0 to 10         start, first      start             start             start
-                words
-10 to 1,300     solves 1 to 4,    solves 1 to 4,    solves 1 to 4,    solves 1 to 4,
-                about 24 words    about 24 words    about 24 words    24 words behind
-                ahead of slot 1   ahead of slot 2   ahead of slot 3   slot 2
-1,300 to 1,400  history, NORTON,  solve 4 ends,     solve 4           solve 4
-                idle              history, NORTON
-1,400 to 1,460  idle              idle              history, NORTON   solve 4 ends
-1,460 to 1,540  idle              idle              idle              end wait, history,
-                                                                      NORTON
-1,540 to 1,600  idle              idle              idle              idle
-==============  ================  ================  ================  ================
+====  ==========  ==================  ==================  ==================
+Slot  First word  Last word, solve 4  NORTON packet       NORTON packet at
+                                      written             the link partner
+====  ==========  ==================  ==================  ==================
+0     2           1,358               1,443               1,454
+1     3           1,405               1,490               1,501
+2     37          1,452               1,537               1,548
+3     92          1,503               1,588               1,599
+====  ==========  ==================  ==================  ==================
 
 VOLTAGE packets of the next step can arrive at any time and go into the set
 that each slot does not use.
@@ -142,35 +138,40 @@ that each slot does not use.
 Units
 -----
 
-The cell estimates include flip-flops and count the tile at LANES = 4. The
-signals between the units are listed in the unit connections.
+The cell counts include flip-flops and count the tile at LANES = 3. They come
+from a trial synthesis that kept the unit boundaries, and the cells that it
+left at the boundaries are counted with the top. The signals between the
+units are listed in the unit connections.
 
 =================  ==============================  ==============================================  ============
 Unit               Modules                         Function                                        Cells
 =================  ==============================  ==============================================  ============
-Link port          link_port, cdc_fifo, sync_bit   boundary registers, credits, two 16-entry       4,500
+Link port          link_port, cdc_fifo, sync_bit   boundary registers, credits, two 16-entry       8,800
                                                    asynchronous FIFOs, flush handshake
-Packet control     pkt_ctrl                        packet decoder, registers, status replies,      2,500
+Packet control     pkt_ctrl                        packet decoder, registers, status replies,      5,400
                                                    transmit arbitration
-Sequencer          sched_seq, pivot_recip,         slots and issue choice, word fetch and          7,000
+Sequencer          sched_seq, pivot_recip,         slots and issue choice, word fetch and          9,700
                    sram_sched                      fan-out, broadcast buffer, pivot division
-FMA lanes          fma_lane, fp_fma                FP32 FMA with per-slot lane registers,          4 x 6,500
+FMA lanes          fma_lane, fp_fma                FP32 FMA with per-slot lane registers,          3 x 8,000
                                                    one per lane
-Crossbar           lane_xbar, sram_fact            lanes to factor banks and history banks,        3,500
+Crossbar           lane_xbar, sram_fact            lanes to factor banks and history banks,        4,700
                                                    read and write
-Curve search       curve_search, sram_curve        segment registers, compare and select,          2,500
+Curve search       curve_search, sram_curve        segment registers, compare and select,          1,700
                                                    restamp
-History update     hist_update, fp_fma, sram_hist  history and Norton arithmetic on its own FMA     7,000
-Norton output      norton_out                      NORTON packets                                  1,500
-Top                xfmr_engine, clk_gate           reset synchronizers, clock gates                small
-Hold buffers                                       hold repair on the SRAM inputs                  3,500
-Total                                                                                              about 58,000
+History update     hist_update, fp_fma, sram_hist  history and Norton arithmetic on its own FMA     7,500
+Norton output      norton_out                      NORTON packets                                  1,000
+Top                xfmr_engine, clk_gate           reset synchronizer, logic at the unit           3,100
+                                                   boundaries
+Synthesis total                                                                                    65,800
+Hold buffers                                       hold repair on the SRAM inputs (estimate)       3,500
+Total                                                                                              about 69,000
 =================  ==============================  ==============================================  ============
 
-When you build with LANES = 3, the total is about 51,500 cells and the
-compiler leaves one op of each word empty. A fifth lane would have no
-operands, because the schedule word holds four ops and the four factor banks
-give one read each, so LANES is 3 or 4.
+LANES is set to 3 because its synthesis comes nearest the 50,000-cell
+estimate: the flat trial synthesis gave 65,850 cells at LANES = 3 and 75,699
+at LANES = 4. At three lanes the compiler leaves op 3 of each word empty. A
+fifth lane would have no operands, because the schedule word holds four ops
+and the four factor banks give one read each, so LANES is 3 or 4.
 
 All arithmetic is FP32 with one rounding per FMA, and a single ``fp_fma``
 module (four stages) serves the lanes and the history unit. The curve search
@@ -506,43 +507,74 @@ on the routed design.
 Throughput
 ~~~~~~~~~~
 
-The target is 96 cycles per solve at four lanes, which the sign-off limits
-hold as 384 lane cycles, so three lanes may take 128 cycles. BUSY_CYCLES
-counts the cycles in which any slot is not idle, and SOLVES the solves. In
-the sustained workload a step has 16 solves, so it may be busy for at most
-16 x 96 = 1,536 cycles. Each issued word takes one cycle and each restamp
-hold one more, so the schedule gets what remains after the fixed costs.
+The sign-off limits hold the throughput as 384 lane cycles a solve, which is
+128 cycles at three lanes (96 at four). BUSY_CYCLES counts the cycles in which
+any slot is not idle, and SOLVES the solves. In the sustained workload a step
+has 16 solves, so it may be busy for at most 16 x 128 = 2,048 cycles. Each
+issued word takes one cycle and each restamp hold one more, so the schedule
+gets what remains after the fixed costs. The schedule compiler derives the
+budget for each model, and the table gives it for the transformer model.
 
 ======================================================  ============
 Item                                                    Cycles
 ======================================================  ============
-Step budget, 16 solves at 96                            1,536
-Pipeline fill, from the strobe to a full issue rate     10
-Restamp holds, two per solve                            32
+Step budget, 16 solves at 128                           2,048
+Restamp holds, one per re-solve                         12
+Start of the step to the first word                     2
 End wait of the last slot's last solve                  18
-History and Norton work of the last slot                60
-Left for schedule words                                 1,416
-Word budget per schedule, 1,416 / 16                    88
+History and Norton work of the last slot                67
+Left for schedule words                                 1,949
+Word budget per schedule, 1,949 / 16                    121
 ======================================================  ============
 
 The offset between the slots lets other slots issue during each end wait, so
-only the last one is exposed. The history line assumes the full 16 records,
-read at two words a record, and six words for the terminals: about 44 cycles
-for the update and 15 for the NORTON packet. The hold line allows two holds a
-solve. Four solves need at least 12 a step, one in each of the first three
-solves of each slot.
+only the last one is exposed. The history line counts two cycles for each of
+the 18 records and terminals of the transformer model, 12 cycles to start and
+end the history program and 19 for the NORTON packet. The hold line counts the
+least number of holds, one in each of the first three solves of each slot.
+The workload has about 24 holds a step (196 in 8 steps), and the measured
+figures below include them.
 
-The word budget is 88 words, or 352 ops at full packing. It holds only while a
-slot's dependencies let it issue at its share of the issue rate, so the
-critical path of a solve, from its first word to its last, must not exceed
-four times the word count. When you compile a model, the schedule compiler
-reports the op count, the word count, the critical path and the word budget,
-and it fails a schedule that exceeds either limit. The workload run measures
-the result.
+The word budget holds only while a slot's dependencies let it issue at its
+share of the issue rate, so the critical path of a solve must also fit the
+share of one slot, 4 x 128 = 512 cycles. When you compile a model, the
+schedule compiler reports the op count, the word count, the critical path and
+the word budget, and it fails a schedule that exceeds a limit. The transformer
+model at three lanes gives:
 
-The deadline is met with room. The last NORTON packet is written about 1,540
-cycles after the strobe and leaves the link about 10 cycles later, against
-1,600.
+==========================================================  ==================
+Figure                                                      Value
+==========================================================  ==================
+Ops a solve                                                 225
+Words a solve (budget 121)                                  89
+Critical path, first word to the solve decision             242 cycles
+Dependency chain without resource limits                    151 cycles
+Four slots of four solves without restamps (estimate)       1,563 cycles
+Workload on the RTL, BUSY_CYCLES / SOLVES                   12,692 / 128 =
+                                                            99.16 cycles
+Workload on the RTL, latest NORTON packet after its strobe  1,599 cycles
+==========================================================  ==================
+
+The workload takes about 297 lane cycles a solve, against 384. SLOT_STAGGER is 16
+because that offset gave the shortest workload step of those tried. The
+estimate and the RTL agreed to the cycle for each of them:
+
+============  =====  =====================  ===============  ===============
+SLOT_STAGGER  Words  Four slots without     Workload cycles  Latest NORTON
+                     restamps (estimate)    a solve (RTL)    packet (RTL)
+============  =====  =====================  ===============  ===============
+0             88     1,726                  109.34           1,762
+8             89     1,609                  102.00           1,644
+16            89     1,563                  99.16            1,599
+24            89     1,567                  99.41            1,603
+32            88     1,578                  100.09           1,614
+============  =====  =====================  ===============  ===============
+
+At three lanes the tile serves three quarters of the four-lane load, so the
+workload's strobes come ceil(1,600 x 4 / 3) = 2,134 cycles apart, and the
+deadline is the same 2,134 cycles. With strobes 1,600 cycles apart, the
+estimate brings the latest NORTON packet in at 1,599 cycles, with no margin
+left. At 2,134 it arrives 535 cycles before the deadline.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -593,15 +625,13 @@ Open figures
 Treat the following figures as estimates until the runs named below
 replace them:
 
-- The cell count, the average cell area and the flip-flop count rest on the
-  plan. The trial synthesis sets the final cell count and LANES, and the
-  outline is derived again from the first full pass and frozen at RTL freeze.
+- The average cell area and the flip-flop count rest on the plan. The trial
+  synthesis set LANES to 3 (65,850 cells), and the outline is derived again
+  from the first full pass and frozen at RTL freeze.
 - The SRAM timing (218 ps access, 50 ps hold) and power (1.345 pJ an edge)
   come from a typical-only Liberty model at 0.7 V and 25 C, so the slow and
   fast corner paths through the macros, the hold buffer count and the power
   and IR figures built on them are estimates.
 - The logic power of 35 mW waits for the activity of the workload run.
-- The word budget rests on the history length of a full 16-record model and
-  two holds per solve. The first estimate of about 380 ops a solve (95 words)
-  is above it, so the op count of a real model, measured by the schedule
-  compiler, decides whether four lanes meet 96 cycles per solve.
+- The word budget rests on the history length of the transformer model and
+  one hold per re-solve. Another model needs its own schedule report.

@@ -23,7 +23,7 @@ Link port            link_port, cdc_fifo, sync_bit                           the
                                                                              credits, both FIFOs, flush
 Packet control       pkt_ctrl                                                decoder, registers, status
                                                                              replies, transmit arbitration
-Issue engine         sched_seq, pivot_recip, fma_lane, fp_fma, lane_xbar,     slots, schedule memory,
+Issue engine         sched_seq, pivot_recip, fma_lane, fp_fma, lane_xbar,    slots, schedule memory,
                      sram_sched, sram_fact                                   lanes, broadcast buffer,
                                                                              factor banks
 Curve search         curve_search, sram_curve                                segment registers, both
@@ -98,7 +98,8 @@ solves                32     sched_seq      SOLVES
 holds                 32     sched_seq      HOLDS
 flag_nan              1      lanes, recip,  NaN result or pivot
                              history
-flag_inf              1      lanes, history infinite result
+flag_inf              1      lanes,         infinite result
+                             history
 flag_zero_pivot       1      recip          zero pivot
 flag_rule             1      sched_seq      a word broke a rule of the op format
 ====================  =====  =============  ===================================================

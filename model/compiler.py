@@ -9,6 +9,9 @@ from . import isa, params as params_module, timing
 WORK = 1
 CONST = 0
 
+# throughput requirement, in cycles of one lane a solve
+LANE_CYCLES_PER_SOLVE = 384
+
 
 class CompileError(Exception):
     pass
@@ -74,7 +77,7 @@ class Program:
     neighbors: dict
     cells: dict
     ops: list
-    words: list               # list of [op or None] * 4, with times
+    words: list               # list of [op or None] a lane, with times
     times: list
     distances: list
     one_word: int
@@ -108,7 +111,8 @@ class Program:
                 for row, distance in zip(self.words, self.distances)]
 
     def encode_ops(self, row):
-        return [encode_op(op, self) if op is not None else isa.EMPTY for op in row]
+        ops = [encode_op(op, self) if op is not None else isa.EMPTY for op in row]
+        return ops + [isa.EMPTY] * (isa.WORD_OPS - len(ops))
 
     def listing(self):
         lines = []
@@ -688,7 +692,7 @@ def _priorities(ops, extra=()):
         raise CompileError("the priority edges form a cycle")
 
 
-def schedule(ops, params, target, seed=None, in_order=False, lanes=isa.LANES, extra=()):
+def schedule(ops, params, target, seed=None, in_order=False, lanes=None, extra=()):
     """Place ops into words; return (rows, times).
 
     Every cycle at least MIN_DISTANCE after the last word, the ready ops are
@@ -702,8 +706,9 @@ def schedule(ops, params, target, seed=None, in_order=False, lanes=isa.LANES, ex
     they still read the old value. A seed adds a small jitter to the
     priorities. In order, an op issues only after every op of a lower rank,
     which never runs out of registers when the ops in rank order do not, but
-    packs words poorly.
+    packs words poorly. lanes defaults to the package's DEFAULT_LANES.
     """
+    lanes = lanes or params["DEFAULT_LANES"]
     min_distance = params["MIN_DISTANCE"]
     _priorities(ops, extra)
     if in_order:
@@ -983,14 +988,14 @@ def schedule(ops, params, target, seed=None, in_order=False, lanes=isa.LANES, ex
     return rows, times
 
 
-def finish_words(rows, times, lanes=isa.LANES):
+def finish_words(rows, times):
     """Add empty words where a gap exceeds 15 cycles; return rows, times, distances."""
     out_rows = []
     out_times = []
     for row, time in zip(rows, times):
         if out_times:
             while time - out_times[-1] > 15:
-                out_rows.append([None] * lanes)
+                out_rows.append([None] * len(row))
                 out_times.append(out_times[-1] + 15)
         out_rows.append(row)
         out_times.append(time)
@@ -1140,6 +1145,12 @@ def history_items(network, params=None):
     return len(network.saturable) + len(network.linear) + params["TERMINALS"]
 
 
+def solve_cycles(params=None):
+    """Cycles a solve that the throughput requirement allows at the package's lane count."""
+    params = params or params_module.get()
+    return LANE_CYCLES_PER_SOLVE // params["DEFAULT_LANES"]
+
+
 def word_budget(network, params=None, holds=None):
     """Words per solve that keep four slots of four solves inside one step.
 
@@ -1152,7 +1163,7 @@ def word_budget(network, params=None, holds=None):
     params = params or params_module.get()
     contexts = params["CONTEXTS"]
     solves = params["MAX_SOLVES"]
-    step = 96 * contexts * solves
+    step = solve_cycles(params) * contexts * solves
     if holds is None:
         holds = contexts * (solves - 1)
     start = timing.START_LATENCY
@@ -1173,13 +1184,13 @@ def word_budget(network, params=None, holds=None):
 def check_limits(program, network=None):
     """Problems of a schedule against the throughput requirement, empty when it meets it.
 
-    A slot alone must fit its MAX_SOLVES solves into a step of 96 cycles a
-    solve and slot, the words must fit the budget, and CONTEXTS slots that
+    A slot alone must fit its MAX_SOLVES solves into a step of solve_cycles
+    a solve and slot, the words must fit the budget, and CONTEXTS slots that
     start together must finish within the step on the sequencer.
     """
     params = program.params
     budget, _ = word_budget(network or program.network, params)
-    step = 96 * params["CONTEXTS"] * params["MAX_SOLVES"]
+    step = solve_cycles(params) * params["CONTEXTS"] * params["MAX_SOLVES"]
     alone = step // params["CONTEXTS"]
     problems = []
     if program.span > alone:

@@ -66,11 +66,14 @@ class Engine:
     - An odd schedule address writes its word with the last flit written to
       any even schedule address.
     - The curve search tests "below lower" before "at or above upper".
+    - With fewer lanes than ops in a word, the RTL ignores the ops that have
+      no lane. The model refuses a word with a live op there, because such a
+      schedule was compiled for more lanes.
     """
 
-    def __init__(self, lanes=4, params=None):
+    def __init__(self, lanes=None, params=None):
         self.params = params or params_module.get()
-        self.lanes = lanes
+        self.lanes = lanes or self.params["DEFAULT_LANES"]
         self.contexts = self.params["CONTEXTS"]
         self.curve_bp = [None] * 256
         self.seg_cond = [None] * 256
@@ -105,7 +108,7 @@ class Engine:
         self.strobe_pending = [False] * contexts
         self.active_set = [0] * contexts
         self.bcast = [[None] * 16 for _ in range(contexts)]
-        self.lreg = [[[None] * 4 for _ in range(isa.LANES)] for _ in range(contexts)]
+        self.lreg = [[[None] * 4 for _ in range(self.lanes)] for _ in range(contexts)]
         self.recip = [[None, None] for _ in range(contexts)]
         self.started = []
 
@@ -535,6 +538,8 @@ class _ScheduleRun:
         return None
 
     def check_word_rules(self, address, ops):
+        if any(not op.empty for op in ops[self.engine.lanes:]):
+            self.fail(address, "live op without a lane at %d lanes" % self.engine.lanes)
         live = [op for op in ops if not op.empty]
         banks = [op.bank for op in live if not op.hist]
         if len(banks) != len(set(banks)):

@@ -25,7 +25,8 @@ FLAG_PIVOT0 = 1
 FLAG_PIVOT1 = 2
 FLAG_CAPTURE = 3
 
-LANES = 4
+# a schedule word always holds four ops, whatever the lane count of the build
+WORD_OPS = 4
 
 
 @dataclass(frozen=True)
@@ -89,8 +90,8 @@ def decode_op(pattern):
 
 def encode_word(ops, distance):
     """Pack four ops and the issue distance to the slot's next word."""
-    if len(ops) != LANES:
-        raise ValueError("a word holds %d ops" % LANES)
+    if len(ops) != WORD_OPS:
+        raise ValueError("a word holds %d ops" % WORD_OPS)
     if not 0 <= distance <= 15:
         raise ValueError("issue distance %d does not fit 4 bits" % distance)
     word = 0
@@ -102,7 +103,7 @@ def encode_word(ops, distance):
 def decode_word(word):
     ops = []
     distance = 0
-    for lane in range(LANES):
+    for lane in range(WORD_OPS):
         op, dist_bit = decode_op((word >> (32 * lane)) & 0xFFFFFFFF)
         ops.append(op)
         distance |= dist_bit << lane

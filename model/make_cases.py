@@ -14,13 +14,14 @@ if __package__ in (None, ""):
 
 import numpy as np  # noqa: E402
 
-from model import casegen, compiler, fp32, images, isa, network, packets, transformer  # noqa: E402
+from model import casegen, compiler, fp32, images, isa, network, packets, params, transformer  # noqa: E402
 from model.casegen import CaseError, Session  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OUTPUT = os.path.join(ROOT, "tests", "cases")
 
 STEP = 1600
+FULL_LANES = 4
 f32 = fp32.bits
 
 CASES = []
@@ -272,6 +273,12 @@ def saturation():
 WORKLOAD_STEPS = 8
 
 
+def workload_step(package=None):
+    """Strobe interval of the workload, STEP scaled from four lanes to the package's lane count."""
+    lanes = (package or params.get())["DEFAULT_LANES"]
+    return math.ceil(STEP * FULL_LANES / lanes)
+
+
 @dataclasses.dataclass(frozen=True)
 class RingingSlot:
     crest: float          # ringing crest, per unit of the phase peak
@@ -360,9 +367,13 @@ def ringing_volts(slot, step):
 def workload():
     """The sustained workload on four slots, a stress case.
 
-    Four transformers share one schedule and run eight steps strobed every
-    1,600 cycles, with the VOLTAGE packets of step n + 1 sent while step n
-    runs, under a 1,600-cycle deadline. The operating case is chosen so that
+    Four transformers share one schedule and run eight steps, with the
+    VOLTAGE packets of step n + 1 sent while step n runs. The strobes come
+    every workload_step cycles, which is also the deadline. That is 1,600
+    cycles at four lanes. The throughput requirement scales with the lane
+    count, so the step is scaled in the same way: at three lanes the tile
+    serves three quarters of the four-lane load, with strobes every
+    ceil(1,600 x 4 / 3) = 2,134 cycles. The operating case is chosen so that
     the throughput figure is measured at four solves per step. Each slot
     starts de-energized with standing fluxes in its core, and its terminals
     see a 125 kHz ringing of 1.0 to 1.5 per unit, as in a switching
@@ -386,7 +397,8 @@ def workload():
         configure(session, slot, slot_program, state, 0, schedule=slot == 0)
     enable(session, 0xF)
     session.sync()
-    session.set_deadline(STEP)
+    interval = workload_step(session.params)
+    session.set_deadline(interval)
 
     def send_volts(step):
         for slot in range(len(WORKLOAD_SLOTS)):
@@ -399,7 +411,7 @@ def workload():
         session.wait(100)
         if step + 1 < WORKLOAD_STEPS:
             send_volts(step + 1)
-        session.wait(STEP - 100 - casegen.STROBE_CYCLES)
+        session.wait(interval - 100 - casegen.STROBE_CYCLES)
     session.drain()
 
     # hold every step to four solves
@@ -660,31 +672,37 @@ def hand_schedule():
     captures at 18 and 20 restamp banks 0 and 1 at cycles 34 and 36, which
     the bank writes of the words at 25 and 27 meet. Each result reaches one
     of the six terminal captures.
+
+    Only lanes 0 to 2 are used, so the schedule runs at three lanes and at
+    four. To fit three ops a word, each pivot op also loads a broadcast
+    entry, one from the history bank and one from a factor bank.
     """
     capture = isa.FLAG_CAPTURE
     words = [
         (0, [hand_op(("f", 0, 28, 0), dest=BCAST, dsel=0),
              hand_op(("f", 1, 28, 0), dest=BCAST, dsel=1),
-             hand_op(("f", 2, 0, 0), flag=isa.FLAG_PIVOT0),
-             hand_op(("h", 0, 0), dest=BCAST, dsel=2)]),
+             hand_op(("h", 0, 0), dest=BCAST, dsel=2, flag=isa.FLAG_PIVOT0),
+             None]),
         (2, [hand_op(("f", 0, 28, 1), dest=LREG, dsel=0),
-             hand_op(("f", 2, 1, 0), flag=isa.FLAG_PIVOT1),
+             hand_op(("f", 3, 0, 0), dest=BCAST, dsel=4, flag=isa.FLAG_PIVOT1),
              hand_op(("h", 0, 1), dest=BCAST, dsel=3),
-             hand_op(("f", 3, 0, 0), dest=BCAST, dsel=4)]),
+             None]),
         (5, [hand_op(("f", 0, 0, 0), b(0), b(2), dest=BCAST, dsel=5),
              hand_op(("f", 1, 0, 0), b(1), isa.SEL_ONE, dest=OTHER),
              None, None]),
         (7, [hand_op(("f", 0, 2, 0), isa.SEL_LREG0, b(3), dest=BCAST, dsel=6),
-             None, None,
-             hand_op(("f", 3, 1, 0), b(4), b(4), dest=BANK)]),
+             None,
+             hand_op(("f", 3, 1, 0), b(4), b(4), dest=BANK),
+             None]),
         (9, [None,
              hand_op(("f", 1, 28, 1), dest=BCAST, dsel=10),
              None, None]),
         (11, [None,
               hand_op(("f", 1, 0, 1), b(5), isa.SEL_TWO, dest=BCAST, dsel=7),
               None, None]),
-        (13, [None, None, None,
-              hand_op(("f", 3, 1, 0), b(6), isa.SEL_RECIP0, dest=BCAST, dsel=8)]),
+        (13, [None, None,
+              hand_op(("f", 3, 1, 0), b(6), isa.SEL_RECIP0, dest=BCAST, dsel=8),
+              None]),
         (16, [None, None,
               hand_op(("f", 2, 0, 1), b(7), isa.SEL_RECIP1, neg=1, dest=BCAST, dsel=9),
               None]),
@@ -700,7 +718,7 @@ def hand_schedule():
         (34, [hand_op(("f", 0, 3, 0), b(9), isa.SEL_ONE, flag=capture, dsel=2, dest=1), None, None, None]),
         (36, [None, hand_op(("f", 1, 2, 0), b(10), isa.SEL_ONE, flag=capture, dsel=3, dest=1), None, None]),
         (38, [hand_op(("f", 0, 3, 1), b(1), b(0), flag=capture, dsel=4, dest=1), None, None, None]),
-        (40, [None, None, None, hand_op(("f", 3, 1, 0), b(10), b(5), neg=1, flag=capture, dsel=5, dest=1)]),
+        (40, [None, None, hand_op(("f", 3, 1, 0), b(10), b(5), neg=1, flag=capture, dsel=5, dest=1), None]),
     ]
     encoded = []
     for index, (time, ops) in enumerate(words):
@@ -710,8 +728,8 @@ def hand_schedule():
 
 
 HAND_CONSTANTS = {
-    (0, 0): (1.5, 0.0), (1, 0): (-2.25, 0.0), (2, 0): (4.0, 0.75), (2, 1): (-0.625, 0.0),
-    (3, 0): (3.0, 0.0), (3, 1): (0.5, 0.0), (0, 2): (0.125, -1.0), (0, 3): (2.5, 7.0),
+    (0, 0): (1.5, 0.0), (1, 0): (-2.25, 0.0), (2, 0): (4.0, 0.75),
+    (3, 0): (5.0, 0.0), (3, 1): (0.5, 0.0), (0, 2): (0.125, -1.0), (0, 3): (2.5, 7.0),
     (1, 2): (-3.5, 0.0), (1, 3): (1.25, 0.0),
 }
 HAND_CURVES = [

@@ -24,9 +24,11 @@ def main(argv=None):
     hand-made schedule of the dependent_words case is listed with them. The
     last column estimates four slots that start together and run the
     schedule four times each, for which the throughput requirement allows
-    1,536 cycles. The compiled transformer schedule is also run through the
-    model and compared with numpy's solution of the same matrix. Returns 1
-    when a schedule breaks a limit.
+    16 solves of compiler.solve_cycles each (2,048 cycles at three lanes).
+    The schedules are compiled for the package's DEFAULT_LANES. The compiled
+    transformer schedule is also run through the model and compared with
+    numpy's solution of the same matrix. Returns 1 when a schedule breaks a
+    limit.
     """
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--listing", action="store_true", help="print the transformer schedule word by word")
@@ -35,7 +37,8 @@ def main(argv=None):
     net = transformer.build()
     _, table = compiler.word_budget(net, package)
 
-    print("Word budget for the transformer model")
+    print("Word budget for the transformer model at %d lanes, %d cycles a solve"
+          % (package["DEFAULT_LANES"], compiler.solve_cycles(package)))
     for label, value in table:
         print("  %-52s %6d" % (label, value))
     print()

@@ -3,7 +3,7 @@
 module xfmr_engine
   import xfmr_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = DEFAULT_LANES
 ) (
   input  logic        clk_link,
   input  logic        link_rx_valid,

@@ -11,6 +11,7 @@ package xfmr_pkg;
   localparam int BROADCASTS = 16;
   localparam int LANE_REGS = 4;
   localparam int MAX_SOLVES = 4;
+  localparam int DEFAULT_LANES = 3;
 
   // issue pipeline, in cycles after the issue cycle
   localparam int SCHED_READ_STAGE = 1;
@@ -35,7 +36,8 @@ package xfmr_pkg;
   localparam int END_WAIT = 18;
 
   // issue choice offset, in words a slot
-  localparam int SLOT_STAGGER = 24;
+  // Of 0, 8, 16, 24 and 32, 16 gave the shortest estimated workload step at three lanes.
+  localparam int SLOT_STAGGER = 16;
 
   // link receiver waits this many link cycles after its reset before the first credit
   localparam int CREDIT_START_DELAY = 32;

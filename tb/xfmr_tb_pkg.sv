@@ -34,7 +34,7 @@ package xfmr_tb_pkg;
   localparam logic [31:0] MEM_FACTOR = 32'h0004_0000;
   localparam logic [31:0] MEM_SCHEDULE = 32'h0005_0000;
 
-  localparam logic [63:0] ID_VALUE = {32'h5846_4D45, 8'd0, 8'd1, 8'd4, 8'd4};
+  localparam logic [63:0] ID_VALUE = {32'h5846_4D45, 8'd0, 8'd1, 8'd4, 8'(xfmr_pkg::DEFAULT_LANES)};
 
   // link
   localparam int FIFO_ENTRIES = 16;

@@ -124,19 +124,20 @@ def workload_problems(session):
             problems.append("slot %d step %d moved branches %s" % (slot, tag, moves))
 
     # check the strobes, deadline and NORTON packets
+    interval = make_cases.workload_step()
     strobes = [session.strobe_times.get(tag) for tag in tags]
-    if None in strobes or any(later - earlier != make_cases.STEP for earlier, later in zip(strobes, strobes[1:])):
+    if None in strobes or any(later - earlier != interval for earlier, later in zip(strobes, strobes[1:])):
         problems.append("strobes at %s" % strobes)
-    if session.deadline != make_cases.STEP:
+    if session.deadline != interval:
         problems.append("deadline %s" % session.deadline)
     nortons = sorted((slot, tag) for slot, tag, *_ in session.norton_log)
     if nortons != sorted(results):
         problems.append("NORTON packets for %s" % nortons)
     for slot, tag, _, strobe, arrival in session.norton_log:
-        if strobe is None or arrival - strobe > make_cases.STEP - 100:
+        if strobe is None or arrival - strobe > interval - 100:
             problems.append("slot %d step %d NORTON at %s after its strobe" % (slot, tag, strobe and arrival - strobe))
     solves = sum(result.solves for result in session.step_results)
-    if not solves or session.sequencer.busy_cycles > 96 * solves:
+    if not solves or session.sequencer.busy_cycles > compiler.solve_cycles() * solves:
         problems.append("%d busy cycles for %d solves" % (session.sequencer.busy_cycles, solves))
 
     # send each step's VOLTAGE packets while the step before runs
@@ -170,17 +171,18 @@ def test_workload_check_fails_on_bad_sessions():
     session = session_of("workload")
     short = dataclasses.replace(session.step_results[5], solves=3, traces=session.step_results[5].traces[:3])
     late = list(session.norton_log)
-    late[2] = late[2][:4] + (late[2][3] + make_cases.STEP,)
+    late[2] = late[2][:4] + (late[2][3] + make_cases.workload_step(),)
     strobes = dict(session.strobe_times)
     strobes[4] += 1
+    slow_busy = (compiler.solve_cycles() + 1) * 128
     bad = {
         "three solves": {"step_results": session.step_results[:5] + [short] + session.step_results[6:]},
         "missing step": {"step_results": session.step_results[1:]},
         "late NORTON": {"norton_log": late},
-        "late VOLTAGE": {"voltage_log": [(slot, tag, time + 2 * make_cases.STEP)
+        "late VOLTAGE": {"voltage_log": [(slot, tag, time + 2 * make_cases.workload_step())
                                          for slot, tag, time in session.voltage_log]},
         "strobe spacing": {"strobe_times": strobes},
-        "slow sequencer": {"sequencer": types.SimpleNamespace(busy_cycles=97 * 128)},
+        "slow sequencer": {"sequencer": types.SimpleNamespace(busy_cycles=slow_busy)},
     }
     for label, change in bad.items():
         fields = dict(vars(session), **change)
@@ -310,7 +312,7 @@ def test_id_and_status_codes():
     session = session_of("config_readback")
     assert session.engine.err_dropped == 3
     text = session.text()
-    identity = "%016x" % (0x58464D45 << 32 | 1 << 16 | 4 << 8 | 4)
+    identity = "%016x" % (0x58464D45 << 32 | 1 << 16 | 4 << 8 | params.get()["DEFAULT_LANES"])
     assert identity in text
     codes = []
     pending = 0

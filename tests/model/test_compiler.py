@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 
-from model import compiler, fp32, images, network, packets, transformer  # noqa: E402
+from model import compiler, fp32, images, isa, network, packets, params, transformer  # noqa: E402
 from model.engine import Engine  # noqa: E402
 
 
@@ -23,12 +23,30 @@ def test_transformer_fits():
     shared = compiler.step_cycles(program)
     print("ops %d, words %d, critical path %d cycles, chain %d cycles, budget %d words, four slots %d cycles"
           % (program.op_count, program.word_count, program.span, program.dependency_path, budget, shared))
+    limit = compiler.solve_cycles(program.params)
     assert program.network.size == 16
     assert program.word_count <= budget
-    assert program.span <= 384
-    assert shared <= 96 * 16
+    assert program.span <= 4 * limit
+    assert shared <= 16 * limit
     assert not compiler.check_limits(program)
     assert table[-1] == ("words per solve", budget)
+
+
+def ops_without_lane(words, lanes):
+    """Live ops of encoded words in positions that have no lane."""
+    return sum(1 for word in words for op in isa.decode_word(word)[0][lanes:] if not op.empty)
+
+
+def test_schedule_fits_the_lanes():
+    """The schedule leaves the ops without a lane empty; one compiled for four lanes does not."""
+    lanes = params.get()["DEFAULT_LANES"]
+    words = transformer_program().encoded()
+    assert ops_without_lane(words, lanes) == 0
+    four = compiler.compile_network(transformer.build(), dict(params.get(), DEFAULT_LANES=4))
+    assert compiler.solve_cycles(four.params) == 96
+    assert ops_without_lane(four.encoded(), 3) > 0
+    print("%d lanes: %d words; 4 lanes: %d words, four slots in %d cycles"
+          % (lanes, len(words), four.word_count, compiler.step_cycles(four)))
 
 
 def test_schedule_keeps_close_to_its_bounds():
@@ -47,12 +65,14 @@ def test_limits_catch_a_long_schedule():
     program = transformer_program()
     budget, _ = compiler.word_budget(program.network)
     extra = budget - program.word_count + 1
-    longer = dataclasses.replace(program, words=program.words + [[None] * 4] * extra,
+    lanes = program.params["DEFAULT_LANES"]
+    longer = dataclasses.replace(program, words=program.words + [[None] * lanes] * extra,
                                  times=program.times + [program.times[-1] + 2 * (n + 1) for n in range(extra)],
                                  distances=program.distances + [0] * extra)
     problems = compiler.check_limits(longer)
     assert any("budget" in problem for problem in problems), problems
-    slow = dataclasses.replace(program, times=program.times[:-1] + [400])
+    late = 4 * compiler.solve_cycles(program.params)
+    slow = dataclasses.replace(program, times=program.times[:-1] + [late])
     assert any("critical path" in problem for problem in compiler.check_limits(slow))
     spread = dataclasses.replace(program, distances=[15] * (program.word_count - 1) + [0])
     assert any("slots of" in problem for problem in compiler.check_limits(spread))

@@ -31,14 +31,14 @@ def capture(index, **fields):
     return op(dest=dest, dsel=dsel, flag=isa.FLAG_CAPTURE, **fields)
 
 
-def engine_with(words, sat_mask=0x1, term_mask=0x3F, lin_mask=0, segments=0):
+def engine_with(words, sat_mask=0x1, term_mask=0x3F, lin_mask=0, segments=0, lanes=None):
     """An engine whose slot 0 runs the given (distance, ops) words.
 
     Factor bank words 0 to 7 of each bank hold (word + 1, -(word + 1)) times
     (bank + 1); branch b's curve has breakpoints at 0 and 10 around segment
     3, with segment s conductance s + 1 and offset 100 s.
     """
-    engine = Engine()
+    engine = Engine(lanes)
     for bank in range(4):
         for word in range(32):
             value = float((word + 1) * (bank + 1))
@@ -172,6 +172,19 @@ def test_reciprocal_distances():
     refused([(7, [pivot]), (6, [op(2, 1, 0, flag=isa.FLAG_PIVOT1)]), (0, [user])], "after its pivot")
 
 
+def test_lane_count():
+    """ID gives the lane count, and a live op in a word position without a lane is refused."""
+    lanes = params.get()["DEFAULT_LANES"]
+    assert Engine().read_register(packets.REG_ID) & 0xFF == lanes
+    assert Engine(4).read_register(packets.REG_ID) & 0xFF == 4
+    full = [(0, [op(bank, 0, 0, dest=isa.DEST_BCAST, dsel=bank) for bank in range(4)])]
+    refused(full, "without a lane at 3 lanes", lanes=3)
+    engine = engine_with(full, lanes=4)
+    run_once(engine)
+    assert fp32.value(engine.bcast[0][3]) == 4.0
+    print("%d lanes by default; a fourth op is refused at 3 lanes and run at 4" % lanes)
+
+
 def test_conductance_word_rules():
     flux = capture(0, hist=True, word=16, half=1, x=bcast(0), y=ONE, bank_is_a=0)
     load = op(0, 2, 0, dest=isa.DEST_BCAST, dsel=0)
@@ -289,7 +302,7 @@ def test_status_reads():
     assert engine.receive(packets.status_read(0x100, 1))[0].header.code == 1
     assert engine.receive(packets.status_read(0x08, 1))[0].payload == [0]
     identity = engine.receive(packets.status_read(0, 1))[0].payload[0]
-    assert identity == 0x58464D45_00010404
+    assert identity == 0x58464D45_00010400 | params.get()["DEFAULT_LANES"]
     # a STATUS_READ with a payload is a bad packet with no reply
     bad = packets.Packet(packets.Header(packets.STATUS_READ, length=1, count=1), [0])
     assert engine.receive(bad) == [] and engine.err_bad == 1

@@ -64,12 +64,12 @@ def test_issue_choice_staggers_the_slots():
 
     Slot 0 issues in the even cycles and slot 1 in the odd ones, so slot 2
     competes with slot 1 in every odd cycle. Slot 1 wins while its count
-    plus SLOT_STAGGER (24) is at most slot 2's count plus 48, that is for its
-    first 25 words, up to cycle 51, and slot 2 issues first at cycle 53.
+    plus SLOT_STAGGER (16) is at most slot 2's count plus 32, that is for its
+    first 17 words, up to cycle 35, and slot 2 issues first at cycle 37.
     Without the offset, slot 2 would issue at cycle 4.
     """
     package = params.get()
-    assert package["SLOT_STAGGER"] == 24
+    assert package["SLOT_STAGGER"] == 16
     steps = [Step(slot, [schedule([2] * 99 + [0])]) for slot in range(3)]
 
     def first_issues(package):
@@ -81,11 +81,11 @@ def test_issue_choice_staggers_the_slots():
         return [runs[slot].first_issue for slot in range(3)], runs[1].issue_times
 
     first, slot1 = first_issues(package)
-    assert first == [2, 3, 53], first
-    assert slot1[:26] == list(range(3, 53, 2)) + [55], slot1[:26]
+    assert first == [2, 3, 37], first
+    assert slot1[:18] == list(range(3, 37, 2)) + [39], slot1[:18]
     first, _ = first_issues(dict(package, SLOT_STAGGER=0))
     assert first == [2, 3, 4], first
-    print("slot 2 first issues at 53 with the offset and at 4 without")
+    print("slot 2 first issues at 37 with the offset and at 4 without")
 
 
 def test_hand_schedule_against_the_rtl():
