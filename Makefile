@@ -1,0 +1,147 @@
+# Implementation flow of xfmr_engine
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD ?= build/flow
+CELLS = build/cells
+DESIGN_JSON ?= design.json
+.DEFAULT_GOAL := all
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must name the folder of the OpenROAD flow scripts, which holds the asap7 platform)
+endif
+
+include flow/config.mk
+
+export FLOW_BUILD = $(BUILD)
+export DONT_USE_LIST = $(CELLS)/dont_use_cells.txt
+export SYNTH_NETLIST = $(BUILD)/synth.v
+
+include tools/tools.mk
+
+LOGS = $(BUILD)/logs
+HASH = $(BUILD)/hash
+SETUP = flow/setup.tcl flow/config.mk tools/tools.mk $(wildcard constraints/*.sdc) $(DONT_USE_LIST)
+SHARED_SETTINGS = THREADS SIGNAL_LAYERS CLOCK_LAYERS
+
+.PHONY: all cells synth floorplan macros pins pdn scan global_place place report checks banned slvt floorplan_check check early ci clean FORCE
+all: report
+
+# Approved cells
+cells: $(CELLS)/approved_cells.txt
+$(CELLS)/approved_cells.txt $(CELLS)/dont_use_cells.txt $(CELLS)/physical_cells.txt &: scripts/approved_cells.tcl
+	@echo "== approved cells"
+	tclsh scripts/approved_cells.tcl $(PLATFORM_DIR) $(CELLS)
+
+# Sources
+$(HASH)/rtl: $(DESIGN_JSON) FORCE
+	@scripts/stamp $@ $(DESIGN_JSON)
+$(BUILD)/rtl.f: $(HASH)/rtl
+	@mkdir -p $(BUILD)
+	tclsh scripts/design_files.tcl $(DESIGN_JSON) $@
+
+# Synthesis
+synth: $(BUILD)/synth.v
+$(HASH)/synth: $(BUILD)/rtl.f tools/synth.tcl $(SETUP) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^) $$(grep -v '^+incdir' $(BUILD)/rtl.f) -- $(THREADS) $(SYNTH_EXTRA_DONT_USE) $(RESETS) $(LIB_FILES)
+$(BUILD)/synth.v: $(HASH)/synth
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@echo "== synthesis"
+	@$(SYNTHESIZE) top $(DESIGN_NAME) files $(BUILD)/rtl.f sdc $(SDC_FILE) sdc_dir $(SIGNOFF_DIR) \
+		libs "$(LIB_FILES)" dont_use $(DONT_USE_LIST) extra_dont_use "$(SYNTH_EXTRA_DONT_USE)" resets "$(RESETS)" \
+		netlist $@ reports $(BUILD)/reports stages $(BUILD)/synth_stages threads $(THREADS) \
+		> $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@tclsh scripts/count_banned.tcl $@ $(CELLS)
+
+# Layout stages, each reading the database of the one before
+floorplan_INPUT = $(BUILD)/synth.v
+floorplan_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE TAP_CELL TAP_DISTANCE
+macros_INPUT = $(BUILD)/floorplan.odb
+macros_SETTINGS = MACRO_HALO PIN_CHANNEL STACK_GAP TAP_CELL TAP_DISTANCE MIN_ROW_WIDTH
+pins_INPUT = $(BUILD)/macros.odb
+pins_SETTINGS = LINK_REGION PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+pdn_INPUT = $(BUILD)/pins.odb
+pdn_SETTINGS = SUPPLY_PIN_LAYERS
+scan_swap_INPUT = $(BUILD)/pdn.odb
+global_place_INPUT = $(BUILD)/scan.odb
+global_place_SETTINGS = PLACE_DENSITY
+detail_place_INPUT = $(BUILD)/global_place.odb
+detail_place_SETTINGS = REPAIR_DESIGN_ARGS
+report_INPUT = $(BUILD)/placed.odb
+
+floorplan_OUTPUT = floorplan
+macros_OUTPUT = macros
+pins_OUTPUT = pins
+pdn_OUTPUT = pdn
+scan_swap_OUTPUT = scan
+global_place_OUTPUT = global_place
+detail_place_OUTPUT = placed
+
+LAYOUT_STAGES = floorplan macros pins pdn scan_swap global_place detail_place
+
+define layout_stage
+$(HASH)/$(1): $($(1)_INPUT) flow/$(1).tcl $(SETUP) FORCE
+	@scripts/stamp $$@ $$(filter-out FORCE,$$^) -- $$(foreach name,$(SHARED_SETTINGS) $($(1)_SETTINGS),$$(name)=$$($$(name)))
+$(BUILD)/$($(1)_OUTPUT).odb: $(HASH)/$(1)
+	@mkdir -p $(LOGS)
+	@echo "== $(1)"
+	@$(PNR) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+endef
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+$(BUILD)/%.def $(BUILD)/%.v: $(BUILD)/%.odb
+	@test -f $@
+
+floorplan: $(BUILD)/floorplan.odb
+macros: $(BUILD)/macros.odb
+pins: $(BUILD)/pins.odb
+pdn: $(BUILD)/pdn.odb
+scan: $(BUILD)/scan.odb
+global_place: $(BUILD)/global_place.odb
+place: $(BUILD)/placed.odb
+
+# Placed timing
+report: $(BUILD)/reports/timing_summary.txt
+$(HASH)/report: $(report_INPUT) flow/report.tcl $(SETUP) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^) -- $(foreach name,$(SHARED_SETTINGS),$(name)=$($(name)))
+$(BUILD)/reports/timing_summary.txt: $(HASH)/report
+	@echo "== placed timing"
+	@$(PNR) flow/report.tcl > $(LOGS)/report.log 2>&1 || { tail -20 $(LOGS)/report.log; exit 1; }
+	@cat $@
+
+# Constraints, macros and supplies of the latest layout
+export CHECK_STAGE ?= global_place
+checks: $(BUILD)/$(CHECK_STAGE).odb
+	@echo "== constraints, macros and supplies"
+	@$(PNR) flow/checks.tcl > $(LOGS)/checks.log 2>&1 || { tail -30 $(LOGS)/checks.log; exit 1; }
+	@if grep -E '$(UNMATCHED_MESSAGES)' $(LOGS)/checks.log; then echo "checks: a constraint matches nothing"; exit 1; fi
+	@grep '^checks:' $(LOGS)/checks.log
+
+# Approved cells, SLVT share, and the floorplan and scan targets of the latest layout
+banned: $(BUILD)/$(CHECK_STAGE).odb
+	tclsh scripts/count_banned.tcl $(BUILD)/$(CHECK_STAGE).v $(CELLS)
+
+slvt: $(BUILD)/$(CHECK_STAGE).odb
+	tclsh scripts/slvt_share.tcl $(BUILD)/$(CHECK_STAGE).v $(CELLS)
+
+floorplan_check: $(BUILD)/$(CHECK_STAGE).odb
+	tclsh scripts/check_floorplan.tcl $(BUILD)/$(CHECK_STAGE).def $(BUILD)/reports/floorplan.txt \
+		$(if $(filter placed,$(CHECK_STAGE)),legal)
+
+check: banned slvt floorplan_check
+
+# Constraints and taps by the sign-off command, before routing
+early: $(BUILD)/$(CHECK_STAGE).odb
+	signoff run signoff/xfmr_engine.toml -j $(THREADS) --early $(BUILD)/$(CHECK_STAGE).def
+
+# Continuous integration
+ci:
+	bash scripts/ci
+
+clean:
+	rm -rf $(BUILD) $(CELLS)
+
+FORCE:

@@ -1,0 +1,14 @@
+# Repair and detailed placement
+
+source flow/setup.tcl
+load_stage global_place
+
+# Repair slew, capacitance and fanout, the scan enable tree among them
+estimate_parasitics -placement
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+save_stage placed

@@ -1,0 +1,34 @@
+# Flow settings
+
+export THREADS = 8
+
+# Synthesis
+# Keep out flip-flops with Q, which have no scan twin, and scan flip-flops, which the swap adds later.
+export SYNTH_EXTRA_DONT_USE = DFFHQx4_* DFFLQx4_* SDF*
+
+# Floorplan
+export CORE_UTILIZATION = 56
+export CORE_ASPECT = 1.5
+export CORE_MARGIN = 2.16
+export SITE = asap7sc7p5t
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+export MIN_ROW_WIDTH = 14
+
+# Macros
+export MACRO_HALO = 2
+export PIN_CHANNEL = 6
+export STACK_GAP = 4
+export LINK_REGION = 0.25 0.60
+
+# Pins
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+
+# Power grid
+export SUPPLY_PIN_LAYERS = M8 M9
+
+# Placement
+export PLACE_DENSITY = 0.60
+export SIGNAL_LAYERS = M1-M7
+export CLOCK_LAYERS = M4-M7

@@ -1,0 +1,114 @@
+# Transformer model engine sign-off
+
+include = "signoff/xfmr_engine.limits.toml"
+design = "design.json"
+
+# Placed design for now; the routed database and GDS come with routing
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Memories, with the project's own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Scan is swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flip-flop for a scan flip-flop and stitches the chains; the RTL leaves scan_in unread and scan_out at 0"
+
+# Every port, clocks and static controls included, sees the link's driver and load
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Link and strobe budgets of functional mode, kept in shift
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "step_strobe"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Scan ports, with 40% of the shift period outside the tile
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Asynchronous resets, bounded by a maximum delay to their synchronizers
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Static test controls, held by case analysis in each mode
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Crossings, judged in functional mode, since shift only moves the scan chains
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n"]
+modes = ["func"]
+reason = "both resets are asynchronous inputs, each taken by a three-flop sync_bit in its own clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_port.u_rx_fifo.shown_gray*", "u_link_port.u_rx_fifo.read_gray*", "u_link_port.u_tx_fifo.shown_gray*", "u_link_port.u_tx_fifo.read_gray*"]
+modes = ["func"]
+reason = "Gray pointers of the two link FIFOs, each bit through its own three-flop sync_bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_port.flush_req*", "u_link_port.flush_ack*"]
+modes = ["func"]
+reason = "flush request and acknowledgement, levels held until the other side answers, each through a three-flop sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_port.u_rx_fifo.storage*", "u_link_port.u_tx_fifo.storage*"]
+modes = ["func"]
+reason = "FIFO words, read only once the synchronized Gray pointer shows them"
