@@ -68,7 +68,7 @@ pdn_SETTINGS = SUPPLY_PIN_LAYERS
 scan_swap_INPUT = $(BUILD)/pdn.odb
 global_place_INPUT = $(BUILD)/scan.odb
 global_place_SETTINGS = PLACE_DENSITY
-detail_place_INPUT = $(BUILD)/global_place.odb
+detail_place_INPUT = $(BUILD)/stitched.odb
 detail_place_SETTINGS = REPAIR_DESIGN_ARGS
 report_INPUT = $(BUILD)/placed.odb
 
@@ -91,6 +91,8 @@ $(BUILD)/$($(1)_OUTPUT).odb: $(HASH)/$(1)
 	@$(PNR) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+include flow/scan.mk
 
 $(BUILD)/%.def $(BUILD)/%.v: $(BUILD)/%.odb
 	@test -f $@

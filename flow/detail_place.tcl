@@ -1,7 +1,7 @@
 # Repair and detailed placement
 
 source flow/setup.tcl
-load_stage global_place
+load_stage stitched
 
 # Repair slew, capacitance and fanout, the scan enable tree among them
 estimate_parasitics -placement

@@ -131,6 +131,7 @@ module link_port (
   logic [DELAY_BITS-1:0] credit_delay;
   logic                  credit_start;
   logic [4:0]            credits_owed;
+  logic                  rx_credit_out;
   logic                  credit_send;
 
   assign credit_start = (credit_delay == DELAY_BITS'(CREDIT_START_DELAY - 1));
@@ -149,15 +150,16 @@ module link_port (
   always_ff @(posedge clk_link) begin
     if (link_rst) begin
       credits_owed <= 5'(FIFO_DEPTH);
-      link_rx_credit <= 1'b0;
+      rx_credit_out <= 1'b0;
     end else begin
       credits_owed <= credits_owed + 5'(rx_write_released) - 5'(credit_send);
-      link_rx_credit <= credit_send;
+      rx_credit_out <= credit_send;
     end
   end
 
   // transmit credits and flits
   logic [4:0]  credit_count;
+  logic        tx_valid_out;
   logic        tx_fifo_valid;
   logic [64:0] tx_fifo_data;
   logic        flit_send;
@@ -167,12 +169,17 @@ module link_port (
   always_ff @(posedge clk_link) begin
     if (link_rst) begin
       credit_count <= '0;
-      link_tx_valid <= 1'b0;
+      tx_valid_out <= 1'b0;
     end else begin
       credit_count <= credit_count + 5'(tx_credit_in) - 5'(flit_send);
-      link_tx_valid <= flit_send;
+      tx_valid_out <= flit_send;
     end
   end
+
+  // Gate the two strobes after their flip-flops, which shift scan data while
+  // test_mode is 1, so that the neighbor tile sees neither.
+  assign link_tx_valid = tx_valid_out & ~test_mode;
+  assign link_rx_credit = rx_credit_out & ~test_mode;
 
   always_ff @(posedge clk_link) begin
     if (flit_send) begin
