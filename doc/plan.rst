@@ -417,15 +417,16 @@ History banks (4)    8.36 x 28.0  MY           north-west corner, two columns of
 Curve memories (2)   16.72 x 42   MY           one above the other (about 88 um), west of the
                                                factor block, next to curve_search
 Factor banks (4)     8.36 x 33.6  R0 and MY    a 2 x 2 block at the centre: two back-to-back pairs
-                                               stacked with a 4 um gap, facing lanes 0 and 2 on the
-                                               west and lanes 1 and 3 on the east
+                                               stacked with a 4 um gap, the west pair facing west
+                                               and the east pair facing east, towards the lanes
 Schedule             16.72 x 84   R0           east edge, facing the sequencer and the pivot
                                                division
 ===================  ===========  ===========  ======================================================
 
-The crossbar sits around the factor block and the lanes fill the four
-quadrants next to it. The word fan-out registers of lanes 0 and 2 sit north
-and south of the factor block. The link port, its FIFOs, pkt_ctrl and
+The crossbar sits around the factor block and the three lanes fill the space
+on both sides of it, where the placer puts them from their connections to the
+banks; the placer also places each lane's own copy of the fan-out registers
+beside its lane. The link port, its FIFOs, pkt_ctrl and
 norton_out sit at the west edge below the history banks. The floorplan script
 finds the macros by master name and places them by these rules. The placement
 is judged by congestion, the length of the fan-out and broadcast nets, and
