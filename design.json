@@ -36,8 +36,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": [
-      "+test=cases +cases=config_readback,single_step,dependent_words +link_phase_ns=0.1 +credit_delay=3",
-      "+test=cases +cases=saturation,zero_pivot +link_phase_ns=0.45 +credit_delay=6",
+      "+test=cases +cases=config_readback,single_step,dependent_words,lane_registers +link_phase_ns=0.1 +credit_delay=3",
+      "+test=cases +cases=saturation,zero_pivot,special_operands +link_phase_ns=0.45 +credit_delay=6",
       "+test=cases +cases=config_while_running,late_and_early,bad_packets +link_phase_ns=0.7 +credit_delay=9",
       "+test=workload +link_phase_ns=0.3 +credit_delay=2 +watchdog_us=400",
       "+test=core_reset +seed=11 +link_phase_ns=0.2 +credit_delay=5",
@@ -46,7 +46,8 @@
       "+test=reset_sweep +seed=14 +link_phase_ns=0.35 +credit_delay=3",
       "+test=link_skew +seed=15 +link_phase_ns=0.55 +credit_delay=12",
       "+test=starvation +seed=16 +link_phase_ns=0.0 +credit_delay=8",
-      "+test=long_status +seed=17 +link_phase_ns=0.75 +credit_delay=1"
+      "+test=long_status +seed=17 +link_phase_ns=0.75 +credit_delay=1",
+      "+test=issue_order +seed=18 +link_phase_ns=0.65 +credit_delay=6"
     ]
   },
   "spec": "doc/interface.rst",

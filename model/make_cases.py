@@ -720,11 +720,17 @@ def hand_schedule():
         (38, [hand_op(("f", 0, 3, 1), b(1), b(0), flag=capture, dsel=4, dest=1), None, None, None]),
         (40, [None, None, hand_op(("f", 3, 1, 0), b(10), b(5), neg=1, flag=capture, dsel=5, dest=1), None]),
     ]
+    return timed_words(words), [time for time, _ in words]
+
+
+def timed_words(words):
+    """Encode (issue time, ops) pairs; a word's distance is the gap to the next, and 0 for the last."""
     encoded = []
     for index, (time, ops) in enumerate(words):
         distance = words[index + 1][0] - time if index + 1 < len(words) else 0
-        encoded.append(isa.encode_word([op or isa.EMPTY for op in ops], distance))
-    return encoded, [time for time, _ in words]
+        ops = [op or isa.EMPTY for op in ops]
+        encoded.append(isa.encode_word(ops + [isa.EMPTY] * (isa.WORD_OPS - len(ops)), distance))
+    return encoded
 
 
 HAND_CONSTANTS = {
@@ -850,6 +856,454 @@ def dependent_words():
     session.read(packets.REG_SOLVES, 2, 0x171)
     read_history(session, 0)
     session.drain()
+    session.end()
+    return session
+
+
+# special operands
+
+NAN_BITS = 23
+SPECIAL_BASE = 0
+IDLE_BASE = 200
+ALL_RECORDS = 0xFFFF
+ALL_TERMINALS = 0x3F
+
+
+def nan_pattern(bit, negative=False):
+    """A NaN whose only set fraction bit is bit."""
+    return int(bool(negative)) << 31 | fp32.POS_INF | 1 << bit
+
+
+def set_half(word, half, value):
+    mask = 0xFFFFFFFF << (32 * half)
+    return (word & ~mask) | (value & 0xFFFFFFFF) << (32 * half)
+
+
+def special_banks(lanes):
+    """Factor bank words 0 to 31 of slot 0 in special_operands, bank by bank.
+
+    Lane j reads bank j. Word k (k below 23) holds NaNs with fraction bit k
+    alone in both halves, with opposite signs. Words 23 to 30 hold the
+    operands and results of the special cases, and word 31 takes the
+    reciprocals.
+    """
+    banks = []
+    for bank in range(4):
+        words = [0] * 32
+        if bank < lanes:
+            for bit in range(NAN_BITS):
+                words[bit] = images.pack(nan_pattern(bit, bit & 1), nan_pattern(bit, not bit & 1))
+            words[23] = images.pack(fp32.POS_INF, fp32.NEG_INF)
+            words[24] = images.pack(fp32.POS_INF, fp32.NEG_INF)
+            words[25] = images.pack(f32(0.5), f32(3.0))
+            words[26] = images.pack(fp32.QNAN, f32(-2.0))
+            words[28] = images.pack(fp32.POS_INF, fp32.NEG_INF)
+        banks.append(words)
+    banks[0][29] = images.pack(f32(0.5), f32(3.0))
+    banks[0][30] = images.pack(fp32.POS_INF, f32(-0.25))
+    banks[1][29] = images.pack(nan_pattern(7), f32(-1.5))
+    return banks
+
+
+def special_schedule(lanes):
+    """Words and issue times of the special_operands schedule.
+
+    Each lane first reads, for every fraction bit, a one-bit NaN as
+    multiplicand a and then as addend c, and writes the result back in
+    place. It then loads a NaN and an infinity into lane registers 0 and 1,
+    forms +inf from both infinities, multiplies 0.5 by the NaN register as
+    operand b, and forms inf - inf, inf x 0 and finite plus infinite sums.
+    Lane 0 takes the reciprocals of 0.5 and +inf, then of 3 and -0.25, and
+    lane 1 that of a NaN, each read 13 cycles after its pivot into word 31.
+    Last, lanes 0 to 2 each capture one voltage of the active set as the
+    node voltage of terminals 0 to 2.
+    """
+    one, zero, two = isa.SEL_ONE, isa.SEL_ZERO, isa.SEL_TWO
+    lreg0 = isa.SEL_LREG0
+    lreg1 = isa.SEL_LREG0 + 1
+    words = []
+    time = 0
+
+    def add(ops, gap=2):
+        nonlocal time
+        words.append((time, ops))
+        time += gap
+
+    def each_lane(make):
+        return [make(lane) for lane in range(lanes)]
+
+    def only(lane, op):
+        ops = [None] * lanes
+        ops[lane] = op
+        return ops
+
+    # one-bit NaNs as a and as c
+    for bit in range(NAN_BITS):
+        add(each_lane(lambda lane: hand_op(("f", lane, bit, 0), dest=BANK)))
+        add(each_lane(lambda lane: hand_op(("f", lane, bit, 1), one, one, bank_is_a=0, dest=BANK)))
+
+    # infinities, invalid operations and a NaN as b
+    add(each_lane(lambda lane: hand_op(("f", lane, 26, 0), dest=LREG, dsel=0)))
+    add(each_lane(lambda lane: hand_op(("f", lane, 24, 0), dest=LREG, dsel=1)))
+    add(each_lane(lambda lane: hand_op(("f", lane, 23, 0), dest=BANK)))
+    add(each_lane(lambda lane: hand_op(("f", lane, 23, 1), two, zero, bank_is_a=1, neg=1, dest=BANK)))
+    add(each_lane(lambda lane: hand_op(("f", lane, 25, 0), lreg0, zero, bank_is_a=1, dest=BANK)))
+    add(each_lane(lambda lane: hand_op(("f", lane, 24, 1), lreg1, one, bank_is_a=0, dest=BANK)))
+    add(each_lane(lambda lane: hand_op(("f", lane, 27, 0), lreg1, zero, bank_is_a=0, dest=BANK)))
+    add(each_lane(lambda lane: hand_op(("f", lane, 28, 0), one, two, bank_is_a=0, dest=BANK)))
+    add(each_lane(lambda lane: hand_op(("f", lane, 28, 1), one, one, bank_is_a=0, neg=1, dest=BANK)))
+
+    # reciprocals
+    recip0 = isa.SEL_RECIP0
+    recip1 = isa.SEL_RECIP1
+    add(only(0, hand_op(("f", 0, 29, 0), flag=isa.FLAG_PIVOT0)))
+    add(only(0, hand_op(("f", 0, 30, 0), flag=isa.FLAG_PIVOT1)), gap=11)
+    add(only(0, hand_op(("f", 0, 31, 0), recip0, one, bank_is_a=0, dest=BANK)))
+    add(only(0, hand_op(("f", 0, 31, 1), recip1, one, bank_is_a=0, dest=BANK)))
+    add(only(0, hand_op(("f", 0, 29, 1), flag=isa.FLAG_PIVOT0)))
+    add(only(0, hand_op(("f", 0, 30, 1), flag=isa.FLAG_PIVOT1)), gap=11)
+    add(only(1, hand_op(("f", 1, 31, 0), recip0, one, bank_is_a=0, dest=BANK)))
+    add(only(1, hand_op(("f", 1, 31, 1), recip1, one, bank_is_a=0, dest=BANK)))
+    add(only(1, hand_op(("f", 1, 29, 0), flag=isa.FLAG_PIVOT0)), gap=13)
+    add(only(2, hand_op(("f", 2, 31, 0), recip0, one, bank_is_a=0, dest=BANK)))
+
+    # NaN voltages into the node voltages of terminals 0 to 2
+    for terminal in range(3):
+        op = hand_op(("h", terminal // 2, terminal % 2), flag=isa.FLAG_CAPTURE, dest=1, dsel=terminal)
+        add(only(terminal % lanes, op))
+    return timed_words(words), [time for time, _ in words]
+
+
+def special_history():
+    """History banks of the four slots in special_operands.
+
+    Every record is linear and every terminal is in the mask. The 23
+    one-bit NaNs are placed once as each operand of the history unit: as
+    the source J (addend c), as a terminal conductance g or a record
+    conductance G (multiplicand a), and as a branch voltage v (multiplicand
+    b). All other values are ordinary, and slot 0 captures its node voltages
+    of terminals 0 to 2 from its schedule.
+    """
+    banks = []
+    for slot in range(4):
+        hist = [0] * 64
+        for word in range(3):
+            hist[word] = images.pack(f32(1.0 + word), f32(-2.0 - word))
+            hist[3 + word] = hist[word]
+            hist[6 + word] = images.pack(f32(1.0 + 0.5 * word + 0.125 * slot), f32(1.25 + 0.5 * word))
+            hist[9 + word] = images.pack(f32(2.0 - word), f32(-0.5 - 0.25 * slot))
+        for record in range(16):
+            hist[16 + 2 * record] = images.pack(f32(0.5 + record / 32.0), f32(1.25))
+            hist[17 + 2 * record] = images.pack(f32(2.0 - record / 8.0), 0)
+        banks.append(hist)
+
+    records = [(slot, record) for slot in range(4) for record in range(16)]
+    terminals = [(slot, terminal) for slot in (1, 2, 3) for terminal in range(6)]
+    terminals += [(0, terminal) for terminal in range(3, 6)]
+    for position, operand in enumerate("cab"):
+        for bit in range(NAN_BITS):
+            value = nan_pattern(bit, (bit + position) & 1)
+            if operand == "a" and terminals:
+                slot, terminal = terminals.pop(0)
+                word = 6 + terminal // 2
+                banks[slot][word] = set_half(banks[slot][word], terminal % 2, value)
+                continue
+            slot, record = records.pop(0)
+            if operand == "c":
+                banks[slot][16 + 2 * record] = set_half(banks[slot][16 + 2 * record], 1, value)
+            elif operand == "a":
+                banks[slot][16 + 2 * record] = set_half(banks[slot][16 + 2 * record], 0, value)
+            else:
+                banks[slot][17 + 2 * record] = set_half(banks[slot][17 + 2 * record], 0, value)
+    return banks
+
+
+@case
+def special_operands():
+    """NaNs with one fraction bit, infinities and special pivots, in every lane and the history unit.
+
+    Slot 0 runs the schedule of special_schedule, and the NaN voltages of
+    its VOLTAGE packet (0x7F800010, 0xFF800001 and 0x7F800400) become the
+    node voltages of terminals 0 to 2, so its NORTON packet carries NaN
+    currents. Each slot's history update meets the NaNs of special_history.
+    A NaN that a detector misses is taken as an infinity, and the factor
+    banks, the history banks and the NORTON packets then show an infinity
+    where a NaN is due. A lane's multiplicand b always comes from a register,
+    which holds constants or FMA results, so the only NaN that it can meet
+    is 0x7FC00000. FLAGS shows NaN and infinity and clears when written.
+    """
+    session = Session("special_operands")
+    lanes = session.engine.lanes
+    words, _ = special_schedule(lanes)
+    session.write(packets.sched_address(2 * SPECIAL_BASE), images.schedule_halves(words))
+    session.write(packets.sched_address(2 * IDLE_BASE), images.schedule_halves(timed_words([(0, [])])))
+    for bank, values in enumerate(special_banks(lanes)):
+        session.write(packets.fact_address(bank, 0), values)
+    for slot, values in enumerate(special_history()):
+        session.write(packets.hist_address(slot, 0), values)
+        base = SPECIAL_BASE if slot == 0 else IDLE_BASE
+        session.write(packets.REG_SLOT_CONFIG + slot, [base | ALL_RECORDS << 16 | ALL_TERMINALS << 32])
+    enable(session, 0xF)
+    session.sync()
+
+    volts = [nan_pattern(4), nan_pattern(0, True), nan_pattern(10), f32(1.0), f32(-1.0), f32(0.5)]
+    session.send(packets.voltage(0, 1, volts))
+    for slot in range(1, 4):
+        session.send(packets.voltage(slot, 1, step_volts(slot)))
+    session.wait(100)
+    session.strobe(1)
+    session.drain()
+
+    session.read(packets.REG_FLAGS, 1, 0x180)
+    tag = 0x181
+    for bank in range(lanes):
+        for start in (0, 15, 30):
+            session.read(packets.fact_address(bank, start), min(15, 32 - start), tag)
+            tag += 1
+    for slot in range(4):
+        read_history(session, slot, 0x200 + 0x40 * slot)
+    session.write(packets.REG_FLAGS, [0x3])
+    session.read(packets.REG_FLAGS, 1, 0x1A0)
+    session.drain()
+    if session.engine.flags != 0 or len(session.step_results) != 4:
+        raise CaseError("FLAGS not cleared or a slot did not step")
+    session.end()
+    return session
+
+
+# lane registers
+
+LANE_ROUNDS = 6
+LANE_ROUND_CYCLES = 22
+LANE_BASE = 128
+LANE_FLUX_WORD = 24
+LANE_KNEE = 10.0
+LANE_FLUX = 20.0
+LANE_BRANCHES = LANE_ROUNDS - 1
+LANE_HELD_REGISTER = 2
+LANE_SEGMENTS = [(-math.inf, LANE_KNEE, 0.25, 1.0), (LANE_KNEE, math.inf, 0.5, -2.0)]
+
+
+def lane_register_schedule(lanes, package=None):
+    """Words and issue times of the lane_registers schedule.
+
+    In each round, every lane loads lane registers 0 to 3 from two words of
+    its own bank, 2 cycles apart, and adds each register to an output word
+    of the bank 11 cycles after it was loaded, where the register itself and
+    not the write bus is read. Round n reads words 4n and 4n + 1, writes
+    words 4n + 2 and 4n + 3, and loads every register again, so a register
+    that misses a write returns the round before. Each round but the last
+    ends with a flux capture of branch n that crosses the knee, and its
+    restamp holds the pipeline in the cycle in which the next round writes
+    lane register 2 in every lane.
+    """
+    package = package or params.get()
+    one = isa.SEL_ONE
+
+    # The restamp holds its cycle WRITE_STAGE + RESTAMP_STAGE after the capture issues.
+    held_write = LANE_ROUND_CYCLES + 2 * LANE_HELD_REGISTER + package["WRITE_STAGE"]
+    capture_offset = held_write - package["WRITE_STAGE"] - package["RESTAMP_STAGE"]
+    words = []
+    for number in range(LANE_ROUNDS):
+        start = LANE_ROUND_CYCLES * number
+        source = 4 * number
+        for register in range(4):
+            words.append((start + 2 * register,
+                          [hand_op(("f", lane, source + register // 2, register % 2), dest=LREG, dsel=register)
+                           for lane in range(lanes)]))
+        for register in range(4):
+            words.append((start + 11 + 2 * register,
+                          [hand_op(("f", lane, source + 2 + register // 2, register % 2),
+                                   isa.SEL_LREG0 + register, one, bank_is_a=0, dest=BANK)
+                           for lane in range(lanes)]))
+        if number < LANE_BRANCHES:
+            words.append((start + capture_offset,
+                          [hand_op(("f", 0, LANE_FLUX_WORD, 0), flag=isa.FLAG_CAPTURE, dsel=number)]))
+    return timed_words(words), [time for time, _ in words]
+
+
+def lane_register_banks(generator, lanes):
+    """Factor bank words of one slot, bank by bank: random normal values in, zeros out.
+
+    Word 24 holds the flux that the captures take, and words 28 and 29 the
+    first segment of the branches that they move.
+    """
+    banks = []
+    for bank in range(4):
+        words = []
+        for number in range(LANE_ROUNDS):
+            for _ in range(2):
+                halves = []
+                for _ in range(2):
+                    sign = generator.getrandbits(1)
+                    exponent = generator.randrange(64, 192)
+                    halves.append(sign << 31 | exponent << 23 | generator.getrandbits(23))
+                words.append(images.pack(*halves) if bank < lanes else 0)
+            words += [0, 0]
+        words += [0] * (32 - len(words))
+        words[LANE_FLUX_WORD] = images.pack(f32(LANE_FLUX), 0)
+        banks.append(words)
+    _, _, conductance, offset = LANE_SEGMENTS[0]
+    for branch in range(LANE_BRANCHES):
+        banks[branch % 4][28 + branch // 4] = images.pack(f32(conductance), f32(offset))
+    return banks
+
+
+def lane_register_history(slot):
+    hist = [0] * 64
+    for word in range(3):
+        hist[word] = images.pack(f32(1.0 + word), f32(-1.0 - word))
+        hist[3 + word] = hist[word]
+        hist[6 + word] = images.pack(f32(0.5 + word + 0.25 * slot), f32(1.0 + word))
+        hist[9 + word] = images.pack(f32(4.0 - word), f32(-2.0 + 0.5 * slot))
+    for branch in range(LANE_BRANCHES):
+        hist[16 + 2 * branch] = images.pack(0, f32(1.5 * branch))
+    return hist
+
+
+def write_lane_slot(session, slot, generator):
+    """Give a slot new register values and put its branches back below the knee."""
+    lanes = session.engine.lanes
+    for bank, values in enumerate(lane_register_banks(generator, lanes)):
+        session.write(packets.fact_address(bank, 32 * slot), values)
+    session.write(packets.REG_SEGMENTS + slot, [0])
+
+
+def write_lane_curves(session, slot):
+    """Two segments for each captured branch, the second repeated up to segment 7."""
+    bp = []
+    cond = []
+    for _ in range(LANE_BRANCHES):
+        for number in range(8):
+            lower, upper, conductance, offset = LANE_SEGMENTS[min(number, 1)]
+            bp.append(images.pack(f32(lower), f32(upper)))
+            cond.append(images.pack(f32(conductance), f32(offset)))
+    session.write(packets.CURVE_BP_BASE + 64 * slot, bp)
+    session.write(packets.SEG_COND_BASE + 64 * slot, cond)
+
+
+def unchanged_factor_words(program, params):
+    """(bank, word) of a slot's factor bank words that a step of program leaves as they are."""
+    written = set()
+    for word in program.encoded():
+        ops, _ = isa.decode_word(word)
+        for op in ops:
+            if op.empty or op.flag == isa.FLAG_CAPTURE or op.hist:
+                continue
+            if op.dest in (BANK, OTHER, isa.DEST_BANK_BCAST):
+                written.add((op.bank, op.word))
+    conductance = (params["COND_WORD"], params["COND_WORD"] + 1)
+    return [(bank, word) for bank in range(4) for word in range(params["SLOT_WORDS"])
+            if (bank, word) not in written and word not in conductance]
+
+
+def word_runs(words, longest=15):
+    """Split sorted word numbers into runs of consecutive words, at most longest each."""
+    runs = []
+    for word in words:
+        if runs and runs[-1][0] + len(runs[-1]) == word and len(runs[-1]) < longest:
+            runs[-1].append(word)
+        else:
+            runs.append([word])
+    return [(run[0], len(run)) for run in runs]
+
+
+@case
+def lane_registers():
+    """Every lane register of every lane and slot, written and read back, also in held cycles.
+
+    The four slots share the schedule of lane_register_schedule, each with
+    its own random values, and run it together in the first step. Each slot
+    then runs it alone, so that the restamps of its own captures hold the
+    pipeline exactly when its lanes write lane register 2, and the held
+    write must land once the pipeline moves on. In the last step slots 0 to
+    2 run it together while slot 3 runs the transformer across a knee, and
+    the host reads history, factor bank and schedule words of all four
+    slots that the steps leave as they are, so each read waits for a cycle
+    in which its memory is free.
+    """
+    program = transformer_program()
+    net = program.network
+    session = Session("lane_registers")
+    lanes = session.engine.lanes
+    generator = random.Random(7)
+    words, _ = lane_register_schedule(lanes, session.params)
+    session.write(packets.sched_address(2 * LANE_BASE), images.schedule_halves(words))
+    saturable = (1 << LANE_BRANCHES) - 1
+    for slot in range(4):
+        write_lane_slot(session, slot, generator)
+        write_lane_curves(session, slot)
+        session.write(packets.hist_address(slot, 0), lane_register_history(slot))
+        session.write(packets.REG_SLOT_CONFIG + slot, [LANE_BASE | saturable << 8 | ALL_TERMINALS << 32])
+    enable(session, 0xF)
+    session.sync()
+
+    def results(slots, tag):
+        for slot in slots:
+            for bank in range(lanes):
+                for start in range(0, 4 * LANE_ROUNDS, 12):
+                    session.read(packets.fact_address(bank, 32 * slot + start), 12, tag)
+                    tag += 1
+        session.drain()
+
+    # every slot writes its lane registers
+    for slot in range(4):
+        session.send(packets.voltage(slot, 1, step_volts(slot)))
+    session.wait(100)
+    session.strobe(1)
+    session.drain()
+    results(range(4), 0x190)
+
+    # each slot alone, with holds on its register writes
+    for slot in range(4):
+        write_lane_slot(session, slot, generator)
+        enable(session, 1 << slot)
+        session.sync()
+        session.send(packets.voltage(slot, 2 + slot, step_volts(slot)))
+        session.wait(100)
+        session.strobe(2 + slot)
+        session.drain()
+        results([slot], 0x1B0 + 8 * slot)
+
+    # slots 0 to 2 again, while slot 3 crosses a knee
+    for slot in range(3):
+        write_lane_slot(session, slot, generator)
+    leg = net.saturable[0].curve
+    configure(session, 3, program, crossing_state(net, 0, knee(leg, 4)), TRANSFORMER_BASE)
+    enable(session, 0xF)
+    session.sync()
+    for slot in range(3):
+        session.send(packets.voltage(slot, 6, step_volts(slot)))
+    session.send(packets.voltage(3, 6, step_volts(0)))
+    session.wait(100)
+    session.strobe(6)
+
+    # read what the step leaves as it is, while it runs
+    session.wait(20)
+    tag = 0x1D0
+    for slot in range(4):
+        session.read(packets.hist_address(slot, 6), 3 if slot == 3 else 6, tag)
+        tag += 1
+    session.read(packets.hist_address(3, 48), 15, tag)
+    for slot in range(3):
+        for bank in range(lanes):
+            session.read(packets.fact_address(bank, 32 * slot), 2, tag + 1)
+            session.read(packets.fact_address(bank, 32 * slot + 4 * LANE_ROUNDS - 4), 2, tag + 2)
+            tag += 2
+    fixed = unchanged_factor_words(program, session.params)
+    for bank in range(4):
+        for start, count in word_runs([word for number, word in fixed if number == bank])[:2]:
+            session.read(packets.fact_address(bank, 32 * 3 + start), count, tag)
+            tag += 1
+    session.read(packets.sched_address(2 * LANE_BASE), 8, tag)
+    session.drain()
+
+    last = [result for result in session.step_results if result.slot == 3][-1]
+    if last.solves < 2 or not last.holds:
+        raise CaseError("slot 3 did not restamp")
+    if any(result.holds != LANE_BRANCHES for result in session.step_results if result.tag < 6):
+        raise CaseError("a lane register step did not restamp each branch once")
+    results(range(3), 0x200)
     session.end()
     return session
 

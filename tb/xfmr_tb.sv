@@ -9,6 +9,9 @@ module xfmr_tb;
   localparam int SETTLE = 300;
   localparam int STEP_LIMIT = 4000;
   localparam int STEP_DEADLINE = 1600;
+
+  // The issue rule puts about 50 cycles between the ends of neighbouring slots in issue_order.
+  localparam int ORDER_GAP = 100;
   localparam logic [63:0] SLOT_SETUP = 64'h0000_003F_0000_0000;
 
   // Addresses from 0x28 to 0xFF hold no register and read as 0, so a 15-word read there gives a known 16-flit reply.
@@ -69,6 +72,7 @@ module xfmr_tb;
   longint last_latency = 0;
   longint worst_latency = 0;
   longint core_cycle = 0;
+  longint norton_arrival[4] = '{default: 0};
   int cycles_since_link_reset = 0;
   int packets_checked = 0;
   int optional_lost = 0;
@@ -321,6 +325,7 @@ module xfmr_tb;
     packets_checked++;
     if (kind_of(head) == TYPE_NORTON) begin
       match_norton(received);
+      norton_arrival[slot_of(head)] = received.cycle;
       if (strobe_cycle.exists(tag)) begin
         last_latency = received.cycle - strobe_cycle[tag];
         if (last_latency > worst_latency) begin
@@ -1127,6 +1132,95 @@ module xfmr_tb;
     note("long STATUS replies among NORTON packets: 8 rounds passed");
   endtask
 
+  // The issue rule keeps each slot about 16 words ahead of the slot after it, so
+  // four slots that start one schedule together end in slot order and close
+  // together, and a slot that starts late is served at once.
+  task automatic test_issue_order();
+    int long_words = 200;
+    int short_words = 24;
+    int delays[2] = '{100, 250};
+    words_t halves;
+    logic [63:0] short_setup;
+    longint ends[4];
+    int first_tag;
+    int late_tag;
+    int tag;
+
+    // load the two schedules of empty words, each word 2 cycles after the one before
+    stage = "issue order setup";
+    write_words(REG_CONTROL, '{64'd0});
+    read_state(64'd0, 64'h000F);
+    for (int word = 0; word < long_words + short_words; word++) begin
+      if (word == long_words - 1 || word == long_words + short_words - 1) begin
+        halves.push_back(64'd0);
+      end else begin
+        halves.push_back(64'h8000_0000_0000_0000);
+      end
+      halves.push_back(64'd0);
+    end
+    write_words(MEM_SCHEDULE, halves);
+    for (int s = 0; s < 4; s++) begin
+      write_words(MEM_HISTORY + 32'(256 * s) + 32'd6, build::history_words(s));
+    end
+    write_words(REG_SLOT_CONFIG, '{SLOT_SETUP, SLOT_SETUP, SLOT_SETUP, SLOT_SETUP});
+    write_words(REG_CONTROL, '{64'hF});
+    read_words(MEM_SCHEDULE + 32'(2 * long_words - 2), '{64'd0, 64'd0, halves[2 * long_words], 64'd0},
+               compare_all, 1'b0, tag);
+    drain(STEP_LIMIT);
+
+    // start the long schedule in every slot at once
+    stage = "issue order, four slots together";
+    norton_arrival = '{default: 0};
+    step(4'hF, 1'b0, first_tag);
+    drain(STEP_LIMIT);
+    for (int s = 0; s < 4; s++) begin
+      ends[s] = norton_arrival[s] - strobe_cycle[first_tag];
+    end
+    note($sformatf("%s: NORTON packets %0d, %0d, %0d and %0d cycles after the strobe",
+                   stage, ends[0], ends[1], ends[2], ends[3]));
+    for (int s = 1; s < 4; s++) begin
+      if (ends[s] <= ends[s - 1] || ends[s] > ends[s - 1] + ORDER_GAP) begin
+        fail($sformatf("%s: slot %0d ended %0d cycles after slot %0d, not within 1 to %0d",
+                       stage, s, ends[s] - ends[s - 1], s - 1, ORDER_GAP));
+      end
+    end
+
+    // start slot 3 on the short schedule while slots 0 to 2 run the long one
+    short_setup = SLOT_SETUP | 64'(long_words);
+    write_words(REG_SLOT_CONFIG + 32'd3, '{short_setup});
+    foreach (delays[round]) begin
+      stage = $sformatf("issue order, slot 3 strobed %0d cycles after slots 0 to 2", delays[round]);
+      write_words(REG_CONTROL, '{64'h7});
+      norton_arrival = '{default: 0};
+      step(4'h7, 1'b0, first_tag);
+      wait_core(delays[round]);
+
+      // Disable the long slots, so that the second strobe starts slot 3 alone.
+      late_tag = new_tag();
+      write_words(REG_CONTROL, '{64'h8});
+      send_voltage(3, late_tag);
+      wait_sends();
+      wait_core(VOLTAGE_SETTLE);
+      expected_norton.push_back(build::norton_packet(3, late_tag, 1'b0));
+      strobe(late_tag);
+      drain(STEP_LIMIT);
+
+      for (int s = 0; s < 4; s++) begin
+        ends[s] = norton_arrival[s] - strobe_cycle[first_tag];
+      end
+      note($sformatf("%s: NORTON packets %0d, %0d, %0d and %0d cycles after the first strobe",
+                     stage, ends[0], ends[1], ends[2], ends[3]));
+      for (int s = 0; s < 3; s++) begin
+        if (ends[3] >= ends[s]) begin
+          fail($sformatf("%s: slot 3 ended after slot %0d, so the sequencer kept it waiting", stage, s));
+        end
+      end
+    end
+    read_words(REG_SLOT_STATUS, '{64'd3, 64'd3, 64'd3, 64'd3}, build::same_words(64'h0000_0000_FFFF_FFFF, 4),
+               1'b0, tag);
+    drain(STEP_LIMIT);
+  endtask
+
   // run
 
   task automatic finish_run();
@@ -1186,6 +1280,7 @@ module xfmr_tb;
       "link_skew": test_link_skew();
       "starvation": test_starvation();
       "long_status": test_long_status();
+      "issue_order": test_issue_order();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

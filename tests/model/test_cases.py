@@ -25,7 +25,7 @@ def session_of(name):
 
 def test_every_case_file_is_current():
     names = [function.__name__ for function in make_cases.CASES]
-    assert len(names) == 9
+    assert len(names) == 11
     for name in names:
         path = os.path.join(CASE_FOLDER, name + ".hex")
         assert os.path.isfile(path), "missing %s; run model/make_cases.py" % path
@@ -327,6 +327,181 @@ def test_id_and_status_codes():
         codes.append(header.code)
     assert codes.count(packets.CODE_BAD_COUNT) == 3
     assert codes.count(packets.CODE_BAD_ADDRESS) >= 8
+
+
+
+def status_codes(text):
+    """Codes of the STATUS replies that a case file expects."""
+    codes = []
+    pending = 0
+    for line in text.split("\n")[1:]:
+        if not line.startswith("04"):
+            continue
+        if pending:
+            pending -= 1
+            continue
+        header = packets.decode_header(int(line[8:], 16))
+        pending = header.length
+        if header.type == packets.STATUS:
+            codes.append(header.code)
+    return codes
+
+
+def test_new_cases_read_only_good_ranges():
+    for name in ("special_operands", "lane_registers"):
+        codes = status_codes(session_of(name).text())
+        assert codes and set(codes) == {packets.CODE_OK}, name
+        print("%s: %d replies, all ok" % (name, len(codes)))
+    assert set(status_codes(session_of("config_readback").text())) != {packets.CODE_OK}
+
+
+def one_bit_nan(value):
+    """The fraction bit of a NaN with one fraction bit set, else None."""
+    fraction = value & 0x7FFFFF
+    if fp32.is_nan(value) and fraction & (fraction - 1) == 0:
+        return fraction.bit_length() - 1
+    return None
+
+
+def special_problems(words, banks, history, lanes):
+    """(unit, operand, bit) of one-bit NaNs that special_operands leaves out."""
+    seen = set()
+    for word in words:
+        ops, _ = isa.decode_word(word)
+        for lane, op in enumerate(ops[:lanes]):
+            if op.empty or op.hist:
+                continue
+            value = (banks[op.bank][op.word] >> (32 * op.half)) & 0xFFFFFFFF
+            bit = one_bit_nan(value)
+            if bit is not None:
+                seen.add(("lane %d" % lane, "a" if op.bank_is_a else "c", bit))
+    for hist in history:
+        for record in range(16):
+            for operand, word, half in (("a", 16 + 2 * record, 0), ("c", 16 + 2 * record, 1),
+                                        ("b", 17 + 2 * record, 0)):
+                bit = one_bit_nan((hist[word] >> (32 * half)) & 0xFFFFFFFF)
+                if bit is not None:
+                    seen.add(("history", operand, bit))
+        for terminal in range(6):
+            for operand, word in (("a", 6 + terminal // 2), ("b", 9 + terminal // 2)):
+                bit = one_bit_nan((hist[word] >> (32 * (terminal % 2))) & 0xFFFFFFFF)
+                if bit is not None:
+                    seen.add(("history", operand, bit))
+    wanted = {("lane %d" % lane, operand, bit) for lane in range(lanes) for operand in "ac"
+              for bit in range(make_cases.NAN_BITS)}
+    wanted |= {("history", operand, bit) for operand in "abc" for bit in range(make_cases.NAN_BITS)}
+    return sorted(wanted - seen)
+
+
+def test_special_operands_reach_every_nan_bit():
+    lanes = params.get()["DEFAULT_LANES"]
+    words, times = make_cases.special_schedule(lanes)
+    banks = make_cases.special_banks(lanes)
+    history = make_cases.special_history()
+    assert special_problems(words, banks, history, lanes) == []
+    assert issue_times(words) == times
+    session = session_of("special_operands")
+    slot0 = [result for result in session.step_results if result.slot == 0][0]
+    conductances = [word & 0xFFFFFFFF for word in slot0.norton.payload]
+    currents = [word >> 32 for word in slot0.norton.payload]
+    assert currents[:3] == [fp32.QNAN] * 3 and not any(fp32.is_nan(value) for value in conductances[:3])
+    print("every lane meets 23 one-bit NaNs as a and c, the history unit as a, b and c")
+
+    # a missing bit or a missing lane is reported
+    short = words[:4] + words[6:]
+    assert ("lane 0", "a", 2) in special_problems(short, banks, history, lanes)
+    assert any(problem[0] == "lane %d" % lanes
+               for problem in special_problems(words, banks, history, lanes + 1))
+    plain = [list(hist) for hist in history]
+    for hist in plain:
+        for record in range(16):
+            if one_bit_nan(hist[17 + 2 * record] & 0xFFFFFFFF) == 22:
+                hist[17 + 2 * record] = 0
+    assert special_problems(words, banks, plain, lanes) == [("history", "b", 22)]
+
+
+def lane_register_problems(words, lanes, package):
+    """Problems of the lane_registers schedule, run alone.
+
+    Every lane must load each of its four registers in every round and read
+    it back far enough behind the write that the register, not the write
+    bus, supplies the value. Each capture's restamp must hold the cycle in
+    which some lane register write of the schedule is in its write stage.
+    """
+    problems = []
+    times = issue_times(words)
+    writes = {}
+    register_writes = set()
+    reads = []
+    captures = []
+    for time, word in zip(times, words):
+        ops, _ = isa.decode_word(word)
+        for lane, op in enumerate(ops[:lanes]):
+            if op.empty:
+                continue
+            if op.flag == isa.FLAG_CAPTURE:
+                captures.append(time)
+            if op.dest == isa.DEST_LREG and op.flag != isa.FLAG_CAPTURE:
+                writes.setdefault((lane, op.dsel & 3), []).append(time)
+                register_writes.add(time + package["WRITE_STAGE"])
+            for code in (op.xsel, op.ysel):
+                if isa.SEL_LREG0 <= code < isa.SEL_LREG0 + 4:
+                    reads.append((time, lane, code - isa.SEL_LREG0))
+    for lane in range(lanes):
+        for register in range(4):
+            if len(writes.get((lane, register), [])) != make_cases.LANE_ROUNDS:
+                problems.append("lane %d register %d written %d times"
+                                % (lane, register, len(writes.get((lane, register), []))))
+    register_distance = package["DEPENDENT_DISTANCE"] + 2
+    for time, lane, register in reads:
+        earlier = [write for write in writes.get((lane, register), []) if write < time]
+        if not earlier or time - max(earlier) < register_distance:
+            problems.append("lane %d register %d read at %d from the write bus" % (lane, register, time))
+    restamp = package["WRITE_STAGE"] + package["RESTAMP_STAGE"]
+    for time in captures:
+        if time + restamp not in register_writes:
+            problems.append("the restamp of the capture at %d holds no register write" % time)
+    if len(captures) != make_cases.LANE_BRANCHES:
+        problems.append("%d captures" % len(captures))
+    return problems
+
+
+def test_lane_registers_schedule():
+    package = params.get()
+    lanes = package["DEFAULT_LANES"]
+    words, times = make_cases.lane_register_schedule(lanes, package)
+    assert issue_times(words) == times
+    assert lane_register_problems(words, lanes, package) == []
+    session = session_of("lane_registers")
+    assert all(result.solves == 2 for result in session.step_results)
+    print("%d lane register entries, %d held writes a step"
+          % (4 * 4 * lanes, make_cases.LANE_BRANCHES))
+
+    # reads at the least distance, a missing round and a shifted capture are reported
+    close = [(time - 5 if 11 <= time % make_cases.LANE_ROUND_CYCLES <= 17 else time, ops)
+             for time, ops in zip(times, [isa.decode_word(word)[0] for word in words])]
+    bad = {
+        "close reads": make_cases.timed_words(sorted(close, key=lambda pair: pair[0])),
+        "short": words[:-8],
+        "shifted capture": make_cases.timed_words([(time + (1 if index == 8 else 0), isa.decode_word(word)[0])
+                                                   for index, (time, word) in enumerate(zip(times, words))]),
+    }
+    for label, schedule in bad.items():
+        assert lane_register_problems(schedule, lanes, package), "check passed a schedule with %s" % label
+        print("lane register check catches a schedule with %s" % label)
+
+
+def test_reads_while_running_avoid_written_words():
+    program = make_cases.transformer_program()
+    package = params.get()
+    fixed = set(make_cases.unchanged_factor_words(program, package))
+    for word in program.encoded():
+        ops, _ = isa.decode_word(word)
+        for op in ops:
+            if not op.empty and not op.hist and op.flag != isa.FLAG_CAPTURE and op.dest == isa.DEST_BANK:
+                assert (op.bank, op.word) not in fixed
+    assert not any(word in (package["COND_WORD"], package["COND_WORD"] + 1) for _, word in fixed)
+    assert make_cases.word_runs([1, 2, 3, 7, 8]) == [(1, 3), (7, 2)]
 
 
 if __name__ == "__main__":
