@@ -49,10 +49,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, the flow through
-global placement with its checks, the equivalence of that netlist with the
-RTL, the early sign-off of its constraints and taps, and the floorplan and
-scan targets check, and ends with a line 'N passed, N failed'.
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, the flow through global placement with its checks, the equivalence of
+that netlist with the RTL, the early sign-off of its constraints and taps,
+and the floorplan and scan targets check, and ends with a line
+'N passed, N failed'.
 
 Other targets: `make synth`, `make place`, `make report`, `make check`,
 `make equiv`, `make early` (see flow/README.rst). The reference model and the
