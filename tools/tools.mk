@@ -42,3 +42,6 @@ equiv: $(EQUIV_DIR)/ref.v $(EQUIV_NETLIST)
 		$(CELLS)/physical_cells.txt "$(LIB_FILES)"
 	@cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 		status=$$?; tail -5 eqcheck.log; echo "equiv: eqcheck exit $$status"; exit $$status
+
+# Bound the skew of the trees, which laypnr's tree builder otherwise spends on timing, and the clock slew.
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
