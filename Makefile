@@ -105,6 +105,35 @@ scan: $(BUILD)/scan.odb
 global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/placed.odb
 
+# Clock trees, routing and the final database, on the slow and fast corners
+cts_INPUT = $(BUILD)/placed.odb flow/corners.tcl
+cts_SETTINGS = FAST_LIB_FILES CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+cts_OUTPUT = cts
+global_route_INPUT = $(BUILD)/cts.odb flow/corners.tcl
+global_route_SETTINGS = FAST_LIB_FILES PIN_EDGE_KEEPOUT LAYER_ADJUSTMENTS REPAIR_DESIGN_ARGS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+global_route_OUTPUT = global_route
+detail_route_INPUT = $(BUILD)/global_route.odb flow/corners.tcl
+detail_route_SETTINGS = FAST_LIB_FILES
+detail_route_OUTPUT = routed
+final_INPUT = $(BUILD)/routed.odb
+final_SETTINGS = FILL_CELLS
+final_OUTPUT = final
+ROUTE_STAGES = cts global_route detail_route final
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call layout_stage,$(stage))))
+
+.PHONY: cts global_route route final gds picture clock_report signoff
+cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
+route: $(BUILD)/routed.odb
+final: $(BUILD)/final.odb
+
+# Skew, insertion delay and clock slew at every corner
+CLOCK_STAGE ?= final
+clock_report: $(BUILD)/$(CLOCK_STAGE).odb
+	@echo "== clock trees of $(CLOCK_STAGE)"
+	@CLOCK_STAGE=$(CLOCK_STAGE) $(PNR) flow/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 || { tail -20 $(LOGS)/clock_report.log; exit 1; }
+	@cat $(BUILD)/reports/clock_$(CLOCK_STAGE).txt
+
 # Placed timing
 report: $(BUILD)/reports/timing_summary.txt
 $(HASH)/report: $(report_INPUT) flow/report.tcl $(SETUP) FORCE

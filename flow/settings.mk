@@ -32,3 +32,23 @@ export SUPPLY_PIN_LAYERS = M8 M9
 export PLACE_DENSITY = 0.60
 export SIGNAL_LAYERS = M1-M7
 export CLOCK_LAYERS = M4-M7
+
+# Fast and typical corners, from the same library releases as the slow one
+export FAST_LIB_FILES = $(subst _SS_nldm_,_FF_nldm_,$(CELL_LIBS)) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export TYPICAL_LIB_FILES = $(subst _SS_nldm_,_TT_nldm_,$(CELL_LIBS)) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Clock tree
+export CLOCK_WIRE_LAYER = M5
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_BUFFERS = BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SLEW = 35
+
+# Timing repair, in ps
+export SETUP_MARGIN = 0
+export HOLD_MARGIN = 5
+export HOLD_BUFFER_PERCENT = 20
+
+# Routing
+export PIN_EDGE_KEEPOUT = 0.1
+export LAYER_ADJUSTMENTS = M1 0.5 M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25

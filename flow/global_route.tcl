@@ -1,0 +1,80 @@
+# Global route
+
+source flow/corners.tcl
+set ::clock_tree_built 1
+load_stage cts
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Keep M5 off the memories' pin edges, so that the router reaches each pin along its own M4 track.
+# Where an M5 track ran over a pin column, the router fed many pins from that one track and left shorts there.
+set dbu [$block getDefUnits]
+set keepout [expr {round($::env(PIN_EDGE_KEEPOUT) * $dbu)}]
+set m5 [[$block getTech] findLayer M5]
+set strips 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set edge [expr {[$inst getOrient] eq "R0" ? [$box xMin] : [$box xMax]}]
+    odb::dbObstruction_create $block $m5 [expr {$edge - $keepout}] [$box yMin] [expr {$edge + $keepout}] [$box yMax]
+    incr strips
+}
+puts "global_route: M5 kept off $strips pin edges"
+
+# Cut the capacity of each layer as the congestion map asks
+foreach {layer share} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+# Route, keeping the congestion report whatever the outcome
+set congestion [file join $reports congestion.rpt]
+file delete -force $congestion
+global_route -congestion_report_file $congestion -allow_congestion -verbose
+
+# Stop on overflow, with a DEF of the layout left for the picture
+proc overflow_count {path} {
+    if {![file exists $path]} {
+        return 0
+    }
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return [regexp -all -line {^violation type:} $text]
+}
+set overflow [overflow_count $congestion]
+puts "global_route: $overflow congested places"
+if {$overflow > 0} {
+    write_def [file join $build global_route_overflow.def]
+    puts "global_route: FAIL, see $congestion"
+    exit 1
+}
+
+# Repair on the global routes, rerouting what the repair moved
+estimate_parasitics -global_routing
+report_corners global_route_before_repair
+global_route -start_incremental
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+set overflow [overflow_count $congestion]
+puts "global_route: $overflow congested places after repair"
+if {$overflow > 0} {
+    puts "global_route: FAIL, see $congestion"
+    exit 1
+}
+
+# Repair antennas where the rules find any
+set antennas [check_antennas -report_file [file join $reports antennas_global_route.txt]]
+puts "global_route: $antennas antenna violations"
+if {$antennas > 0} {
+    repair_antennas
+    check_antennas -report_file [file join $reports antennas_repaired.txt]
+}
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_corners global_route
+
+save_stage global_route
