@@ -23,25 +23,36 @@ them.
 ## Status
 
 The design is **not signed off**. The RTL, its testbench, the reference model
-and schedule compiler, the constraints of both modes and the flow through
-detailed placement are in place, and the testbench passes on the RTL through
-the sign-off command. The clock trees, scan stitching, routing, GDS and the
-whole sign-off run are the next work; until they exist the sign-off figures
-below are missing rather than met.
+and schedule compiler, the constraints of both modes, scan stitching and the
+flow through clock trees and detailed routing are in place. The routed design
+meets setup and hold in both modes at every corner by the sign-off command's
+own extraction, and the router ends clean. Fill, the GDS, the whole sign-off
+run (with IR drop, DRC and LVS) and the RTL freeze are the next work, and the
+open items stand in signoff/pending.
 
 | Target (requirement) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV | 1.25 ns, slack >= 0 | +65.7 ps after detailed placement, ideal clocks | flow placement, runs/first_placement.rst | e558b09 |
-| Link clock, setup at SS with OCV | 1.0 ns, slack >= 0 | +266.3 ps after detailed placement, ideal clocks | flow placement | e558b09 |
-| Hold at SS and FF | slack >= 0 | not measured with a clock tree (-10 ps on clk_link with ideal clocks) | flow placement | e558b09 |
-| Scan shift, 16 chains, 100 MHz | closes | not measured: chains not stitched yet | none | |
-| Outline 3:2 at 56% utilization | 56% | core 205.2 x 136.1 um (1.51:1); 57.7% after placement | flow placement | e558b09 |
-| Banned cells in the netlist | 0 | 0 in the placed netlist (routed netlist not built yet) | scripts/count_banned.tcl | e558b09 |
+| Core clock, setup at SS with OCV | 1.25 ns, slack >= 0 | +30.9 ps routed, extracted (func and shift) | sign-off slack check, runs/routed_timing.rst | acd68c3 |
+| Link clock, setup at SS with OCV | 1.0 ns, slack >= 0 | met, within the +30.9 ps worst setup slack of all clocks | sign-off slack check | acd68c3 |
+| Hold at SS and FF | slack >= 0 | +6.4 ps at FF, +21.4 ps at SS, routed | sign-off slack check | acd68c3 |
+| Scan shift, 16 chains, 100 MHz | closes | +5,357 ps setup and +6.4 ps hold in shift mode, routed; all 16 chains shift in simulation | sign-off slack check, make scan_sim, runs/scan_chains.rst | acd68c3 |
+| Clock tree | skew and slew limits of the sign-off | 22.9 ps skew, 26.2 ps clock-pin slew; clocks check passes | sign-off clocks check | acd68c3 |
+| Outline 3:2 at 56% utilization | 56% | core 205.2 x 136.1 um (1.51:1); 57.7% after placement | flow placement, runs/first_placement.rst | e558b09 |
+| Banned cells in the netlist | 0 | 0 in the placed netlist (the routed netlist is not yet counted) | scripts/count_banned.tcl | e558b09 |
 | SLVT share of logic instances | <= 25% | 5.5% placed | scripts/slvt_share.tcl | e558b09 |
 | Static IR drop, SRAMs at 4 mW | <= 3% per rail | not measured | none | |
-| Throughput, lane cycles per solve | <= 384 (96 cycles at 4 lanes) | 297 (99.16 cycles at 3 lanes) | bench, test=workload | e065160 |
+| Slew, capacitance, fanout, port buffers | sign-off electrical | fails port_buffers on 5 ports (in signoff/pending) | sign-off electrical check | acd68c3 |
+| Throughput, lane cycles per solve | <= 384 (96 cycles at 4 lanes) | 297 (99.16 cycles at 3 lanes) | bench, test=workload, runs/throughput.rst | e065160 |
 | Size | about 50,000 cells | 65,850 synthesized at 3 lanes (75,699 at 4) | runs/trial_synthesis.rst | e558b09 |
-| Sign-off command | SIGNOFF PASS | lock, design and bench pass; the rest not run | CI | e558b09 |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass; 98.9% lines, 98.1% branches; 28 of 30 and 19 of 20 mutants | CI | 3e1e195 |
+| Sign-off command | SIGNOFF PASS | no whole run yet | | |
+
+Known weaknesses: from some random start states (Verilator seed 5) an RTL
+assertion in norton_out fires before the reset synchronizer has settled; three
+mutants survive that no specified input reaches (runs/ and the closing of the
+mutant work in the commit log give the reasons); the utilization after
+placement is 57.7% against 56%, and the outline is derived again at RTL
+freeze.
 
 ## Using the repository
 
