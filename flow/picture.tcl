@@ -22,6 +22,9 @@ proc draw {} {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
+    foreach layer $::env(PICTURE_HIDDEN_LAYERS) {
+        gui::set_display_controls "Layers/$layer" visible false
+    }
     set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
     save_image -resolution [expr {$height / $::env(PICTURE_HEIGHT)}] $::env(PICTURE_PNG)
 }

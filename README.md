@@ -12,13 +12,13 @@ terminal. It is built in ASAP7 at 800 MHz (core) and 1 GHz (link) with three
 FP32 fused multiply-add lanes, 11 SRAM macros and only the yield-approved
 cells.
 
-![Placed xfmr_engine: macros and placement density](runs/layout.png)
+![Routed xfmr_engine](runs/layout.png)
 
-The picture shows the placed design of commit e558b09 (made by
-scripts/layout_picture.tcl from build/flow/placed.def): the history banks in
-the north-west corner, the curve memories west of the factor banks at the
-centre, the schedule memory on the east edge, and the cell density around
-them.
+The picture shows the routed design of commit acd68c3 with fill (made by
+`make picture`, flow/picture.tcl, with the lowest metal layers left out): the
+history banks in the north-west corner, the curve memories west of the factor
+banks at the centre, the schedule memory on the east edge, and the link pins
+on the west edge.
 
 ## Status
 
