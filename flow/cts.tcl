@@ -5,6 +5,27 @@ load_stage placed
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# Put a buffer between each port and the cells it meets, where synthesis left only a wire
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+        if {[regexp {^(BUF|INV)} [$master getName]]} continue
+        set bare 1
+    }
+    if {!$bare} continue
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
+        -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+    puts "cts: buffered port [$bterm getName]"
+    incr port_buffers
+}
+detailed_placement
+
 # Take the memories' clock pins off their nets
 set memory_clocks {}
 foreach inst [$block getInsts] {

@@ -37,6 +37,9 @@ export CLOCK_LAYERS = M4-M7
 export FAST_LIB_FILES = $(subst _SS_nldm_,_FF_nldm_,$(CELL_LIBS)) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 export TYPICAL_LIB_FILES = $(subst _SS_nldm_,_TT_nldm_,$(CELL_LIBS)) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
+# Buffer of the ports that synthesis left bare
+export PORT_BUFFER = BUFx4_ASAP7_75t_L
+
 # Clock tree
 export CLOCK_WIRE_LAYER = M5
 export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
@@ -52,3 +55,6 @@ export HOLD_BUFFER_PERCENT = 20
 # Routing
 export PIN_EDGE_KEEPOUT = 0.1
 export LAYER_ADJUSTMENTS = M1 0.5 M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25
+
+# Fill
+export FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))

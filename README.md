@@ -14,7 +14,7 @@ cells.
 
 ![Routed xfmr_engine](runs/layout.png)
 
-The picture shows the routed design of commit acd68c3 with fill (made by
+The picture shows the routed design with fill, built from commit cf91057 (made by
 `make picture`, flow/picture.tcl, with the lowest metal layers left out): the
 history banks in the north-west corner, the curve memories west of the factor
 banks at the centre, the schedule memory on the east edge, and the link pins
