@@ -45,3 +45,6 @@ equiv: $(EQUIV_DIR)/ref.v $(EQUIV_NETLIST)
 
 # Bound the skew of the trees, which laypnr's tree builder otherwise spends on timing, and the clock slew.
 export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+
+# Repair on extracted wires after detailed routing, with laypnr's own routed repair.
+export ROUTED_REPAIR_TCL = tools/routed_repair.tcl
