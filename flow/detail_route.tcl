@@ -7,9 +7,12 @@ set_propagated_clock [all_clocks]
 
 # Route on the signal layers, with the threads of the setup
 lassign [split $::env(SIGNAL_LAYERS) -] bottom top
-set violations_report [file join $reports route_violations.txt]
-file delete -force $violations_report
-detailed_route -output_drc $violations_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+detailed_route -output_drc [file join $reports route_violations.txt] -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+
+# Repair timing on the extracted wires, where the tool layer gives a script for it
+if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
+    source $::env(ROUTED_REPAIR_TCL)
+}
 
 # Remove the pin edge strips, which only steered the router
 foreach obstruction [[ord::get_db_block] getObstructions] {
@@ -18,9 +21,11 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
     }
 }
 
-# Count what the router left, and stop on any, with a DEF left for the picture
+# Check the final wires afresh, and stop on any violation, with a DEF left for the picture
+set violations_report [file join $reports route_check.txt]
+drt::check_drc -output_file $violations_report
 if {![file exists $violations_report]} {
-    puts "detail_route: FAIL, the router wrote no report"
+    puts "detail_route: FAIL, the check wrote no report"
     exit 1
 }
 set channel [open $violations_report]
@@ -39,5 +44,7 @@ puts "detail_route: $antennas antenna violations"
 if {$antennas > 0} {
     exit 1
 }
+
+report_corners routed
 
 save_stage routed

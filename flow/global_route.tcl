@@ -26,28 +26,31 @@ foreach {layer share} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $share
 }
 
-# Route, keeping the congestion report whatever the outcome
+# Route, and stop on any overflow, with the congestion report and a DEF left for the picture.
+# The router fails only on overflow of real tracks; the report also lists edges over the adjusted capacity, which fail here too.
 set congestion [file join $reports congestion.rpt]
-file delete -force $congestion
-global_route -congestion_report_file $congestion -allow_congestion -verbose
-
-# Stop on overflow, with a DEF of the layout left for the picture
-proc overflow_count {path} {
-    if {![file exists $path]} {
-        return 0
+proc route_or_stop {args} {
+    file delete -force $::congestion
+    if {[catch {global_route -congestion_report_file $::congestion {*}$args} message]} {
+        stop_on_overflow $message
     }
-    set channel [open $path]
-    set text [read $channel]
-    close $channel
-    return [regexp -all -line {^violation type:} $text]
+    if {[file exists $::congestion]} {
+        set channel [open $::congestion]
+        set places [regexp -all -line {^violation type:} [read $channel]]
+        close $channel
+        if {$places > 0} {
+            stop_on_overflow "$places gcell edges over the adjusted capacity"
+        }
+    }
 }
-set overflow [overflow_count $congestion]
-puts "global_route: $overflow congested places"
-if {$overflow > 0} {
-    write_def [file join $build global_route_overflow.def]
-    puts "global_route: FAIL, see $congestion"
+proc stop_on_overflow {message} {
+    write_def [file join $::build global_route_overflow.def]
+    puts "global_route: FAIL, $message"
+    puts "global_route: congested places in $::congestion"
     exit 1
 }
+route_or_stop -congestion_iterations $::env(ROUTE_ITERATIONS) -verbose
+puts "global_route: no overflow"
 
 # Repair on the global routes, rerouting what the repair moved
 estimate_parasitics -global_routing
@@ -55,15 +58,10 @@ report_corners global_route_before_repair
 global_route -start_incremental
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
-set overflow [overflow_count $congestion]
-puts "global_route: $overflow congested places after repair"
-if {$overflow > 0} {
-    puts "global_route: FAIL, see $congestion"
-    exit 1
-}
+route_or_stop -end_incremental
+puts "global_route: no overflow after repair"
 
 # Repair antennas where the rules find any
 set antennas [check_antennas -report_file [file join $reports antennas_global_route.txt]]

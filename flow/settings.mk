@@ -50,10 +50,13 @@ export CTS_MAX_SLEW = 35
 # Timing repair, in ps
 export SETUP_MARGIN = 0
 export HOLD_MARGIN = 5
+export ROUTE_HOLD_MARGIN = 10
+export ROUTED_HOLD_MARGIN = 5
 export HOLD_BUFFER_PERCENT = 20
 
 # Routing
 export PIN_EDGE_KEEPOUT = 0.1
+export ROUTE_ITERATIONS = 100
 export LAYER_ADJUSTMENTS = M1 0.5 M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25
 
 # Fill

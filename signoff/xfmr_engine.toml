@@ -3,10 +3,11 @@
 include = "signoff/xfmr_engine.limits.toml"
 design = "design.json"
 
-# Placed design for now; the routed database and GDS come with routing
+# Routed and filled design of the flow, and its GDS
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/placed.def"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"

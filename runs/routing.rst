@@ -1,0 +1,104 @@
+Global and detailed routing
+===========================
+
+Signals are routed on M1 to M7 and clocks on M4 to M7. The global route
+stage stops on any gcell edge over its adjusted capacity, and the detailed
+route stage stops on any violation that the router's checker finds afresh on
+the final wires. These runs decided the layer adjustments, a strip kept free
+of M5 at each memory pin edge, and a repair on extracted wires after routing.
+
+Overflow at global route
+------------------------
+
+The first global route, with an adjustment of 0.25 on every layer, ended
+with overflow on M6 alone, all of it at the pin edges of the factor banks::
+
+    M6              458008        145326           31.73%             1 /  0 / 26
+    [INFO GRT-9010] 26 gcell edges exceed the adjusted capacity by 26 tracks; all have free tracks.
+
+The congestion markers sit on the gcells that straddle the west edge of the
+west factor column and the east edge of the east column, over the lower
+banks most. Nets that cross the factor block from east to west can only use
+M6 there: the banks obstruct M1 to M4, M5 and M7 run north to south, and
+signals stay below M8. The M6 straps and the macro grid's feeds take part of
+those tracks, so M6 is the only layer short at the block.
+
+A band of 3 um kept free of cells beside the factor banks' pin edges was
+tried first, to give the pin wires room to fan out. It moved the crowding
+8 um outward and made it worse (30 edges). The band was taken out again. The
+adjustments were then set from the congestion map: the horizontal layers that
+carry the crossing, M4 and M6, were eased to 0.15 and 0.10, and the others
+kept 0.25 (M1 0.5).
+
+=============================================  ===================
+Run                                            Overflow (edges)
+=============================================  ===================
+0.25 on M2 to M7                               26 (M6)
+the same, cells kept 3 um off the pin edges    30 (27 on M6)
+M6 0.15                                        9 (M4 2, M6 7)
+M4 0.15, M6 0.10 (kept)                        0
+M4 0.10, M6 0.05                               1
+M2 and M7 0.30                                 1
+hold margin 10 ps at the clock tree stage      2
+=============================================  ===================
+
+The margin is thin. A hold margin of 10 ps at the clock tree stage added 600
+buffers and brought back two overflowing edges, so the clock tree stage
+keeps 5 ps, and the 10 ps margin is applied at global route, where the
+buffers are routed incrementally. The congestion report is in
+build/flow/reports/congestion.rpt and stays empty for the kept settings.
+
+Violations at detailed route
+----------------------------
+
+The first detailed route with the kept adjustments did not close::
+
+    [WARNING DRT-9910] 872 violations are left after 5 rounds; this layout does not close.
+    37 at ( 96.28 38.93 ) - ( 96.48 40.45 ): more nets than tracks
+
+830 of the 872 lay on the west pin edge of the west factor banks (x = 96.38
+um), mostly shorts and spacing faults on M4 and M5. That edge stands on the
+0.048 um grid, so one M5 track runs over the column of pins, and the router
+reached many pins from that one track. The east edge of the east column is
+off that grid, its pins are reached along their M4 tracks, and it had 34
+faults. The global route stage therefore puts an M5 obstruction of 0.1 um on
+either side of every memory pin edge, which the detailed route stage removes
+once the wires are done. The next route closed with no violation and no
+antenna fault.
+
+Hold after routing
+------------------
+
+Hold was met with 10 ps at global route, but the extracted wires took it to
+-0.1 ps at FF, on the scan input of a lane register straight from its port::
+
+    [INFO RCX-0910] Routed: setup slack 30.274, total 0.000, hold slack -0.104, pins at or over limits 0.
+    [INFO RCX-0911] Round 1 kept: setup slack 30.507, total 0.000, hold slack 9.520, pins at or over limits 0.
+
+The detailed route stage now repairs setup and hold on the extracted wires
+with a margin of 5 ps, and routes the changes again. One round added 394 hold
+buffers, and the router again ended with no violation.
+
+Results
+-------
+
+Slack in ps of the kept flow, as each stage reports it (placement estimates at
+the clock tree stage, global routes at global route, extracted wires after):
+
+=============  =========  ========  =========  ========  =========  ========
+Stage          Core SS    Core FF   Link SS    Link FF   Overflow   DRC
+               setup      hold      setup      hold
+=============  =========  ========  =========  ========  =========  ========
+clock tree     +35.8      +5.9      +200.1     +6.9
+global route   +27.3      +10.0     +219.8     +10.3     0
+routed         +30.5      +9.5      +235.0     +11.2                0
+final (fill)   +30.6      +9.5      +235.0     +11.2                0
+=============  =========  ========  =========  ========  =========  ========
+
+Hold at SS is +25.2 ps on clk_core and +39.7 ps on clk_link, and the total
+negative slack is 0 at every stage. The final design holds 78,991 instances
+without fill (75,416 logic cells, 3.4% of them SLVT, none banned), and
+332,595 fill cells. The wire length is 547 mm.
+
+Not checked here: the sign-off command extracts and times the design itself,
+which is recorded in the sign-off run.
