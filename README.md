@@ -22,30 +22,29 @@ on the west edge.
 
 ## Status
 
-The design is **not signed off**. The RTL, its testbench, the reference model
-and schedule compiler, the constraints of both modes, scan stitching and the
-flow through clock trees and detailed routing are in place. The routed design
-meets setup and hold in both modes at every corner by the sign-off command's
-own extraction, and the router ends clean. Fill, the GDS, the whole sign-off
-run (with IR drop, DRC and LVS) and the RTL freeze are the next work, and the
-open items stand in signoff/pending.
+The design is **not signed off**. The first whole sign-off run (`make signoff`,
+rebuilt from synthesis to GDS, commit 3c95dc9, runs/signoff.rst) ended in
+SIGNOFF FAIL with 24 checks passed and 4 failed: IR drop at the history
+banks, the RTL check on 93 sequencer registers, and the functional-mode
+budget entries of the scan ports. Each stands in signoff/pending with its
+figure and cause.
 
 | Target (requirement) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV | 1.25 ns, slack >= 0 | +30.9 ps routed, extracted (func and shift) | sign-off slack check, runs/routed_timing.rst | acd68c3 |
-| Link clock, setup at SS with OCV | 1.0 ns, slack >= 0 | met, within the +30.9 ps worst setup slack of all clocks | sign-off slack check | acd68c3 |
-| Hold at SS and FF | slack >= 0 | +6.4 ps at FF, +21.4 ps at SS, routed | sign-off slack check | acd68c3 |
-| Scan shift, 16 chains, 100 MHz | closes | +5,357 ps setup and +6.4 ps hold in shift mode, routed; all 16 chains shift in simulation | sign-off slack check, make scan_sim, runs/scan_chains.rst | acd68c3 |
-| Clock tree | skew and slew limits of the sign-off | 22.9 ps skew, 26.2 ps clock-pin slew; clocks check passes | sign-off clocks check | acd68c3 |
-| Outline 3:2 at 56% utilization | 56% | core 205.2 x 136.1 um (1.51:1); 57.7% after placement | flow placement, runs/first_placement.rst | e558b09 |
-| Banned cells in the netlist | 0 | 0 in the placed netlist (the routed netlist is not yet counted) | scripts/count_banned.tcl | e558b09 |
-| SLVT share of logic instances | <= 25% | 5.5% placed | scripts/slvt_share.tcl | e558b09 |
-| Static IR drop, SRAMs at 4 mW | <= 3% per rail | not measured | none | |
-| Slew, capacitance, fanout, port buffers | sign-off electrical | fails port_buffers on 5 ports (in signoff/pending) | sign-off electrical check | acd68c3 |
+| Setup at SS, both clocks, both modes, OCV | slack >= 0 | +40.0 ps | whole sign-off run | 3c95dc9 |
+| Hold at SS, TT and FF | slack >= 0 | +9.4 ps at FF, +26.1 ps at SS | whole sign-off run | 3c95dc9 |
+| Scan shift, 16 chains, 100 MHz | closes | timing passes in shift mode; all 16 chains shift on the final netlist (make scan_sim) | whole sign-off run | 3c95dc9 |
+| Clock tree | sign-off clocks check | passes; 23.1 ps skew, 238 ps latency on clk_core at SS | whole sign-off run | 3c95dc9 |
+| Outline 3:2 at 56% utilization | 56% | core 205.2 x 136.1 um (1.51:1); 59.9% routed | whole sign-off run | 3c95dc9 |
+| Banned cells in the routed netlist | 0 | 0 | scripts/count_banned.tcl in make signoff | 3c95dc9 |
+| SLVT share of logic instances | <= 25% | 3.4% | scripts/slvt_share.tcl in make signoff | 3c95dc9 |
+| Static IR drop, SRAMs at 4 mW | <= 3% per rail | 5.69% VDD, 3.48% VSS (missed, pending) | whole sign-off run | 3c95dc9 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | whole sign-off run | 3c95dc9 |
+| Power | recorded | 102.8 mW | whole sign-off run | 3c95dc9 |
 | Throughput, lane cycles per solve | <= 384 (96 cycles at 4 lanes) | 297 (99.16 cycles at 3 lanes) | bench, test=workload, runs/throughput.rst | e065160 |
 | Size | about 50,000 cells | 65,850 synthesized at 3 lanes (75,699 at 4) | runs/trial_synthesis.rst | e558b09 |
 | Testbench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass; 98.9% lines, 98.1% branches; 28 of 30 and 19 of 20 mutants | CI | 3e1e195 |
-| Sign-off command | SIGNOFF PASS | no whole run yet | | |
+| Sign-off command | SIGNOFF PASS | SIGNOFF FAIL, 24 passed, 4 failed | whole sign-off run | 3c95dc9 |
 
 Known weaknesses: from some random start states (Verilator seed 5) an RTL
 assertion in norton_out fires before the reset synchronizer has settled; three
