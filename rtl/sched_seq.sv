@@ -86,7 +86,7 @@ module sched_seq
   logic [SLOTS-1:0] pending;
 
   // issue choice
-  logic ahead [SLOTS][SLOTS];
+  logic [SLOTS*SLOTS-1:0] ahead;  // entry first * SLOTS + second, first < second
   logic [SLOTS-1:0] eligible;
   logic [SLOTS-1:0] winner;
   logic [1:0] winner_slot;
@@ -162,9 +162,9 @@ module sched_seq
       winner[slot] = eligible[slot];
       for (int other = 0; other < SLOTS; other++) begin
         if (other < slot) begin
-          winner[slot] = winner[slot] & (~eligible[other] | ~ahead[other][slot]);
+          winner[slot] = winner[slot] & (~eligible[other] | ~ahead[other * SLOTS + slot]);
         end else if (other > slot) begin
-          winner[slot] = winner[slot] & (~eligible[other] | ahead[slot][other]);
+          winner[slot] = winner[slot] & (~eligible[other] | ahead[slot * SLOTS + other]);
         end
       end
     end
@@ -187,7 +187,7 @@ module sched_seq
   always_ff @(posedge clk) begin
     for (int first = 0; first < SLOTS; first++) begin
       for (int second = first + 1; second < SLOTS; second++) begin
-        ahead[first][second] <= ({1'b0, words[first]} <= {1'b0, words[second]} + (COUNT_WIDTH + 1)'((second - first) * SLOT_STAGGER));
+        ahead[first * SLOTS + second] <= ({1'b0, words[first]} <= {1'b0, words[second]} + (COUNT_WIDTH + 1)'((second - first) * SLOT_STAGGER));
       end
     end
   end
