@@ -72,6 +72,16 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# Scan ports in functional mode: the constraints keep 40% of the chain's
+# clock period outside the tile, 0.5 ns on clk_core and 0.4 ns on clk_link
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 # Asynchronous resets, bounded by a maximum delay to their synchronizers
 [[timing.port]]
 name = "rst_*"
