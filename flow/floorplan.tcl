@@ -43,6 +43,15 @@ set x_step 0.432
 set y_step 2.16
 set core_width [expr {round(sqrt($core_area * $aspect) / $x_step) * $x_step}]
 set core_height [expr {round($core_area / $core_width / $y_step) * $y_step}]
+puts [format "floorplan: %s%% of the synthesized cells gives a core of %.3f x %.3f um" \
+    $::env(CORE_UTILIZATION) $core_width $core_height]
+
+# Take the frozen outline where it is set, since routing adds cells that synthesis does not count
+if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
+    set core_width $::env(CORE_WIDTH)
+    set core_height $::env(CORE_HEIGHT)
+    puts "floorplan: frozen outline"
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

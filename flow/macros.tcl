@@ -76,8 +76,9 @@ set centre_x [expr {$core_width / 2}]
 set centre_y [expr {$core_height / 2}]
 set factor_west [snap [expr {$centre_x - $bank_width}]]
 set factor_east [snap [expr {$factor_west + $bank_width}] ceil]
-set factor_low [snap [expr {$centre_y - $gap / 2 - $factor_height}]]
-set factor_high [snap [expr {$factor_low + $factor_height + $gap}] ceil]
+set factor_gap $::env(FACTOR_GAP)
+set factor_low [snap [expr {$centre_y - $factor_gap / 2 - $factor_height}]]
+set factor_high [snap [expr {$factor_low + $factor_height + $factor_gap}] ceil]
 place_memory [lindex $factor 0] $factor_west $factor_low R0
 place_memory [lindex $factor 1] $factor_east $factor_low MY
 place_memory [lindex $factor 2] $factor_west $factor_high R0

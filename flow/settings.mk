@@ -9,6 +9,9 @@ export SYNTH_EXTRA_DONT_USE = DFFHQx4_* DFFLQx4_* SDF*
 # Floorplan
 export CORE_UTILIZATION = 56
 export CORE_ASPECT = 1.5
+# Frozen outline, 56% of the routed cells, taps and macros of the first whole sign-off
+export CORE_WIDTH = 212.544
+export CORE_HEIGHT = 140.4
 export CORE_MARGIN = 2.16
 export SITE = asap7sc7p5t
 export TAP_CELL = TAPCELL_ASAP7_75t_L
@@ -19,6 +22,7 @@ export MIN_ROW_WIDTH = 14
 export MACRO_HALO = 2
 export PIN_CHANNEL = 6
 export STACK_GAP = 4
+export FACTOR_GAP = 16
 export LINK_REGION = 0.25 0.60
 
 # Pins
@@ -57,7 +61,7 @@ export HOLD_BUFFER_PERCENT = 20
 # Routing
 export PIN_EDGE_KEEPOUT = 0.1
 export ROUTE_ITERATIONS = 100
-export LAYER_ADJUSTMENTS = M1 0.5 M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25
+export LAYER_ADJUSTMENTS = M1 0.5 M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.0 M7 0.25
 
 # Fill
 export FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))

@@ -79,6 +79,54 @@ The detailed route stage now repairs setup and hold on the extracted wires
 with a margin of 5 ps, and routes the changes again. One round added 394 hold
 buffers, and the router again ended with no violation.
 
+Routing at the frozen outline
+-----------------------------
+
+At the frozen outline (212.544 x 140.4 um) with the reinforced power grid
+(runs/ir_drop.rst), global routing no longer closed. Each trial ended with one
+or two edges over the adjusted capacity, always on M6 over the factor banks or
+at their pin edges::
+
+    [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
+    comment: capacity:8 usage:9 congestion:1
+    bbox = (115.7100, 63.8400) - (116.2800, 64.4100) on Layer -
+
+The nets on the overflowing edges were logic nets crossing the block from
+east to west, not the banks' own pin nets. A picture of the failing routed
+trial showed M6 filled on nearly every track over the east banks. The factor
+block stood 71 um high in the middle of the core, and M6 was the only
+horizontal layer over it. The M6 adjustment of 0.10 cut each gcell of 8.9
+tracks to 8. The trial with no M6 adjustment routed globally but left seven
+violations at the east pin edge after detailed routing, and further router
+calls from those wires did not remove them.
+
+The factor block was then split into its two pairs with a channel of 16 um
+between them (FACTOR_GAP), in which the crossing nets get M2, M4 and M6 and
+the cells beside the banks' pin edges have room. With the channel and no M6
+adjustment, M6 over the macros carries no cell pins, so nothing needs to be
+held back there.
+
+=================================================  ================  ==========
+Trial                                              Overflow (edges)  Router
+                                                                     violations
+=================================================  ================  ==========
+first grid, kept settings                          2 (M2, M6)
+new grid, kept settings                            2 (M6)
+M6 0.05                                            2
+M6 0.05, M2 0.20                                   2
+every stack gap 8 um                               1
+factor block 0.288 um west                         1
+M6 0                                               0                 7
+M6 straps over the macros 0.16 um wide             1
+factor gap 12 um                                   1
+factor gap 16 um                                   1
+factor gap 16 um, M6 0 (kept)                      0                 0
+=================================================  ================  ==========
+
+The kept trial reached the routed database with +32.2 ps of setup slack at
+SS and +7.5 ps of hold at FF on extracted wires, and detailed routing took
+20 seconds, against several minutes for the trials that did not close.
+
 Results
 -------
 
