@@ -24,6 +24,11 @@ foreach bterm [$block getBTerms] {
     puts "cts: buffered port [$bterm getName]"
     incr port_buffers
 }
+
+# Keep the port buffers through the repairs, since the setup repair's rebuffering took out those of the resets
+if {$port_buffers > 0} {
+    set_dont_touch [get_cells port_buffer_*]
+}
 detailed_placement
 
 # Take the memories' clock pins off their nets

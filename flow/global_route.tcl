@@ -56,7 +56,7 @@ puts "global_route: no overflow"
 estimate_parasitics -global_routing
 report_corners global_route_before_repair
 global_route -start_incremental
-repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement

@@ -9,7 +9,7 @@ export SYNTH_EXTRA_DONT_USE = DFFHQx4_* DFFLQx4_* SDF*
 # Floorplan
 export CORE_UTILIZATION = 56
 export CORE_ASPECT = 1.5
-# Frozen outline, 56% of the routed cells, taps and macros of the first whole sign-off
+# Frozen outline, 56% of the routed cells, taps and macros of the first full pass of the frozen RTL
 export CORE_WIDTH = 212.544
 export CORE_HEIGHT = 140.4
 export CORE_MARGIN = 2.16
@@ -34,12 +34,18 @@ export SUPPLY_PIN_LAYERS = M8 M9
 
 # Placement
 export PLACE_DENSITY = 0.60
-export SIGNAL_LAYERS = M1-M7
+# Router wires start at M2, since its M1 wires over cell pins broke the deck's V0 width rule
+export SIGNAL_LAYERS = M2-M7
 export CLOCK_LAYERS = M4-M7
 
 # Fast and typical corners, from the same library releases as the slow one
 export FAST_LIB_FILES = $(subst _SS_nldm_,_FF_nldm_,$(CELL_LIBS)) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 export TYPICAL_LIB_FILES = $(subst _SS_nldm_,_TT_nldm_,$(CELL_LIBS)) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Design repair on the global routes keeps slew and load this far inside the limits, in percent,
+# since sign-off read 0.36 ns on a net that the flow's repair had left under the limit of 0.32 ns
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # Buffer of the ports that synthesis left bare
 export PORT_BUFFER = BUFx4_ASAP7_75t_L

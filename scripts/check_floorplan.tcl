@@ -339,7 +339,8 @@ foreach pin $pins {
 result [expr {[llength $misplaced] == 0}] "[llength $pins] pins on their edges, link band [um $band_low] to [um $band_high] um [join [lrange $misplaced 0 4] {, }]"
 
 # Routing layers
-result [expr {$::env(SIGNAL_LAYERS) eq "M1-M7"}] "signal layers $::env(SIGNAL_LAYERS)"
+# Signal wires stay within M1 to M7; the flow keeps them off M1, which holds the cells' pins
+result [expr {$::env(SIGNAL_LAYERS) in {M1-M7 M2-M7}}] "signal layers $::env(SIGNAL_LAYERS)"
 result [expr {[lindex [split $::env(CLOCK_LAYERS) -] 1] eq "M7"}] "clock layers $::env(CLOCK_LAYERS)"
 result [expr {$::env(SUPPLY_PIN_LAYERS) eq "M8 M9"}] "supply pins on $::env(SUPPLY_PIN_LAYERS)"
 set nets [section $def NETS]
