@@ -399,8 +399,9 @@ path starts at a flip-flop placed next to the macro.
 Floorplan
 ---------
 
-The core is about 196 um wide and 131 um high (derived below). The outline
-snaps to the row height of 0.27 um and the site width of 0.054 um. Data comes
+The core is 212.544 um wide and 140.4 um high, the frozen outline derived
+below. The outline snaps to the row height of 0.27 um and the site width of
+0.054 um. Data comes
 in at the west edge, runs through the core and goes back out at the west
 edge, and the macros are placed along that flow.
 
@@ -417,8 +418,9 @@ History banks (4)    8.36 x 28.0  MY           north-west corner, two columns of
 Curve memories (2)   16.72 x 42   MY           one above the other (about 88 um), west of the
                                                factor block, next to curve_search
 Factor banks (4)     8.36 x 33.6  R0 and MY    a 2 x 2 block at the centre: two back-to-back pairs
-                                               stacked with a 4 um gap, the west pair facing west
-                                               and the east pair facing east, towards the lanes
+                                               stacked with a 16 um channel, the west banks facing
+                                               west and the east banks facing east, towards the
+                                               lanes
 Schedule             16.72 x 84   R0           east edge, facing the sequencer and the pivot
                                                division
 ===================  ===========  ===========  ======================================================
@@ -452,21 +454,28 @@ clk_link chains sit at the west end of the south group.
 Power grid
 ~~~~~~~~~~
 
-The block's VDD and VSS pins are on M8 and M9, and signals use M1 to M7.
+The block's VDD and VSS pins are on M8 and M9. Signals are routed on M2 to
+M7, and M1 holds only the cells' own pins and rails.
 
 =====  ===========  ==========================================================
 Layer  Direction    Use
 =====  ===========  ==========================================================
 M1-M2  horizontal   cell rails
-M5     vertical     straps across the core, and several over each macro to
-                    reach its M4 power pins
-M6     horizontal   feeds, no more than 10 um apart over the macros
-M8     horizontal   top grid and pins
-M9     vertical     top grid and pins
+M5     vertical     straps across the core at 4.32 um, and three to six pairs
+                    over each macro to reach its M4 power pins
+M6     horizontal   straps at 5.4 um, which feed the M5 straps over the macros
+M7     vertical     straps at 10.8 um
+M8     horizontal   top grid and pins, 10.8 um
+M9     vertical     top grid and pins, 10.8 um
 =====  ===========  ==========================================================
 
-The vias from M6 to M8 are stacked through M7. The grid script sets the strap
-pitch for the resistance derived below.
+M8 and M9 carry no signals, so their pitch is set by the drop alone. At 21.6
+um the northern history banks hung off one M8 pair and dropped 5.7%.
+
+The factor banks block M1 to M4, so M6 is the only horizontal layer over the
+factor block. The channel of 16 um between its two pairs carries the
+east-west nets on M2, M4 and M6, since at a 4 um gap M6 over the block
+overflowed in global routing.
 
 Budgets
 -------
@@ -504,6 +513,30 @@ decaps, over the core area. At 56% the core needs (9,500 + 4,869) / 0.56 =
 25,659 um2. At an aspect ratio of 3:2 that gives a width of 196 um and a
 height of 131 um (25,676 um2). A project script measures utilization
 on the routed design.
+
+Frozen outline
+~~~~~~~~~~~~~~
+
+The routed design of commit c1e0d0d, the first full pass of the frozen RTL,
+with the first power grid and a core sized from synthesis, held
+11,960 um2 of cells and taps and 4,869 um2 of macros, 60.3% of its core of
+205.2 x 136.08 um. Repair, the clock trees and the hold buffers had added
+about 11% to the synthesized cell area. At 56% that design needs
+(11,960 + 4,869) / 0.56 = 30,052 um2, which at 3:2 is 212.3 um by 141.5 um.
+Rounded to whole sites and M5 tracks in width (0.432 um) and to whole rows
+and M4 tracks in height (2.16 um), the frozen outline is:
+
+=====================  ======================
+Figure                 Value
+=====================  ======================
+core                   212.544 x 140.400 um
+die                    216.864 x 144.720 um
+aspect                 1.514
+utilization at freeze  56.4%
+=====================  ======================
+
+The flow takes the outline from the settings (CORE_WIDTH and CORE_HEIGHT)
+and no longer sizes the core from the synthesized netlist.
 
 Throughput
 ~~~~~~~~~~
@@ -596,8 +629,8 @@ At the slow corner's 0.63 V, 120 mW is about 190 mA. The limit of 3% per rail
 is 18.9 mV, so the grid must hold an effective resistance of 0.1 ohm from the
 M9 pins to the farthest rail, on each of VDD and VSS. A 1R1W register file
 draws about 12 mA through its M4 pins, which is why each macro gets several
-M5 straps with M6 feeds no more than 10 um apart. The IR drop is judged at the
-slow corner.
+M5 straps of its own, fed by the M6 straps at 5.4 um. The IR drop is judged at
+the slow corner, with the block's M9 straps as the feed.
 
 Port timing
 ~~~~~~~~~~~
@@ -626,9 +659,8 @@ Open figures
 Treat the following figures as estimates until the runs named below
 replace them:
 
-- The average cell area and the flip-flop count rest on the plan. The trial
-  synthesis set LANES to 3 (65,850 cells), and the outline is derived again
-  from the first full pass and frozen at RTL freeze.
+- The trial synthesis set LANES to 3 (65,850 cells). The outline was derived
+  again from the first full pass and is frozen (Frozen outline above).
 - The SRAM timing (218 ps access, 50 ps hold) and power (1.345 pJ an edge)
   come from a typical-only Liberty model at 0.7 V and 25 C, so the slow and
   fast corner paths through the macros, the hold buffer count and the power

@@ -130,23 +130,21 @@ SS and +7.5 ps of hold at FF on extracted wires, and detailed routing took
 Results
 -------
 
-Slack in ps of the kept flow, as each stage reports it (placement estimates at
-the clock tree stage, global routes at global route, extracted wires after):
+Slack in ps of the kept flow at commit 1a62bc1, as each stage reports it
+(placement estimates at the clock tree stage, global routes at global route,
+extracted wires after):
 
 =============  =========  ========  =========  ========  =========  ========
-Stage          Core SS    Core FF   Link SS    Link FF   Overflow   DRC
-               setup      hold      setup      hold
+Stage          Core SS    Core FF   Link SS    Link FF   Overflow   Router
+               setup      hold      setup      hold                 DRC
 =============  =========  ========  =========  ========  =========  ========
-clock tree     +35.8      +5.9      +200.1     +6.9
-global route   +27.3      +10.0     +219.8     +10.3     0
-routed         +30.5      +9.5      +235.0     +11.2                0
-final (fill)   +30.6      +9.5      +235.0     +11.2                0
+clock tree     +32.0      +6.1      +296.5     +5.4
+global route   +33.9      +10.1     +303.0     +10.2     0
+routed         +40.1      +9.6      +306.9     +7.8                 0
+final (fill)   +40.2      +9.6      +306.9     +7.8                 0
 =============  =========  ========  =========  ========  =========  ========
 
-Hold at SS is +25.2 ps on clk_core and +39.7 ps on clk_link, and the total
-negative slack is 0 at every stage. The final design holds 78,991 instances
-without fill (75,416 logic cells, 3.4% of them SLVT, none banned), and
-332,595 fill cells. The wire length is 547 mm.
-
-Not checked here: the sign-off command extracts and times the design itself,
-which is recorded in the sign-off run.
+The total negative slack is 0 at every stage. The final design holds 75,144
+logic cells (4.0% of them SLVT, none banned) and 3,840 hold buffers, and
+the wire length is 536 mm with no wire on M1. The sign-off command extracts
+and times the design itself; its figures are in runs/signoff.rst.

@@ -19,4 +19,12 @@ without the 4,869 um2 of macros.
    "global route, cells kept off the factor pin edges", uncommitted, global route, , , , 30, , , routing
    "detailed route, M5 over the pin columns", uncommitted, detailed route, "+18.1 core (SS), global route", 0, , 0, 872, , routing
    "routed, before the repair on extracted wires", uncommitted, final database, "+30.3 core (SS)", 0, "-0.1 (FF)", 0, 0, , routing
-   first whole sign-off, uncommitted, sign-off, "+40.0 (SS)", 0, "+9.4 (FF)", 0, 0, "11,765", signoff
+   first whole sign-off, 3c95dc9, sign-off, "+40.0 (SS)", 0, "+9.4 (FF)", 0, 0, "11,765", signoff
+   "sequencer RTL read alone, for the rtl check", 19ac02b, RTL read, , , , , , , rtl_check
+   "power grid trials on the first sign-off database", uncommitted, IR analysis, , , , , , , ir_drop
+   "frozen outline, first settings", uncommitted, global route, , , , 2, , , routing
+   "frozen outline, no M6 adjustment", uncommitted, detailed route, , , , 0, 7, , routing
+   "frozen outline, factor gap 16 um, no M6 adjustment", b317f71, detailed route, "+32.2 core (SS)", 0, "+7.5 (FF)", 0, 0, , routing
+   second whole sign-off, 02f8534, sign-off, "+45.9 (SS)", 0, "+6.7 (FF)", 0, 3, "11,666", signoff
+   "port buffers kept, slew margin, signals from M2", 1a62bc1, final database, "+40.2 core (SS)", 0, "+7.8 (FF)", 0, 0, , routing
+   third whole sign-off, 1a62bc1, sign-off, "+55.7 (SS)", 0, "+6.8 (FF)", 0, 0, "11,725", signoff

@@ -14,44 +14,53 @@ cells.
 
 ![Routed xfmr_engine](runs/layout.png)
 
-The picture shows the routed design with fill, built from commit cf91057 (made by
+The picture shows the routed design with fill, built from commit 1a62bc1 (made by
 `make picture`, flow/picture.tcl, with the lowest metal layers left out): the
 history banks in the north-west corner, the curve memories west of the factor
-banks at the centre, the schedule memory on the east edge, and the link pins
-on the west edge.
+banks, the factor banks at the centre in two pairs with a 16 um channel
+between them, the schedule memory on the east edge, and the link pins on the
+west edge.
 
 ## Status
 
-The design is **not signed off**. The first whole sign-off run (`make signoff`,
-rebuilt from synthesis to GDS, commit 3c95dc9, runs/signoff.rst) ended in
-SIGNOFF FAIL with 24 checks passed and 4 failed: IR drop at the history
-banks, the RTL check on 93 sequencer registers, and the functional-mode
-budget entries of the scan ports. Each stands in signoff/pending with its
-figure and cause.
+The design is **signed off**. The third whole sign-off run (`make signoff`,
+commit 1a62bc1, runs/signoff.rst) ended in SIGNOFF PASS with 28 checks
+passed and none failed, and the project's own checks of the routed design
+passed. signoff/pending is empty.
+
+The RTL is frozen at commit 1a62bc1, tagged `rtl-freeze`; the RTL last
+changed in 19ac02b (runs/rtl_check.rst). The frozen outline is a core of
+212.544 x 140.400 um (die 216.864 x 144.720 um), derived in doc/plan.rst
+(Frozen outline) from the routed design of commit c1e0d0d at 56% utilization
+and 3:2. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 | Target (requirement) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, both clocks, both modes, OCV | slack >= 0 | +40.0 ps | whole sign-off run | 3c95dc9 |
-| Hold at SS, TT and FF | slack >= 0 | +9.4 ps at FF, +26.1 ps at SS | whole sign-off run | 3c95dc9 |
-| Scan shift, 16 chains, 100 MHz | closes | timing passes in shift mode; all 16 chains shift on the final netlist (make scan_sim) | whole sign-off run | 3c95dc9 |
-| Clock tree | sign-off clocks check | passes; 23.1 ps skew, 238 ps latency on clk_core at SS | whole sign-off run | 3c95dc9 |
-| Outline 3:2 at 56% utilization | 56% | core 205.2 x 136.1 um (1.51:1); 59.9% routed | whole sign-off run | 3c95dc9 |
-| Banned cells in the routed netlist | 0 | 0 | scripts/count_banned.tcl in make signoff | 3c95dc9 |
-| SLVT share of logic instances | <= 25% | 3.4% | scripts/slvt_share.tcl in make signoff | 3c95dc9 |
-| Static IR drop, SRAMs at 4 mW | <= 3% per rail | 5.69% VDD, 3.48% VSS (missed, pending) | whole sign-off run | 3c95dc9 |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | whole sign-off run | 3c95dc9 |
-| Power | recorded | 102.8 mW | whole sign-off run | 3c95dc9 |
-| Throughput, lane cycles per solve | <= 384 (96 cycles at 4 lanes) | 297 (99.16 cycles at 3 lanes) | bench, test=workload, runs/throughput.rst | e065160 |
-| Size | about 50,000 cells | 65,850 synthesized at 3 lanes (75,699 at 4) | runs/trial_synthesis.rst | e558b09 |
-| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass; 98.9% lines, 98.1% branches; 28 of 30 and 19 of 20 mutants | CI | 3e1e195 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF FAIL, 24 passed, 4 failed | whole sign-off run | 3c95dc9 |
+| Setup at SS, both clocks, both modes, OCV | slack >= 0 | +55.7 ps | third whole sign-off | 1a62bc1 |
+| Hold at SS, TT and FF | slack >= 0 | +6.8 ps at FF, +23.4 ps at SS | third whole sign-off | 1a62bc1 |
+| Scan shift, 16 chains, 100 MHz | closes | +5.30 ns setup in shift mode; all 16 chains shift on the final netlist (make scan_sim) | third whole sign-off | 1a62bc1 |
+| Clock tree | sign-off clocks check | passes; 21.9 ps skew, 237 ps latency on clk_core at SS | third whole sign-off | 1a62bc1 |
+| Outline 3:2 at 56% utilization | 56% | core 212.5 x 140.4 um (1.51:1); 56.0% routed | third whole sign-off, scripts/check_floorplan.tcl | 1a62bc1 |
+| Banned cells in the routed netlist | 0 | 0 | scripts/count_banned.tcl in make signoff | 1a62bc1 |
+| SLVT share of logic instances | <= 25% | 4.0% | scripts/slvt_share.tcl in make signoff | 1a62bc1 |
+| Static IR drop, SRAMs at 4 mW | <= 3% per rail | 2.25% VDD, 2.27% VSS | third whole sign-off | 1a62bc1 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC (66 of 330 windows) and LVS pass | third whole sign-off | 1a62bc1 |
+| Power | recorded | 102.7 mW | third whole sign-off | 1a62bc1 |
+| Throughput, lane cycles per solve | <= 384 (96 cycles at 4 lanes) | 297.5 (99.16 cycles at 3 lanes) | third whole sign-off, goals | 1a62bc1 |
+| Size | about 50,000 cells | 66,021 synthesized at 3 lanes (75,699 at 4) | third whole sign-off, size; runs/trial_synthesis.rst | 1a62bc1 |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass; 98.9% lines, 98.1% branches; 28 of 30 and 19 of 20 mutants | third whole sign-off | 1a62bc1 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 passed | third whole sign-off | 1a62bc1 |
+
+Paths through the memories rest on their typical-only timing views and are
+estimates, as the sign-off command notes. Its DRC deck ran on 66 of the die's
+330 windows, and the memories have no layout to check.
 
 Known weaknesses: from some random start states (Verilator seed 5) an RTL
 assertion in norton_out fires before the reset synchronizer has settled; three
-mutants survive that no specified input reaches (runs/ and the closing of the
-mutant work in the commit log give the reasons); the utilization after
-placement is 57.7% against 56%, and the outline is derived again at RTL
-freeze.
+mutants survive that no specified input reaches (link_port's transmit discard,
+hist_update's host read hit and link_running); global routing closes with
+little to spare over the factor block, where M6 is the only horizontal layer.
 
 ## Using the repository
 
@@ -63,10 +72,12 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through global placement with its checks, the equivalence of
 that netlist with the RTL, the early sign-off of its constraints and taps,
 and the floorplan and scan targets check, and ends with a line
-'N passed, N failed'.
+'N passed, N failed'. The whole sign-off, `make signoff`, rebuilds the design
+to the GDS and takes about half an hour on 8 cores; it is not part of CI.
 
-Other targets: `make synth`, `make place`, `make report`, `make check`,
-`make equiv`, `make early` (see flow/README.rst). The reference model and the
+Other targets: `make synth`, `make place`, `make route`, `make gds`,
+`make signoff`, `make report`, `make check`, `make equiv`, `make early`
+(see flow/README.rst). The reference model and the
 schedule compiler are Python (`python3 model/report.py`,
 `python3 model/make_cases.py --check`, `python3 -m pytest -q tests/model`).
 
