@@ -151,9 +151,23 @@ foreach record $macros {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set target $::env(CORE_UTILIZATION)
-result [expr {$utilization >= $target - 1.0 && $utilization <= $target + 4.0}] \
-    [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.2f x %.2f um) against %s%%" \
-        $utilization $cell_area $macro_area $core_width $core_height $target]
+
+# The target holds on the routed design. Before routing, the clock trees and repairs are still to add
+# 2 to 3 points, so a placed design may lie up to 5 points below the target but not above it.
+set nets_body [string range $def [string first "\nNETS " $def] end]
+set routed [regexp {\+\s+ROUTED\s+M[1-7]\s} $nets_body]
+if {$routed} {
+    set low [expr {$target - 1.0}]
+    set high [expr {$target + 1.0}]
+    set stage routed
+} else {
+    set low [expr {$target - 5.0}]
+    set high [expr {$target + 0.5}]
+    set stage "not routed"
+}
+result [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.2f x %.2f um), %s, within %.1f%% to %.1f%%" \
+        $utilization $cell_area $macro_area $core_width $core_height $stage $low $high]
 result [expr {$unplaced == 0}] "$unplaced cells unplaced"
 
 # Macros: count, fixed, inside the core, no overlap
