@@ -46,33 +46,36 @@ wire, slew aim 35 ps (kept)
 the kept scheme, routed and extracted             see below
 ================================================  =========  ========  ===========
 
-The routed and extracted design, written by ``make clock_report``, with
-latency as the late rising arrival at the clock pins (ps):
+The routed and extracted design at the frozen outline (commit 1a62bc1),
+written by ``make clock_report``, with latency as the late rising arrival at
+the clock pins (ps):
 
 =======  ========  =========  =====  =====  =====  =====  ========
 Corner   Clock     Sinks      Count  Min    Mean   Max    Max slew
 =======  ========  =========  =====  =====  =====  =====  ========
-SS       clk_core  flops      13479  243.1  255.8  267.5  35.4
-SS       clk_core  memories   19     256.4  263.3  269.1  44.0
-SS       clk_core  gates      149    146.2  197.1  213.3  69.2
-SS       clk_link  flops      1265   112.9  115.5  117.2  28.3
-TT       clk_core  flops      13479  183.9  193.3  203.3  26.0
-TT       clk_core  memories   19     194.0  199.3  204.2  36.5
-TT       clk_core  gates      149    111.7  150.1  163.8  54.0
-TT       clk_link  flops      1265   84.3   86.0   87.6   20.7
-FF       clk_core  flops      13479  149.5  158.1  167.8  21.7
-FF       clk_core  memories   19     158.3  163.1  167.9  32.9
-FF       clk_core  gates      149    91.9   123.7  136.1  47.9
-FF       clk_link  flops      1265   67.8   69.4   71.2   17.2
+SS       clk_core  flops      13479  242.6  254.7  266.3  35.4
+SS       clk_core  memories   19     260.7  264.0  268.0  46.0
+SS       clk_core  gates      149    143.4  198.3  213.6  73.3
+SS       clk_link  flops      1265   113.6  116.7  118.9  35.8
+TT       clk_core  flops      13479  183.3  193.0  201.4  26.5
+TT       clk_core  memories   19     195.9  199.6  204.2  38.2
+TT       clk_core  gates      149    110.2  151.9  163.5  56.9
+TT       clk_link  flops      1265   83.6   86.5   88.9   26.1
+FF       clk_core  flops      13479  149.4  158.1  166.3  22.8
+FF       clk_core  memories   19     158.7  163.5  168.5  34.5
+FF       clk_core  gates      149    91.2   125.7  135.5  50.2
+FF       clk_link  flops      1265   67.0   70.1   73.0   22.1
 =======  ========  =========  =====  =====  =====  =====  ========
 
-The flip-flops of clk_core spread over 24.4 ps at SS and 18.3 ps at FF, and
-those of clk_link over 4.3 ps. The clock gates are clocked up to 120 ps
+The flip-flops of clk_core spread over 23.7 ps at SS and 16.9 ps at FF, and
+those of clk_link over 5.3 ps. The clock gates are clocked up to 120 ps
 before the registers they drive, which the timer's own skew report counts as
-skew (170 ps at SS after the tree). The worst clock pin slew at typical is
-54.0 ps, on a clock gate, against the sign-off limit of 60 ps. The sign-off
-command, on its own extraction, passed its clock checks with 23.1 ps of skew,
-238 ps of mean latency at SS and 11.6 ps of port skew.
+skew (152.8 ps at SS). The worst clock pin slew at typical is 56.9 ps, on a
+clock gate, against the sign-off limit of 60 ps. The sign-off command, on its
+own extraction, passed its clock checks with 21.9 ps of skew, 237 ps of mean
+latency at SS, 26.1 ps of clock pin slew and 7.1 ps of port skew (third whole
+sign-off, runs/signoff.rst). The first routed design, at the smaller outline,
+had latencies within 2 ps of these.
 
 Hold repair after the tree adds about 2,000 BUFx2 and BUFx4 cells, most of
 them on the memory inputs, which need 50 ps of hold, and on the scan inputs.
