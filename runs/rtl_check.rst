@@ -18,10 +18,10 @@ declared as a two-dimensional unpacked array of single bits,
 first < second are written. Synthesis kept each entry as a register named
 ``ahead[first][second]``. The RTL reader of the sign-off command made the
 array a memory, since each write sets one bit of a row, and then mapped it
-to registers named ``ahead_reg[0][k]``, with k counting the written bits of
-a 12-bit word. A sched_seq-only read in Yosys with read_slang and the
-check's own script showed these names (six registers,
-``ahead_reg[0][0]`` to ``ahead_reg[0][6]``). The check matches registers by
+to six registers named ``ahead_reg[0][k]``, bits of a single 12-bit word
+``ahead[0]`` (k = 0, 1, 2, 3, 4 and 6). A read of sched_seq alone in Yosys,
+with read_slang and the commands of the check's own script, showed these
+names. The check matches registers by
 name, so the netlist's ``ahead[0][1]`` met a different bit of the RTL, and
 the issue choice of the two designs read different compares.
 
