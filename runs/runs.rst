@@ -28,3 +28,4 @@ without the 4,869 um2 of macros.
    second whole sign-off, 02f8534, sign-off, "+45.9 (SS)", 0, "+6.7 (FF)", 0, 3, "11,666", signoff
    "port buffers kept, slew margin, signals from M2", 1a62bc1, final database, "+40.2 core (SS)", 0, "+7.8 (FF)", 0, 0, , routing
    third whole sign-off, 1a62bc1, sign-off, "+55.7 (SS)", 0, "+6.8 (FF)", 0, 0, "11,725", signoff
+   "fourth whole sign-off, clean clone", b4569cb, sign-off, "+55.7 (SS)", 0, "+6.8 (FF)", 0, 0, "11,725", signoff

@@ -18,6 +18,14 @@ routed design. Three whole runs have been made. The third, at commit
 The run took 21 minutes on 8 cores, the scan and reset simulations
 included. Its figures are recorded in runs/signoff.csv.
 
+A fourth run repeated it from a clean clone of commit b4569cb, with an empty
+HOME, from synthesis to the GDS. It rebuilt synth.v and final.def byte for
+byte identical to those of the third run, and ended in SIGNOFF PASS with 28
+checks passed, its record check included (18 figures within 2% of
+runs/signoff.csv), and with every project check passing, in 22 minutes in
+all. The lock check had nothing to compare there, since the clone had no
+lock folder beside it.
+
 =============================  ==============================================
 Figure                         Value (third run, commit 1a62bc1)
 =============================  ==============================================
