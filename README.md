@@ -26,7 +26,9 @@ west edge.
 The design is **signed off**. The third whole sign-off run (`make signoff`,
 commit 1a62bc1, runs/signoff.rst) ended in SIGNOFF PASS with 28 checks
 passed and none failed, and the project's own checks of the routed design
-passed. signoff/pending is empty.
+passed. signoff/pending is empty. A repeat from a clean clone of commit
+b4569cb rebuilt the same netlist and layout byte for byte and passed again
+(runs/signoff.rst).
 
 The RTL is frozen at commit 1a62bc1, tagged `rtl-freeze`; the RTL last
 changed in 19ac02b (runs/rtl_check.rst). The frozen outline is a core of
