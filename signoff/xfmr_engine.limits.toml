@@ -64,3 +64,9 @@ load_ff = 10.0
 figure = "lane_cycles_per_solve"
 value = "bench_cycles_per_solve * bench_lanes"
 max = 384
+
+# outline frozen at RTL freeze: 216.864 x 144.720 um die, 3:2 at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 31384.0
+max = 31385.0
