@@ -11,7 +11,7 @@ scan_stitch_SETTINGS = SCAN_CHAINS
 scan_stitch_OUTPUT = stitched
 $(eval $(call layout_stage,scan_stitch))
 
-.PHONY: scan_stitch scan_sim scan_sim_fault xcheck xcheck_fault
+.PHONY: scan_stitch scan_sim scan_sim_fault xcheck xcheck_fault scan_sim_as_built xcheck_as_built floorplan_check_as_built
 scan_stitch: $(BUILD)/stitched.odb
 
 CHAIN_REPORT = $(BUILD)/reports/scan_chains.txt
@@ -26,12 +26,14 @@ $(call simulate,$(1),$(2)) 2>&1 | tee $(3) | grep --line-buffered '^$(4):' \
 	|| { grep -q '^$(4):' $(3) || tail -20 $(3); echo "$(4): see $(3)"; exit 1; }
 endef
 
-# Shift simulation of the latest stage that has the chains
+# Shift simulation of the latest stage that has the chains. scan_sim_as_built has
+# no prerequisites, so it judges a damaged copy of the netlist and remakes no stage.
 SCAN_SIM_STAGE ?= stitched
 SCAN_NETLIST = $(BUILD)/$(SCAN_SIM_STAGE).v
 SCAN_SIM_DIR = $(BUILD)/scan_sim
 
 scan_sim: $(SCAN_NETLIST) $(CHAIN_REPORT)
+scan_sim scan_sim_as_built:
 	@echo "== scan shift simulation of $(SCAN_NETLIST)"
 	@tclsh scripts/cell_models.tcl $(SCAN_SIM_DIR) $(SCAN_NETLIST)
 	@tclsh scripts/scan_args.tcl $(CHAIN_REPORT) $(SCAN_NETLIST) $(SCAN_SIM_DIR)/chains.f
@@ -56,11 +58,13 @@ scan_sim_fault: $(SCAN_NETLIST) $(CHAIN_REPORT)
 		|| { echo "scan_sim_fault: FAIL, the simulation did not single out chain $(SCAN_FAULT_CHAIN)"; exit 1; }
 	@echo "scan_sim_fault: PASS, the cut chain failed and the other 15 passed"
 
-# Reset in four states, on the RTL and on the synthesized netlist
+# Reset in four states, on the RTL and on the synthesized netlist, and with
+# xcheck_as_built on the files as they stand
 XCHECK_NETLIST ?= $(BUILD)/synth.v
 XCHECK_DIR = $(BUILD)/xcheck
 
 xcheck: $(BUILD)/rtl.f $(XCHECK_NETLIST)
+xcheck xcheck_as_built:
 	@echo "== reset check in four states, RTL"
 	@tclsh scripts/cell_models.tcl $(XCHECK_DIR)/rtl $$(grep -v '^+' $(BUILD)/rtl.f)
 	@$(call run_bench,$(XCHECK_DIR)/rtl/cells.f $(BUILD)/rtl.f tb/reset_xcheck_tb.sv,reset_xcheck_tb,$(XCHECK_DIR)/rtl/sim.log,xcheck)
@@ -83,3 +87,7 @@ xcheck_fault: $(BUILD)/rtl.f
 	@grep -m 2 -E '^xcheck: (at|a control)' $(XCHECK_FAULT_DIR)/sim.log \
 		|| { echo "xcheck_fault: FAIL, the run failed without an X on a control output"; exit 1; }
 	@echo "xcheck_fault: PASS, the X on a control output was found"
+
+# Floorplan and scan targets of the final layout as it stands, as in the sign-off
+floorplan_check_as_built:
+	tclsh scripts/check_floorplan.tcl $(BUILD)/final.def $(BUILD)/reports/floorplan.txt legal

@@ -123,3 +123,43 @@ scheme = "qualified"
 from = ["u_link_port.u_rx_fifo.storage*", "u_link_port.u_tx_fifo.storage*"]
 modes = ["func"]
 reason = "FIFO words, read only once the synchronized Gray pointer shows them"
+
+# Banned cell, an AOI211 in place of an AOI21 of the routed netlist
+[[fault]]
+name = "banned_aoi211"
+needs = ["build/flow/final.v"]
+build = "tclsh tests/faults/banned_aoi211.tcl build/flow/final.v"
+command = "tclsh scripts/count_banned.tcl build/flow/final.v build/cells"
+says = "1 x AOI211x1_ASAP7_75t_R"
+
+# SLVT share raised to 30% of the logic instances
+[[fault]]
+name = "slvt_over_limit"
+needs = ["build/flow/final.v"]
+build = "tclsh tests/faults/slvt_over_limit.tcl build/flow/final.v build/cells 30"
+command = "tclsh scripts/slvt_share.tcl build/flow/final.v build/cells"
+says = "are SLVT, 30.0% (limit 25.0%)"
+
+# Strobe pin moved to the north edge of the final layout
+[[fault]]
+name = "pin_on_north_edge"
+needs = ["build/flow/final.def"]
+build = "tclsh tests/faults/pin_on_north_edge.tcl build/flow/final.def step_strobe"
+command = "make -s floorplan_check_as_built"
+says = "step_strobe at"
+
+# Scan input of flip-flop 500 of chain 9 left open
+[[fault]]
+name = "open_scan_link"
+needs = ["build/flow/final.v"]
+build = "tclsh tests/faults/open_scan_link.tcl build/flow/reports/scan_chains.txt build/flow/final.v 9 500"
+command = "make -s scan_sim_as_built SCAN_SIM_STAGE=final"
+says = "scan_sim: chain 9 gives X"
+
+# Receive credit register without reset in the RTL
+[[fault]]
+name = "credit_without_reset"
+needs = ["build/flow/final.v"]
+patch = "tests/faults/credit_without_reset.patch"
+command = "make -s xcheck_as_built XCHECK_NETLIST=build/flow/final.v"
+says = "link_rx_credit is x"
