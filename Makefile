@@ -93,6 +93,7 @@ endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
 include flow/scan.mk
+include flow/handoff.mk
 
 $(BUILD)/%.def $(BUILD)/%.v: $(BUILD)/%.odb
 	@test -f $@
