@@ -1,0 +1,538 @@
+Transformer engine integration guide
+====================================
+
+The transformer engine (``xfmr_engine``) is a hard ASAP7 block, and the chip
+places 16 copies of it. Each copy is a rectangle of 216.864 x 144.720 um with
+its link port on the west edge, its clocks, resets, strobe and test pins on
+the south edge, and its VDD and VSS pins as straps on M8 and M9 over the
+whole core. The block routes its signals on M1 to M7. It needs two
+clocks (clk_core at 800 MHz and clk_link at 1.0 GHz, asynchronous to each
+other), draws 102.7 mW and contains 11 SRAM macros that have timing views
+but no layout.
+
+The figures in this guide belong to the signed-off design, commit 1a62bc1
+(third whole sign-off, SIGNOFF PASS), whose layout is ``build/flow/final.def``.
+Each table names the run that made its figures. The port timing session named
+below is a timing session on ``build/flow/final.odb`` with the SPEF that
+``make clock_report`` extracted from it, at SS, TT and FF, with the constraints
+of each mode. In that session the signed-off budgets are applied and the
+worst path of each port group is reported.
+
+Outline and orientation
+-----------------------
+
+==========================  ==========================================
+Item                        Value
+==========================  ==========================================
+die                         216.864 x 144.720 um, origin at (0, 0)
+core                        212.544 x 140.400 um
+core offset                 2.16 um on each side
+rows and sites              0.27 um rows, 0.054 um sites (asap7sc7p5t)
+M4 and M5 tracks            0.048 um pitch, first track at 0.012 um
+signal pins                 M4 on the west edge, M5 on the south edge
+supply pins                 VDD and VSS straps on M8 and M9
+layers used inside          signals M1 to M7, supplies M1 and M2 and M5 to M9
+==========================  ==========================================
+
+The die measures a whole number of M4 and M5 pitches (4,518 across, 3,015
+up). The abstract obstructs M1 to M7 over the whole die, so your router
+reaches the block only at its pins. M8 and M9 hold only the supply straps.
+
+You may place a copy in R0, MY, MX or R180. Never rotate it by 90 degrees,
+because the west pins are on M4 (horizontal) and the south pins on M5
+(vertical), and the supply straps would then run against the direction of
+their layers. With (x, y) the position of a pin in the R0 view, the pins fall
+as follows:
+
+===========  ==========  ==================  ===================================
+Orientation  Link pins   Clock, reset, test  Pin position from the copy's origin
+===========  ==========  ==================  ===================================
+R0           west edge   south edge          (x, y)
+MY           east edge   south edge          (216.864 - x, y)
+MX           west edge   north edge          (x, 144.720 - y)
+R180         east edge   north edge          (216.864 - x, 144.720 - y)
+===========  ==========  ==================  ===================================
+
+The centre line of each pin lies on a track of the block, 0.012 um plus a
+whole number of 0.048 um pitches from its origin. A mirrored copy therefore
+puts the mirrored coordinate 0.024 um off the tracks of an R0 copy placed on
+the same grid. Place R0 copies with their origin on a multiple of 0.048 um,
+and shift a copy by 0.024 um in each direction in which it is mirrored (x for
+MY, y for MX, both for R180). Its pins then fall on the same M4 and M5 tracks
+as those of the R0 copies.
+
+Pin map
+-------
+
+The pin positions come from the PINS section of ``build/flow/final.def``. Each
+signal pin is 0.084 um deep from the die edge and 0.024 um wide, and its
+position below is its centre in the R0 view. Pins of one group stand 0.096 um
+apart, which is every second M4 or M5 track.
+
+West edge
+~~~~~~~~~
+
+All west pins are on M4, at x = 0.042 um.
+
+==============  =====  ====  =================================  ===========
+Bus             Dir    Pins  Centre y (um)                      Pitch (um)
+==============  =====  ====  =================================  ===========
+link_tx_flit    out    64    37.356 to 43.692                   0.096
+link_tx_credit  in     1     38.124, inside the link_tx band    0.096
+link_tx_valid   out    1     38.604, inside the link_tx band    0.096
+link_rx_credit  out    1     38.700, inside the link_tx band    0.096
+link_rx_flit    in     64    21 bits from 43.788 to 45.804,     0.096 in
+                             5 bits from 47.340 to 66.348,      each band
+                             38 bits from 70.956 to 74.508
+link_rx_valid   in     1     45.132, inside the lower rx band   0.096
+clk_link        in     1     70.860                             0.096
+==============  =====  ====  =================================  ===========
+
+The bits of each flit bus are not in order, so you connect them from these
+two tables, which give the centre y in um of bit (row + column):
+
+link_tx_flit
+
+=====  =======  =======  =======  =======  =======  =======  =======  =======
+Bits   +0       +1       +2       +3       +4       +5       +6       +7
+=====  =======  =======  =======  =======  =======  =======  =======  =======
+0       40.716   43.596   43.404   41.100   41.964   41.388   43.116   43.308
+8       41.580   42.636   40.812   38.412   41.292   38.508   39.276   40.044
+16      39.756   40.428   39.564   39.084   43.692   37.932   37.740   39.660
+24      38.892   37.644   39.180   39.468   40.140   37.836   38.988   39.372
+32      41.868   38.796   43.020   37.452   41.772   42.732   41.196   42.444
+40      40.236   42.924   43.212   42.060   40.908   41.004   40.524   42.348
+48      38.316   41.484   37.356   42.540   39.948   41.676   42.828   40.620
+56      39.852   37.548   38.220   42.156   43.500   38.028   40.332   42.252
+=====  =======  =======  =======  =======  =======  =======  =======  =======
+
+link_rx_flit
+
+=====  =======  =======  =======  =======  =======  =======  =======  =======
+Bits   +0       +1       +2       +3       +4       +5       +6       +7
+=====  =======  =======  =======  =======  =======  =======  =======  =======
+0       44.076   72.204   71.148   44.748   44.268   73.260   74.124   71.820
+8       74.220   45.804   44.364   43.788   71.244   43.980   72.684   44.556
+16      73.644   43.884   44.172   44.652   72.108   45.324   71.052   72.012
+24      71.628   73.164   72.396   72.876   44.844   73.836   45.228   45.036
+32      73.740   71.436   74.508   44.460   72.588   73.452   63.084   72.780
+40      74.028   73.548   71.724   59.436   74.316   74.412   72.492   71.916
+48      73.932   70.956   71.340   71.532   72.300   47.340   45.420   45.708
+56      45.516   45.612   72.972   44.940   49.164   73.068   73.356   66.348
+=====  =======  =======  =======  =======  =======  =======  =======  =======
+
+South edge
+~~~~~~~~~~
+
+All south pins are on M5, at y = 0.042 um.
+
+==============  =====  ====  =================================  ===========
+Bus             Dir    Pins  Centre x (um)                      Pitch (um)
+==============  =====  ====  =================================  ===========
+scan_in         in     16    bits 0 to 3 and 10 to 15 from      0.096
+                             0.780 to 1.644, bits 4 to 9 from
+                             215.532 to 216.012
+test_mode       in     1     39.564
+rst_link_n      in     1     39.756
+scan_out        out    16    47.436 to 49.068                   0.096 or
+                                                                0.192
+clk_core        in     1     78.252
+rst_core_n      in     1     82.188
+step_strobe     in     1     87.084
+scan_en         in     1     136.620
+==============  =====  ====  =================================  ===========
+
+Centre x in um of each scan bit:
+
+==========  =======  =======  =======  =======  =======  =======  =======  =======
+Bits        +0       +1       +2       +3       +4       +5       +6       +7
+==========  =======  =======  =======  =======  =======  =======  =======  =======
+scan_in 0     0.780    1.452    1.548    1.644  215.532  215.628  215.724  215.820
+scan_in 8   215.916  216.012    0.876    0.972    1.068    1.164    1.260    1.356
+scan_out 0   48.684   48.588   48.396   47.820   47.532   48.204   48.972   47.436
+scan_out 8   47.628   48.876   48.300   48.492   48.012   49.068   48.108   48.780
+==========  =======  =======  =======  =======  =======  =======  =======  =======
+
+Port loads
+~~~~~~~~~~
+
+The sign-off assumed a BUFx4_ASAP7_75t_R driving each input and 10 fF on
+each output. The load that each input presents, pin and wire together (fF,
+from the port timing session), is:
+
+========================================  ============  ============  ============
+Inputs                                    SS            TT            FF
+========================================  ============  ============  ============
+clk_core                                  2.06 to 2.65  2.25 to 2.83  2.51 to 3.11
+clk_link                                  4.42 to 5.01  4.61 to 5.19  4.87 to 5.47
+link inputs                               0.54 to 1.04  0.57 to 1.07  0.62 to 1.12
+step_strobe, resets, test_mode, scan_en   0.55 to 0.72  0.59 to 0.75  0.64 to 0.80
+scan_in, except bits 10 and 12            0.71 to 0.98  0.74 to 1.01  0.79 to 1.06
+scan_in[12]                               6.91 to 7.22  6.98 to 7.30  7.09 to 7.43
+scan_in[10]                               9.22 to 9.37  9.25 to 9.39  9.30 to 9.44
+========================================  ============  ============  ============
+
+The range runs from the falling to the rising pin capacitance. Each clock pin
+drives the BUFx24_ASAP7_75t_L at the root of its tree, and each other input
+drives one port buffer (BUFx4_ASAP7_75t_L). Bits 10 and 12 of scan_in reach
+their first flip-flops through a long wire.
+
+Link between two tiles
+----------------------
+
+Two tiles whose links face each other stand with their link edges across a
+channel, one copy in R0 and the other in MY (or MX and R180), at the same
+height. The pins then keep their heights, so each output faces the output of
+the same name, and each wire of the channel must jog up or down to reach its
+input:
+
+==========================  ==========================
+Output of one tile          Input of the other tile
+==========================  ==========================
+link_tx_flit[i]             link_rx_flit[i]
+link_tx_valid               link_rx_valid
+link_rx_credit              link_tx_credit
+==========================  ==========================
+
+The jog is 21.2 um on average and 36.0 um at most (link_tx_flit[29] to
+link_rx_flit[29]). Each tile takes clk_link at its west pin.
+
+Each link port is registered at the boundary in the clk_link domain. Each
+link input and output has 450 ps outside the tile, counted from the mean
+clk_link arrival at the tile's registers, of the 1,000 ps period less 30 ps of
+setup uncertainty. The outside share of one tile holds the channel and the
+inside share of the neighbour, so the channel must fit within 450 ps less the
+neighbour's inside share. step_strobe is registered in the clk_core domain
+with 625 ps outside, counted from the mean clk_core arrival, of the 1,250 ps
+period less 37.5 ps. Each inside share below is the budget inside the tile
+(520 ps for the link, 587.5 ps for step_strobe) less the slack, and each hold
+slack was judged with 0 ps outside (port timing session, functional
+constraints):
+
+====================  ===========  ===========  ===========  ==============
+Ports                 Inside, SS   Inside, TT   Inside, FF   Hold slack, FF
+====================  ===========  ===========  ===========  ==============
+link inputs           159.6 ps     105.6 ps     80.7 ps      7.0 ps
+link outputs          213.9 ps     141.1 ps     102.9 ps     48.9 ps
+step_strobe           205.4 ps     136.2 ps     105.0 ps     24.0 ps
+====================  ===========  ===========  ===========  ==============
+
+A link path runs from the output register of one tile to the input register
+of the other. At SS the sending tile uses 213.9 ps of it, so the channel, and
+any lead of the receiving tile's mean clk_link arrival over the sending
+tile's, may take 450 - 213.9 = 236.1 ps within the receiver's budget. The
+receiver's 159.6 ps would leave 290.4 ps within the sender's budget, so
+236.1 ps is the limit. The path as a whole, 213.9 + 159.6 + 30 ps of
+uncertainty, leaves 596.5 ps of the 1,000 ps, so the budget holds a margin
+beyond that. For hold the two slacks add up, because each side was judged
+with 0 ps outside. A receiving tile whose clk_link arrives later than the
+sender's can therefore lag by 7.0 + 48.9 = 55.9 ps at FF, plus the fastest
+delay of the channel.
+
+The outputs were timed into 10 fF. The flow platform's wire values (about 0.17
+to 0.19 fF per um on M4 and M5) put that at about 50 um of wire with the
+neighbour's input pin, which the longest jog already takes 36 um of. Keep the
+channel narrow, or time the link at its real load with the timing models. The
+inputs were timed from a BUFx4 driver, while the real driver is the
+neighbour's output cell (a BUFx2_ASAP7_75t_R on the slowest output), so time
+the pair with the models too.
+
+.. FIGURE: largest difference between the Liberty models and flat timing on the link ports and step_strobe, setup and hold, at SS and FF
+
+Supplies
+--------
+
+The VDD and VSS pins are straps on M8 and M9 that cover the core, each 1.6
+um wide. Each rail has 20 vertical straps on M9 and 13 horizontal ones on M8,
+at a pitch of 10.8 um, and the VSS strap lies 3.2 um before the VDD strap of
+its pair. The M9 straps run from y = 2.151 to 142.569 um and the M8 straps from
+x = 2.160 to 214.704 um. With k counting from 0, the strap centres are (um):
+
+===========  ===================  ===================  ===================  ===================
+Orientation  M9 VDD, k to 19      M9 VSS, k to 19      M8 VDD, k to 12      M8 VSS, k to 12
+===========  ===================  ===================  ===================  ===================
+R0           x = 7.360 + 10.8k    x = 4.160 + 10.8k    y = 7.360 + 10.8k    y = 4.160 + 10.8k
+MY           x = 4.304 + 10.8k    x = 7.504 + 10.8k    as R0                as R0
+MX           as R0                as R0                y = 7.760 + 10.8k    y = 10.960 + 10.8k
+===========  ===================  ===================  ===================  ===================
+
+A mirrored copy thus puts its VDD straps near the places where an R0 copy has
+VSS. R180 takes the MY column for M9 and the MX column for M8.
+
+The grid inside the block is:
+
+==========  ==========  =====================================================
+Layer       Direction   Straps
+==========  ==========  =====================================================
+M1, M2      horizontal  cell rails, 0.018 um
+M5          vertical    0.12 um at 4.32 um over the core; over each macro
+                        three pairs at 2.16 um (register files) or six pairs
+                        at 2.52 um (larger memories) to its M4 supply pins
+M6          horizontal  0.288 um at 5.4 um
+M7          vertical    0.544 um at 10.8 um
+M8          horizontal  1.6 um at 10.8 um, pins
+M9          vertical    1.6 um at 10.8 um, pins
+==========  ==========  =====================================================
+
+The static IR drop limit is 3% per rail at SS (0.63 V), with each SRAM taken
+at 4 mW. The block's drop was computed with each M9 strap as an ideal
+source, so your grid must deliver the rest of the limit to the M9 straps:
+
+======  ============================  ========================
+Rail    Block drop, M9 straps ideal   Left to the chip grid
+======  ============================  ========================
+VDD     2.25% (14.2 mV)               0.75% (4.7 mV)
+VSS     2.27% (14.3 mV)               0.73% (4.6 mV)
+======  ============================  ========================
+
+The drops come from the third whole sign-off, and the run record Static IR
+drop gives the grid that was chosen and why. At the 102.7 mW of the same run a
+tile draws about 163 mA at 0.63 V, and 16 tiles draw about 2.6 A. Feed each
+M9 strap along its length, because the block's figure assumes it.
+
+Clocks
+------
+
+Each clock has a tree of its own inside the tile, built from BUFx24_ASAP7_75t_L
+buffers at the root and BUFx12_ASAP7_75t_L buffers below. The insertion delay
+is the late rising arrival at the flip-flop clock pins, counted from the clock
+pin with the sign-off's BUFx4 driving it (4 to 10 ps of it at SS), on the
+routed and extracted design (``make clock_report``, run record Clock trees and
+the memory clock pins). The pin load is from the port timing session.
+
+======  ========  ==========================  ======  ==============  ===========
+Corner  Clock     Insertion delay, min /      Skew    Memory clock    Pin load
+                  mean / max (ps)             (ps)    pins, mean      (fF)
+======  ========  ==========================  ======  ==============  ===========
+SS      clk_core  242.6 / 254.7 / 266.3       23.7    264.0 ps        2.06 to 2.65
+SS      clk_link  113.6 / 116.7 / 118.9       5.3                     4.42 to 5.01
+TT      clk_core  183.3 / 193.0 / 201.4       18.2    199.6 ps        2.25 to 2.83
+TT      clk_link  83.6 / 86.5 / 88.9          5.4                     4.61 to 5.19
+FF      clk_core  149.4 / 158.1 / 166.3       16.9    163.5 ps        2.51 to 3.11
+FF      clk_link  67.0 / 70.1 / 73.0          6.0                     4.87 to 5.47
+======  ========  ==========================  ======  ==============  ===========
+
+The sign-off command, on its extraction and with the latency taken midway
+between early and late, read 237 ps of mean latency on clk_core and 106 ps on
+clk_link at SS and 21.9 ps of skew (third whole sign-off).
+
+All 16 tiles are alike, so you balance your tree to equal arrival at their
+clock pins. To clock a tile's registers together with registers outside it,
+bring the clock to the tile's pin earlier by the mean insertion delay of the
+corner. Between two linked tiles, the clk_link arrivals must stay within the
+window of the section Link between two tiles. The receiver may lead the
+sender by 236.1 ps at SS less the channel, and lag it by 55.9 ps at FF plus
+the fastest channel delay.
+
+Resets
+------
+
+rst_core_n and rst_link_n are asynchronous, active low, and synchronized in
+the tile by three flip-flops in their own clock domain, so they act only
+while their clock runs. The tile times each from its pin to the first stage of
+its synchronizer only, within one link period, so your reset tree needs no
+timing against the clocks. The rules are given in the interface specification,
+section Resets, and come from the design review, rows A5 and B4:
+
+==================================  ============================================
+Rule                                Value
+==================================  ============================================
+minimum low time                    64 ns for each reset, with both clocks
+                                    running
+power-up                            assert both together
+release                             in either order, since each acts in its
+                                    own domain and the core side answers a
+                                    flush request while rst_core_n is low
+release skew of rst_link_n between  at most 16 ns
+the two tiles of a link
+==================================  ============================================
+
+rst_link_n is shared by the two ends of a link, so you drive both tiles of a
+link from one rst_link_n net. Each receiver returns its first credit 32 link
+cycles after its reset ends, which covers the 16 ns.
+
+Test
+----
+
+The tile has full scan, with 16 chains that shift at 100 MHz in both clock
+domains. Chain k runs from scan_in[k] to scan_out[k]. The flip-flops are
+SDFHx1, which have only QN, so a chain of odd length inverts.
+
+===================================  ========  =======  ========
+Chains                               Clock     Length   Inverts
+===================================  ========  =======  ========
+0, 1, 2, 4, 5, 6, 7, 9, 10, 11, 12   clk_core  963      yes
+3, 8, 13                             clk_core  962      no
+14                                   clk_link  632      no
+15                                   clk_link  633      yes
+===================================  ========  =======  ========
+
+The lengths come from the chain report of the signed-off layout
+(``build/flow/reports/scan_chains.txt``), and the shift simulation of the third
+whole sign-off passed all bits of the 16 chains on the routed netlist. The
+chains hold 14,744 flip-flops, and a load of the longest (963) takes 9.63 us
+at 100 MHz.
+
+The test controls are used as follows:
+
+===========  ==================================================================
+Port         Use
+===========  ==================================================================
+test_mode    1 for the whole test and 0 in operation, static in each mode. It
+             holds link_tx_valid and link_rx_credit at 0, so that shift sends
+             nothing to the neighbour.
+scan_en      1 while the chains shift and 0 for the capture, so it changes
+             between the last shift and the capture. It enables all clock
+             gates and selects the scan input of all flip-flops.
+scan_in      16 chain inputs, each timed in its chain's clock
+scan_out     16 chain outputs, each timed in its chain's clock
+===========  ==================================================================
+
+In shift mode both clocks run at 10 ns. scan_in, scan_out and scan_en have
+40% of the period (4.0 ns) outside the tile, with a minimum of 0, counted from
+the mean clock arrival. You time scan_en as a data input of the shift clock.
+The tile's constraints hold scan_en at a constant in both modes, so the
+sign-off never timed it. The port timing session timed it with that budget:
+
+===========  ===============  ===============  ===============
+Port         Inside, SS       Setup slack, SS  Hold slack, FF
+===========  ===============  ===============  ===============
+scan_in      329.0 ps         5,371.0 ps       21.4 ps
+scan_out     433.7 ps         5,266.3 ps       52.5 ps
+scan_en      1,747.1 ps       3,952.9 ps       -18.0 ps
+===========  ===============  ===============  ===============
+
+Hold on scan_en fails by 18.0 ps at FF (17.8 ps at SS), on flip-flops whose
+scan enable the port buffer of scan_en drives directly. Your scan_en must
+therefore change no earlier than 18.0 ps after the mean clk_core arrival,
+which is a minimum of 18.0 ps outside instead of 0. Its inside path of 1.75
+ns leaves ample setup margin.
+
+Timing models
+-------------
+
+The Liberty models cover both modes at three corners. Functional mode runs
+clk_core at 1.25 ns and clk_link at 1.0 ns, with 3% of each period as setup
+uncertainty and 10 ps for hold. Shift mode runs both clocks at 10 ns, with
+300 ps and 10 ps.
+
+======  ==============  ===========  =====================================
+Corner  Supply          Temperature  Models
+======  ==============  ===========  =====================================
+SS      0.63 V          100 C        func and shift
+TT      0.70 V          25 C         func and shift
+FF      0.77 V          0 C          func and shift
+======  ==============  ===========  =====================================
+
+Cells and wires carry a derate of 5% early and late. The memories have a
+typical view only (0.70 V, 25 C), which all corners use, and their
+delays carry 10% instead. Each path through a memory is therefore an
+estimate, and so are the hold buffers sized for the memories' 50 ps of hold
+and the power and IR figures that include the memories. The memories have no
+layout. Their cells are empty in the GDS, and DRC and LVS treat them as black
+boxes.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the signed-off database into
+``build/handoff`` (make variable HANDOFF_DIR). It only reads ``build/flow`` and
+rebuilds no stage of the flow.
+
+=====================================  =========================================
+File                                   Contents
+=====================================  =========================================
+xfmr_engine.gds                        merged and filled layout, as signed off
+xfmr_engine.lef                        abstract with the die, each signal pin
+                                       with its layer and position, VDD and VSS
+                                       on M8 and M9, and obstructions over M1
+                                       to M7
+xfmr_engine_func_ss.lib and the        Liberty models of func and shift at SS,
+other five                             TT and FF, from the routed design and
+                                       its SPEF, one session a corner
+xfmr_engine.v                          final netlist, for chip timing
+xfmr_engine_pg.v                       final netlist with the physical cells
+                                       and supply pins, for chip LVS
+xfmr_engine.spef                       parasitics of the final layout
+func.sdc and shift.sdc                 constraints of each mode, with the port
+                                       budgets as plain numbers
+xfmr_engine.odb                        signed-off database
+approved_cells.txt                     approved cell list of the tile
+model_accuracy.txt                     the models against flat timing on the
+                                       link ports and step_strobe
+manifest.txt                           each file with its SHA-256 checksum
+                                       and the commit it came from
+=====================================  =========================================
+
+Your timer reads the hand-off SDC files alone, without the sign-off
+command's SDC procedure at_mean_arrival. Their budgets count from the clock pins. The mean clock
+arrival at SS is added to each input delay and taken from each output delay,
+so the budgets hold exactly at SS, and each exception keeps its reason. The
+models were written from constraints without a driving cell, so their arcs
+hold no driver delay and you apply your own.
+
+Before it writes the manifest, the target reads each view back. A fresh
+session of the placer reads the kit's technology LEF and the abstract and
+places one copy of the block, and the timer reads each Liberty model against
+the SDC of its mode and reports each port that has a budget. The target
+fails on a view that cannot be read or a port that is missing.
+``make handoff_fault`` drops one pin from a copy of the abstract and one port
+from a copy of a model, and passes only if both checks then fail.
+
+Approved cell list
+------------------
+
+The product uses only the yield-approved cells, and your stages use the same
+list. To write it into a folder of your choice, run::
+
+    make approved_list APPROVED_DIR=<folder>
+
+It reads the installed ASAP7 libraries of the three flavours (RVT, LVT and
+SLVT) and writes ``approved_cells.txt``, ``dont_use_cells.txt`` (for your
+dont-use setting), ``physical_cells.txt`` (taps, fillers and decaps) and
+``cell_rules.tsv``, which gives each cell's verdict and reason. For yield it
+removes:
+
+- logic cells with a drive below x1 (the xp cells)
+- AOI and OAI cells with three transistors in series in one network and two
+  or more in the other
+- flip-flops with an asynchronous set or reset
+- latches other than the integrated clock gates
+
+It also bars the cells of the kit's SRAM threshold flavour, which lies outside
+the three, and the multi-bit flip-flops, which have no layout. On the
+installed kit the script gives 396 approved, 439 barred and 34 physical cells
+(``make cells``, which writes ``build/cells``), the same list that the tile
+was built with.
+
+Open items and known weaknesses
+-------------------------------
+
+==========================================  ===================================================
+Item                                        What it means for you
+==========================================  ===================================================
+memories typical-only, without layout       paths through them are estimates, and the GDS,
+                                            DRC and LVS hold them as empty cells
+DRC on 66 of the die's 330 windows          your chip DRC is the first check of the other 264
+antenna rules                               not checked, since the kit has none
+LVS without a device deck                   the GDS's metal and vias were traced to the cells'
+                                            pins, and no device was extracted
+scan_en not timed inside the tile           hold fails by 18.0 ps at FF with 0 outside (Test)
+link input hold of 7.0 ps at FF             a neighbour other than a tile must keep to the
+                                            0 ps minimum outside (Link between two tiles)
+link outputs timed into 10 fF               a wide channel needs the real load timed
+no ATPG patterns run                        scan is proven for shift only, by a simulation
+                                            without timing, and equivalence was proven with
+                                            scan_en at 0
+random start state (Verilator seed 5)       an RTL assertion in norton_out fires before the
+                                            reset synchronizer settles, so hold both resets
+                                            for 64 ns with the clocks running
+three surviving mutants                     link_port's transmit discard, hist_update's host
+                                            read hit and link_running are reached by no
+                                            specified input
+routing margin over the factor block        global routing closes with little spare on M6,
+                                            which an ECO must respect
+==========================================  ===================================================
+
+The scan_en figure comes from the port timing session, and the others from
+the third whole sign-off and the status in the README.

@@ -12,14 +12,18 @@ terminal. It is built in ASAP7 at 800 MHz (core) and 1 GHz (link) with three
 FP32 fused multiply-add lanes, 11 SRAM macros and only the yield-approved
 cells.
 
-![Routed xfmr_engine](runs/layout.png)
+![xfmr_engine with its standard cells coloured by unit](runs/layout.png)
 
-The picture shows the routed design with fill, built from commit 1a62bc1 (made by
-`make picture`, flow/picture.tcl, with the lowest metal layers left out): the
+The picture shows the signed-off layout of commit 1a62bc1, made by
+`make picture` from its final DEF and netlist. Each standard cell is coloured
+by its unit, and the memories are outlined with their instance names: the
 history banks in the north-west corner, the curve memories west of the factor
 banks, the factor banks at the centre in two pairs with a 16 um channel
-between them, the schedule memory on the east edge, and the link pins on the
-west edge.
+between them, and the schedule memory on the east edge. The link pins are on
+the west edge. Synthesis flattened the design, so a logic cell without a unit
+in its name takes the unit of most of the cells that it drives
+(scripts/cell_units.py). Clock, scan and repair buffers are grey. The same
+target draws the routed design without M1 to M3 in runs/layout_routed.png.
 
 ## Status
 
@@ -93,7 +97,7 @@ and which one runs each step are in [tools/README.rst](tools/README.rst).
 
 | Folder | Contents |
 |---|---|
-| doc/ | the plan (plan.rst), the interface specification (interface.rst), the unit connections (units.rst), the design review (design_review.rst) |
+| doc/ | the plan (plan.rst), the interface specification (interface.rst), the unit connections (units.rst), the design review (design_review.rst), the integration guide for the chip team (integration.rst) |
 | rtl/ | the SystemVerilog RTL, one module per file; rtl/xfmr_pkg.sv holds the parameter set that the compiler also reads |
 | models/ | the project's own models of the four SRAM macros |
 | model/ | the bit-exact reference model, the schedule compiler, the transformer model and the case generator |
