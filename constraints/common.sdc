@@ -49,6 +49,14 @@ set_input_delay {*}$link_clock -min 0 $link_scan_in
 set_output_delay {*}$link_clock -max [expr {0.4 * $link_period}] $link_scan_out
 set_output_delay {*}$link_clock -min 0 $link_scan_out
 
+# Scan enable, timed as data at both shift clocks with 40% of the period outside.
+# It changes between the last shift and the capture, so it must reach every SE pin and clock gate within a shift cycle.
+# Functional mode holds it at 0 by case analysis, so there these budgets time nothing.
+set_input_delay {*}$core_clock -max [expr {0.4 * $core_period}] [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$link_clock -max [expr {0.4 * $link_period}] [get_ports scan_en] -add_delay
+set_input_delay {*}$link_clock -min 0 [get_ports scan_en] -add_delay
+
 # Resets
 set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
 set_input_delay {*}$link_clock 0 [get_ports rst_link_n]

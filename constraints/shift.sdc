@@ -12,7 +12,6 @@ set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_link}]
 # Test controls
 # test_mode is 1 for the whole test, which holds link_tx_valid and link_rx_credit at 0.
 set_case_analysis 1 [get_ports test_mode]
-# scan_en is 1 through shift, so every flip-flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, since it falls between the last shift and the capture and rises after it; common.sdc times it.
 
 source [file join [file dirname [info script]] common.sdc]

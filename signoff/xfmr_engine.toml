@@ -63,6 +63,15 @@ input_ns = [0.0, 0.625]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# Scan enable in shift, where it changes between the last shift and the capture:
+# timed as data at the shift clocks, with 40% of the period outside the tile
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 # Scan ports, with 40% of the shift period outside the tile
 [[timing.port]]
 name = "scan_*"
@@ -88,7 +97,7 @@ name = "rst_*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# Static test controls, held by case analysis in each mode
+# Test mode, held by case analysis in each mode, and the scan enable in functional mode, held at 0
 [[timing.port]]
 name = "test_mode"
 driver = "BUFx4_ASAP7_75t_R"
@@ -96,6 +105,7 @@ load_ff = 10.0
 
 [[timing.port]]
 name = "scan_en"
+modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
