@@ -60,7 +60,7 @@ $(BUILD)/synth.v: $(HASH)/synth
 floorplan_INPUT = $(BUILD)/synth.v
 floorplan_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN SITE TAP_CELL TAP_DISTANCE
 macros_INPUT = $(BUILD)/floorplan.odb
-macros_SETTINGS = MACRO_HALO PIN_CHANNEL STACK_GAP FACTOR_GAP TAP_CELL TAP_DISTANCE MIN_ROW_WIDTH
+macros_SETTINGS = MACRO_HALO PIN_CHANNEL STACK_GAP TAP_CELL TAP_DISTANCE MIN_ROW_WIDTH
 pins_INPUT = $(BUILD)/macros.odb
 pins_SETTINGS = LINK_REGION PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 pdn_INPUT = $(BUILD)/pins.odb
@@ -183,6 +183,17 @@ clock_report: $(BUILD)/$(CLOCK_STAGE).odb
 	@echo "== clock trees of $(CLOCK_STAGE)"
 	@CLOCK_STAGE=$(CLOCK_STAGE) $(PNR) flow/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 || { tail -20 $(LOGS)/clock_report.log; exit 1; }
 	@cat $(BUILD)/reports/clock_$(CLOCK_STAGE).txt
+
+# Scan enable tree in shift mode: latest arrival, setup and hold slack and slew, one corner a session
+SCAN_ENABLE_CORNERS = slow fast
+.PHONY: scan_enable_report
+scan_enable_report: $(BUILD)/final.odb
+	@for corner in $(SCAN_ENABLE_CORNERS); do \
+		echo "== scan enable tree at $$corner"; \
+		SCAN_ENABLE_CORNER=$$corner $(PNR) flow/scan_enable_report.tcl > $(LOGS)/scan_enable_$$corner.log 2>&1 \
+			|| { tail -20 $(LOGS)/scan_enable_$$corner.log; exit 1; }; \
+		head -6 $(BUILD)/reports/scan_enable_$$corner.txt; \
+	done
 
 # Placed timing
 report: $(BUILD)/reports/timing_summary.txt

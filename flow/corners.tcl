@@ -6,13 +6,28 @@ if {![info exists corners]} {
 }
 set corner_libraries {slow LIB_FILES typical TYPICAL_LIB_FILES fast FAST_LIB_FILES}
 define_corners {*}$corners
+set corner_files [dict create]
 foreach corner $corners {
-    foreach lib $::env([dict get $corner_libraries $corner]) {
+    dict set corner_files $corner $::env([dict get $corner_libraries $corner])
+    foreach lib [dict get $corner_files $corner] {
         read_liberty -corner $corner $lib
     }
 }
 set ::env(LIB_FILES) {}
 source flow/setup.tcl
+
+# Time shift mode beside the functional one, so that hold repair also covers the scan enable and the chains
+proc add_shift_mode {} {
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    set_mode shift
+    set_propagated_clock [all_clocks]
+    foreach corner $::corners {
+        if {"shift_$corner" ni [lmap scene [get_scenes] {get_name $scene}]} {
+            define_scene shift_$corner -mode shift -liberty [dict get $::corner_files $corner]
+        }
+    }
+    set_mode func
+}
 
 # Write the worst setup and hold slack of each clock at each corner
 proc report_corners {stage} {

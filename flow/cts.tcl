@@ -138,8 +138,9 @@ set_dont_touch [get_cells memory_clock_buffer_*]
 
 # Read the constraints again, now that the port budgets can count from the tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_sdc -mode func $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+add_shift_mode
 estimate_parasitics -placement
 report_clock_skew -digits 1
 

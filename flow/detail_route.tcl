@@ -4,6 +4,7 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 load_stage global_route
 set_propagated_clock [all_clocks]
+add_shift_mode
 
 # Route on the signal layers, with the threads of the setup
 lassign [split $::env(SIGNAL_LAYERS) -] bottom top

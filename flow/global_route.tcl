@@ -4,6 +4,7 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 load_stage cts
 set_propagated_clock [all_clocks]
+add_shift_mode
 set block [ord::get_db_block]
 
 # Keep M5 off the memories' pin edges, so that the router reaches each pin along its own M4 track.

@@ -29,7 +29,7 @@ proc load_stage {name {constraints 1}} {
 
 # Read the constraints, wire values and approved cells
 proc finish_setup {} {
-    read_sdc $::env(SDC_FILE)
+    read_sdc -mode func $::env(SDC_FILE)
     source $::env(PLATFORM_DIR)/setRC.tcl
     # The platform gives M8 and M9 no resistance, which stops the power grid check, so take the extraction rules' values.
     set_layer_rc -layer M8 -resistance 8.4e-3
