@@ -299,12 +299,26 @@ The design runs in two modes, and timing is checked at SS (0.63 V, 100 C, with
 OCV) for setup and at SS and FF for hold. Setup uncertainty is 3% of each
 period and hold uncertainty is 10 ps.
 
-=====  =========  =======  ========================
-Mode   test_mode  scan_en  Clocks
-=====  =========  =======  ========================
-func   0          0        800 MHz and 1.0 GHz
-shift  1          1        both at 100 MHz
-=====  =========  =======  ========================
+=====  =========  ==============================  ========================
+Mode   test_mode  scan_en                         Clocks
+=====  =========  ==============================  ========================
+func   0          0                               800 MHz and 1.0 GHz
+shift  1          1 in shift, 0 in capture        both at 100 MHz
+=====  =========  ==============================  ========================
+
+Of the two test signals, only scan_en changes while a test runs. test_mode is
+set before the test starts and held until it ends, so both modes hold it by
+case analysis. scan_en falls after the last shift cycle, stays low for the
+capture cycle and rises again for the next shift, so it must reach every SE
+pin and every clock gate's test enable within one shift cycle and must not
+race the capture edge. Shift mode therefore times it as a data input of both
+shift clocks, with 40% of the 10 ns period (4 ns) outside the tile and a
+minimum delay of 0, counted from the mean clock arrival like the other port
+budgets. Its setup then covers the tree's latest arrival and its hold the
+earliest one. Functional mode holds scan_en at 0 by case analysis, since it
+never changes while the tile runs its function. The flow repairs hold in both
+modes, so the tree gets the delay that its hold needs. The tree's arrival,
+slack and slew are recorded in Scan enable timing.
 
 The approved list has no flip-flop with asynchronous set or reset, so both
 resets act synchronously. Each reset input passes a three-flop ``sync_bit`` in
@@ -417,16 +431,19 @@ History banks (4)    8.36 x 28.0  MY           north-west corner, two columns of
                                                facing hist_update and curve_search
 Curve memories (2)   16.72 x 42   MY           one above the other (about 88 um), west of the
                                                factor block, next to curve_search
-Factor banks (4)     8.36 x 33.6  R0 and MY    a 2 x 2 block at the centre: two back-to-back pairs
-                                               stacked with a 16 um channel, the west banks facing
-                                               west and the east banks facing east, towards the
-                                               lanes
+Factor banks (4)     8.36 x 33.6  R0 and MY    two back-to-back pairs at the middle of the core,
+                                               one on the south edge and one on the north edge,
+                                               the west banks facing west and the east banks
+                                               facing east, towards the lanes
 Schedule             16.72 x 84   R0           east edge, facing the sequencer and the pivot
                                                division
 ===================  ===========  ===========  ======================================================
 
-The crossbar sits around the factor block and the three lanes fill the space
-on both sides of it, where the placer puts them from their connections to the
+The factor pairs stand at the core edges, so that the band between them
+keeps every routing layer for the nets that cross the core from east to west
+(Global and detailed routing, section Routing margin over the factor banks). The
+crossbar sits around and between the pairs, and the three lanes fill the
+space on both sides, where the placer puts them from their connections to the
 banks; the placer also places each lane's own copy of the fan-out registers
 beside its lane. The link port, its FIFOs, pkt_ctrl and
 norton_out sit at the west edge below the history banks. The floorplan script
@@ -440,16 +457,17 @@ Pins
 =====  ========================================================  ============  ==================
 Edge   Pins                                                      Layers        Span
 =====  ========================================================  ============  ==================
-west   clk_link and the link ports (133 pins)                    M4, M6        about 33 to 65 um
+west   clk_link and the link ports (133 pins)                    M4            about 37 to 75 um
                                                                                from the south edge
-south  clk_core, step_strobe, rst_core_n, rst_link_n,            M5, M7        middle of the edge
+south  clk_core, step_strobe, rst_core_n, rst_link_n,            M5            middle of the edge
        test_mode, scan_en, scan_in, scan_out (38 pins)
 =====  ========================================================  ============  ==================
 
 The link pins stay below the history banks, which take the top 64 um of the
-west edge. At 133 pins in about 32 um they are spaced about 0.48 um on each
-of the two layers, which is about ten M4 tracks. The scan pins of the two
-clk_link chains sit at the west end of the south group.
+west edge. They stand 0.096 um apart (two M4 tracks) in groups by bus, with
+short gaps between the groups. The south pins are on M5 at the same pitch.
+The scan pins of the two clk_link chains sit at the west end of the south
+group.
 
 Power grid
 ~~~~~~~~~~

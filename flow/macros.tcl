@@ -71,14 +71,14 @@ place_memory [lindex $history 1] $east_column $top_row MY
 place_memory [lindex $history 2] $west_column $bottom_row MY
 place_memory [lindex $history 3] $east_column $bottom_row MY
 
-# Factor banks: back-to-back pairs stacked at the centre, west pins west and east pins east
+# Factor banks: back-to-back pairs at the middle of the south and north core edges, west pins west and east pins east.
+# The pairs stand at the edges, so that nets crossing the core from east to west keep every layer between them.
 set centre_x [expr {$core_width / 2}]
 set centre_y [expr {$core_height / 2}]
 set factor_west [snap [expr {$centre_x - $bank_width}]]
 set factor_east [snap [expr {$factor_west + $bank_width}] ceil]
-set factor_gap $::env(FACTOR_GAP)
-set factor_low [snap [expr {$centre_y - $factor_gap / 2 - $factor_height}]]
-set factor_high [snap [expr {$factor_low + $factor_height + $factor_gap}] ceil]
+set factor_low 0.0
+set factor_high [snap [expr {$core_height - $factor_height}] floor]
 place_memory [lindex $factor 0] $factor_west $factor_low R0
 place_memory [lindex $factor 1] $factor_east $factor_low MY
 place_memory [lindex $factor 2] $factor_west $factor_high R0

@@ -22,7 +22,6 @@ export MIN_ROW_WIDTH = 14
 export MACRO_HALO = 2
 export PIN_CHANNEL = 6
 export STACK_GAP = 4
-export FACTOR_GAP = 16
 export LINK_REGION = 0.25 0.60
 
 # Pins
@@ -67,7 +66,7 @@ export HOLD_BUFFER_PERCENT = 20
 # Routing
 export PIN_EDGE_KEEPOUT = 0.1
 export ROUTE_ITERATIONS = 100
-export LAYER_ADJUSTMENTS = M1 0.5 M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.0 M7 0.25
+export LAYER_ADJUSTMENTS = M1 0.5 M2 0.20 M3 0.20 M4 0.20 M5 0.20 M6 0.20 M7 0.20
 
 # Fill
 export FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
