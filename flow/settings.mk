@@ -57,7 +57,8 @@ export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 35
 
 # Timing repair, in ps
-export SETUP_MARGIN = 0
+# Setup repair aims 15 ps above zero, since the edge placement of the factor banks cost about 6 ps at sign-off without it
+export SETUP_MARGIN = 15
 export HOLD_MARGIN = 5
 export ROUTE_HOLD_MARGIN = 10
 export ROUTED_HOLD_MARGIN = 5

@@ -1,7 +1,7 @@
 Global and detailed routing
 ===========================
 
-Signals are routed on M1 to M7 and clocks on M4 to M7. The global route
+Signals are routed on M2 to M7 and clocks on M4 to M7. The global route
 stage stops on any gcell edge over its adjusted capacity, and the detailed
 route stage stops on any violation that the router's checker finds afresh on
 the final wires. These runs decided the layer adjustments, a strip kept free
@@ -126,6 +126,78 @@ factor gap 16 um, M6 0 (kept)                      0                 0
 The kept trial reached the routed database with +32.2 ps of setup slack at
 SS and +7.5 ps of hold at FF on extracted wires, and detailed routing took
 20 seconds, against several minutes for the trials that did not close.
+
+Routing margin over the factor banks
+------------------------------------
+
+With the factor block in the middle of the core, global routing closed only
+with M6 unadjusted and M4 at 0.15, so an ECO of a few hundred cells would
+likely overflow there. scripts/track_usage.py reads a routed DEF, sums the
+signal wire of each layer over the factor banks and over a fixed window (the
+old factor block, x 100.1 to 116.8 um and y 30.8 to 114.0 um), divides it by
+the tracks of the layer there, and lists the nets whose wires cross the
+window from west to east, each by the unit of most of its cells
+(scripts/cell_units.py). Power straps are not counted. On the old layout,
+rebuilt from commit 40a1b01 with the same figures as the signed-off one::
+
+    region                                  M2      M3      M4      M5      M6      M7
+    banks                                 0.0%    0.0%    0.0%   16.3%   48.9%    5.4%
+    window 100.1 30.8 116.8 114.0         6.0%    5.4%   12.2%   18.8%   50.4%    6.0%
+    nets crossing the window from west to east: 541
+
+Of the 541 crossing nets, 287 belong to the crossbar (bank read data, the
+reciprocal broadcast and the lane result buses), 72 to pkt_ctrl (restamp
+and program data), 61 to the sequencer (schedule word fan-out), 60 to the
+curve search and 47 to the lanes. Half the M6 tracks over the banks carried
+these nets, and the M6 straps and the banks' own feeds took most of the rest.
+The banks block M1 to M4, and M5 and M7 run north to south, so the crossing
+had no other layer.
+
+The outline is frozen, so the banks were moved inside it. Three placements
+were tried, each judged at global route with every layer adjusted by at least
+0.20:
+
+==============================================  ==========  =========  =======  ========
+Trial                                           Overflow    Core SS    M6 over  Crossing
+                                                (edges)     setup      window   nets
+                                                            final, ps
+==============================================  ==========  =========  =======  ========
+pairs 16 um apart at the centre (before),       0           +40.2      50.4%    541
+M4 0.15, M6 0
+pairs 48 um apart, M4 and M6 0.20               0           +22.9      31.0%    235
+pairs on the south and north core edges,        0           +35.3      25.1%    128
+M4 and M6 0.20
+the same, with shift mode in the repairs        1 (M3)
+the same, placement routability driven,         0           +34.8      24.8%    128
+M2 to M7 0.20
+the same, setup repair margin 15 ps (kept)      0           +67.0      25.1%    130
+==============================================  ==========  =========  =======  ========
+
+With the pairs on the core edges, the band between them keeps M2, M4 and M6
+for the crossing nets, and only the pairs' own pin nets and the lanes' short
+nets pass over the banks. The trial with shift mode added to the repairs (see
+the plan, section Clocks and resets) left one M3 edge over its capacity at
+(160.2, 77.5) um, a local cluster of sequencer cells, from a placement in
+which the placer had not entered its routability phase. The kept flow asks
+for routability-driven placement explicitly and adjusts every layer from M2
+to M7 by 0.20, and it routed with no overflow and no router violation. Its
+slack in the flow fell by 5.4 ps from the old layout, on the same logic path
+in the pivot reciprocal unit, and the sign-off command's timing of that
+layout read +49.4 ps against +55.7 ps before. Setup repair therefore aims
+15 ps above zero (SETUP_MARGIN), which brought the flow's slack to +67.0 ps
+with no overflow, no router violation and 3.8% SLVT cells.
+
+After the move, on the kept layout::
+
+    region                                  M2      M3      M4      M5      M6      M7
+    banks                                 0.0%    0.0%    0.0%   19.0%    8.3%   10.5%
+    window 100.1 30.8 116.8 114.0        17.3%   30.1%   30.5%   43.1%   25.1%   31.0%
+    nets crossing the window from west to east: 130
+
+Of the 130 crossing nets, 48 belong to the curve search, 46 to the crossbar
+and the pivot reciprocal, 12 to the sequencer, 11 to pkt_ctrl, 8 to the lanes
+and 5 to the clock and scan trees. The window now holds
+standard cells, so M2 to M5 carry their local wiring too.
 
 Results
 -------

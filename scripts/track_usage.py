@@ -18,7 +18,7 @@ def parse_arguments():
     parser.add_argument("def_file")
     parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
                         help="a fixed window in um, reported beside the banks")
-    parser.add_argument("--units", help="table of instance and unit, one pair a line")
+    parser.add_argument("--units", help="table of instance, master and unit, as scripts/cell_units.py writes it")
     parser.add_argument("--report", help="file for the report (default stdout)")
     return parser.parse_args()
 
@@ -176,8 +176,9 @@ def read_units(path):
     with open(path) as channel:
         for line in channel:
             fields = line.split()
-            if len(fields) >= 2:
-                units[unescape(fields[0])] = fields[1]
+            if line.startswith("#") or len(fields) < 3:
+                continue
+            units[unescape(fields[0])] = fields[2]
     return units
 
 
