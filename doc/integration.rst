@@ -465,9 +465,11 @@ manifest.txt                           each file with its SHA-256 checksum
 =====================================  =========================================
 
 Your timer reads the hand-off SDC files alone, without the sign-off
-command's SDC procedure at_mean_arrival. Their budgets count from the clock pins. The mean clock
-arrival at SS is added to each input delay and taken from each output delay,
-so the budgets hold exactly at SS, and each exception keeps its reason. The
+command's SDC procedure at_mean_arrival. Their budgets count from the clock
+pins. The mean clock arrival is added to each input delay and taken from each
+output delay, at SS for the -max budgets and at FF for the -min budgets, so
+each budget holds exactly at the corner where its check binds and is
+pessimistic at the other. Each exception keeps its reason. The
 models were written from constraints without a driving cell, so their arcs
 hold no driver delay and you apply your own.
 

@@ -1,10 +1,14 @@
 # Hand-off constraints with plain port budgets
 
 if {[llength $argv] < 5} {
-    puts stderr "usage: tclsh handoff_sdc.tcl MODE.sdc CORNER OUT.sdc MODEL.sdc LATENCY_FILE..."
+    puts stderr "usage: tclsh handoff_sdc.tcl MODE.sdc MAX_CORNER\[:MIN_CORNER\] OUT.sdc MODEL.sdc LATENCY_FILE..."
     exit 2
 }
-set latency_files [lassign $argv source budget_corner out_path model_path]
+set latency_files [lassign $argv source budget_corners out_path model_path]
+lassign [split $budget_corners :] max_corner min_corner
+if {$min_corner eq ""} {
+    set min_corner $max_corner
+}
 
 # Read the arrivals as {corner {clock {pin early late}}}
 set arrivals {}
@@ -16,9 +20,11 @@ foreach path $latency_files {
     }
     close $channel
 }
-if {![dict exists $arrivals $budget_corner]} {
-    puts stderr "handoff_sdc: no arrivals at $budget_corner among $latency_files"
-    exit 1
+foreach corner [list $max_corner $min_corner] {
+    if {![dict exists $arrivals $corner]} {
+        puts stderr "handoff_sdc: no arrivals at $corner among $latency_files"
+        exit 1
+    }
 }
 
 proc read_lines {path} {
@@ -30,16 +36,18 @@ proc read_lines {path} {
 
 # Write the note that takes the place of at_mean_arrival
 proc arrival_note {} {
-    global arrivals budget_corner
+    global arrivals max_corner min_corner
     set names {slow SS typical TT fast FF}
-    set budget_name [string map $names $budget_corner]
+    set max_name [string map $names $max_corner]
+    set min_name [string map $names $min_corner]
     set note [list \
         "# Port budgets from the clock ports, in ps. The block's own constraints count each budget from the clock" \
-        "# arrival at the register nearest the mean arrival of its clock. That arrival at $budget_name is added here to" \
-        "# input delays and taken from output delays, late for -max inputs and -min outputs and early for the other two," \
-        "# so the budgets hold exactly at $budget_name, less the common clock path credit of the outputs."]
+        "# arrival at the register nearest the mean arrival of its clock. That arrival is added here to input delays" \
+        "# and taken from output delays, late for -max inputs and -min outputs and early for the other two. -max" \
+        "# budgets take it at $max_name, where setup binds, and -min budgets at $min_name, where hold binds, so each" \
+        "# budget holds exactly at its corner, less the common clock path credit of the outputs."]
     lappend note "# Early and late arrival at the register that at_mean_arrival picks at each corner:"
-    foreach clock [lsort [dict keys [dict get $arrivals $budget_corner]]] {
+    foreach clock [lsort [dict keys [dict get $arrivals $max_corner]]] {
         foreach corner [dict keys $arrivals] {
             if {![dict exists $arrivals $corner $clock]} continue
             lassign [dict get $arrivals $corner $clock] pin early late
@@ -51,12 +59,11 @@ proc arrival_note {} {
 
 # Turn one budget of at_mean_arrival into plain numbers
 proc budget_lines {command clock_variable rest} {
-    global clocks arrivals budget_corner variables
+    global clocks arrivals max_corner min_corner variables
     if {![dict exists $clocks $clock_variable]} {
         error "handoff_sdc: \$$clock_variable is not a clock of at_mean_arrival"
     }
     set clock [dict get $clocks $clock_variable]
-    lassign [dict get $arrivals $budget_corner $clock] pin early late
     if {![regexp {^(?:(-max|-min)\s+)?(\[expr \{[^\}]*\}\]|\S+)\s+(.+)$} $rest -> side value objects]} {
         error "handoff_sdc: cannot read the budget '$rest'"
     }
@@ -72,6 +79,8 @@ proc budget_lines {command clock_variable rest} {
     set sides [expr {$side eq "" ? {-max -min} : [list $side]}]
     set lines {}
     foreach side $sides {
+        set corner [expr {$side eq "-max" ? $max_corner : $min_corner}]
+        lassign [dict get $arrivals $corner $clock] pin early late
         if {$command eq "set_input_delay"} {
             set shift [expr {$side eq "-max" ? $late : $early}]
             set number [expr {$delay + $shift}]
@@ -136,4 +145,4 @@ set channel [open $model_path w]
 puts $channel [join [lsearch -all -inline -not -regexp $lines {^set_driving_cell\s}] "\n"]
 close $channel
 set budgets [llength [lsearch -all -regexp $lines {^set_(input|output)_delay\s}]]
-puts "handoff_sdc: $out_path with $budgets budgets at $budget_corner, and $model_path without input drivers"
+puts "handoff_sdc: $out_path with $budgets budgets, -max at $max_corner and -min at $min_corner, and $model_path without input drivers"
