@@ -9,7 +9,7 @@ and corners, the clock and power plans, and the design's own hazards. They
 recomputed its budgets and reported only faults that they could show with a
 failing case, and the plan was then fixed. A later change to the architecture
 gets the same review. A second review, of the plan as fixed after the first,
-found the cases in rows B1 to B5. Rows C1 to C5 list the other changes made to
+found the cases in rows B1 to B5. Rows C1 to C6 list the other changes made to
 the architecture, each with its reason.
 
 A finding is high when the design would miss a target, lose data or stop,
@@ -255,3 +255,67 @@ covers it. The README says which of them pass.
        conductance g(k) with the current source -g(k) x(k).
      - single_step and saturation (NORTON packets against the reference
        model), workload
+   * - C6
+     - From random start states (bench runs with Verilator seeds 5, 21 and
+       42), the RTL checks in norton_out, lane_xbar and hist_update fired at
+       the first clk_core edges. The reset synchronizer had powered up
+       reading "not in reset", and no reset had yet reached the registers
+       that the checks judge.
+     - low
+     - The checks in norton_out, pkt_ctrl, hist_update, lane_xbar and
+       sched_seq wait for the first cycle of core reset. Only the checks read
+       the flag, and the synthesized netlist is unchanged byte for byte. The
+       link outputs are also undefined until rst_link_n has passed its
+       synchronizer, which the interface specification now states.
+     - both_resets from four random starts (with core_reset, link_reset and
+       link_skew, and alone)
+
+Known weaknesses
+----------------
+
+Three pieces of logic guard cases that no input within the interface
+specification reaches. The mutant check leaves a survivor in each, which no
+test can catch, and the table gives the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 43 20
+
+   * - No.
+     - Logic
+     - Why no allowed input shows it
+     - Nearest test
+   * - W1
+     - tx_discard in link_port drops the rest of a packet whose first flit
+       reached the transmit FIFO while a flush held its pointers cleared.
+       The survivor keeps only the first flit out (!tx_last inverted), so
+       the tail is written.
+     - The tail is written with the pointers released, but the flush clears
+       them again at the packet's end unless the core has stopped seeing the
+       request by then. The arbiter starts no packet while the core sees the
+       request, apart from the cycle in which the last flit of the packet
+       before is in the output register. At most a reply and a NORTON packet
+       follow the packet in progress, so the last dropped flit comes about
+       40 core cycles after the request reaches the core. The core sees the
+       request for the whole link reset, at least 64 ns or 51 core cycles.
+     - reset_sweep (link reset across the start of a reply)
+   * - W2
+     - host_read_hit in hist_update enables the read of the history bank
+       that a host read addresses. The survivor enables all four banks.
+     - The extra enables change only banks that nobody else reads in that
+       cycle, because a reader's own enable and address take the other
+       banks. Every reader takes the word in the cycle after its own read
+       (the lanes keep a copy over a hold), so no reader sees the output of
+       a bank that it did not read.
+     - long_status (history reads among steps)
+   * - W3
+     - link_running gates the credit pulses. Forcing it to 1 in every use
+       fails every run. The survivor forces it only in the credit pulse
+       enable, and in the send enable, which tx_fifo_valid already gates.
+     - The credit pulses start 31 link cycles after the reset ends. The
+       core acknowledges the flush about 33 ns after the request (4 link
+       cycles to raise it, 3 core cycles of synchronizer, at most 15 flits
+       to a packet boundary, 2 core cycles and 3 link cycles back), within
+       the 64 ns minimum reset. The request therefore falls in the first
+       link cycles after the reset, long before the first credit.
+     - link_reset, link_skew

@@ -51,7 +51,10 @@ Both resets are asynchronous inputs that the engine synchronizes with three
 flip-flops in their own clock domain. The reset then acts synchronously, so
 a reset has effect only while its clock runs. Each reset must be held low
 for at least 64 ns with both clocks running. At power-up you assert both
-resets together.
+resets together. Until a reset has passed its synchronizer, which takes three
+cycles of its clock, the outputs of its domain are undefined. Both ends of a
+link share rst_link_n, so the neighbor tile is in reset then and ignores
+them.
 
 rst_link_n is shared by the two ends of a link, and the two ends may leave
 reset up to 16 ns apart. The receiver of each end returns its first credit

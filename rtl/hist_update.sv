@@ -604,10 +604,22 @@ module hist_update
 
   // checks
 
+  // The synchronizer and the registers behind it power up at random, so
+  // core_rst can read 0 before any reset has reached them. The checks wait
+  // for the first reset cycle. Only the checks read this flag, so synthesis
+  // drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The slot state keeps the lanes, norton_out and the program on separate
   // banks, and captures away from a bank that the program writes.
   always_ff @(posedge clk) begin
-    if (!core_rst) begin
+    if (reset_seen && !core_rst) begin
       assert ((program_read_hit & (lane_hit | norton_hit)) == 4'd0)
         else $error("hist_update: a lane or Norton read met the history program on bank %0d", program_slot);
       assert ((program_write_hit & capture_hit) == 4'd0)

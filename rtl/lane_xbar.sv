@@ -617,9 +617,21 @@ module lane_xbar
     end
   end
 
+  // The synchronizer and the registers behind it power up at random, so
+  // core_rst can read 0 before any reset has reached them. The checks wait
+  // for the first reset cycle. Only the checks read this flag, so synthesis
+  // drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check that no op reads what a recent op of its slot still writes
   always_ff @(posedge clk) begin
-    if (!core_rst && !hold) begin
+    if (reset_seen && !core_rst && !hold) begin
       for (int distance = 1; distance <= HISTORY_DEPTH; distance++) begin
         for (int lane = 0; lane < LANES; lane++) begin
           op_t op;
@@ -659,7 +671,7 @@ module lane_xbar
 
   // the tracked pivots must leave with the unit's output
   always_ff @(posedge clk) begin
-    if (!core_rst) begin
+    if (reset_seen && !core_rst) begin
       assert (recip_valid == recip_track_valid[RECIP_LATENCY - 1])
         else $error("reciprocal unit out of step with its pivots");
       assert (!recip_valid || {recip_slot, recip_parity} == recip_track[RECIP_LATENCY - 1])

@@ -236,8 +236,20 @@ module norton_out
 
   // checks
 
+  // The synchronizer and the registers behind it power up at random, so
+  // core_rst can read 0 before any reset has reached them. The checks wait
+  // for the first reset cycle. Only the checks read this flag, so synthesis
+  // drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!core_rst) begin
+    if (core_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !core_rst) begin
       assert (!(norton_grant && state != REQUEST))
         else $error("norton_out: grant without a waiting packet");
     end

@@ -749,9 +749,21 @@ module pkt_ctrl
     end
   end
 
+  // The synchronizer and the registers behind it power up at random, so
+  // core_rst can read 0 before any reset has reached them. The checks wait
+  // for the first reset cycle. Only the checks read this flag, so synthesis
+  // drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The two writers never share a cycle.
   always_ff @(posedge clk) begin
-    if (!core_rst) begin
+    if (reset_seen && !core_rst) begin
       assert (!(state == S_REPLY && norton_tx_valid))
         else $error("pkt_ctrl: NORTON flit while a STATUS reply is written");
     end

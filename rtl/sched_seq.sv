@@ -572,9 +572,21 @@ module sched_seq
     end
   end
 
+  // The synchronizer and the registers behind it power up at random, so
+  // core_rst can read 0 before any reset has reached them. The checks wait
+  // for the first reset cycle. Only the checks read this flag, so synthesis
+  // drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // report a broken rule in simulation
   always_ff @(posedge clk) begin
-    if (!core_rst && sched_valid && !hold) begin
+    if (reset_seen && !core_rst && sched_valid && !hold) begin
       assert (!rule_bank_read) else $error("slot %0d: two ops read one factor bank", sched_slot);
       assert (!rule_hist_read) else $error("slot %0d: two ops read the history bank", sched_slot);
       assert (!rule_bank_write) else $error("slot %0d: two ops write one factor bank", sched_slot);
@@ -590,7 +602,7 @@ module sched_seq
 
   // at most one slot can reach its decision in a cycle
   always_ff @(posedge clk) begin
-    if (!core_rst) begin
+    if (reset_seen && !core_rst) begin
       assert ($onehot0(finish)) else $error("two slots finished their solves in one cycle");
     end
   end
