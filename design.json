@@ -40,11 +40,11 @@
       "+test=cases +cases=saturation,zero_pivot,special_operands +link_phase_ns=0.45 +credit_delay=6",
       "+test=cases +cases=config_while_running,late_and_early,bad_packets +link_phase_ns=0.7 +credit_delay=9",
       "+test=workload +link_phase_ns=0.3 +credit_delay=2 +watchdog_us=400",
-      "+test=core_reset +seed=11 +link_phase_ns=0.2 +credit_delay=5",
-      "+test=link_reset +seed=12 +link_phase_ns=0.6 +credit_delay=4",
+      "+test=both_resets,core_reset +seed=11 +link_phase_ns=0.2 +credit_delay=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=both_resets,link_reset +seed=12 +link_phase_ns=0.6 +credit_delay=4 +verilator+rand+reset+2 +verilator+seed+21",
       "+test=both_resets +seed=13 +link_phase_ns=0.85 +credit_delay=7 +verilator+rand+reset+2 +verilator+seed+13",
       "+test=reset_sweep +seed=14 +link_phase_ns=0.35 +credit_delay=3",
-      "+test=link_skew +seed=15 +link_phase_ns=0.55 +credit_delay=12",
+      "+test=both_resets,link_skew +seed=15 +link_phase_ns=0.55 +credit_delay=12 +verilator+rand+reset+2 +verilator+seed+42",
       "+test=starvation +seed=16 +link_phase_ns=0.0 +credit_delay=8",
       "+test=long_status +seed=17 +link_phase_ns=0.75 +credit_delay=1",
       "+test=issue_order +seed=18 +link_phase_ns=0.65 +credit_delay=6"

@@ -50,6 +50,7 @@ module xfmr_tb;
   int credit_delay = 4;
 
   // run options
+  typedef string string_list_t[$];
   real core_period_ns = 1.25;
   real link_period_ns = 1.0;
   real link_phase_ns = 0.0;
@@ -919,6 +920,26 @@ module xfmr_tb;
     end
     note($sformatf("link reset against a received flit: 21 offsets passed, %0d replies lost", optional_lost - lost));
 
+    // link reset in each half link cycle after a STATUS_READ leaves, across the start of its reply
+    lost = optional_lost;
+    for (int offset = 0; offset < 80; offset++) begin
+      stage = $sformatf("link reset against a reply being written, offset %0d", offset);
+      wait_link_quiet();
+      @(negedge clk_link);
+      read_words(UNUSED_REGISTERS, build::same_words(64'd0, 15), compare_all, 1'b1, tag);
+      wait_sends();
+      #(0.5 * offset + RELEASE_OFFSET_NS);
+      rst_link_n = 1'b0;
+      partner_reset_n = 1'b0;
+      repeat (70) @(negedge clk_link);
+      #(RELEASE_OFFSET_NS);
+      rst_link_n = 1'b1;
+      partner_reset_n = 1'b1;
+      read_id(1'b0);
+      drain(STEP_LIMIT);
+    end
+    note($sformatf("link reset against a reply being written: 80 offsets passed, %0d replies lost", optional_lost - lost));
+
     // link reset meets a NORTON packet on its way into the transmit FIFO
     stage = "link reset against a NORTON packet";
     configure(4'h1);
@@ -1223,11 +1244,52 @@ module xfmr_tb;
 
   // run
 
-  task automatic finish_run();
-    stage = "end of run";
+  function automatic string_list_t split_names(string names);
+    string_list_t parts;
+    int start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        if (i > start) begin
+          parts.push_back(names.substr(start, i - 1));
+        end
+        start = i + 1;
+      end
+    end
+    return parts;
+  endfunction
+
+  // Start each test of a list from the same random choices that it makes alone.
+  task automatic run_test(string name);
+    random_state = 32'h1234_5678 ^ 32'(seed * 2654435761);
+    deadline = 0;
+    stage = name;
+    note($sformatf("test %s", name));
+    case (name)
+      "cases": play_cases(case_names);
+      "workload": test_workload();
+      "core_reset": test_core_reset();
+      "link_reset": test_link_reset();
+      "both_resets": test_both_resets();
+      "reset_sweep": test_reset_sweep();
+      "link_skew": test_link_skew();
+      "starvation": test_starvation();
+      "long_status": test_long_status();
+      "issue_order": test_issue_order();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Let the last test's packets and credits settle before the next one.
+  task automatic end_test();
     drain(20000);
     settle_optional();
     wait_link_quiet();
+  endtask
+
+  task automatic finish_run();
+    stage = "end of run";
+    end_test();
     wait_core(100);
     note($sformatf("%s: %0d packets checked, %0d optional packets lost, %0d flits sent, %0d received",
                    test, packets_checked, optional_lost, partner.flits_sent, partner.flits_received));
@@ -1236,6 +1298,7 @@ module xfmr_tb;
   endtask
 
   initial begin : run
+    string tests[$];
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($value$plusargs("link_period_ns=%f", link_period_ns));
     void'($value$plusargs("link_phase_ns=%f", link_phase_ns));
@@ -1245,7 +1308,6 @@ module xfmr_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("credit_delay=%d", credit_delay));
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
-    random_state = 32'h1234_5678 ^ 32'(seed * 2654435761);
     note($sformatf("test %s, seed %0d, clk_core %0.3f ns, clk_link %0.3f ns from %0.3f ns, credit delay %0d",
                    test, seed, core_period_ns, link_period_ns, link_phase_ns, credit_delay));
 
@@ -1261,28 +1323,27 @@ module xfmr_tb;
       end
     join_none
 
-    // Both resets start low; the both_resets run releases them after the minimum of 64 ns.
-    #(test == "both_resets" ? 64.0 : 100.0);
+    // Both resets start low; a run that begins with both_resets releases them after the minimum of 64 ns.
+    tests = split_names(test);
+    if (tests.size() == 0) begin
+      fail("no test named: give +test=NAME or +test=NAME,NAME");
+    end
+    #(tests[0] == "both_resets" ? 64.0 : 100.0);
     rst_core_n = 1'b1;
     rst_link_n = 1'b1;
     partner_reset_n = 1'b1;
     wait_link_up();
     note("link up");
 
-    stage = test;
-    case (test)
-      "cases": play_cases(case_names);
-      "workload": test_workload();
-      "core_reset": test_core_reset();
-      "link_reset": test_link_reset();
-      "both_resets": test_both_resets();
-      "reset_sweep": test_reset_sweep();
-      "link_skew": test_link_skew();
-      "starvation": test_starvation();
-      "long_status": test_long_status();
-      "issue_order": test_issue_order();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        end_test();
+        stage = {"reset before test ", tests[i]};
+        reset_pulse(1'b1, 1'b1, 100);
+        wait_link_up();
+      end
+      run_test(tests[i]);
+    end
     finish_run();
   end
 
