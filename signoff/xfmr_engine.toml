@@ -109,29 +109,29 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# Crossings, judged in functional mode, since shift only moves the scan chains
+# Crossings, judged in both modes, since scan_en is free in shift mode and the capture runs the functional paths
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_link_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "both resets are asynchronous inputs, each taken by a three-flop sync_bit in its own clock domain"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link_port.u_rx_fifo.shown_gray*", "u_link_port.u_rx_fifo.read_gray*", "u_link_port.u_tx_fifo.shown_gray*", "u_link_port.u_tx_fifo.read_gray*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "Gray pointers of the two link FIFOs, each bit through its own three-flop sync_bit"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link_port.flush_req*", "u_link_port.flush_ack*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "flush request and acknowledgement, levels held until the other side answers, each through a three-flop sync_bit"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_link_port.u_rx_fifo.storage*", "u_link_port.u_tx_fifo.storage*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "FIFO words, read only once the synchronized Gray pointer shows them"
 
 # Banned cell, an AOI211 in place of an AOI21 of the routed netlist
