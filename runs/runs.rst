@@ -29,3 +29,11 @@ without the 4,869 um2 of macros.
    "port buffers kept, slew margin, signals from M2", 1a62bc1, final database, "+40.2 core (SS)", 0, "+7.8 (FF)", 0, 0, , routing
    third whole sign-off, 1a62bc1, sign-off, "+55.7 (SS)", 0, "+6.8 (FF)", 0, 0, "11,725", signoff
    "fourth whole sign-off, clean clone", b4569cb, sign-off, "+55.7 (SS)", 0, "+6.8 (FF)", 0, 0, "11,725", signoff
+   "shift-mode timing of scan_en on the 1a62bc1 layout", uncommitted, sign-off timing, , , "-139.9 (SS, shift)", , , , scan_enable
+   "factor pairs 48 um apart, M4 and M6 0.20", uncommitted, final database, "+22.9 core (SS)", 0, "+11.2 (FF)", 0, 0, , routing
+   "factor pairs on the core edges, M4 and M6 0.20", uncommitted, final database, "+35.3 core (SS)", 0, "+7.3 (FF)", 0, 0, , routing
+   "the same, shift mode in the repairs", uncommitted, global route, , , , 1, , , routing
+   "the same, routability-driven placement, M2 to M7 0.20", eeb7d26, final database, "+34.8 core (SS)", 0, "+9.3 (FF)", 0, 0, , routing
+   "the same, sign-off timing and layout groups", eeb7d26, sign-off, "+49.4 (SS)", 0, "+8.9 (FF)", 0, , "11,808", routing
+   "the same, setup repair margin 15 ps", 8c61619, final database, "+67.0 core (SS)", 0, "+9.4 (FF)", 0, 0, , routing
+   fifth whole sign-off, 0c39eea, sign-off, "+74.9 (SS)", 0, "+8.2 (FF)", 0, 0, "11,808", signoff

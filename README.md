@@ -14,16 +14,17 @@ cells.
 
 ![xfmr_engine with its standard cells coloured by unit](runs/layout.png)
 
-The picture shows the signed-off layout of commit 1a62bc1, made by
-`make picture` from its final DEF and netlist. Each standard cell is coloured
-by its unit, and the memories are outlined with their instance names: the
-history banks in the north-west corner, the curve memories west of the factor
-banks, the factor banks at the centre in two pairs with a 16 um channel
-between them, and the schedule memory on the east edge. The link pins are on
-the west edge. Synthesis flattened the design, so a logic cell without a unit
-in its name takes the unit of most of the cells that it drives
-(scripts/cell_units.py). Clock, scan and repair buffers are grey. The same
-target draws the routed design without M1 to M3 in runs/layout_routed.png.
+The picture shows the layout of the whole sign-off of commit 0c39eea (the
+layout is unchanged since), made by `make picture` from its final DEF and
+netlist. Each standard cell is coloured by its unit, and the memories are
+outlined with their instance names: the history banks in the north-west
+corner, the curve memories west of the centre, the two factor bank pairs on
+the south and north core edges, and the schedule memory on the east edge.
+The link pins are on the west edge. Synthesis flattened the design, so a
+logic cell without a unit in its name takes the unit of most of the cells
+that it drives (scripts/cell_units.py). Clock, scan and repair buffers are
+grey. The same target draws the routed design without M1 to M3 in
+runs/layout_routed.png.
 
 ## Status
 
