@@ -70,8 +70,9 @@ set_max_delay $link_period -ignore_clock_latency -from [get_ports rst_link_n] -t
 set_false_path -hold -from [get_ports rst_link_n] -to [get_cells {*.chain[0]*}]
 
 # Crossings between clk_core and clk_link
-set gray_sync [get_cells {*.g_sync[*].*.chain[0]*}]
-set flush_sync [get_cells {*.u_req_sync.chain[0]* *.u_ack_sync.chain[0]*}]
+# Only the D pins of the first stages take the other clock; their scan inputs follow a register of their own clock.
+set gray_sync [get_pins {*.g_sync[*].*.chain[0]*/D}]
+set flush_sync [get_pins {*.u_req_sync.chain[0]*/D *.u_ack_sync.chain[0]*/D}]
 set rx_words [get_cells {*.u_rx_fifo.storage*}]
 set tx_words [get_cells {*.u_tx_fifo.storage*}]
 # Each Gray pointer bit has its own synchronizer and the pointer moves one bit at a time, so only the skew between bits needs a bound.

@@ -11,7 +11,7 @@ set scene shift_$corner
 read_spef -corner $scene [file join $build final.spef]
 set port [get_ports scan_en]
 
-# Walk the enable tree through its buffers and inverters, collecting its pins and endpoints
+# Walk the enable tree through its buffers, hold delay cells and inverters, collecting its pins and endpoints
 set block [ord::get_db_block]
 set tree_pins {}
 set scan_pins 0
@@ -24,7 +24,7 @@ while {[llength $queue]} {
         set master [[$inst getMaster] getName]
         lappend tree_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         if {![$iterm isInputSignal]} continue
-        if {[regexp {^(BUF|INV)} $master]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             lappend queue [[$inst findITerm Y] getNet]
         } elseif {[string match ICG* $master]} {
             incr gate_pins

@@ -32,7 +32,8 @@ export PIN_LAYER_VERTICAL = M5
 export SUPPLY_PIN_LAYERS = M8 M9
 
 # Placement
-export PLACE_DENSITY = 0.60
+# A target density of 0.55 spreads the lanes' multiplier cells, where a single vertical gcell edge overflowed at 0.60
+export PLACE_DENSITY = 0.55
 # Router wires start at M2, since its M1 wires over cell pins broke the deck's V0 width rule
 export SIGNAL_LAYERS = M2-M7
 export CLOCK_LAYERS = M4-M7

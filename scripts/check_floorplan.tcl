@@ -381,7 +381,7 @@ foreach cell $cells {
     dict set masters [string map {\\ {}} [lindex $cell 0]] [lindex $cell 1]
 }
 
-# Nets that carry scan_en through buffers or pairs of inverters
+# Nets that carry scan_en through buffers, hold delay cells or pairs of inverters, clock inverters among them
 set enable_nets [dict create]
 if {[dict exists $pins_of PIN scan_en]} {
     set queue [list [dict get $pins_of PIN scan_en] 0]
@@ -393,9 +393,9 @@ if {[dict exists $pins_of PIN scan_en]} {
             lassign $load instance pin
             set master [expr {[dict exists $masters $instance] ? [dict get $masters $instance] : ""}]
             if {$pin ne "A" || ![dict exists $pins_of $instance Y]} continue
-            if {[string match BUF* $master]} {
+            if {[regexp {^(BUF|HB)} $master]} {
                 lappend queue [dict get $pins_of $instance Y] $inverted
-            } elseif {[string match INV* $master]} {
+            } elseif {[regexp {^(CK)?INV} $master]} {
                 lappend queue [dict get $pins_of $instance Y] [expr {!$inverted}]
             }
         }
@@ -435,7 +435,7 @@ proc scan_loads {net} {
                 lappend found [list PIN $pin]
             } elseif {$pin eq "SI" && [string match SDFH* $master]} {
                 lappend found [list $instance SI]
-            } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {$pin eq "A" && [regexp {^(BUF|INV|CKINV|HB)} $master]} {
                 lappend queue [dict get $::pins_of $instance Y]
             }
         }
