@@ -1,6 +1,8 @@
 # Timing model of the block at one corner and mode
 
 set corner $::env(HANDOFF_CORNER)
+# The hand-off constraints take their budgets at the corner that handoff_corner names
+set ::handoff_corner $corner
 set mode $::env(HANDOFF_MODE)
 set corners [list $corner]
 source flow/corners.tcl

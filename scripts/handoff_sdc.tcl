@@ -1,14 +1,10 @@
 # Hand-off constraints with plain port budgets
 
 if {[llength $argv] < 5} {
-    puts stderr "usage: tclsh handoff_sdc.tcl MODE.sdc MAX_CORNER\[:MIN_CORNER\] OUT.sdc MODEL.sdc LATENCY_FILE..."
+    puts stderr "usage: tclsh handoff_sdc.tcl MODE.sdc DEFAULT_CORNER OUT.sdc MODEL.sdc LATENCY_FILE..."
     exit 2
 }
-set latency_files [lassign $argv source budget_corners out_path model_path]
-lassign [split $budget_corners :] max_corner min_corner
-if {$min_corner eq ""} {
-    set min_corner $max_corner
-}
+set latency_files [lassign $argv source default_corner out_path model_path]
 
 # Read the arrivals as {corner {clock {pin early late}}}
 set arrivals {}
@@ -20,12 +16,11 @@ foreach path $latency_files {
     }
     close $channel
 }
-foreach corner [list $max_corner $min_corner] {
-    if {![dict exists $arrivals $corner]} {
-        puts stderr "handoff_sdc: no arrivals at $corner among $latency_files"
-        exit 1
-    }
+if {![dict exists $arrivals $default_corner]} {
+    puts stderr "handoff_sdc: no arrivals at $default_corner among $latency_files"
+    exit 1
 }
+set corners [dict keys $arrivals]
 
 proc read_lines {path} {
     set channel [open $path]
@@ -34,32 +29,33 @@ proc read_lines {path} {
     return [split [string trimright $text "\n"] "\n"]
 }
 
-# Write the note that takes the place of at_mean_arrival
+# Write the note that takes the place of at_mean_arrival, and the choice of corner
 proc arrival_note {} {
-    global arrivals max_corner min_corner
+    global arrivals default_corner corners
     set names {slow SS typical TT fast FF}
-    set max_name [string map $names $max_corner]
-    set min_name [string map $names $min_corner]
     set note [list \
         "# Port budgets from the clock ports, in ps. The block's own constraints count each budget from the clock" \
         "# arrival at the register nearest the mean arrival of its clock. That arrival is added here to input delays" \
-        "# and taken from output delays, late for -max inputs and -min outputs and early for the other two. -max" \
-        "# budgets take it at $max_name, where setup binds, and -min budgets at $min_name, where hold binds, so each" \
-        "# budget holds exactly at its corner, less the common clock path credit of the outputs."]
-    lappend note "# Early and late arrival at the register that at_mean_arrival picks at each corner:"
-    foreach clock [lsort [dict keys [dict get $arrivals $max_corner]]] {
-        foreach corner [dict keys $arrivals] {
+        "# and taken from output delays, late for -max inputs and -min outputs and early for the other two, so each" \
+        "# budget holds exactly at the corner that handoff_corner names ([join $corners {, }]; default $default_corner)." \
+        "# Set handoff_corner before this file is read, and time one corner a session."]
+    lappend note "# Early and late arrival at the register nearest the mean clock arrival, at each corner:"
+    foreach clock [lsort [dict keys [dict get $arrivals $default_corner]]] {
+        foreach corner $corners {
             if {![dict exists $arrivals $corner $clock]} continue
             lassign [dict get $arrivals $corner $clock] pin early late
             lappend note "#   $clock [string map $names $corner] $early to $late at $pin"
         }
     }
+    lappend note "if {!\[info exists ::handoff_corner\]} {" "    set ::handoff_corner $default_corner" "}"
+    lappend note "if {\$::handoff_corner ni {$corners}} {" \
+        "    error \"handoff_corner must be one of $corners, not \$::handoff_corner\"" "}"
     return $note
 }
 
-# Turn one budget of at_mean_arrival into plain numbers
+# Turn one budget of at_mean_arrival into plain numbers, one line a corner
 proc budget_lines {command clock_variable rest} {
-    global clocks arrivals max_corner min_corner variables
+    global clocks arrivals corners variables
     if {![dict exists $clocks $clock_variable]} {
         error "handoff_sdc: \$$clock_variable is not a clock of at_mean_arrival"
     }
@@ -77,19 +73,27 @@ proc budget_lines {command clock_variable rest} {
         error "handoff_sdc: budget '$value' is no number"
     }
     set sides [expr {$side eq "" ? {-max -min} : [list $side]}]
-    set lines {}
-    foreach side $sides {
-        set corner [expr {$side eq "-max" ? $max_corner : $min_corner}]
+    set lines [list "switch \$::handoff_corner \{"]
+    foreach corner $corners {
         lassign [dict get $arrivals $corner $clock] pin early late
-        if {$command eq "set_input_delay"} {
-            set shift [expr {$side eq "-max" ? $late : $early}]
-            set number [expr {$delay + $shift}]
-        } else {
-            set shift [expr {$side eq "-max" ? $early : $late}]
-            set number [expr {$delay - $shift}]
+        set body {}
+        foreach side $sides {
+            if {$command eq "set_input_delay"} {
+                set shift [expr {$side eq "-max" ? $late : $early}]
+                set number [expr {$delay + $shift}]
+            } else {
+                set shift [expr {$side eq "-max" ? $early : $late}]
+                set number [expr {$delay - $shift}]
+            }
+            lappend body [format "%s -clock %s %s %.3f %s" $command $clock $side $number $objects]
         }
-        lappend lines [format "%s -clock %s %s %.3f %s" $command $clock $side $number $objects]
+        lappend lines "    $corner \{"
+        foreach line $body {
+            lappend lines "        $line"
+        }
+        lappend lines "    \}"
     }
+    lappend lines "\}"
     return $lines
 }
 
@@ -144,5 +148,5 @@ close $channel
 set channel [open $model_path w]
 puts $channel [join [lsearch -all -inline -not -regexp $lines {^set_driving_cell\s}] "\n"]
 close $channel
-set budgets [llength [lsearch -all -regexp $lines {^set_(input|output)_delay\s}]]
-puts "handoff_sdc: $out_path with $budgets budgets, -max at $max_corner and -min at $min_corner, and $model_path without input drivers"
+set budgets [llength [lsearch -all -regexp $lines {^\s*set_(input|output)_delay\s}]]
+puts "handoff_sdc: $out_path with $budgets budgets at each of $corners (default $default_corner), and $model_path without input drivers"
