@@ -5,18 +5,24 @@ The transformer engine (``xfmr_engine``) is a hard ASAP7 block, and the chip
 places 16 copies of it. Each copy is a rectangle of 216.864 x 144.720 um with
 its link port on the west edge, its clocks, resets, strobe and test pins on
 the south edge, and its VDD and VSS pins as straps on M8 and M9 over the
-whole core. The block routes its signals on M1 to M7. It needs two
+whole core. The block routes its signals on M2 to M7. It needs two
 clocks (clk_core at 800 MHz and clk_link at 1.0 GHz, asynchronous to each
-other), draws 102.7 mW and contains 11 SRAM macros that have timing views
-but no layout.
+other) and draws 102.8 mW. It holds 76,113 placed cells (11,808 um2) and 11
+SRAM macros that have timing views but no layout, at 56.2% utilization of the
+core.
 
-The figures in this guide belong to the signed-off design, commit 1a62bc1
-(third whole sign-off, SIGNOFF PASS), whose layout is ``build/flow/final.def``.
-Each table names the run that made its figures. The port timing session named
-below is a timing session on ``build/flow/final.odb`` with the SPEF that
-``make clock_report`` extracted from it, at SS, TT and FF, with the constraints
-of each mode. In that session the signed-off budgets are applied and the
-worst path of each port group is reported.
+The figures in this guide belong to the layout of commit 0c39eea,
+``build/flow/final.def``, and to its whole sign-off (``make signoff``, the
+fifth whole run). That run passed 28 checks and failed one, crossings,
+because 1,064 crossings of shift mode had no entry in the sign-off
+configuration. With the entries extended to shift mode (commit b95b5ce), the
+crossings check alone passed 8 of 8 items on the same layout
+(``signoff run --only crossings``). The entries are not an input of the
+layout. Each table names the run that made its figures. The port timing
+session named below is a timing session on ``build/flow/final.odb`` with the
+SPEF that ``make clock_report`` extracted from it, at SS, TT and FF, with the
+constraints of each mode. In that session the block's own budgets are applied
+and the worst path of each port group is reported.
 
 Outline and orientation
 -----------------------
@@ -31,12 +37,16 @@ rows and sites              0.27 um rows, 0.054 um sites (asap7sc7p5t)
 M4 and M5 tracks            0.048 um pitch, first track at 0.012 um
 signal pins                 M4 on the west edge, M5 on the south edge
 supply pins                 VDD and VSS straps on M8 and M9
-layers used inside          signals M1 to M7, supplies M1 and M2 and M5 to M9
+layers used inside          signals M2 to M7, supplies M1 and M2 and M5 to M9
 ==========================  ==========================================
 
 The die measures a whole number of M4 and M5 pitches (4,518 across, 3,015
 up). The abstract obstructs M1 to M7 over the whole die, so your router
 reaches the block only at its pins. M8 and M9 hold only the supply straps.
+M1 carries only the cells' own pins and rails. Global routing closed with
+every layer from M2 to M7 adjusted by 0.20 and no overflow, so an ECO inside
+the tile has that margin on every layer (run record Global and detailed
+routing, section Routing margin over the factor banks).
 
 You may place a copy in R0, MY, MX or R180. Never rotate it by 90 degrees,
 because the west pins are on M4 (horizontal) and the south pins on M5
@@ -77,15 +87,16 @@ All west pins are on M4, at x = 0.042 um.
 ==============  =====  ====  =================================  ===========
 Bus             Dir    Pins  Centre y (um)                      Pitch (um)
 ==============  =====  ====  =================================  ===========
-link_tx_flit    out    64    37.356 to 43.692                   0.096
-link_tx_credit  in     1     38.124, inside the link_tx band    0.096
-link_tx_valid   out    1     38.604, inside the link_tx band    0.096
-link_rx_credit  out    1     38.700, inside the link_tx band    0.096
-link_rx_flit    in     64    21 bits from 43.788 to 45.804,     0.096 in
-                             5 bits from 47.340 to 66.348,      each band
-                             38 bits from 70.956 to 74.508
-link_rx_valid   in     1     45.132, inside the lower rx band   0.096
-clk_link        in     1     70.860                             0.096
+link_tx_flit    out    64    37.356 to 43.596                   0.096
+link_tx_credit  in     1     43.692, above the link_tx band     0.096
+link_tx_valid   out    1     40.524, inside the link_tx band    0.096
+link_rx_credit  out    1     40.428, inside the link_tx band    0.096
+link_rx_flit    in     64    14 bits from 43.884 to 45.132,     0.096 in
+                             12 bits from 46.476 to 70.476,     the lower
+                             38 bits from 70.956 to 74.508      and upper
+                                                                bands
+link_rx_valid   in     1     43.788, below the lower rx band    0.096
+clk_link        in     1     70.860, below the upper rx band    0.096
 ==============  =====  ====  =================================  ===========
 
 The bits of each flit bus are not in order, so you connect them from these
@@ -96,14 +107,14 @@ link_tx_flit
 =====  =======  =======  =======  =======  =======  =======  =======  =======
 Bits   +0       +1       +2       +3       +4       +5       +6       +7
 =====  =======  =======  =======  =======  =======  =======  =======  =======
-0       40.716   43.596   43.404   41.100   41.964   41.388   43.116   43.308
-8       41.580   42.636   40.812   38.412   41.292   38.508   39.276   40.044
-16      39.756   40.428   39.564   39.084   43.692   37.932   37.740   39.660
-24      38.892   37.644   39.180   39.468   40.140   37.836   38.988   39.372
-32      41.868   38.796   43.020   37.452   41.772   42.732   41.196   42.444
-40      40.236   42.924   43.212   42.060   40.908   41.004   40.524   42.348
-48      38.316   41.484   37.356   42.540   39.948   41.676   42.828   40.620
-56      39.852   37.548   38.220   42.156   43.500   38.028   40.332   42.252
+0       41.100   43.404   40.140   43.500   41.004   42.636   42.828   43.308
+8       41.484   41.388   40.620   38.124   42.444   37.932   42.540   41.580
+16      37.548   37.644   39.084   38.988   41.868   38.604   39.468   42.348
+24      37.452   38.316   39.276   38.412   39.756   40.236   40.332   39.852
+32      41.772   42.924   41.292   40.908   42.156   42.732   41.676   38.892
+40      40.812   38.508   43.020   38.700   43.212   41.964   39.180   42.252
+48      39.372   38.028   37.356   38.796   40.044   42.060   43.596   37.740
+56      39.660   39.948   38.220   43.116   40.716   39.564   41.196   37.836
 =====  =======  =======  =======  =======  =======  =======  =======  =======
 
 link_rx_flit
@@ -111,14 +122,14 @@ link_rx_flit
 =====  =======  =======  =======  =======  =======  =======  =======  =======
 Bits   +0       +1       +2       +3       +4       +5       +6       +7
 =====  =======  =======  =======  =======  =======  =======  =======  =======
-0       44.076   72.204   71.148   44.748   44.268   73.260   74.124   71.820
-8       74.220   45.804   44.364   43.788   71.244   43.980   72.684   44.556
-16      73.644   43.884   44.172   44.652   72.108   45.324   71.052   72.012
-24      71.628   73.164   72.396   72.876   44.844   73.836   45.228   45.036
-32      73.740   71.436   74.508   44.460   72.588   73.452   63.084   72.780
-40      74.028   73.548   71.724   59.436   74.316   74.412   72.492   71.916
-48      73.932   70.956   71.340   71.532   72.300   47.340   45.420   45.708
-56      45.516   45.612   72.972   44.940   49.164   73.068   73.356   66.348
+0       45.132   72.492   71.724   50.508   53.004   74.028   73.644   71.052
+8       74.124   44.940   46.476   44.268   71.532   44.556   73.452   44.364
+16      74.412   44.652   47.436   44.460   72.108   71.148   72.396   72.588
+24      72.012   44.844   74.508   72.972   71.340   73.740   51.948   58.380
+32      55.308   69.516   73.932   45.036   73.068   64.620   73.260   71.244
+40      73.548   72.876   71.436   67.980   74.220   74.316   73.164   72.300
+48      72.684   72.204   71.916   70.956   71.820   71.628   44.076   43.884
+56      43.980   44.172   72.780   44.748   66.252   73.836   73.356   70.476
 =====  =======  =======  =======  =======  =======  =======  =======  =======
 
 South edge
@@ -132,14 +143,13 @@ Bus             Dir    Pins  Centre x (um)                      Pitch (um)
 scan_in         in     16    bits 0 to 3 and 10 to 15 from      0.096
                              0.780 to 1.644, bits 4 to 9 from
                              215.532 to 216.012
-test_mode       in     1     39.564
-rst_link_n      in     1     39.756
-scan_out        out    16    47.436 to 49.068                   0.096 or
-                                                                0.192
-clk_core        in     1     78.252
-rst_core_n      in     1     82.188
-step_strobe     in     1     87.084
-scan_en         in     1     136.620
+test_mode       in     1     36.012
+rst_link_n      in     1     37.548
+scan_out        out    16    48.492 to 49.932                   0.096
+clk_core        in     1     82.092
+rst_core_n      in     1     84.780
+step_strobe     in     1     92.940
+scan_en         in     1     119.340
 ==============  =====  ====  =================================  ===========
 
 Centre x in um of each scan bit:
@@ -149,8 +159,8 @@ Bits        +0       +1       +2       +3       +4       +5       +6       +7
 ==========  =======  =======  =======  =======  =======  =======  =======  =======
 scan_in 0     0.780    1.452    1.548    1.644  215.532  215.628  215.724  215.820
 scan_in 8   215.916  216.012    0.876    0.972    1.068    1.164    1.260    1.356
-scan_out 0   48.684   48.588   48.396   47.820   47.532   48.204   48.972   47.436
-scan_out 8   47.628   48.876   48.300   48.492   48.012   49.068   48.108   48.780
+scan_out 0   49.548   49.452   49.260   48.780   48.588   49.068   49.836   48.492
+scan_out 8   48.684   49.740   49.164   49.356   48.876   49.932   48.972   49.644
 ==========  =======  =======  =======  =======  =======  =======  =======  =======
 
 Port loads
@@ -163,19 +173,25 @@ from the port timing session), is:
 ========================================  ============  ============  ============
 Inputs                                    SS            TT            FF
 ========================================  ============  ============  ============
-clk_core                                  2.06 to 2.65  2.25 to 2.83  2.51 to 3.11
-clk_link                                  4.42 to 5.01  4.61 to 5.19  4.87 to 5.47
-link inputs                               0.54 to 1.04  0.57 to 1.07  0.62 to 1.12
-step_strobe, resets, test_mode, scan_en   0.55 to 0.72  0.59 to 0.75  0.64 to 0.80
-scan_in, except bits 10 and 12            0.71 to 0.98  0.74 to 1.01  0.79 to 1.06
-scan_in[12]                               6.91 to 7.22  6.98 to 7.30  7.09 to 7.43
-scan_in[10]                               9.22 to 9.37  9.25 to 9.39  9.30 to 9.44
+clk_core                                  4.10 to 4.69  4.29 to 4.87  4.56 to 5.15
+clk_link                                  4.44 to 5.03  4.63 to 5.21  4.90 to 5.49
+link inputs                               0.54 to 0.99  0.57 to 1.02  0.62 to 1.07
+step_strobe, resets, test_mode, scan_en   0.56 to 0.74  0.59 to 0.77  0.64 to 0.82
+scan_in 1, 3 to 6, 9 and 13 to 15         0.68 to 0.95  0.71 to 0.98  0.76 to 1.03
+scan_in[8]                                4.08 to 4.22  4.11 to 4.25  4.15 to 4.29
+scan_in[11]                               6.17 to 6.32  6.21 to 6.35  6.25 to 6.39
+scan_in[10]                               6.52 to 6.79  6.58 to 6.85  6.69 to 6.93
+scan_in[0]                                7.88 to 8.02  7.91 to 8.05  7.95 to 8.09
+scan_in[7]                                8.40 to 8.55  8.44 to 8.58  8.48 to 8.62
+scan_in[2]                                8.87 to 9.02  8.90 to 9.04  8.94 to 9.09
+scan_in[12]                               9.22 to 9.36  9.25 to 9.39  9.29 to 9.43
 ========================================  ============  ============  ============
 
 The range runs from the falling to the rising pin capacitance. Each clock pin
 drives the BUFx24_ASAP7_75t_L at the root of its tree, and each other input
-drives one port buffer (BUFx4_ASAP7_75t_L). Bits 10 and 12 of scan_in reach
-their first flip-flops through a long wire.
+drives one port buffer (BUFx4_ASAP7_75t_L), except seven bits of scan_in.
+Bits 0, 2, 7, 8, 10, 11 and 12 reach a slew repair buffer (BUFx2 to BUFx4)
+through a long wire, which holds most of their load.
 
 Link between two tiles
 ----------------------
@@ -194,8 +210,8 @@ link_tx_valid               link_rx_valid
 link_rx_credit              link_tx_credit
 ==========================  ==========================
 
-The jog is 21.2 um on average and 36.0 um at most (link_tx_flit[29] to
-link_rx_flit[29]). Each tile takes clk_link at its west pin.
+The jog is 22.8 um on average and 36.9 um at most (link_tx_flit[16] to
+link_rx_flit[16]). Each tile takes clk_link at its west pin.
 
 Each link port is registered at the boundary in the clk_link domain. Each
 link input and output has 450 ps outside the tile, counted from the mean
@@ -212,32 +228,50 @@ constraints):
 ====================  ===========  ===========  ===========  ==============
 Ports                 Inside, SS   Inside, TT   Inside, FF   Hold slack, FF
 ====================  ===========  ===========  ===========  ==============
-link inputs           159.6 ps     105.6 ps     80.7 ps      7.0 ps
-link outputs          213.9 ps     141.1 ps     102.9 ps     48.9 ps
-step_strobe           205.4 ps     136.2 ps     105.0 ps     24.0 ps
+link inputs           183.0 ps     117.8 ps     90.2 ps      11.1 ps
+link outputs          223.7 ps     147.6 ps     105.6 ps     49.9 ps
+step_strobe           218.6 ps     144.7 ps     109.9 ps     28.4 ps
 ====================  ===========  ===========  ===========  ==============
 
 A link path runs from the output register of one tile to the input register
-of the other. At SS the sending tile uses 213.9 ps of it, so the channel, and
+of the other. At SS the sending tile uses 223.7 ps of it, so the channel, and
 any lead of the receiving tile's mean clk_link arrival over the sending
-tile's, may take 450 - 213.9 = 236.1 ps within the receiver's budget. The
-receiver's 159.6 ps would leave 290.4 ps within the sender's budget, so
-236.1 ps is the limit. The path as a whole, 213.9 + 159.6 + 30 ps of
-uncertainty, leaves 596.5 ps of the 1,000 ps, so the budget holds a margin
+tile's, may take 450 - 223.7 = 226.3 ps within the receiver's budget. The
+receiver's 183.0 ps would leave 267.0 ps within the sender's budget, so
+226.3 ps is the limit. The path as a whole, 223.7 + 183.0 + 30 ps of
+uncertainty, leaves 563.3 ps of the 1,000 ps, so the budget holds a margin
 beyond that. For hold the two slacks add up, because each side was judged
 with 0 ps outside. A receiving tile whose clk_link arrives later than the
-sender's can therefore lag by 7.0 + 48.9 = 55.9 ps at FF, plus the fastest
+sender's can therefore lag by 11.1 + 49.9 = 61.0 ps at FF, plus the fastest
 delay of the channel.
 
 The outputs were timed into 10 fF. The flow platform's wire values (about 0.17
 to 0.19 fF per um on M4 and M5) put that at about 50 um of wire with the
-neighbour's input pin, which the longest jog already takes 36 um of. Keep the
+neighbour's input pin, which the longest jog already takes 37 um of. Keep the
 channel narrow, or time the link at its real load with the timing models. The
 inputs were timed from a BUFx4 driver, while the real driver is the
 neighbour's output cell (a BUFx2_ASAP7_75t_R on the slowest output), so time
 the pair with the models too.
 
-.. FIGURE: largest difference between the Liberty models and flat timing on the link ports and step_strobe, setup and hold, at SS and FF
+The models and flat timing of the routed netlist, both with the hand-off
+constraints in functional mode, differ by at most 1.0 ps on these ports
+(``make handoff`` on ``build/flow``, the layout of commit 0c39eea,
+``model_accuracy.txt``):
+
+========  ============  ===========  ============
+Corner    Ports         Setup (ps)   Hold (ps)
+========  ============  ===========  ============
+SS        link inputs   +0.5         -0.7
+SS        link outputs  -1.0         +0.5
+SS        step_strobe   +0.4         -0.5
+FF        link inputs   +0.4         -0.6
+FF        link outputs  -0.8         +0.5
+FF        step_strobe   +0.3         -0.5
+========  ============  ===========  ============
+
+A difference is the model's slack less the flat one, so a positive one is
+optimistic. No path of these ports passes a memory, so none of these figures
+rests on the memories' typical-only views.
 
 Supplies
 --------
@@ -285,10 +319,10 @@ VDD     2.25% (14.2 mV)               0.75% (4.7 mV)
 VSS     2.27% (14.3 mV)               0.73% (4.6 mV)
 ======  ============================  ========================
 
-The drops come from the third whole sign-off, and the run record Static IR
-drop gives the grid that was chosen and why. At the 102.7 mW of the same run a
-tile draws about 163 mA at 0.63 V, and 16 tiles draw about 2.6 A. Feed each
-M9 strap along its length, because the block's figure assumes it.
+The drops come from the whole sign-off of commit 0c39eea, and the run record
+Static IR drop gives the grid that was chosen and why. At the 102.8 mW of the
+same run a tile draws about 163 mA at 0.63 V, and 16 tiles draw about 2.6 A.
+Feed each M9 strap along its length, because the block's figure assumes it.
 
 Clocks
 ------
@@ -296,32 +330,32 @@ Clocks
 Each clock has a tree of its own inside the tile, built from BUFx24_ASAP7_75t_L
 buffers at the root and BUFx12_ASAP7_75t_L buffers below. The insertion delay
 is the late rising arrival at the flip-flop clock pins, counted from the clock
-pin with the sign-off's BUFx4 driving it (4 to 10 ps of it at SS), on the
-routed and extracted design (``make clock_report``, run record Clock trees and
-the memory clock pins). The pin load is from the port timing session.
+pin with the sign-off's BUFx4 driving it (8 to 10 ps of it at SS), on the
+routed and extracted design (``make clock_report`` on ``build/flow``, the
+layout of commit 0c39eea). The pin load is from the port timing session.
 
 ======  ========  ==========================  ======  ==============  ===========
 Corner  Clock     Insertion delay, min /      Skew    Memory clock    Pin load
                   mean / max (ps)             (ps)    pins, mean      (fF)
 ======  ========  ==========================  ======  ==============  ===========
-SS      clk_core  242.6 / 254.7 / 266.3       23.7    264.0 ps        2.06 to 2.65
-SS      clk_link  113.6 / 116.7 / 118.9       5.3                     4.42 to 5.01
-TT      clk_core  183.3 / 193.0 / 201.4       18.2    199.6 ps        2.25 to 2.83
-TT      clk_link  83.6 / 86.5 / 88.9          5.4                     4.61 to 5.19
-FF      clk_core  149.4 / 158.1 / 166.3       16.9    163.5 ps        2.51 to 3.11
-FF      clk_link  67.0 / 70.1 / 73.0          6.0                     4.87 to 5.47
+SS      clk_core  250.8 / 270.0 / 283.7       32.9    281.3 ps        4.10 to 4.69
+SS      clk_link  112.0 / 116.0 / 118.4       6.4                     4.44 to 5.03
+TT      clk_core  189.5 / 204.3 / 214.2       24.7    212.6 ps        4.29 to 4.87
+TT      clk_link  81.8 / 85.8 / 87.9          6.2                     4.63 to 5.21
+FF      clk_core  155.2 / 166.9 / 177.7       22.5    174.1 ps        4.56 to 5.15
+FF      clk_link  65.3 / 69.4 / 71.4          6.1                     4.90 to 5.49
 ======  ========  ==========================  ======  ==============  ===========
 
 The sign-off command, on its extraction and with the latency taken midway
-between early and late, read 237 ps of mean latency on clk_core and 106 ps on
-clk_link at SS and 21.9 ps of skew (third whole sign-off).
+between early and late, read 250 ps of mean latency on clk_core and 106 ps on
+clk_link at SS and 29.1 ps of skew (whole sign-off of commit 0c39eea).
 
 All 16 tiles are alike, so you balance your tree to equal arrival at their
 clock pins. To clock a tile's registers together with registers outside it,
 bring the clock to the tile's pin earlier by the mean insertion delay of the
 corner. Between two linked tiles, the clk_link arrivals must stay within the
 window of the section Link between two tiles. The receiver may lead the
-sender by 236.1 ps at SS less the channel, and lag it by 55.9 ps at FF plus
+sender by 226.3 ps at SS less the channel, and lag it by 61.0 ps at FF plus
 the fastest channel delay.
 
 Resets
@@ -351,6 +385,10 @@ rst_link_n is shared by the two ends of a link, so you drive both tiles of a
 link from one rst_link_n net. Each receiver returns its first credit 32 link
 cycles after its reset ends, which covers the 16 ns.
 
+The testbench applies both resets for 64 ns from four random start states,
+and the RTL checks wait for the first cycle of core reset (design review, row
+C6).
+
 Test
 ----
 
@@ -361,17 +399,17 @@ SDFHx1, which have only QN, so a chain of odd length inverts.
 ===================================  ========  =======  ========
 Chains                               Clock     Length   Inverts
 ===================================  ========  =======  ========
-0, 1, 2, 4, 5, 6, 7, 9, 10, 11, 12   clk_core  963      yes
-3, 8, 13                             clk_core  962      no
+1, 2, 4, 5, 6, 7, 9, 10, 11, 12, 13  clk_core  963      yes
+0, 3, 8                              clk_core  962      no
 14                                   clk_link  632      no
 15                                   clk_link  633      yes
 ===================================  ========  =======  ========
 
-The lengths come from the chain report of the signed-off layout
-(``build/flow/reports/scan_chains.txt``), and the shift simulation of the third
-whole sign-off passed all bits of the 16 chains on the routed netlist. The
-chains hold 14,744 flip-flops, and a load of the longest (963) takes 9.63 us
-at 100 MHz.
+The lengths come from the chain report of the layout
+(``build/flow/reports/scan_chains.txt``), and the shift simulation of the
+whole sign-off of commit 0c39eea passed all bits of the 16 chains on the
+routed netlist. The chains hold 14,744 flip-flops, and a load of the longest
+(963) takes 9.63 us at 100 MHz.
 
 The test controls are used as follows:
 
@@ -390,23 +428,28 @@ scan_out     16 chain outputs, each timed in its chain's clock
 
 In shift mode both clocks run at 10 ns. scan_in, scan_out and scan_en have
 40% of the period (4.0 ns) outside the tile, with a minimum of 0, counted from
-the mean clock arrival. You time scan_en as a data input of the shift clock.
-The tile's constraints hold scan_en at a constant in both modes, so the
-sign-off never timed it. The port timing session timed it with that budget:
+the mean clock arrival. The shift constraints time scan_en as a data input of
+both clk_core and clk_link, and the functional constraints hold it at 0. Your
+scan_en must therefore arrive within 4.0 ns of the mean arrival of each shift
+clock and change no earlier than that arrival (0 ps minimum). The port timing
+session gives, in shift mode:
 
 ===========  ===============  ===============  ===============
 Port         Inside, SS       Setup slack, SS  Hold slack, FF
 ===========  ===============  ===============  ===============
-scan_in      329.0 ps         5,371.0 ps       21.4 ps
-scan_out     433.7 ps         5,266.3 ps       52.5 ps
-scan_en      1,747.1 ps       3,952.9 ps       -18.0 ps
+scan_in      256.3 ps         5,443.7 ps       11.7 ps
+scan_out     368.3 ps         5,331.7 ps       53.1 ps
+scan_en      1,558.1 ps       4,141.9 ps       44.1 ps
 ===========  ===============  ===============  ===============
 
-Hold on scan_en fails by 18.0 ps at FF (17.8 ps at SS), on flip-flops whose
-scan enable the port buffer of scan_en drives directly. Your scan_en must
-therefore change no earlier than 18.0 ps after the mean clk_core arrival,
-which is a minimum of 18.0 ps outside instead of 0. Its inside path of 1.75
-ns leaves ample setup margin.
+The scan_en figures are the worse of the two clocks, clk_link for setup and
+clk_core for hold. The flow repairs hold in shift mode as well, so the tree
+from the port to the 14,744 SE pins and the test enables of the 149 clock
+gates starts with five hold buffers behind the port buffer. The run record
+Scan enable timing (``make scan_enable_report``) gives the tree's latest
+arrival, 5,574.3 ps after the mean clock arrival at SS (your 4 ns included),
+at the link FIFO's registers, and its largest slew, 183.6 ps at SS against
+the library's limit of 320 ps.
 
 Timing models
 -------------
@@ -435,14 +478,15 @@ boxes.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the signed-off database into
+``make handoff`` builds the views from the final database into
 ``build/handoff`` (make variable HANDOFF_DIR). It only reads ``build/flow`` and
 rebuilds no stage of the flow.
 
 =====================================  =========================================
 File                                   Contents
 =====================================  =========================================
-xfmr_engine.gds                        merged and filled layout, as signed off
+xfmr_engine.gds                        merged and filled layout, as judged by
+                                       the sign-off
 xfmr_engine.lef                        abstract with the die, each signal pin
                                        with its layer and position, VDD and VSS
                                        on M8 and M9, and obstructions over M1
@@ -456,7 +500,7 @@ xfmr_engine_pg.v                       final netlist with the physical cells
 xfmr_engine.spef                       parasitics of the final layout
 func.sdc and shift.sdc                 constraints of each mode, with the port
                                        budgets as plain numbers
-xfmr_engine.odb                        signed-off database
+xfmr_engine.odb                        final database
 approved_cells.txt                     approved cell list of the tile
 model_accuracy.txt                     the models against flat timing on the
                                        link ports and step_strobe
@@ -466,12 +510,16 @@ manifest.txt                           each file with its SHA-256 checksum
 
 Your timer reads the hand-off SDC files alone, without the sign-off
 command's SDC procedure at_mean_arrival. Their budgets count from the clock
-pins. The mean clock arrival is added to each input delay and taken from each
-output delay, at SS for the -max budgets and at FF for the -min budgets, so
-each budget holds exactly at the corner where its check binds and is
-pessimistic at the other. Each exception keeps its reason. The
-models were written from constraints without a driving cell, so their arcs
-hold no driver delay and you apply your own.
+pins. The mean clock arrival at the registers is added to each input delay
+and taken from each output delay. It differs by about 100 ps between SS and
+FF, so each file holds one set of budgets for each corner, and the Tcl
+variable handoff_corner (slow, typical or fast, default slow) picks one. Set
+it before you read the file, and time one corner a session. The inputs then
+give the slacks of the block's own constraints exactly, and the outputs lose
+the common clock path credit, at most 19.4 ps at SS (``make handoff``,
+``model_accuracy.txt``). Each exception keeps its
+reason. The models were written from constraints without a driving cell, so
+their arcs hold no driver delay and you apply your own.
 
 Before it writes the manifest, the target reads each view back. A fresh
 session of the placer reads the kit's technology LEF and the abstract and
@@ -519,22 +567,28 @@ DRC on 66 of the die's 330 windows          your chip DRC is the first check of 
 antenna rules                               not checked, since the kit has none
 LVS without a device deck                   the GDS's metal and vias were traced to the cells'
                                             pins, and no device was extracted
-scan_en not timed inside the tile           hold fails by 18.0 ps at FF with 0 outside (Test)
-link input hold of 7.0 ps at FF             a neighbour other than a tile must keep to the
+link input hold of 11.1 ps at FF            a neighbour other than a tile must keep to the
                                             0 ps minimum outside (Link between two tiles)
 link outputs timed into 10 fF               a wide channel needs the real load timed
+hand-off constraints                        one set of budgets per corner, picked by
+                                            handoff_corner, so a session that loads
+                                            several corners gets one corner's budgets
 no ATPG patterns run                        scan is proven for shift only, by a simulation
                                             without timing, and equivalence was proven with
                                             scan_en at 0
-random start state (Verilator seed 5)       an RTL assertion in norton_out fires before the
-                                            reset synchronizer settles, so hold both resets
-                                            for 64 ns with the clocks running
 three surviving mutants                     link_port's transmit discard, hist_update's host
                                             read hit and link_running are reached by no
-                                            specified input
-routing margin over the factor block        global routing closes with little spare on M6,
-                                            which an ECO must respect
+                                            input that the interface specification allows
+                                            (design review, Known weaknesses W1 to W3), so
+                                            keep the resets and the link within it
+crossings of shift mode                     the whole sign-off of commit 0c39eea failed its
+                                            crossings check on 1,064 crossings of shift mode
+                                            that the sign-off configuration did not list.
+                                            The check passed alone with the entries of
+                                            commit b95b5ce, and no whole sign-off has been
+                                            repeated since
 ==========================================  ===================================================
 
-The scan_en figure comes from the port timing session, and the others from
-the third whole sign-off and the status in the README.
+The link and hand-off figures come from the port timing session and
+``make handoff``, and the others from the whole sign-off of commit 0c39eea,
+the design review and the status in the README.
