@@ -170,7 +170,10 @@ M4 and M6 0.20
 the same, with shift mode in the repairs        1 (M3)
 the same, placement routability driven,         0           +34.8      24.8%    128
 M2 to M7 0.20
-the same, setup repair margin 15 ps (kept)      0           +67.0      25.1%    130
+the same, setup repair margin 15 ps            0           +67.0      25.1%    130
+the same, synchronizer bounds on D pins only    1 (M3)
+the same, target density 0.55 (kept)            0           +52.7      25.6%    128
+the same, target density 0.50                   0           +45.3
 ==============================================  ==========  =========  =======  ========
 
 With the pairs on the core edges, the band between them keeps M2, M4 and M6
@@ -187,36 +190,47 @@ layout read +49.4 ps against +55.7 ps before. Setup repair therefore aims
 15 ps above zero (SETUP_MARGIN), which brought the flow's slack to +67.0 ps
 with no overflow, no router violation and 3.8% SLVT cells.
 
-After the move, on the kept layout::
+The constraints then bounded the synchronizers' D pins alone (the plan,
+section Clocks and resets), which changed timing-driven placement, and one
+vertical gcell edge overflowed again at (156.8, 78.1) um. Its 28 nets were
+all short nets of the lanes, 26 of them of lane 1's multiplier, the same
+crowded spot that had overflowed in the trial with shift mode. A target
+density of 0.55 in place of 0.60 spreads those cells: the first routes then
+overflowed on 107 gcell edges against 178 at 0.60, the router needed 3
+rounds against 4 to 6, and the final routes had no overflow. The flow's
+setup slack came out at +52.7 ps, and at 0.50 at +45.3 ps, so 0.55 is kept.
+
+After the move, on the kept layout (commit 6fd368b)::
 
     region                                  M2      M3      M4      M5      M6      M7
-    banks                                 0.0%    0.0%    0.0%   19.0%    8.3%   10.5%
-    window 100.1 30.8 116.8 114.0        17.3%   30.1%   30.5%   43.1%   25.1%   31.0%
-    nets crossing the window from west to east: 130
+    banks                                 0.0%    0.0%    0.0%   19.0%    8.5%    9.2%
+    window 100.1 30.8 116.8 114.0        16.4%   31.9%   32.0%   44.0%   25.6%   31.0%
+    nets crossing the window from west to east: 128
 
-Of the 130 crossing nets, 48 belong to the curve search, 46 to the crossbar
-and the pivot reciprocal, 12 to the sequencer, 11 to pkt_ctrl, 8 to the lanes
-and 5 to the clock and scan trees. The window now holds
+Of the 128 crossing nets, 40 belong to the crossbar and 4 to the pivot
+reciprocal, 40 to the curve search, 21 to the sequencer, 10 to pkt_ctrl, 7 to
+the lanes and 6 to the clock trees. The window now holds
 standard cells, so M2 to M5 carry their local wiring too.
 
 Results
 -------
 
-Slack in ps of the kept flow at commit 1a62bc1, as each stage reports it
+Slack in ps of the kept flow at commit 6fd368b, as each stage reports it
 (placement estimates at the clock tree stage, global routes at global route,
-extracted wires after):
+extracted wires after), in functional mode:
 
 =============  =========  ========  =========  ========  =========  ========
 Stage          Core SS    Core FF   Link SS    Link FF   Overflow   Router
                setup      hold      setup      hold                 DRC
 =============  =========  ========  =========  ========  =========  ========
-clock tree     +32.0      +6.1      +296.5     +5.4
-global route   +33.9      +10.1     +303.0     +10.2     0
-routed         +40.1      +9.6      +306.9     +7.8                 0
-final (fill)   +40.2      +9.6      +306.9     +7.8                 0
+clock tree     +46.3      +5.1      +218.7     +5.5
+global route   +41.9      +10.0     +228.4     +10.2     0
+routed         +52.7      +9.5      +235.3     +10.5                0
+final (fill)   +52.7      +9.5      +235.3     +10.5                0
 =============  =========  ========  =========  ========  =========  ========
 
-The total negative slack is 0 at every stage. The final design holds 75,144
-logic cells (4.0% of them SLVT, none banned) and 3,840 hold buffers, and
-the wire length is 536 mm with no wire on M1. The sign-off command extracts
-and times the design itself; its figures are in runs/signoff.rst.
+The total negative slack is 0 at every stage. The final design holds 76,759
+logic cells (3.5% of them SLVT, none banned) and 5,070 hold buffers, more
+than before because hold is now repaired in shift mode too, and no wire lies
+on M1. The sign-off command extracts and times the design itself; its
+figures are in runs/signoff.rst.

@@ -37,3 +37,9 @@ without the 4,869 um2 of macros.
    "the same, sign-off timing and layout groups", eeb7d26, sign-off, "+49.4 (SS)", 0, "+8.9 (FF)", 0, , "11,808", routing
    "the same, setup repair margin 15 ps", 8c61619, final database, "+67.0 core (SS)", 0, "+9.4 (FF)", 0, 0, , routing
    fifth whole sign-off, 0c39eea, sign-off, "+74.9 (SS)", 0, "+8.2 (FF)", 0, 0, "11,808", signoff
+   "crossings check with shift mode listed", b95b5ce, sign-off, , , , , , , signoff
+   "sixth whole sign-off, clean clone", b95b5ce, sign-off, "+74.9 (SS)", 0, "+8.2 (FF)", 0, 0, "11,808", signoff
+   "release run, clean clone", b95b5ce, sign-off, "+74.9 (SS)", 0, "+8.2 (FF)", 0, 0, "11,808", release
+   "synchronizer bounds on D pins only", 6fd368b, global route, , , , 1, , , routing
+   "the same, target density 0.50", uncommitted, final database, "+45.3 core (SS)", 0, "+6.5 (FF)", 0, 0, , routing
+   "the same, target density 0.55", 6fd368b, final database, "+52.7 core (SS)", 0, "+9.5 (FF)", 0, 0, , routing

@@ -33,31 +33,35 @@ scenes shift_slow and shift_fast beside the functional ones, so that hold
 repair also pads the scan enable tree and the chain hops. On the placed
 design of the kept floorplan, the first hold repair found 179 endpoints
 missing by up to 138 ps and mended them with 29 buffers and 221 resized
-cells. The tree now starts with five hold buffers behind the port buffer.
+cells.
 
 Results
 -------
 
-``make scan_enable_report`` on the final database of commit 8c61619, each
+``make scan_enable_report`` on the final database of commit 6fd368b, each
 corner in a session of its own, with the extracted wires:
 
 ===========================================  ===========  ==========
 Figure                                       SS           FF
 ===========================================  ===========  ==========
-latest arrival at an SE pin, from the edge   5,574.3 ps   4,829.7 ps
+latest arrival at an SE pin, from the edge   5,653.8 ps   4,875.1 ps
 of the mean clock arrival (4 ns budget in)
-setup slack, worst SE pin                    +4,145.8 ps  +4,892.5 ps
-hold slack, worst SE pin                     +158.9 ps    +43.4 ps
-largest slew in the tree                     183.6 ps     92.5 ps
+setup slack, worst SE pin                    +4,200.6 ps  +4,932.1 ps
+hold slack, worst SE pin                     +178.9 ps    +72.4 ps
+largest slew in the tree                     171.9 ps     107.6 ps
 ===========================================  ===========  ==========
 
-The latest arrival lies at the link FIFO's registers in the west, about
-1.3 ns after the port at SS. The worst hold pin is a reciprocal register of
-the crossbar, behind a clock gate, which its clock reaches 175 ps after the
-edge at FF. The largest slew stays under the library's limit of 320 ps, and
-the sign-off command's electrical check passed on the whole layout.
+The latest arrival lies at lane 1's multiplier registers, about 1.38 ns after
+the port at SS. The tree starts with a chain of hold buffers behind the port,
+which the shift-mode repair put there, so the earliest SE pin sees scan_en
+well after every clock edge. The largest slew stays under the library's
+limit of 320 ps, and the sign-off command's electrical check passed on the
+whole layout.
 
-The report counts the tree's pins by walking from the port through buffers
-and inverters, and stops with an error on any other cell, so every pin that
-scan_en reaches is an SE pin or a clock gate's test enable. It also stops
-when the timed endpoints from scan_en differ in number from those pins.
+The report counts the tree's pins by walking from the port through buffers,
+hold delay cells and inverters (clock inverters among them), and stops with
+an error on any other cell, so every pin that scan_en reaches is an SE pin or
+a clock gate's test enable. It also stops when the timed endpoints from
+scan_en differ in number from those pins. On the layout of commit 8c61619,
+before the synchronizer bounds and the lower placement density, the same
+report read a hold slack of +158.9 ps at SS and +43.4 ps at FF.
