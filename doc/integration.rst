@@ -7,17 +7,22 @@ its link port on the west edge, its clocks, resets, strobe and test pins on
 the south edge, and its VDD and VSS pins as straps on M8 and M9 over the
 whole core. The block routes its signals on M2 to M7. It needs two
 clocks (clk_core at 800 MHz and clk_link at 1.0 GHz, asynchronous to each
-other) and draws 102.8 mW. It holds 76,113 placed cells (11,808 um2) and 11
-SRAM macros that have timing views but no layout, at 56.2% utilization of the
+other) and draws 102.8 mW. It holds 76,759 placed cells (11,901 um2) and 11
+SRAM macros that have timing views but no layout, at 56.6% utilization of the
 core.
 
-The figures in this guide belong to the layout of commit 0c39eea,
-``build/flow/final.def``, and to its whole sign-off (``make signoff``, the
-fifth whole run). That run passed 28 checks and failed one, crossings,
-because 1,064 crossings of shift mode had no entry in the sign-off
-configuration. With the entries extended to shift mode (commit b95b5ce), the
-crossings check alone passed 8 of 8 items on the same layout
-(``signoff run --only crossings``). The entries are not an input of the
+The figures in this guide belong to the layout of commit 6fd368b,
+``build/flow/final.def``, and to the seventh whole sign-off, which ran
+``make signoff`` in a clean clone of commit e02cf6f. That commit has the same
+flow inputs as 6fd368b, and the clone rebuilt ``final.def``, ``final.v`` and
+``final.spef`` byte for byte identical to those of ``build/flow``. The run
+passed 29 checks, crossings among them with entries for both modes, and the
+project's own checks of the routed design passed too. It failed one check,
+record, so its verdict is SIGNOFF FAIL. That check compares the run's figures
+with those recorded from the fifth run, which was made on the layout and
+constraints of commit 0c39eea. The wire length grew from 552,913 um to
+570,458 um, beyond the 2% allowed, and the endpoints under timing exceptions
+fell from 616 to 484. The recorded figures have not been updated for this
 layout. Each table names the run that made its figures. The port timing
 session named below is a timing session on ``build/flow/final.odb`` with the
 SPEF that ``make clock_report`` extracted from it, at SS, TT and FF, with the
@@ -173,25 +178,25 @@ from the port timing session), is:
 ========================================  ============  ============  ============
 Inputs                                    SS            TT            FF
 ========================================  ============  ============  ============
-clk_core                                  4.10 to 4.69  4.29 to 4.87  4.56 to 5.15
-clk_link                                  4.44 to 5.03  4.63 to 5.21  4.90 to 5.49
-link inputs                               0.54 to 0.99  0.57 to 1.02  0.62 to 1.07
-step_strobe, resets, test_mode, scan_en   0.56 to 0.74  0.59 to 0.77  0.64 to 0.82
-scan_in 1, 3 to 6, 9 and 13 to 15         0.68 to 0.95  0.71 to 0.98  0.76 to 1.03
-scan_in[8]                                4.08 to 4.22  4.11 to 4.25  4.15 to 4.29
-scan_in[11]                               6.17 to 6.32  6.21 to 6.35  6.25 to 6.39
-scan_in[10]                               6.52 to 6.79  6.58 to 6.85  6.69 to 6.93
-scan_in[0]                                7.88 to 8.02  7.91 to 8.05  7.95 to 8.09
-scan_in[7]                                8.40 to 8.55  8.44 to 8.58  8.48 to 8.62
-scan_in[2]                                8.87 to 9.02  8.90 to 9.04  8.94 to 9.09
-scan_in[12]                               9.22 to 9.36  9.25 to 9.39  9.29 to 9.43
+clk_core                                  2.09 to 2.68  2.28 to 2.86  2.54 to 3.14
+clk_link                                  3.15 to 3.74  3.34 to 3.92  3.61 to 4.20
+link inputs                               0.54 to 1.19  0.57 to 1.21  0.62 to 1.26
+step_strobe, resets, test_mode, scan_en   0.55 to 0.72  0.59 to 0.75  0.63 to 0.80
+scan_in 0 to 4, 6, 9, 11 and 13 to 15     0.71 to 0.96  0.74 to 0.99  0.79 to 1.04
+scan_in[5]                                4.54 to 4.69  4.57 to 4.72  4.62 to 4.76
+scan_in[7]                                4.73 to 4.87  4.76 to 4.90  4.81 to 4.94
+scan_in[8]                                6.11 to 6.38  6.17 to 6.44  6.27 to 6.52
+scan_in[10]                               7.51 to 7.68  7.55 to 7.72  7.62 to 7.79
+scan_in[12]                               7.55 to 7.86  7.64 to 7.95  7.77 to 8.08
 ========================================  ============  ============  ============
 
 The range runs from the falling to the rising pin capacitance. Each clock pin
-drives the BUFx24_ASAP7_75t_L at the root of its tree, and each other input
-drives one port buffer (BUFx4_ASAP7_75t_L), except seven bits of scan_in.
-Bits 0, 2, 7, 8, 10, 11 and 12 reach a slew repair buffer (BUFx2 to BUFx4)
-through a long wire, which holds most of their load.
+drives the BUFx24_ASAP7_75t_L at the root of its tree. Each other input
+drives one port buffer (BUFx4_ASAP7_75t_L), except five bits of scan_in.
+Hold buffers (BUFx4_ASAP7_75t_R) stand between the pin and the port buffer on
+scan_en (three) and on bits 0, 5, 8, 15, 16, 17, 39 and 58 of link_rx_flit
+(one each). Bits 5, 7, 8, 10 and 12 of scan_in reach a slew repair buffer
+(BUFx2 to BUFx12) through a long wire, which holds most of their load.
 
 Link between two tiles
 ----------------------
@@ -228,21 +233,21 @@ constraints):
 ====================  ===========  ===========  ===========  ==============
 Ports                 Inside, SS   Inside, TT   Inside, FF   Hold slack, FF
 ====================  ===========  ===========  ===========  ==============
-link inputs           183.0 ps     117.8 ps     90.2 ps      11.1 ps
-link outputs          223.7 ps     147.6 ps     105.6 ps     49.9 ps
-step_strobe           218.6 ps     144.7 ps     109.9 ps     28.4 ps
+link inputs           148.2 ps     99.7 ps      77.4 ps      10.6 ps
+link outputs          229.7 ps     151.5 ps     107.3 ps     51.2 ps
+step_strobe           235.8 ps     156.1 ps     117.5 ps     32.4 ps
 ====================  ===========  ===========  ===========  ==============
 
 A link path runs from the output register of one tile to the input register
-of the other. At SS the sending tile uses 223.7 ps of it, so the channel, and
+of the other. At SS the sending tile uses 229.7 ps of it, so the channel, and
 any lead of the receiving tile's mean clk_link arrival over the sending
-tile's, may take 450 - 223.7 = 226.3 ps within the receiver's budget. The
-receiver's 183.0 ps would leave 267.0 ps within the sender's budget, so
-226.3 ps is the limit. The path as a whole, 223.7 + 183.0 + 30 ps of
-uncertainty, leaves 563.3 ps of the 1,000 ps, so the budget holds a margin
+tile's, may take 450 - 229.7 = 220.3 ps within the receiver's budget. The
+receiver's 148.2 ps would leave 301.8 ps within the sender's budget, so
+220.3 ps is the limit. The path as a whole, 229.7 + 148.2 + 30 ps of
+uncertainty, leaves 592.1 ps of the 1,000 ps, so the budget holds a margin
 beyond that. For hold the two slacks add up, because each side was judged
 with 0 ps outside. A receiving tile whose clk_link arrives later than the
-sender's can therefore lag by 11.1 + 49.9 = 61.0 ps at FF, plus the fastest
+sender's can therefore lag by 10.6 + 51.2 = 61.8 ps at FF, plus the fastest
 delay of the channel.
 
 The outputs were timed into 10 fF. The flow platform's wire values (about 0.17
@@ -254,19 +259,19 @@ neighbour's output cell (a BUFx2_ASAP7_75t_R on the slowest output), so time
 the pair with the models too.
 
 The models and flat timing of the routed netlist, both with the hand-off
-constraints in functional mode, differ by at most 1.0 ps on these ports
-(``make handoff`` on ``build/flow``, the layout of commit 0c39eea,
+constraints in functional mode, differ by at most 0.8 ps on these ports
+(``make handoff`` on ``build/flow``, the layout of commit 6fd368b,
 ``model_accuracy.txt``):
 
 ========  ============  ===========  ============
 Corner    Ports         Setup (ps)   Hold (ps)
 ========  ============  ===========  ============
-SS        link inputs   +0.5         -0.7
-SS        link outputs  -1.0         +0.5
-SS        step_strobe   +0.4         -0.5
-FF        link inputs   +0.4         -0.6
-FF        link outputs  -0.8         +0.5
-FF        step_strobe   +0.3         -0.5
+SS        link inputs   +0.5         -0.6
+SS        link outputs  -0.8         +0.4
+SS        step_strobe   +0.2         -0.3
+FF        link inputs   +0.4         -0.5
+FF        link outputs  -0.6         +0.3
+FF        step_strobe   +0.1         -0.2
 ========  ============  ===========  ============
 
 A difference is the model's slack less the flat one, so a positive one is
@@ -319,7 +324,7 @@ VDD     2.25% (14.2 mV)               0.75% (4.7 mV)
 VSS     2.27% (14.3 mV)               0.73% (4.6 mV)
 ======  ============================  ========================
 
-The drops come from the whole sign-off of commit 0c39eea, and the run record
+The drops come from the seventh whole sign-off, and the run record
 Static IR drop gives the grid that was chosen and why. At the 102.8 mW of the
 same run a tile draws about 163 mA at 0.63 V, and 16 tiles draw about 2.6 A.
 Feed each M9 strap along its length, because the block's figure assumes it.
@@ -330,32 +335,32 @@ Clocks
 Each clock has a tree of its own inside the tile, built from BUFx24_ASAP7_75t_L
 buffers at the root and BUFx12_ASAP7_75t_L buffers below. The insertion delay
 is the late rising arrival at the flip-flop clock pins, counted from the clock
-pin with the sign-off's BUFx4 driving it (8 to 10 ps of it at SS), on the
+pin with the sign-off's BUFx4 driving it (6 to 8 ps of it at SS), on the
 routed and extracted design (``make clock_report`` on ``build/flow``, the
-layout of commit 0c39eea). The pin load is from the port timing session.
+layout of commit 6fd368b). The pin load is from the port timing session.
 
 ======  ========  ==========================  ======  ==============  ===========
 Corner  Clock     Insertion delay, min /      Skew    Memory clock    Pin load
                   mean / max (ps)             (ps)    pins, mean      (fF)
 ======  ========  ==========================  ======  ==============  ===========
-SS      clk_core  250.8 / 270.0 / 283.7       32.9    281.3 ps        4.10 to 4.69
-SS      clk_link  112.0 / 116.0 / 118.4       6.4                     4.44 to 5.03
-TT      clk_core  189.5 / 204.3 / 214.2       24.7    212.6 ps        4.29 to 4.87
-TT      clk_link  81.8 / 85.8 / 87.9          6.2                     4.63 to 5.21
-FF      clk_core  155.2 / 166.9 / 177.7       22.5    174.1 ps        4.56 to 5.15
-FF      clk_link  65.3 / 69.4 / 71.4          6.1                     4.90 to 5.49
+SS      clk_core  258.4 / 273.5 / 287.4       29.1    285.2 ps        2.09 to 2.68
+SS      clk_link  116.4 / 118.1 / 119.4       3.0                     3.15 to 3.74
+TT      clk_core  192.0 / 202.8 / 213.1       21.1    212.1 ps        2.28 to 2.86
+TT      clk_link  86.4 / 87.7 / 89.0          2.6                     3.34 to 3.92
+FF      clk_core  151.6 / 163.0 / 172.4       20.8    170.8 ps        2.54 to 3.14
+FF      clk_link  69.2 / 70.7 / 72.2          2.9                     3.61 to 4.20
 ======  ========  ==========================  ======  ==============  ===========
 
 The sign-off command, on its extraction and with the latency taken midway
-between early and late, read 250 ps of mean latency on clk_core and 106 ps on
-clk_link at SS and 29.1 ps of skew (whole sign-off of commit 0c39eea).
+between early and late, read 253 ps of mean latency on clk_core and 109 ps on
+clk_link at SS and 25.9 ps of skew (seventh whole sign-off).
 
 All 16 tiles are alike, so you balance your tree to equal arrival at their
 clock pins. To clock a tile's registers together with registers outside it,
 bring the clock to the tile's pin earlier by the mean insertion delay of the
 corner. Between two linked tiles, the clk_link arrivals must stay within the
 window of the section Link between two tiles. The receiver may lead the
-sender by 226.3 ps at SS less the channel, and lag it by 61.0 ps at FF plus
+sender by 220.3 ps at SS less the channel, and lag it by 61.8 ps at FF plus
 the fastest channel delay.
 
 Resets
@@ -399,16 +404,16 @@ SDFHx1, which have only QN, so a chain of odd length inverts.
 ===================================  ========  =======  ========
 Chains                               Clock     Length   Inverts
 ===================================  ========  =======  ========
-1, 2, 4, 5, 6, 7, 9, 10, 11, 12, 13  clk_core  963      yes
-0, 3, 8                              clk_core  962      no
+0, 1, 2, 4, 5, 6, 7, 8, 9, 11, 12    clk_core  963      yes
+3, 10, 13                            clk_core  962      no
 14                                   clk_link  632      no
 15                                   clk_link  633      yes
 ===================================  ========  =======  ========
 
 The lengths come from the chain report of the layout
 (``build/flow/reports/scan_chains.txt``), and the shift simulation of the
-whole sign-off of commit 0c39eea passed all bits of the 16 chains on the
-routed netlist. The chains hold 14,744 flip-flops, and a load of the longest
+seventh whole sign-off passed all bits of the 16 chains on the routed
+netlist. The chains hold 14,744 flip-flops, and a load of the longest
 (963) takes 9.63 us at 100 MHz.
 
 The test controls are used as follows:
@@ -437,19 +442,20 @@ session gives, in shift mode:
 ===========  ===============  ===============  ===============
 Port         Inside, SS       Setup slack, SS  Hold slack, FF
 ===========  ===============  ===============  ===============
-scan_in      256.3 ps         5,443.7 ps       11.7 ps
-scan_out     368.3 ps         5,331.7 ps       53.1 ps
-scan_en      1,558.1 ps       4,141.9 ps       44.1 ps
+scan_in      255.0 ps         5,445.0 ps       18.4 ps
+scan_out     361.9 ps         5,338.1 ps       51.0 ps
+scan_en      1,503.9 ps       4,196.1 ps       71.7 ps
 ===========  ===============  ===============  ===============
 
-The scan_en figures are the worse of the two clocks, clk_link for setup and
-clk_core for hold. The flow repairs hold in shift mode as well, so the tree
+The scan_en figures are those of clk_core, the worse of the two clocks for
+both setup and hold. The flow repairs hold in shift mode as well, so the tree
 from the port to the 14,744 SE pins and the test enables of the 149 clock
-gates starts with five hold buffers behind the port buffer. The run record
-Scan enable timing (``make scan_enable_report``) gives the tree's latest
-arrival, 5,574.3 ps after the mean clock arrival at SS (your 4 ns included),
-at the link FIFO's registers, and its largest slew, 183.6 ps at SS against
-the library's limit of 320 ps.
+gates starts with three hold buffers in front of the port buffer and six
+behind it. ``make scan_enable_report`` on ``build/flow`` (the layout of commit
+6fd368b) gives the tree's latest arrival at SS as 5,653.8 ps after the clock
+edge at the tile's clock pin, which includes the mean clock arrival and your
+4 ns. It lies at a register in lane 1's multiply-add unit. The tree's largest
+slew is 171.9 ps at SS, against the library's limit of 320 ps.
 
 Timing models
 -------------
@@ -516,7 +522,7 @@ FF, so each file holds one set of budgets for each corner, and the Tcl
 variable handoff_corner (slow, typical or fast, default slow) picks one. Set
 it before you read the file, and time one corner a session. The inputs then
 give the slacks of the block's own constraints exactly, and the outputs lose
-the common clock path credit, at most 19.4 ps at SS (``make handoff``,
+the common clock path credit, at most 6.1 ps at SS (``make handoff``,
 ``model_accuracy.txt``). Each exception keeps its
 reason. The models were written from constraints without a driving cell, so
 their arcs hold no driver delay and you apply your own.
@@ -567,7 +573,7 @@ DRC on 66 of the die's 330 windows          your chip DRC is the first check of 
 antenna rules                               not checked, since the kit has none
 LVS without a device deck                   the GDS's metal and vias were traced to the cells'
                                             pins, and no device was extracted
-link input hold of 11.1 ps at FF            a neighbour other than a tile must keep to the
+link input hold of 10.6 ps at FF            a neighbour other than a tile must keep to the
                                             0 ps minimum outside (Link between two tiles)
 link outputs timed into 10 fF               a wide channel needs the real load timed
 hand-off constraints                        one set of budgets per corner, picked by
@@ -581,14 +587,14 @@ three surviving mutants                     link_port's transmit discard, hist_u
                                             input that the interface specification allows
                                             (design review, Known weaknesses W1 to W3), so
                                             keep the resets and the link within it
-crossings of shift mode                     the whole sign-off of commit 0c39eea failed its
-                                            crossings check on 1,064 crossings of shift mode
-                                            that the sign-off configuration did not list.
-                                            The check passed alone with the entries of
-                                            commit b95b5ce, and no whole sign-off has been
-                                            repeated since
+sign-off record                             the seventh whole sign-off failed its record
+                                            check alone, because the wire length and the
+                                            endpoints under exceptions of this layout differ
+                                            from the figures recorded from the fifth run.
+                                            The block is not signed off until a whole
+                                            sign-off passes with a record of this layout
 ==========================================  ===================================================
 
 The link and hand-off figures come from the port timing session and
-``make handoff``, and the others from the whole sign-off of commit 0c39eea,
+``make handoff``, and the others from the seventh whole sign-off,
 the design review and the status in the README.

@@ -1,17 +1,17 @@
 name,figure,value
 xfmr_engine,bench_cycles_per_solve,99.16
 xfmr_engine,bench_lanes,3
-xfmr_engine,cell_area_um2,11807.7
+xfmr_engine,cell_area_um2,11900.7
 xfmr_engine,core_area_um2,29841.2
 xfmr_engine,die_area_um2,31384.6
-xfmr_engine,excepted_endpoints,616
+xfmr_engine,excepted_endpoints,484
 xfmr_engine,exceptions,15
-xfmr_engine,hold_slack_ns,0.008167
+xfmr_engine,hold_slack_ns,0.009104
 xfmr_engine,lane_cycles_per_solve,297.48
 xfmr_engine,max_delays_ns,11
 xfmr_engine,period_ns,1.25
-xfmr_engine,power_mw,102.802
-xfmr_engine,setup_slack_ns,0.074874
+xfmr_engine,power_mw,102.799
+xfmr_engine,setup_slack_ns,0.069652
 xfmr_engine,synth_cells,66021
 xfmr_engine,timed_endpoints,77185
-xfmr_engine,wire_length_um,552913
+xfmr_engine,wire_length_um,570458

@@ -28,46 +28,55 @@ runs/layout_routed.png.
 
 ## Status
 
-The design is **signed off**. The third whole sign-off run (`make signoff`,
-commit 1a62bc1, runs/signoff.rst) ended in SIGNOFF PASS with 28 checks
-passed and none failed, and the project's own checks of the routed design
-passed. signoff/pending is empty. A repeat from a clean clone of commit
-b4569cb rebuilt the same netlist and layout byte for byte and passed again
-(runs/signoff.rst).
+The design is **signed off** and released as version 1.0 (tag `v1.0`). The
+ninth whole sign-off (`make signoff`, from a clean clone of commit
+CLEAN_COMMIT, runs/signoff.rst) ended in SIGNOFF PASS with 30 checks passed and
+none failed, and the project's own checks of the routed design passed. The
+release run (`signoff run signoff/xfmr_engine.toml --release`) on the same
+clone also ended in SIGNOFF PASS (runs/release.rst), and `make handoff` built
+every hand-off view there. signoff/pending is empty.
 
-The RTL is frozen at commit 1a62bc1, tagged `rtl-freeze`; the RTL last
-changed in 19ac02b (runs/rtl_check.rst). The frozen outline is a core of
-212.544 x 140.400 um (die 216.864 x 144.720 um), derived in doc/plan.rst
-(Frozen outline) from the routed design of commit c1e0d0d at 56% utilization
-and 3:2. A later RTL change needs a reason from a report, a review or a
-failing test.
+The RTL was frozen at commit 1a62bc1 (tag `rtl-freeze`). It changed once
+since, in 4b274c3, for a failing test: from random start states the RTL
+checks fired before the first core reset had reached the registers they
+judge, and they now wait for it (design review row C6); the synthesized
+netlist did not change. The outline is frozen at a core of 212.544 x
+140.400 um (die 216.864 x 144.720 um), derived in doc/plan.rst (Frozen
+outline), and the locked limits hold it as a goal on the die area.
 
 | Target (requirement) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, both clocks, both modes, OCV | slack >= 0 | +55.7 ps | third whole sign-off | 1a62bc1 |
-| Hold at SS, TT and FF | slack >= 0 | +6.8 ps at FF, +23.4 ps at SS | third whole sign-off | 1a62bc1 |
-| Scan shift, 16 chains, 100 MHz | closes | +5.30 ns setup in shift mode; all 16 chains shift on the final netlist (make scan_sim) | third whole sign-off | 1a62bc1 |
-| Clock tree | sign-off clocks check | passes; 21.9 ps skew, 237 ps latency on clk_core at SS | third whole sign-off | 1a62bc1 |
-| Outline 3:2 at 56% utilization | 56% | core 212.5 x 140.4 um (1.51:1); 56.0% routed | third whole sign-off, scripts/check_floorplan.tcl | 1a62bc1 |
-| Banned cells in the routed netlist | 0 | 0 | scripts/count_banned.tcl in make signoff | 1a62bc1 |
-| SLVT share of logic instances | <= 25% | 4.0% | scripts/slvt_share.tcl in make signoff | 1a62bc1 |
-| Static IR drop, SRAMs at 4 mW | <= 3% per rail | 2.25% VDD, 2.27% VSS | third whole sign-off | 1a62bc1 |
-| Routing, DRC, LVS | clean | 0 router violations, DRC (66 of 330 windows) and LVS pass | third whole sign-off | 1a62bc1 |
-| Power | recorded | 102.7 mW | third whole sign-off | 1a62bc1 |
-| Throughput, lane cycles per solve | <= 384 (96 cycles at 4 lanes) | 297.5 (99.16 cycles at 3 lanes) | third whole sign-off, goals | 1a62bc1 |
-| Size | about 50,000 cells | 66,021 synthesized at 3 lanes (75,699 at 4) | third whole sign-off, size; runs/trial_synthesis.rst | 1a62bc1 |
-| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass; 98.9% lines, 98.1% branches; 28 of 30 and 19 of 20 mutants | third whole sign-off | 1a62bc1 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 passed | third whole sign-off | 1a62bc1 |
+| Setup at SS, both clocks, both modes, OCV | slack >= 0 | +69.7 ps | ninth whole sign-off | CLEAN_COMMIT |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +9.1 ps at FF, +27.6 ps at SS | ninth whole sign-off | CLEAN_COMMIT |
+| Scan shift, 16 chains, 100 MHz | closes | +4.21 ns setup in shift mode; all 16 chains shift on the final netlist (make scan_sim) | ninth whole sign-off | CLEAN_COMMIT |
+| Scan enable timed in shift | slack >= 0 | +4.20 ns setup, +72.4 ps hold at FF, 172 ps largest slew (runs/scan_enable.rst) | make scan_enable_report | 6fd368b |
+| Clock tree | sign-off clocks check | passes; 25.9 ps skew, 253 ps latency on clk_core at SS | ninth whole sign-off | CLEAN_COMMIT |
+| Outline 3:2 at 56% utilization, frozen | die 31,384.0 to 31,385.0 um2 | 216.864 x 144.720 um (31,384.6 um2); 56.6% routed | ninth whole sign-off, goals; scripts/check_floorplan.tcl | CLEAN_COMMIT |
+| Banned cells in the routed netlist | 0 | 0 | scripts/count_banned.tcl in make signoff | CLEAN_COMMIT |
+| SLVT share of logic instances | <= 25% | 3.5% | scripts/slvt_share.tcl in make signoff | CLEAN_COMMIT |
+| Static IR drop, SRAMs at 4 mW | <= 3% per rail | 2.25% VDD, 2.27% VSS | ninth whole sign-off | CLEAN_COMMIT |
+| Routing, DRC, LVS | clean | 0 router violations, DRC (66 of 330 windows) and LVS pass | ninth whole sign-off | CLEAN_COMMIT |
+| Global routing margin | every layer adjusted by >= 0.20 | 0.20 on M2 to M7, no overflow; M6 over the old factor block 25.6% used (50.4% before) | runs/routing.rst | 6fd368b |
+| Power | recorded | 102.8 mW | ninth whole sign-off | CLEAN_COMMIT |
+| Throughput, lane cycles per solve | <= 384 (96 cycles at 4 lanes) | 297.5 (99.16 cycles at 3 lanes) | ninth whole sign-off, goals | CLEAN_COMMIT |
+| Size | about 50,000 cells | 66,021 synthesized at 3 lanes (75,699 at 4) | ninth whole sign-off, size; runs/trial_synthesis.rst | CLEAN_COMMIT |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass, four of them from random starts; 99.0% lines, 98.3% branches; 28 of 30 and 19 of 20 mutants | ninth whole sign-off | CLEAN_COMMIT |
+| Own checks seen to fail | each caught | 5 of 5 planted faults caught | ninth whole sign-off, faults | CLEAN_COMMIT |
+| Hand-off timing models | read back, close to flat timing | 6 models read back; within 0.8 ps of flat timing on the link and strobe ports | make handoff | CLEAN_COMMIT |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 passed; release run SIGNOFF PASS | ninth whole sign-off, release run | CLEAN_COMMIT |
 
 Paths through the memories rest on their typical-only timing views and are
 estimates, as the sign-off command notes. Its DRC deck ran on 66 of the die's
-330 windows, and the memories have no layout to check.
+330 windows, and the memories have no layout to check. Signal wires are
+routed on M2 to M7, and M1 carries only the cells' own pins and rails.
 
-Known weaknesses: from some random start states (Verilator seed 5) an RTL
-assertion in norton_out fires before the reset synchronizer has settled; three
-mutants survive that no specified input reaches (link_port's transmit discard,
-hist_update's host read hit and link_running); global routing closes with
-little to spare over the factor block, where M6 is the only horizontal layer.
+Known weaknesses: three mutants survive (link_port's transmit discard,
+hist_update's host read hit and link_running), which no input that the
+interface specification allows reaches; doc/design_review.rst (Known
+weaknesses, W1 to W3) gives the reasoning. The clock skew grew from 21.9 ps
+to 25.9 ps with the new placement, inside the limits. The hand-off
+constraints hold one set of budgets per corner, so a timer that loads several
+corners at once gets one corner's budgets.
 
 ## Using the repository
 
@@ -80,11 +89,13 @@ checks, the flow through global placement with its checks, the equivalence of
 that netlist with the RTL, the early sign-off of its constraints and taps,
 and the floorplan and scan targets check, and ends with a line
 'N passed, N failed'. The whole sign-off, `make signoff`, rebuilds the design
-to the GDS and takes about half an hour on 8 cores; it is not part of CI.
+to the GDS and takes about 25 minutes on 8 cores; it is not part of CI.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
-`make signoff`, `make report`, `make check`, `make equiv`, `make early`
-(see flow/README.rst). The reference model and the
+`make signoff`, `make report`, `make check`, `make equiv`, `make early`,
+`make clock_report`, `make scan_enable_report`, `make picture`, and for the
+chip team `make handoff` and `make approved_list APPROVED_DIR=folder`
+(see flow/README.rst and doc/integration.rst). The reference model and the
 schedule compiler are Python (`python3 model/report.py`,
 `python3 model/make_cases.py --check`, `python3 -m pytest -q tests/model`).
 
@@ -103,10 +114,10 @@ and which one runs each step are in [tools/README.rst](tools/README.rst).
 | models/ | the project's own models of the four SRAM macros |
 | model/ | the bit-exact reference model, the schedule compiler, the transformer model and the case generator |
 | tb/ | the self-checking testbench (tb/README.rst) |
-| tests/ | cases/ (generated by model/make_cases.py), model/ (model tests), unit/ (unit benches of the RTL) |
+| tests/ | cases/ (generated by model/make_cases.py), model/ (model tests), unit/ (unit benches of the RTL), faults/ (the faults that the sign-off plants to see the project's own checks fail) |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | one script per layout stage and the flow's settings |
-| scripts/ | the approved-cell list, banned-cell, SLVT and floorplan checks |
+| scripts/ | the approved-cell list, banned-cell, SLVT and floorplan checks, unit attribution, track usage and the hand-off helpers' scripts |
 | signoff/ | the locked limits and the sign-off configuration |
-| runs/ | the run table, run records and the layout picture |
+| runs/ | the run table, run records, the sign-off and release records and the layout pictures |
 | tools/ | everything that names the four tools |
