@@ -12,18 +12,12 @@ SRAM macros that have timing views but no layout, at 56.6% utilization of the
 core.
 
 The figures in this guide belong to the layout of commit 6fd368b,
-``build/flow/final.def``, and to the seventh whole sign-off, which ran
-``make signoff`` in a clean clone of commit e02cf6f. That commit has the same
-flow inputs as 6fd368b, and the clone rebuilt ``final.def``, ``final.v`` and
-``final.spef`` byte for byte identical to those of ``build/flow``. The run
-passed 29 checks, crossings among them with entries for both modes, and the
-project's own checks of the routed design passed too. It failed one check,
-record, so its verdict is SIGNOFF FAIL. That check compares the run's figures
-with those recorded from the fifth run, which was made on the layout and
-constraints of commit 0c39eea. The wire length grew from 552,913 um to
-570,458 um, beyond the 2% allowed, and the endpoints under timing exceptions
-fell from 616 to 484. The recorded figures have not been updated for this
-layout. Each table names the run that made its figures. The port timing
+``build/flow/final.def``, release 1.0 (tag ``v1.0``). Its deciding whole
+sign-off, the ninth, ran ``make signoff`` in a clean clone of commit ce14e92,
+which has the same flow inputs and rebuilt ``final.def`` byte for byte. It
+ended in SIGNOFF PASS with 30 checks passed, the release run on the same
+clone passed too, and the project's own checks of the routed design passed.
+Each table names the run that made its figures. The port timing
 session named below is a timing session on ``build/flow/final.odb`` with the
 SPEF that ``make clock_report`` extracted from it, at SS, TT and FF, with the
 constraints of each mode. In that session the block's own budgets are applied
@@ -324,7 +318,7 @@ VDD     2.25% (14.2 mV)               0.75% (4.7 mV)
 VSS     2.27% (14.3 mV)               0.73% (4.6 mV)
 ======  ============================  ========================
 
-The drops come from the seventh whole sign-off, and the run record
+The drops come from the ninth whole sign-off, and the run record
 Static IR drop gives the grid that was chosen and why. At the 102.8 mW of the
 same run a tile draws about 163 mA at 0.63 V, and 16 tiles draw about 2.6 A.
 Feed each M9 strap along its length, because the block's figure assumes it.
@@ -353,7 +347,7 @@ FF      clk_link  69.2 / 70.7 / 72.2          2.9                     3.61 to 4.
 
 The sign-off command, on its extraction and with the latency taken midway
 between early and late, read 253 ps of mean latency on clk_core and 109 ps on
-clk_link at SS and 25.9 ps of skew (seventh whole sign-off).
+clk_link at SS and 25.9 ps of skew (ninth whole sign-off).
 
 All 16 tiles are alike, so you balance your tree to equal arrival at their
 clock pins. To clock a tile's registers together with registers outside it,
@@ -412,7 +406,7 @@ Chains                               Clock     Length   Inverts
 
 The lengths come from the chain report of the layout
 (``build/flow/reports/scan_chains.txt``), and the shift simulation of the
-seventh whole sign-off passed all bits of the 16 chains on the routed
+ninth whole sign-off passed all bits of the 16 chains on the routed
 netlist. The chains hold 14,744 flip-flops, and a load of the longest
 (963) takes 9.63 us at 100 MHz.
 
@@ -587,14 +581,8 @@ three surviving mutants                     link_port's transmit discard, hist_u
                                             input that the interface specification allows
                                             (design review, Known weaknesses W1 to W3), so
                                             keep the resets and the link within it
-sign-off record                             the seventh whole sign-off failed its record
-                                            check alone, because the wire length and the
-                                            endpoints under exceptions of this layout differ
-                                            from the figures recorded from the fifth run.
-                                            The block is not signed off until a whole
-                                            sign-off passes with a record of this layout
 ==========================================  ===================================================
 
 The link and hand-off figures come from the port timing session and
-``make handoff``, and the others from the seventh whole sign-off,
+``make handoff``, and the others from the ninth whole sign-off,
 the design review and the status in the README.

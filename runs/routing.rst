@@ -170,7 +170,7 @@ M4 and M6 0.20
 the same, with shift mode in the repairs        1 (M3)
 the same, placement routability driven,         0           +34.8      24.8%    128
 M2 to M7 0.20
-the same, setup repair margin 15 ps            0           +67.0      25.1%    130
+the same, setup repair margin 15 ps             0           +67.0      25.1%    130
 the same, synchronizer bounds on D pins only    1 (M3)
 the same, target density 0.55 (kept)            0           +52.7      25.6%    128
 the same, target density 0.50                   0           +45.3

@@ -43,3 +43,7 @@ without the 4,869 um2 of macros.
    "synchronizer bounds on D pins only", 6fd368b, global route, , , , 1, , , routing
    "the same, target density 0.50", uncommitted, final database, "+45.3 core (SS)", 0, "+6.5 (FF)", 0, 0, , routing
    "the same, target density 0.55", 6fd368b, final database, "+52.7 core (SS)", 0, "+9.5 (FF)", 0, 0, , routing
+   "seventh whole sign-off, clean clone", e02cf6f, sign-off, "+69.7 (SS)", 0, "+9.1 (FF)", 0, 0, "11,901", signoff
+   eighth whole sign-off, accf49b, sign-off, "+69.7 (SS)", 0, "+9.1 (FF)", 0, 0, "11,901", signoff
+   "ninth whole sign-off, clean clone", ce14e92, sign-off, "+69.7 (SS)", 0, "+9.1 (FF)", 0, 0, "11,901", signoff
+   "release run and hand-off views, clean clone", ce14e92, sign-off, "+69.7 (SS)", 0, "+9.1 (FF)", 0, 0, "11,901", release

@@ -9,14 +9,25 @@ runs/signoff.csv, which later runs compare with. Nine whole runs have been
 made, and a release run (``signoff run signoff/xfmr_engine.toml
 --release``) followed the last.
 
-The deciding run is the ninth, from a clean clone of commit CLEAN_COMMIT with
+The deciding run is the ninth, from a clean clone of commit ce14e92 with
 an empty HOME. It rebuilt the design from synthesis to the GDS, with synth.v
 and final.def byte for byte those of the eighth run, and ended::
 
-NINTH_LINES
+    PASS  slack        36 of 36 items passed, 347 s
+    PASS  crossings    8 of 8 items passed, 366 s
+    PASS  rtl          6 of 6 items passed, 432 s
+    PASS  sdc          21 of 21 items passed, 824 s
+    PASS  ir           2 of 2 items passed, 940 s
+    PASS  drc          3 of 3 items passed, 993 s
+    PASS  faults       5 of 5 items passed, 141 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS xfmr_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The run took 25.5 minutes on 8 cores, the scan and reset simulations
+included, and its 18 recorded figures lay within 2% of runs/signoff.csv.
 
 =============================  ==============================================
-Figure                         Value (ninth run, commit CLEAN_COMMIT)
+Figure                         Value (ninth run, commit ce14e92)
 =============================  ==============================================
 setup slack, func              +69.7 ps (SS), +379.4 ps (TT), +420.9 ps (FF)
 setup slack, shift             +4.21 ns (SS)
@@ -47,7 +58,7 @@ Utilization rose from 56.0% to 56.6%, because hold is now also repaired in
 shift mode.
 
 The project's checks passed on the routed netlist and DEF: no banned cell
-among 480,504 instances, 2,676 of 76,759 logic instances SLVT (3.5%),
+among 478,544 instances, 2,676 of 76,759 logic instances SLVT (3.5%),
 check_floorplan with no failure (utilization within 55% to 57%), the scan
 shift simulation of all 16 chains, and the reset check in four states on the
 RTL and on the routed netlist.
@@ -85,8 +96,8 @@ seventh, clean clone            e02cf6f    FAIL, 29 passed, 1 failed         rec
                                                                              over) and the excepted endpoints (484 against
                                                                              616) no longer matched the figures recorded
                                                                              from the fifth run
-eighth                          accf49b    EIGHTH_VERDICT                   record written afresh on the same layout
-ninth, clean clone              CLEAN      NINTH_VERDICT
+eighth                          accf49b    PASS, 29 passed                   record written afresh on the same layout
+ninth, clean clone              ce14e92    PASS, 30 passed                   (the release run on the same clone: runs/release.rst)
 ==============================  =========  ================================  ==============================================
 
 The fifth run was the first with the closure's changes: the frozen outline as

@@ -1,0 +1,61 @@
+Release 1.0
+===========
+
+Release 1.0 of xfmr_engine is the layout of commit 6fd368b, signed off from a
+clean clone of commit ce14e92 (whose flow inputs equal 6fd368b's). In that
+clone, with an empty HOME, ``make signoff`` rebuilt the design from
+synthesis to the GDS and passed (the ninth whole sign-off, runs/signoff.rst),
+then ``signoff run signoff/xfmr_engine.toml -j 8 --release`` ran the release
+bars, and ``make handoff`` built the hand-off views. The tag ``v1.0`` marks
+the commit that adds this record; it changes only documents.
+
+Release run
+-----------
+
+The release run took 18.6 minutes on 8 cores and ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  crossings    8 of 8 items passed, 156 s
+    PASS  rtl          6 of 6 items passed, 204 s
+    PASS  lvs          7 of 7 items passed, 232 s
+    PASS  slack        36 of 36 items passed, 344 s
+    PASS  sdc          21 of 21 items passed, 628 s
+    PASS  ir           2 of 2 items passed, 836 s
+    PASS  gatesim      24 of 24 items passed, 840 s
+    PASS  drc          3 of 3 items passed, 879 s
+    PASS  mutants      2 of 2 items passed, 969 s
+    PASS  faults       5 of 5 items passed, 140 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS xfmr_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+signoff/pending is empty, as a release requires. Its figures equal those of
+the ninth whole sign-off: setup +69.7 ps at SS, hold +9.1 ps at FF, IR drop
+2.25% on VDD and 2.27% on VSS, 102.8 mW, 76,759 placed cells.
+
+Not judged at the release either: antenna (the kit has no rules), levels,
+frozen and rebuilt (nothing configured), DRC inside the memories, which
+have no layout, and 264 of the die's 330 DRC windows, since the deck ran on
+66 of them. Paths through the memories rest on typical-only views.
+
+Hand-off views
+--------------
+
+``make handoff`` in the same clone took 61 s and ended
+``handoff: PASS, views and manifest in build/handoff``. It wrote the GDS, the
+abstract, six Liberty models (func and shift at SS, TT and FF), the two
+netlists, the SPEF, func.sdc and shift.sdc, the database, the approved list
+and the manifest, and read each view back. The models differ from flat
+timing of the link ports and step_strobe by at most 0.8 ps::
+
+    corner   group         ports setup                     hold
+    slow     link inputs      66 +0.5 at link_rx_flit[32]  -0.6 at link_rx_flit[10]
+    slow     link outputs     66 -0.8 at link_tx_flit[52]  +0.4 at link_rx_credit
+    slow     step_strobe       1 +0.2 at step_strobe       -0.3 at step_strobe
+    fast     link inputs      66 +0.4 at link_rx_flit[10]  -0.5 at link_rx_flit[10]
+    fast     link outputs     66 -0.6 at link_rx_credit    +0.3 at link_tx_valid
+    fast     step_strobe       1 +0.1 at step_strobe       -0.2 at step_strobe
+
+The manifest names commit 6fd368b for the signed-off copies, the last commit
+that changed the flow's sources. Not checked: LVS at the chip with the
+netlist that carries the supply pins, and reading the GDS and the netlists
+back in other tools.

@@ -30,7 +30,7 @@ runs/layout_routed.png.
 
 The design is **signed off** and released as version 1.0 (tag `v1.0`). The
 ninth whole sign-off (`make signoff`, from a clean clone of commit
-CLEAN_COMMIT, runs/signoff.rst) ended in SIGNOFF PASS with 30 checks passed and
+ce14e92, runs/signoff.rst) ended in SIGNOFF PASS with 30 checks passed and
 none failed, and the project's own checks of the routed design passed. The
 release run (`signoff run signoff/xfmr_engine.toml --release`) on the same
 clone also ended in SIGNOFF PASS (runs/release.rst), and `make handoff` built
@@ -46,24 +46,24 @@ outline), and the locked limits hold it as a goal on the die area.
 
 | Target (requirement) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, both clocks, both modes, OCV | slack >= 0 | +69.7 ps | ninth whole sign-off | CLEAN_COMMIT |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +9.1 ps at FF, +27.6 ps at SS | ninth whole sign-off | CLEAN_COMMIT |
-| Scan shift, 16 chains, 100 MHz | closes | +4.21 ns setup in shift mode; all 16 chains shift on the final netlist (make scan_sim) | ninth whole sign-off | CLEAN_COMMIT |
+| Setup at SS, both clocks, both modes, OCV | slack >= 0 | +69.7 ps | ninth whole sign-off | ce14e92 |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +9.1 ps at FF, +27.6 ps at SS | ninth whole sign-off | ce14e92 |
+| Scan shift, 16 chains, 100 MHz | closes | +4.21 ns setup in shift mode; all 16 chains shift on the final netlist (make scan_sim) | ninth whole sign-off | ce14e92 |
 | Scan enable timed in shift | slack >= 0 | +4.20 ns setup, +72.4 ps hold at FF, 172 ps largest slew (runs/scan_enable.rst) | make scan_enable_report | 6fd368b |
-| Clock tree | sign-off clocks check | passes; 25.9 ps skew, 253 ps latency on clk_core at SS | ninth whole sign-off | CLEAN_COMMIT |
-| Outline 3:2 at 56% utilization, frozen | die 31,384.0 to 31,385.0 um2 | 216.864 x 144.720 um (31,384.6 um2); 56.6% routed | ninth whole sign-off, goals; scripts/check_floorplan.tcl | CLEAN_COMMIT |
-| Banned cells in the routed netlist | 0 | 0 | scripts/count_banned.tcl in make signoff | CLEAN_COMMIT |
-| SLVT share of logic instances | <= 25% | 3.5% | scripts/slvt_share.tcl in make signoff | CLEAN_COMMIT |
-| Static IR drop, SRAMs at 4 mW | <= 3% per rail | 2.25% VDD, 2.27% VSS | ninth whole sign-off | CLEAN_COMMIT |
-| Routing, DRC, LVS | clean | 0 router violations, DRC (66 of 330 windows) and LVS pass | ninth whole sign-off | CLEAN_COMMIT |
+| Clock tree | sign-off clocks check | passes; 25.9 ps skew, 253 ps latency on clk_core at SS | ninth whole sign-off | ce14e92 |
+| Outline 3:2 at 56% utilization, frozen | die 31,384.0 to 31,385.0 um2 | 216.864 x 144.720 um (31,384.6 um2); 56.6% routed | ninth whole sign-off, goals; scripts/check_floorplan.tcl | ce14e92 |
+| Banned cells in the routed netlist | 0 | 0 | scripts/count_banned.tcl in make signoff | ce14e92 |
+| SLVT share of logic instances | <= 25% | 3.5% | scripts/slvt_share.tcl in make signoff | ce14e92 |
+| Static IR drop, SRAMs at 4 mW | <= 3% per rail | 2.25% VDD, 2.27% VSS | ninth whole sign-off | ce14e92 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC (66 of 330 windows) and LVS pass | ninth whole sign-off | ce14e92 |
 | Global routing margin | every layer adjusted by >= 0.20 | 0.20 on M2 to M7, no overflow; M6 over the old factor block 25.6% used (50.4% before) | runs/routing.rst | 6fd368b |
-| Power | recorded | 102.8 mW | ninth whole sign-off | CLEAN_COMMIT |
-| Throughput, lane cycles per solve | <= 384 (96 cycles at 4 lanes) | 297.5 (99.16 cycles at 3 lanes) | ninth whole sign-off, goals | CLEAN_COMMIT |
-| Size | about 50,000 cells | 66,021 synthesized at 3 lanes (75,699 at 4) | ninth whole sign-off, size; runs/trial_synthesis.rst | CLEAN_COMMIT |
-| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass, four of them from random starts; 99.0% lines, 98.3% branches; 28 of 30 and 19 of 20 mutants | ninth whole sign-off | CLEAN_COMMIT |
-| Own checks seen to fail | each caught | 5 of 5 planted faults caught | ninth whole sign-off, faults | CLEAN_COMMIT |
-| Hand-off timing models | read back, close to flat timing | 6 models read back; within 0.8 ps of flat timing on the link and strobe ports | make handoff | CLEAN_COMMIT |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 passed; release run SIGNOFF PASS | ninth whole sign-off, release run | CLEAN_COMMIT |
+| Power | recorded | 102.8 mW | ninth whole sign-off | ce14e92 |
+| Throughput, lane cycles per solve | <= 384 (96 cycles at 4 lanes) | 297.5 (99.16 cycles at 3 lanes) | ninth whole sign-off, goals | ce14e92 |
+| Size | about 50,000 cells | 66,021 synthesized at 3 lanes (75,699 at 4) | ninth whole sign-off, size; runs/trial_synthesis.rst | ce14e92 |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass, four of them from random starts; 99.0% lines, 98.3% branches; 28 of 30 and 19 of 20 mutants | ninth whole sign-off | ce14e92 |
+| Own checks seen to fail | each caught | 5 of 5 planted faults caught | ninth whole sign-off, faults | ce14e92 |
+| Hand-off timing models | read back, close to flat timing | 6 models read back; within 0.8 ps of flat timing on the link and strobe ports | make handoff | ce14e92 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 passed; release run SIGNOFF PASS | ninth whole sign-off, release run | ce14e92 |
 
 Paths through the memories rest on their typical-only timing views and are
 estimates, as the sign-off command notes. Its DRC deck ran on 66 of the die's
@@ -117,7 +117,7 @@ and which one runs each step are in [tools/README.rst](tools/README.rst).
 | tests/ | cases/ (generated by model/make_cases.py), model/ (model tests), unit/ (unit benches of the RTL), faults/ (the faults that the sign-off plants to see the project's own checks fail) |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | one script per layout stage and the flow's settings |
-| scripts/ | the approved-cell list, banned-cell, SLVT and floorplan checks, unit attribution, track usage and the hand-off helpers' scripts |
+| scripts/ | the approved-cell list, banned-cell, SLVT and floorplan checks, unit attribution, track usage and the hand-off scripts |
 | signoff/ | the locked limits and the sign-off configuration |
 | runs/ | the run table, run records, the sign-off and release records and the layout pictures |
 | tools/ | everything that names the four tools |
