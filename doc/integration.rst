@@ -526,8 +526,26 @@ session of the placer reads the kit's technology LEF and the abstract and
 places one copy of the block, and the timer reads each Liberty model against
 the SDC of its mode and reports each port that has a budget. The target
 fails on a view that cannot be read or a port that is missing.
+It also reads the three models of each mode side by side and fails unless,
+for every output's clock-to-output arcs and each clock's insertion delay, the
+smallest delay falls from SS to TT to FF (``corner_order_func.txt`` and
+``corner_order_shift.txt`` in ``build/handoff/work``). A model written while
+another corner was loaded can carry that corner's delays, and a fast model
+with the slow clock-to-output would hide hold misses at the chip top; the
+models are written one corner a session, and this check shows that they
+differ. In the ``make handoff`` of the layout of commit 6fd368b, 82 func
+outputs and 80 shift outputs (link_tx_valid and link_rx_credit are held low
+in shift) and both clocks passed it. The closest pair is clk_link's insertion
+delay, 91.6 ps at SS, 69.6 ps at TT and 57.1 ps at FF; link_tx_valid's
+clock-to-output starts at 245.1, 169.4 and 130.1 ps.
+
+Flat timing of the chip across several tiles may find hold inside a tile a
+few picoseconds worse than the tile's own sign-off. The tile keeps 9.1 ps of
+hold slack at FF (the ninth whole sign-off) for that.
+
 ``make handoff_fault`` drops one pin from a copy of the abstract and one port
-from a copy of a model, and passes only if both checks then fail.
+from a copy of a model, and gives the corner order check the SS model of func
+in place of its FF model. It passes only if all three checks then fail.
 
 Approved cell list
 ------------------

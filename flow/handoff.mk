@@ -30,6 +30,7 @@ HANDOFF_VIEW_SOURCES = $(HANDOFF_FLOW_SOURCES) flow/handoff.mk $(wildcard flow/h
 .PHONY: handoff handoff_fault approved_list
 handoff: $(HANDOFF_DIR)/manifest.txt
 	@cat $(HANDOFF_DIR)/model_accuracy.txt
+	@cat $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/corner_order_$(mode).txt)
 	@echo "handoff: PASS, views and manifest in $(HANDOFF_DIR)"
 
 $(HANDOFF_STAMP): FORCE
@@ -118,6 +119,14 @@ $(HANDOFF_WORK)/model_$(1)_$(2).txt: $(call model_lib,$(1),$(2)) $(HANDOFF_WORK)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_check,$(mode),$(corner)))))
 
+# Corner order of each mode's models: a model written with another corner loaded would carry its delays
+define handoff_corner_order
+$(HANDOFF_WORK)/corner_order_$(1).txt: scripts/handoff_corner_order.tcl $(foreach corner,$(HANDOFF_CORNERS),$(call model_lib,$(1),$(corner)))
+	@tclsh scripts/handoff_corner_order.tcl $$@ $(1) $(foreach corner,$(HANDOFF_CORNERS),$(call model_lib,$(1),$(corner))) \
+		|| { rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_corner_order,$(mode))))
+
 # Accuracy of the model on the link ports and step_strobe, against flat timing
 HANDOFF_ACCURACY_CORNERS = slow fast
 handoff_accuracy_files = $(HANDOFF_WORK)/flat_func_$(1).txt $(HANDOFF_WORK)/model_func_$(1).txt $(HANDOFF_WORK)/ports_func_$(1).txt
@@ -130,14 +139,17 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .lef .v _pg.v .sp
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc $(foreach corner,$(HANDOFF_CORNERS),$(call model_lib,$(mode),$(corner)))) \
 	$(HANDOFF_DIR)/approved_cells.txt $(HANDOFF_DIR)/model_accuracy.txt
 HANDOFF_CHECKS = $(HANDOFF_WORK)/place_check.txt $(HANDOFF_WORK)/cells/approved_cells.txt \
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(mode)_$(corner).txt))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(mode)_$(corner).txt)) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/corner_order_$(mode).txt)
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) scripts/handoff_manifest.tcl
 	@tclsh scripts/handoff_manifest.tcl $@ "$(HANDOFF_SOURCE)" "$(HANDOFF_FLOW_SOURCES)" "$(HANDOFF_VIEW_SOURCES)" $(HANDOFF_VIEWS)
 
-# The read-back checks must fail on a damaged view: an abstract without one pin and a model without one port
+# The read-back checks must fail on a damaged view: an abstract without one pin, a model without one port,
+# and a fast model that carries the slow corner's delays
 HANDOFF_FAULT_PIN = link_tx_valid
 HANDOFF_FAULT_PORT = step_strobe
-handoff_fault: $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(call model_lib,func,slow) $(HANDOFF_WORK)/flat_func_slow.txt $(HANDOFF_WORK)/ports.txt
+handoff_fault: $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(call model_lib,func,$(corner))) \
+		$(HANDOFF_WORK)/flat_func_slow.txt $(HANDOFF_WORK)/ports.txt
 	@mkdir -p $(HANDOFF_FAULT_DIR)/logs
 	@echo "== handoff_fault: abstract without $(HANDOFF_FAULT_PIN)"
 	@tclsh scripts/handoff_damage.tcl lef $(HANDOFF_FAULT_PIN) $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_FAULT_DIR)/$(DESIGN_NAME).lef
@@ -153,7 +165,11 @@ handoff_fault: $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(call model_lib,func,slow) $(H
 	@grep '^handoff_model_check:' $(HANDOFF_FAULT_DIR)/logs/model_check_func_slow.log
 	@grep -q '^handoff_model_check: .*$(HANDOFF_FAULT_PORT)' $(HANDOFF_FAULT_DIR)/logs/model_check_func_slow.log \
 		|| { echo "handoff_fault: FAIL, the model check did not name $(HANDOFF_FAULT_PORT)"; exit 1; }
-	@echo "handoff_fault: PASS, both checks failed on their damaged view"
+	@echo "== handoff_fault: the SS model of func in place of its FF model"
+	@if tclsh scripts/handoff_corner_order.tcl $(HANDOFF_FAULT_DIR)/corner_order.txt func $(call model_lib,func,slow) \
+		$(call model_lib,func,typical) $(call model_lib,func,slow); then \
+		echo "handoff_fault: FAIL, the corner order check passed with the SS model as FF"; exit 1; fi
+	@echo "handoff_fault: PASS, the three checks failed on their damaged view"
 
 # Approved cell list of the installed libraries, in a folder of the caller's choice
 APPROVED_DIR ?= build/approved
