@@ -59,3 +59,18 @@ The manifest names commit 6fd368b for the signed-off copies, the last commit
 that changed the flow's sources. Not checked: LVS at the chip with the
 netlist that carries the supply pins, and reading the GDS and the netlists
 back in other tools.
+
+After the release
+-----------------
+
+On a new machine, the checkout of the release rebuilt the layout from the
+committed files (``make gds``, 2 minutes 8 s on 8 threads) and ``make handoff``
+built every view again in 62 s. The model accuracy table came out equal, to
+the last digit, to the one above. The commit that added the corner order
+check of the models (d6bc6dc) then passed it on that build::
+
+    handoff_corner_order: PASS, func: 82 outputs and 2 clock insertion arcs fall from SS to TT to FF; closest 0.62 FF/SS at clk_link (insertion) SS 91.64 TT 69.62 FF 57.07 ps
+    handoff_corner_order: PASS, shift: 80 outputs and 2 clock insertion arcs fall from SS to TT to FF; closest 0.62 FF/SS at clk_link (insertion) SS 91.64 TT 69.62 FF 57.07 ps
+
+and ``make handoff_fault`` saw it fail with the SS model of func given as
+its FF model (84 arcs out of order).

@@ -34,7 +34,9 @@ ce14e92, runs/signoff.rst) ended in SIGNOFF PASS with 30 checks passed and
 none failed, and the project's own checks of the routed design passed. The
 release run (`signoff run signoff/xfmr_engine.toml --release`) on the same
 clone also ended in SIGNOFF PASS (runs/release.rst), and `make handoff` built
-every hand-off view there. signoff/pending is empty.
+every hand-off view there. signoff/pending is empty. The tag marks commit
+06090c0; later commits change only the hand-off checks and documents, not the
+layout or its inputs.
 
 The RTL was frozen at commit 1a62bc1 (tag `rtl-freeze`). It changed once
 since, in 4b274c3, for a failing test: from random start states the RTL
@@ -62,7 +64,7 @@ outline), and the locked limits hold it as a goal on the die area.
 | Size | about 50,000 cells | 66,021 synthesized at 3 lanes (75,699 at 4) | ninth whole sign-off, size; runs/trial_synthesis.rst | ce14e92 |
 | Testbench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass, four of them from random starts; 99.0% lines, 98.3% branches; 28 of 30 and 19 of 20 mutants | ninth whole sign-off | ce14e92 |
 | Own checks seen to fail | each caught | 5 of 5 planted faults caught | ninth whole sign-off, faults | ce14e92 |
-| Hand-off timing models | read back, close to flat timing | 6 models read back; within 0.8 ps of flat timing on the link and strobe ports | make handoff | ce14e92 |
+| Hand-off timing models | read back, close to flat timing, each at its own corner | 6 models read back; within 0.8 ps of flat timing on the link and strobe ports; clock-to-output and insertion delays fall from SS to TT to FF in every arc (clk_link insertion 91.6, 69.6, 57.1 ps) | make handoff | ce14e92 (accuracy), d6bc6dc (corner order, same layout) |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 passed; release run SIGNOFF PASS | ninth whole sign-off, release run | ce14e92 |
 
 Paths through the memories rest on their typical-only timing views and are
