@@ -47,3 +47,4 @@ without the 4,869 um2 of macros.
    eighth whole sign-off, accf49b, sign-off, "+69.7 (SS)", 0, "+9.1 (FF)", 0, 0, "11,901", signoff
    "ninth whole sign-off, clean clone", ce14e92, sign-off, "+69.7 (SS)", 0, "+9.1 (FF)", 0, 0, "11,901", signoff
    "release run and hand-off views, clean clone", ce14e92, sign-off, "+69.7 (SS)", 0, "+9.1 (FF)", 0, 0, "11,901", release
+   "tenth whole sign-off, clean clone on a new machine", 4daa737, sign-off, "+69.7 (SS)", 0, "+9.1 (FF)", 0, 0, "11,901", signoff

@@ -5,9 +5,10 @@ Whole sign-off
 of the sign-off command in both modes (func and shift) and at the SS, TT and
 FF corners, and then the project's own checks of the routed design.
 ``SIGNOFF_ARGS=--record`` also writes the run's main figures to
-runs/signoff.csv, which later runs compare with. Nine whole runs have been
-made, and a release run (``signoff run signoff/xfmr_engine.toml
---release``) followed the last.
+runs/signoff.csv, which later runs compare with. Nine whole runs were
+made to the release, and a release run (``signoff run
+signoff/xfmr_engine.toml --release``) followed the ninth. A tenth repeated
+the ninth on a new machine after the release.
 
 The deciding run is the ninth, from a clean clone of commit ce14e92 with
 an empty HOME. It rebuilt the design from synthesis to the GDS, with synth.v
@@ -25,6 +26,17 @@ and final.def byte for byte those of the eighth run, and ended::
 
 The run took 25.5 minutes on 8 cores, the scan and reset simulations
 included, and its 18 recorded figures lay within 2% of runs/signoff.csv.
+
+The tenth run, on a new machine, rebuilt everything from a clean clone of
+commit 4daa737, which changes only the hand-off checks and documents since
+ce14e92, and ended in ``SIGNOFF PASS xfmr_engine: 29 passed; not
+applicable: lock, frozen, antenna, rebuilt, levels`` after 23.1 minutes on
+8 cores. The lock check found no locked files beside that clone, so it
+compared nothing there; run alone in the project's own checkout on the same
+day (``--only lock``), it passed 2 of 2. Every figure that the run printed
+equals the ninth's (setup slack 0.069652 ns, hold slack 0.009104 ns, 102.8
+mW, 11,901 um2 of cells, 570,460 um of wire, 484 excepted endpoints), the
+record check passed 18 of 18, and the project's own checks passed.
 
 =============================  ==============================================
 Figure                         Value (ninth run, commit ce14e92)
@@ -98,6 +110,9 @@ seventh, clean clone            e02cf6f    FAIL, 29 passed, 1 failed         rec
                                                                              from the fifth run
 eighth                          accf49b    PASS, 29 passed                   record written afresh on the same layout
 ninth, clean clone              ce14e92    PASS, 30 passed                   (the release run on the same clone: runs/release.rst)
+tenth, clean clone              4daa737    PASS, 29 passed                   lock not applicable in a clone without the
+                                                                             locked files beside it; passed alone in the
+                                                                             checkout
 ==============================  =========  ================================  ==============================================
 
 The fifth run was the first with the closure's changes: the frozen outline as

@@ -36,7 +36,9 @@ release run (`signoff run signoff/xfmr_engine.toml --release`) on the same
 clone also ended in SIGNOFF PASS (runs/release.rst), and `make handoff` built
 every hand-off view there. signoff/pending is empty. The tag marks commit
 06090c0; later commits change only the hand-off checks and documents, not the
-layout or its inputs.
+layout or its inputs. A tenth whole sign-off, from a clean clone of commit
+4daa737 on a new machine, rebuilt the design and passed with the same
+figures (runs/signoff.rst).
 
 The RTL was frozen at commit 1a62bc1 (tag `rtl-freeze`). It changed once
 since, in 4b274c3, for a failing test: from random start states the RTL
