@@ -214,7 +214,52 @@ not been used                        counted in ERRORS
 strobe or VOLTAGE for a disabled     a strobe is ignored; the VOLTAGE packet is
 slot                                 written and waits
 slot disabled while it runs          the step finishes; no further step starts
+strobe while the slot runs and no    the strobe becomes pending and the next
+strobe is pending                    step starts as soon as the slot is idle;
+                                     it is counted as an overrun
 ===================================  ==========================================
+
+Step overruns
+~~~~~~~~~~~~~
+
+A strobe edge that finds its slot enabled, not idle and with no strobe
+pending is a step overrun. The slot is still running the step before, so the
+step that the strobe asks for starts late, and the real-time deadline of the
+step has been missed. Each overrun adds one to the slot's OVERRUN register and
+sets the overrun bit of FLAGS. The strobe itself is handled as any other: it
+becomes pending, and the slot starts the step once it is idle and its
+VOLTAGE packet has arrived.
+
+A strobe edge is taken in the cycle after step_strobe is first sampled at 1.
+The edge is judged against the slot as it stands in that cycle, before the
+edge itself makes the strobe pending, which is also what STATE shows in that
+cycle. The cases in which an overrun meets another event are:
+
+===================================  ==========================================
+Case                                 Outcome
+===================================  ==========================================
+edge while a strobe is pending,      a missed strobe, not an overrun; the
+running or idle                      strobe is lost
+edge in the last cycle in which the  an overrun; the next step starts right
+slot is not idle                     after the slot turns idle
+edge in the first cycle in which     not an overrun; the strobe becomes pending
+the slot is idle again               and the step starts as in any other case
+edge in the cycle in which the       not an overrun and not a missed strobe:
+step starts                          the strobe stays pending for the next step,
+                                     and a further edge during the step is a
+                                     missed strobe
+edge for a disabled slot             ignored, not counted
+slot disabled during a step          edges are ignored from the cycle after
+                                     the write to CONTROL; the step finishes
+write of 1 to the overrun bit in     the flag stays set; the count is added
+the cycle in which an overrun sets   as in any other cycle
+it
+rst_core_n                           clears every OVERRUN count and the flag
+===================================  ==========================================
+
+Seen from the pins, an edge within one clk_core cycle of a step's end can
+fall on either side of it, so which of the two outcomes applies is free
+there. The counters wrap from 65,535 to 0.
 
 The schedule sequencer issues one schedule word per cycle. Among the slots
 whose next word is due, it issues from the slot with the lowest sum of the
@@ -279,11 +324,12 @@ and are ignored on a write. Counters wrap and are cleared only by rst_core_n.
 Address      Name         Access  Fields
 ===========  ===========  ======  ==================================================
 0x00         ID           RO      7:0 LANES (3); 15:8 CONTEXTS (4);
-                                  23:16 version (1); 63:32 0x58464D45
+                                  23:16 version (2); 63:32 0x58464D45
 0x01         CONTROL      RW      3:0 slot enable
 0x02         STATE        RO      3:0 slot not idle; 7:4 VOLTAGE waiting;
                                   11:8 strobe pending; 15:12 active voltage set
-0x03         FLAGS        RW1C    0 NaN; 1 infinity; 2 zero pivot; 3 schedule rule
+0x03         FLAGS        RW1C    0 NaN; 1 infinity; 2 zero pivot; 3 schedule rule;
+                                  4 overrun
 0x04         ERRORS       RO      15:0 bad packets; 31:16 dropped writes;
                                   47:32 framing errors; 63:48 voltage overruns
 0x05         BUSY_CYCLES  RO      47:0 cycles with any slot not idle
@@ -295,6 +341,7 @@ Address      Name         Access  Fields
                                   47:32 late packets; 63:48 missed strobes
 0x20 + s     SEGMENTS     RW      3b+2:3b the current segment of saturable
                                   branch b (b from 0 to 7)
+0x28 + s     OVERRUN      RO      15:0 step overruns
 ===========  ===========  ======  ==================================================
 
 A register write takes effect at once, with two exceptions. SLOT_CONFIG is
@@ -305,7 +352,18 @@ counted as a dropped write.
 FLAGS are sticky and are cleared by writing 1 to them. NaN is set by any
 NaN result of an FMA and by a NaN pivot. Infinity is set by any infinite FMA
 result. Zero pivot is set when the reciprocal unit receives a zero. Schedule
-rule is set when a schedule word breaks a rule of the op format.
+rule is set when a schedule word breaks a rule of the op format. Overrun is
+set by any step overrun in any slot.
+
+Register addresses 0x2C to 0xFF hold no register and read as 0. A write to
+OVERRUN is dropped and counted as a dropped write, as a write to such an
+address is, because the write decode of version 1 is kept. Writes to the
+other read-only registers are ignored and not counted.
+
+A STATUS_READ takes each word in its own cycle while it builds the reply. A
+count read in the cycle in which an overrun adds to it returns the value
+before the overrun, and the next read shows it. While slots run, the words
+of one reply can therefore come from different cycles.
 
 Memories
 --------
