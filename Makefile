@@ -94,6 +94,7 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
 include flow/scan.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 $(BUILD)/%.def $(BUILD)/%.v: $(BUILD)/%.odb
 	@test -f $@

@@ -1,0 +1,56 @@
+# Release 1.1: the overrun counters, as an ECO on the release 1.0 layout
+
+ECO = build/eco
+ECO_SRC = $(ECO)/src
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_BASE = build/flow
+
+.PHONY: eco_src eco_synth eco_block eco_netlist eco_equiv eco_place eco_scan eco_clock eco_route eco_final eco_gds eco
+
+# Patched copy of the release 1.0 sources, and its design description
+eco_src: $(ECO)/design.json
+$(ECO)/hash/src: design.json $(ECO_PATCHES) scripts/eco_design_json.py FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^) $$(git ls-files rtl tb model tests | grep -v '^tests/faults/')
+$(ECO)/design.json: $(ECO)/hash/src
+	@echo "== patched sources in $(ECO_SRC)"
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model tests design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+		[ -s $$patch ] || continue; \
+		patch -s -p1 -d $(ECO_SRC) < $$patch || { echo "eco_src: $$patch does not apply"; exit 1; }; \
+	done
+	@python3 scripts/eco_design_json.py $(ECO_SRC)/design.json $(ECO_SRC) $@
+
+# Whole synthesis of the patched RTL, the reference of the ECO's equivalence.
+# The synthesis rule of the Makefile builds it, in a make of its own.
+ECO_REF = $(ECO)/ref
+eco_synth: $(ECO)/design.json
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO_REF) DESIGN_JSON=$(ECO)/design.json
+
+# Netlist patch and its proof, then the layout stages on the release 1.0 database
+# The reference synthesis runs this Makefile again with BUILD set to it, and
+# must not see the rules that name its netlist as an input.
+ifneq ($(BUILD),$(ECO_REF))
+-include flow/eco_netlist.mk
+-include flow/eco_layout.mk
+-include flow/eco_bench.mk
+endif
+
+# Whole sign-off of the ECO's GDS, then the project's own checks of the ECO layout.
+# Every check runs even when an earlier one fails, and the target fails if any did.
+ECO_SIGNOFF_OUT = build/signoff/xfmr_engine-eco
+.PHONY: eco_signoff
+eco_signoff: $(ECO)/final.gds
+	@mkdir -p $(ECO)/logs
+	@echo "== ECO signoff, log in $(ECO)/logs/signoff.log"
+	@status=0; \
+	signoff run signoff/xfmr_engine_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(ECO)/logs/signoff.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF' $(ECO)/logs/signoff.log; \
+	echo "== project checks of the ECO layout"; \
+	tclsh scripts/count_banned.tcl $(ECO)/final.v $(CELLS) || status=1; \
+	tclsh scripts/slvt_share.tcl $(ECO)/final.v $(CELLS) || status=1; \
+	tclsh scripts/check_floorplan.tcl $(ECO)/final.def $(ECO_BASE)/reports/floorplan.txt legal | tail -1 || status=1; \
+	$(MAKE) --no-print-directory scan_sim_as_built BUILD=$(ECO) SCAN_SIM_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory xcheck_as_built BUILD=$(ECO_REF) XCHECK_NETLIST=$(ECO)/final.v || status=1; \
+	exit $$status
