@@ -10,7 +10,7 @@ ECO_BASE = build/flow
 # Patched copy of the release 1.0 sources, and its design description
 eco_src: $(ECO)/design.json
 $(ECO)/hash/src: design.json $(ECO_PATCHES) scripts/eco_design_json.py FORCE
-	@scripts/stamp $@ $(filter-out FORCE,$^) $$(git ls-files rtl tb model tests | grep -v '^tests/faults/')
+	@scripts/stamp $@ $(filter-out FORCE,$^) $$(find rtl tb model tests -type f -not -path 'tests/faults/*' -not -name '*.pyc' | sort)
 $(ECO)/design.json: $(ECO)/hash/src
 	@echo "== patched sources in $(ECO_SRC)"
 	@rm -rf $(ECO_SRC)
@@ -54,3 +54,36 @@ eco_signoff: $(ECO)/final.gds
 	$(MAKE) --no-print-directory scan_sim_as_built BUILD=$(ECO) SCAN_SIM_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory xcheck_as_built BUILD=$(ECO_REF) XCHECK_NETLIST=$(ECO)/final.v || status=1; \
 	exit $$status
+
+# Equivalence of a patched netlist as it stands, with no stage remade, for the planted fault
+ECO_EQUIV_NETLIST ?= $(ECO)/netlist.v
+.PHONY: eco_equiv_as_built
+eco_equiv_as_built:
+	@echo "== eco: equivalence of $(ECO_EQUIV_NETLIST) with the patched RTL, as built"
+	@$(call eco_equivalence,$(ECO_EQUIV)_as_built,$(ECO_EQUIV)/ref.v,$(ECO_EQUIV_NETLIST),$(ECO_REF)/synth_stages $(ECO_BASE)/synth_stages)
+
+# Simulation of a patched netlist as it stands against the patched design, for the planted fault
+ECO_CHECK_NETLIST ?= $(ECO)/netlist.v
+.PHONY: eco_netlist_check_as_built
+eco_netlist_check_as_built:
+	@echo "== eco: simulation of $(ECO_CHECK_NETLIST) against the patched design, as built"
+	@python3 scripts/eco_match.py --base $(ECO_BASE)/final.v --check $(ECO_CHECK_NETLIST) --probe $(ECO_PROBE)/synth.v \
+		--block $(ECO_BLOCK)/$(ECO_BLOCK_TOP).v --block-top $(ECO_BLOCK_TOP) --work $(ECO_MATCH)/work_as_built --libs $(LIB_FILES)
+
+# Hand-off views of release 1.1, written from the ECO's database, and its abstract against release 1.0's
+ECO_HANDOFF_DIR = build/handoff_eco
+ECO_HANDOFF_SOURCES = eco constraints/eco flow/eco.mk $(wildcard flow/eco_*.mk flow/eco_*.tcl scripts/eco_* tools/eco*)
+.PHONY: eco_handoff eco_abstract_check
+eco_handoff: $(ECO)/final.gds
+	@$(MAKE) --no-print-directory handoff
+	@$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(ECO) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+		HANDOFF_FLOW_SOURCES="$(HANDOFF_FLOW_SOURCES) $(ECO_HANDOFF_SOURCES)"
+	@$(MAKE) --no-print-directory eco_abstract_check
+
+eco_abstract_check:
+	@test -f $(HANDOFF_DIR)/$(DESIGN_NAME).lef || { echo "eco_abstract_check: no release 1.0 abstract, run make handoff first"; exit 1; }
+	@test -f $(ECO_HANDOFF_DIR)/$(DESIGN_NAME).lef || { echo "eco_abstract_check: no release 1.1 abstract"; exit 1; }
+	@cmp $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(ECO_HANDOFF_DIR)/$(DESIGN_NAME).lef \
+		&& echo "eco_abstract_check: PASS, the release 1.1 abstract equals release 1.0's byte for byte" \
+		|| { diff $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(ECO_HANDOFF_DIR)/$(DESIGN_NAME).lef | head -20; \
+			echo "eco_abstract_check: FAIL, the abstracts differ"; exit 1; }
