@@ -21,6 +21,7 @@ UNITS = [
     ("u_core_reset_sync", "reset synchronizer", "#000000"),
 ]
 NEUTRAL = ("clock, scan and repair buffers", "#a0a0a0")
+MARKED = ("ECO cells, ringed", "#ff00ff")
 UNASSIGNED = ("no unit", "#404040")
 NEUTRAL_RULES = {"clock", "scan", "repair"}
 PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP", "ENDCAP"}
@@ -134,7 +135,15 @@ def line(colour, width):
     return chosen
 
 
+def read_marks(path):
+    if not path:
+        return set()
+    with open(path) as names:
+        return {line.strip() for line in names if line.strip() and not line.startswith("#")}
+
+
 def main():
+    marks = read_marks(globals().get("marks_file", ""))
     masters = read_masters(lef_files.split())
     design = read_def(def_file)
     cell_units = read_units(units_file)
@@ -147,7 +156,7 @@ def main():
     title_height = 22
     layout_height = round((die_y1 - die_y0) * scale)
     legend_top = title_height + layout_height + 2 * MARGIN
-    legend_rows = (len(UNITS) + 2 + 2) // 3
+    legend_rows = (len(UNITS) + 3 + 2) // 3
     height = legend_top + legend_rows * 17 + 24
 
     def to_pixels(x, y):
@@ -166,6 +175,7 @@ def main():
     missing = 0
     strangers = set()
     memories = []
+    marked = []
     for name, master, x, y, orientation in design["components"]:
         if master not in masters:
             print(f"unit_picture: FAIL, no LEF view of {master}")
@@ -191,6 +201,8 @@ def main():
             colour, key = unassigned, "none"
             strangers.add(unit)
         counts[key] = counts.get(key, 0) + 1
+        if name in marks:
+            marked.append((x + width / 2, y + height_um / 2))
         painter.fillRect(pya.QRectF((x - die_x0) * fine_scale, (die_y1 - y - height_um) * fine_scale,
                                     width * fine_scale, height_um * fine_scale), colour)
     painter.end()
@@ -209,7 +221,10 @@ def main():
     painter.setRenderHint(pya.QPainter.TextAntialiasing, True)
     painter.setPen(pya.QColor("#000000"))
     painter.setFont(font(FONT, 13, bold=True))
-    painter.drawText(pya.QPointF(MARGIN, 17), f"{design_name}: standard cells by unit, memories outlined")
+    title = f"{design_name}: standard cells by unit, memories outlined"
+    if marks:
+        title += ", ECO cells ringed"
+    painter.drawText(pya.QPointF(MARGIN, 17), title)
     painter.drawImage(pya.QPointF(*to_pixels(die_x0, die_y1)), coarse)
 
     # Outline the die and the core
@@ -269,11 +284,23 @@ def main():
                              int(pya.Qt.AlignCenter), text)
         painter.restore()
 
+    # Ring the marked cells, which are too small to see at this scale
+    if marks and len(marked) != len(marks):
+        print(f"unit_picture: FAIL, {len(marks) - len(marked)} marked cells are not placed in {def_file}")
+        return 1
+    painter.setBrush(pya.QBrush())
+    painter.setPen(line(pya.QColor(MARKED[1]), 1.2))
+    for x, y in marked:
+        px, py = to_pixels(x, y)
+        painter.drawEllipse(pya.QPointF(px, py), 3.0, 3.0)
+
     # Legend of the units, three columns
     entries = [(f"{unit} ({label})", colours[unit], counts.get(unit, 0)) for unit, label, _ in UNITS]
     entries.append((NEUTRAL[0], neutral, counts.get("neutral", 0)))
     if counts.get("none"):
         entries.append((UNASSIGNED[0], unassigned, counts["none"]))
+    if marks:
+        entries.append((MARKED[0], pya.QColor(MARKED[1]), len(marked)))
     column_width = (WIDTH - 2 * MARGIN) / 3
     painter.setFont(font(FONT, 11))
     for index, (label, colour, count) in enumerate(entries):
