@@ -10,7 +10,7 @@ recomputed its budgets and reported only faults that they could show with a
 failing case, and the plan was then fixed. A later change to the architecture
 gets the same review. A second review, of the plan as fixed after the first,
 found the cases in rows B1 to B5. Rows C1 to C6 list the other changes made to
-the architecture, each with its reason.
+the architecture, each with its reason. Rows D1 to D6 cover release 1.1.
 
 A finding is high when the design would miss a target, lose data or stop,
 medium when a figure or an outcome is wrong without that, and low when the
@@ -269,6 +269,93 @@ covers it. The README says which of them pass.
        synchronizer, which the interface specification now states.
      - both_resets from four random starts (with core_reset, link_reset and
        link_skew, and alone)
+
+Release 1.1
+-----------
+
+Release 1.1 changes the specification after release 1.0 was signed off, and
+is built as an ECO on the signed-off layout. The plan of the change got the
+same review, by a reviewer given the requirements, the plan of the change and
+the released repository. Row D1 is the change itself, and rows D2 to D6 are
+that review's findings. The review also found that the first plan misread the
+deadline margin: at three lanes the strobes of the full load come 2,134 cycles
+apart, so the latest NORTON packet, at 1,599 cycles, leaves 535 cycles. The
+reason for the change is therefore the overrun that no register counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - D1
+     - A strobe that finds its slot still running the step before is not
+       counted. The sequencer sets the strobe pending, the next step starts
+       late and misses its real-time deadline, and no register shows it.
+       Missed strobes and late packets are counted, but this case is
+       neither.
+     - medium
+     - A change of the specification after release 1.0. OVERRUN at 0x28 + s
+       counts such strobe edges for each slot, FLAGS bit 4 is set by any of
+       them, and ID gives version 2. The unit overrun_count holds 65
+       flip-flops. The RTL, model and testbench changes are patches in eco/.
+     - overruns and overrun_races (counts from the specification),
+       step_overruns (against the reference model), make eco_mutants
+   * - D2
+     - The starvation run reads 15 words from 0x28 and expects zeros. After a
+       step, a register at 0x28 to 0x2B reads a count, so the testbench fails
+       in CI and in sign-off.
+     - high
+     - The patched testbench reads the window of zero registers from 0x2C,
+       above the new registers, and still checks it.
+     - starvation, on the patched testbench
+   * - D3
+     - Equivalence of a stitched netlist fails on scan_out. With the chains
+       stitched, each scan_out is the last flip-flop of its chain while the
+       RTL ties it to 0, so an equivalence job set up as the flow's cannot
+       pass on the ECO netlist.
+     - high
+     - The patched netlist is proved before layout with scan_en at 0 and
+       scan_out taken off both sides. The sign-off equivalence check
+       compares the final netlist under its scan entry.
+     - make eco_equiv, and the equiv check of xfmr_engine-eco
+   * - D4
+     - A per-slot latency register (two 16-bit stamps and two 16-bit fields a
+       slot, about 256 flip-flops) adds about 210 um2 and takes the routed
+       utilization from 56.6% to about 57.3%, past the floorplan check's
+       57%.
+     - high
+     - The change is an overrun counter a slot, a flag and the version,
+       about 65 flip-flops. The whole synthesis of the patched RTL records
+       the added area before any ECO step.
+     - the reference synthesis of release 1.1, and the floorplan check on
+       the ECO layout
+   * - D5
+     - One build and one configuration cannot hold both releases. With the
+       change in rtl/, make rebuilds every stage from the new RTL and leaves
+       no release 1.0 database to patch, and keeping the synthesized netlist
+       at 1.0 fails equivalence on the new registers.
+     - high
+     - rtl/, tb/ and model/ and the flow stay at release 1.0. The changes are
+       patches applied to a copy, and the ECO has its own sign-off
+       configuration with the same limits, a frozen table from the release
+       1.0 final database, and the whole synthesis of the patched RTL as its
+       reference.
+     - make signoff and make eco_signoff from one clean checkout
+   * - D6
+     - New flip-flops joined to the nearest leaf nets move the clocks of the
+       other sinks. When tried for the memory clock pins, that raised skew
+       to 55.4 ps and slew to 68.4 ps, and with 9.1 ps of hold slack at FF
+       the moved clocks would force repairs on paths that the ECO does not
+       touch.
+     - medium
+     - The new flip-flops get leaf buffers of their own, fed from the
+       existing tree beside them, so that the clocks check and the tree's
+       skew aim hold.
+     - the ECO clock report, and the clocks check of xfmr_engine-eco
 
 Known weaknesses
 ----------------

@@ -23,6 +23,40 @@ SPEF that ``make clock_report`` extracted from it, at SS, TT and FF, with the
 constraints of each mode. In that session the block's own budgets are applied
 and the worst path of each port group is reported.
 
+Release 1.1
+-----------
+
+Release 1.1 adds a count of step overruns to the registers, as a functional
+ECO on the release 1.0 layout. Its ports, outline, pins, abstract, supplies,
+clocks and budgets are those of release 1.0, so the rest of this guide holds
+for both releases, and only the following changes.
+
+============  =====================================================================
+Register      Change in version 2
+============  =====================================================================
+ID (0x00)     bits 23:16 read version 2
+FLAGS (0x03)  bit 4, overrun, is set by any step overrun in any slot, and is
+              cleared by writing 1 to it
+OVERRUN       0x28 + s, read-only, bits 15:0 count the step overruns of slot s;
+              a write is dropped and counted as a dropped write
+============  =====================================================================
+
+A step overrun is a strobe edge that finds its slot enabled, still running the
+step before and with no strobe pending, so the step that the strobe asks for
+starts late (interface specification, Step overruns). Software that polls
+FLAGS bit 4 learns that a real-time deadline was missed, and OVERRUN says in
+which slot. Addresses 0x2C to 0xFF hold no register.
+
+The ECO adds 402 cells to the release 1.0 layout and moves none: 77,161 placed
+cells (11,955 um2) at 56.7% utilization, and 102.9 mW. Setup, hold, IR drop
+and clock latency are those of release 1.0 within 2 ps (runs/eco.rst).
+``make eco_handoff`` writes the views of release 1.1 into
+``build/handoff_eco`` from the ECO's final database, and checks that its
+abstract equals that of release 1.0 byte for byte, so a chip floorplan made
+with release 1.0 takes release 1.1 unchanged. Its models read back as those
+of release 1.0 do, within 0.8 ps of flat timing on the link ports and
+step_strobe.
+
 Outline and orientation
 -----------------------
 

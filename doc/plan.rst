@@ -671,6 +671,71 @@ between them. The
 output path also carries the insertion delay of clk_link, which is why that
 tree is kept short and near the west edge.
 
+Release 1.1
+-----------
+
+Release 1.1 counts step overruns: a strobe edge that finds its slot enabled,
+not idle and with no strobe pending (interface specification, Step overruns).
+The change came after release 1.0 was signed off, so it is built as a
+functional ECO on the release 1.0 layout, and the release 1.0 design stays
+as it is. rtl/, tb/, model/, the constraints and the flow's stage scripts
+still rebuild the release 1.0 database, and ``make signoff`` still judges it.
+
+The new unit ``overrun_count`` sits in the packet controller as
+u_pkt_ctrl.u_overrun_count. It holds four 16-bit counters and the overrun
+flag, 65 flip-flops, and returns its registers on the register read value,
+which is 0 at every other address, so the packet controller ORs it into bits
+15:0 of the read value. The sequencer exports its strobe edge, and the ID
+register gives version 2. The RTL, model and testbench changes are patches in
+eco/, which ``make eco_src`` applies to a copy of the sources under
+build/eco/src.
+
+=================  ============  =============  ===================================
+Synthesis          Instances     Flip-flops     Area (cells and macros)
+=================  ============  =============  ===================================
+release 1.0 RTL    66,032        14,744         14,475.9 um2
+patched RTL        65,191        14,809         14,496.3 um2
+=================  ============  =============  ===================================
+
+The whole synthesis of the patched RTL is the ECO's equivalence reference.
+It has 65 more flip-flops and 20.4 um2 more area, and fewer instances because
+the whole design is synthesized again. Routed, release 1.0 fills 56.6% of the
+core, and the floorplan check allows 57.0%, which leaves about 130 um2 for
+the ECO's cells.
+
+The ECO is a sequence of stages on the release 1.0 routed database, each in a
+script of flow/ that saves a database under build/eco:
+
+=============  ==================================================================
+Stage          Work
+=============  ==================================================================
+eco_netlist    synthesizes overrun_count alone onto the approved cells, finds the
+               release 1.0 nets of its inputs and of the read value by random
+               simulation of both netlists, and splices the cells into a copy of
+               the database; eqcheck then proves the patched netlist equal to the
+               patched RTL, with scan_en at 0 and scan_out taken off both sides
+eco_place      swaps the new flip-flops for scan flip-flops and places every new
+               cell in free sites near its connections, taking out filler and
+               moving no other cell
+eco_scan       stitches the new flip-flops into the clk_core chains, keeping
+               their lengths within one of each other
+eco_clock      gives the new flip-flops leaf buffers of their own, fed from the
+               net above the nearest existing leaf buffer
+eco_route      routes the new and changed nets, repairs the new paths with new
+               cells only, and checks the wires
+eco_final      fills the rows again, extracts, times both modes at both corners
+               and compares the layout with release 1.0
+=============  ==================================================================
+
+The read value is spliced where it enters the fifteen reply word registers,
+by one gate a bit, and the version by a decode of address 0 on bits 16 and
+17. The ECO's sign-off configuration (xfmr_engine-eco) includes the same
+locked limits, takes the whole synthesis of the patched RTL as its reference,
+and holds a frozen table from the release 1.0 final layout: pins, pin order,
+outline and placement, filler excepted. Its own goals, set before the first
+ECO run, are that no release 1.0 cell moves and that at most 2% of the
+release 1.0 nets (1,607 of 80,356) get new wires.
+
 Open figures
 ------------
 

@@ -15,3 +15,20 @@ xfmr_engine,setup_slack_ns,0.069652
 xfmr_engine,synth_cells,66021
 xfmr_engine,timed_endpoints,77185
 xfmr_engine,wire_length_um,570458
+xfmr_engine-eco,bench_cycles_per_solve,99.16
+xfmr_engine-eco,bench_lanes,3
+xfmr_engine-eco,cell_area_um2,11955.3
+xfmr_engine-eco,core_area_um2,29841.2
+xfmr_engine-eco,die_area_um2,31384.6
+xfmr_engine-eco,excepted_endpoints,484
+xfmr_engine-eco,exceptions,15
+xfmr_engine-eco,hold_slack_ns,0.009109
+xfmr_engine-eco,lane_cycles_per_solve,297.48
+xfmr_engine-eco,max_delays_ns,11
+xfmr_engine-eco,nets_rerouted_pct,0.943302
+xfmr_engine-eco,period_ns,1.25
+xfmr_engine-eco,power_mw,102.886
+xfmr_engine-eco,setup_slack_ns,0.069652
+xfmr_engine-eco,synth_cells,65180
+xfmr_engine-eco,timed_endpoints,77510
+xfmr_engine-eco,wire_length_um,576570

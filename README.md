@@ -12,33 +12,40 @@ terminal. It is built in ASAP7 at 800 MHz (core) and 1 GHz (link) with three
 FP32 fused multiply-add lanes, 11 SRAM macros and only the yield-approved
 cells.
 
-![xfmr_engine with its standard cells coloured by unit](runs/layout.png)
+![xfmr_engine release 1.1, cells coloured by unit and the ECO cells ringed](runs/eco_layout.png)
 
-The picture shows the layout of the whole sign-off of commit 0c39eea (the
-layout is unchanged since), made by `make picture` from its final DEF and
-netlist. Each standard cell is coloured by its unit, and the memories are
-outlined with their instance names: the history banks in the north-west
+The picture shows the layout of release 1.1: the release 1.0 layout with the
+402 cells of the overrun ECO ringed in magenta (`make eco_picture`, from the
+ECO's final DEF). Each standard cell is coloured by its unit, and the memories
+are outlined with their instance names: the history banks in the north-west
 corner, the curve memories west of the centre, the two factor bank pairs on
 the south and north core edges, and the schedule memory on the east edge.
 The link pins are on the west edge. Synthesis flattened the design, so a
 logic cell without a unit in its name takes the unit of most of the cells
 that it drives (scripts/cell_units.py). Clock, scan and repair buffers are
-grey. The same target draws the routed design without M1 to M3 in
-runs/layout_routed.png.
+grey. runs/layout.png is the same picture of release 1.0, and
+runs/layout_routed.png its routing without M1 to M3.
 
 ## Status
 
-The design is **signed off** and released as version 1.0 (tag `v1.0`). The
-ninth whole sign-off (`make signoff`, from a clean clone of commit
-ce14e92, runs/signoff.rst) ended in SIGNOFF PASS with 30 checks passed and
-none failed, and the project's own checks of the routed design passed. The
-release run (`signoff run signoff/xfmr_engine.toml --release`) on the same
-clone also ended in SIGNOFF PASS (runs/release.rst), and `make handoff` built
-every hand-off view there. signoff/pending is empty. The tag marks commit
-06090c0; later commits change only the hand-off checks and documents, not the
-layout or its inputs. A tenth whole sign-off, from a clean clone of commit
-4daa737 on a new machine, rebuilt the design and passed with the same
-figures (runs/signoff.rst).
+Release 1.1 adds a per-slot count of step overruns (OVERRUN at 0x28 + s),
+the overrun flag (FLAGS bit 4) and ID version 2 as a functional ECO on the
+signed-off release 1.0 layout. rtl/, tb/, model/ and the flow still rebuild
+release 1.0, whose sign-off `make signoff` still runs. The RTL, model and
+testbench changes are patches in eco/, the ECO is a sequence of scripted
+stages on the release 1.0 database (flow/eco_*.tcl), and `make eco_signoff`
+judges it with its own configuration, signoff/xfmr_engine_eco.toml, which
+holds the same locked limits, a frozen table from the release 1.0 layout and
+the ECO's own goals. runs/eco.rst records the change, doc/plan.rst (Release
+1.1) describes it, and doc/design_review.rst rows D1 to D6 cover it.
+
+Release 1.0 is commit 06090c0 (tag `v1.0` where the checkout keeps tags),
+signed off by the ninth whole sign-off from a clean clone of ce14e92
+(runs/signoff.rst, runs/release.rst).
+
+Release 1.1 passed its first whole ECO sign-off in the checkout of commit
+653193d (`make eco_signoff SIGNOFF_ARGS=--record`, SIGNOFF PASS, 30 passed,
+the record written), and the project's own checks of the ECO layout passed.
 
 The RTL was frozen at commit 1a62bc1 (tag `rtl-freeze`). It changed once
 since, in 4b274c3, for a failing test: from random start states the RTL
@@ -47,6 +54,36 @@ judge, and they now wait for it (design review row C6); the synthesized
 netlist did not change. The outline is frozen at a core of 212.544 x
 140.400 um (die 216.864 x 144.720 um), derived in doc/plan.rst (Frozen
 outline), and the locked limits hold it as a goal on the die area.
+
+### Targets of release 1.1
+
+Figures from the ECO sign-off in the checkout of commit 653193d, unless a row
+names another run.
+
+| Target (requirement) | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Setup at SS, both clocks, both modes, OCV | slack >= 0 | +69.7 ps (func), +4.21 ns (shift) | ECO sign-off | 653193d |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +9.1 ps at FF, +27.6 ps at SS | ECO sign-off | 653193d |
+| Scan shift, 16 chains, 100 MHz | closes | 14 clk_core chains of 967 or 968, 2 clk_link chains of 632 or 633; all 16 shift on the final netlist | ECO sign-off, make scan_sim | 653193d |
+| Clock tree, new flip-flops on leaf buffers of their own | sign-off clocks check | passes; 25.8 ps skew, 253.6 ps latency on clk_core at SS | ECO sign-off | 653193d |
+| Outline, frozen | die 31,384.0 to 31,385.0 um2 | unchanged, 31,384.6 um2; 56.7% routed (limit 57.0%) | ECO sign-off, goals and frozen; scripts/check_floorplan.tcl | 653193d |
+| Frozen layout of release 1.0 | pins, pin order, outline, placement unchanged | 0 changes | ECO sign-off, frozen | 653193d |
+| ECO goal: cells moved | 0 | 0 (402 added, 0 removed, 0 resized) | ECO sign-off, goals | 653193d |
+| ECO goal: nets rerouted | <= 2% of 80,356 | 0.94% (758 nets) | ECO sign-off, goals | 653193d |
+| Equivalence of the patched netlist, before layout | proved | EQUIVALENT, scan_en at 0, scan_out off both sides | make eco_equiv | 90218a2 |
+| Banned cells in the routed netlist | 0 | 0 | scripts/count_banned.tcl in make eco_signoff | 653193d |
+| SLVT share of logic instances | <= 25% | 3.5% | scripts/slvt_share.tcl in make eco_signoff | 653193d |
+| Static IR drop, SRAMs at 4 mW | <= 3% per rail | 2.25% VDD, 2.27% VSS | ECO sign-off | 653193d |
+| Routing, DRC, LVS | clean | 0 router violations, DRC (66 of 330 windows) and LVS pass | ECO sign-off | 653193d |
+| Power | recorded | 102.9 mW | ECO sign-off | 653193d |
+| Throughput, lane cycles per solve | <= 384 | 297.5 | ECO sign-off, goals | 653193d |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass on the patched RTL and netlists; 99.0% lines, 98.3% branches; 28 of 30 and 19 of 20 mutants | ECO sign-off | 653193d |
+| Mutants of the new RTL lines | each caught | 59 of 59 | make eco_mutants | 71fea28 |
+| Own check seen to fail | caught | the wrong ECO connection is caught | ECO sign-off, faults | 653193d |
+| Hand-off abstract | unchanged from release 1.0 | equal byte for byte | make eco_handoff | 653193d |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 passed | ECO sign-off | 653193d |
+
+### Targets of release 1.0
 
 | Target (requirement) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -89,16 +126,20 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow through global placement with its checks, the equivalence of
+checks on release 1.0 and on the patched sources of release 1.1, the mutants
+of the RTL lines that the ECO adds (`make eco_mutants`), the flow through global placement with its checks, the equivalence of
 that netlist with the RTL, the early sign-off of its constraints and taps,
 and the floorplan and scan targets check, and ends with a line
 'N passed, N failed'. The whole sign-off, `make signoff`, rebuilds the design
-to the GDS and takes about 25 minutes on 8 cores; it is not part of CI.
+to the GDS and takes about 25 minutes on 8 cores, and `make eco_signoff`
+builds the ECO on that database and judges release 1.1 in about 27 minutes.
+Neither is part of CI.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make signoff`, `make report`, `make check`, `make equiv`, `make early`,
-`make clock_report`, `make scan_enable_report`, `make picture`, and for the
-chip team `make handoff` and `make approved_list APPROVED_DIR=folder`
+`make clock_report`, `make scan_enable_report`, `make picture`, the ECO's
+targets (`make eco_src`, `make eco_synth`, `make eco_equiv`, `make eco_gds`,
+`make eco_picture`), and for the chip team `make handoff`, `make eco_handoff` and `make approved_list APPROVED_DIR=folder`
 (see flow/README.rst and doc/integration.rst). The reference model and the
 schedule compiler are Python (`python3 model/report.py`,
 `python3 model/make_cases.py --check`, `python3 -m pytest -q tests/model`).
@@ -114,14 +155,15 @@ and which one runs each step are in [tools/README.rst](tools/README.rst).
 | Folder | Contents |
 |---|---|
 | doc/ | the plan (plan.rst), the interface specification (interface.rst), the unit connections (units.rst), the design review (design_review.rst), the integration guide for the chip team (integration.rst) |
+| eco/ | the patches of release 1.1 to the RTL, the model and the testbench, applied by `make eco_src` to a copy in build/eco/src |
 | rtl/ | the SystemVerilog RTL, one module per file; rtl/xfmr_pkg.sv holds the parameter set that the compiler also reads |
 | models/ | the project's own models of the four SRAM macros |
 | model/ | the bit-exact reference model, the schedule compiler, the transformer model and the case generator |
 | tb/ | the self-checking testbench (tb/README.rst) |
 | tests/ | cases/ (generated by model/make_cases.py), model/ (model tests), unit/ (unit benches of the RTL), faults/ (the faults that the sign-off plants to see the project's own checks fail) |
 | constraints/ | func.sdc and shift.sdc |
-| flow/ | one script per layout stage and the flow's settings |
+| flow/ | one script per layout stage and per ECO stage, and the flow's settings |
 | scripts/ | the approved-cell list, banned-cell, SLVT and floorplan checks, unit attribution, track usage and the hand-off scripts |
-| signoff/ | the locked limits and the sign-off configuration |
+| signoff/ | the locked limits and the sign-off configurations of release 1.0 and of the ECO |
 | runs/ | the run table, run records, the sign-off and release records and the layout pictures |
 | tools/ | everything that names the four tools |
