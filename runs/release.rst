@@ -1,5 +1,8 @@
+Releases
+========
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of xfmr_engine is the layout of commit 6fd368b, signed off from a
 clean clone of commit ce14e92 (whose flow inputs equal 6fd368b's). In that
@@ -10,7 +13,7 @@ bars, and ``make handoff`` built the hand-off views. The tag ``v1.0`` marks
 the commit that adds this record; it changes only documents.
 
 Release run
------------
+~~~~~~~~~~~
 
 The release run took 18.6 minutes on 8 cores and ended::
 
@@ -38,7 +41,7 @@ have no layout, and 264 of the die's 330 DRC windows, since the deck ran on
 66 of them. Paths through the memories rest on typical-only views.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` in the same clone took 61 s and ended
 ``handoff: PASS, views and manifest in build/handoff``. It wrote the GDS, the
@@ -61,7 +64,7 @@ netlist that carries the supply pins, and reading the GDS and the netlists
 back in other tools.
 
 After the release
------------------
+~~~~~~~~~~~~~~~~~
 
 On a new machine, the checkout of the release rebuilt the layout from the
 committed files (``make gds``, 2 minutes 8 s on 8 threads) and ``make handoff``
@@ -74,3 +77,59 @@ check of the models (d6bc6dc) then passed it on that build::
 
 and ``make handoff_fault`` saw it fail with the SS model of func given as
 its FF model (84 arcs out of order).
+
+Release 1.1
+-----------
+
+Release 1.1 adds the step overrun counters, the overrun flag and ID version 2
+as a functional ECO on the release 1.0 layout (runs/eco.rst). It is the
+layout that the ECO stages of commit 1060004 build on the release 1.0
+database. In a clean clone of that commit, with build/ linked to an empty
+folder, ``make gds`` rebuilt release 1.0, ``make eco_signoff`` built the ECO
+and passed (the third ECO sign-off, runs/signoff.rst), and then
+``signoff run signoff/xfmr_engine_eco.toml -j 8 --release`` ran the release
+bars.
+
+Release run
+~~~~~~~~~~~
+
+The release run took 23.2 minutes on 8 cores and ended::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed, 1233 s
+    PASS  mutants      2 of 2 items passed, 1339 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 43 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS xfmr_engine-eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+Its figures equal those of the ECO sign-offs: setup +69.7 ps at SS, hold
++9.1 ps at FF, 102.9 mW, 11,955 um2 of cells, 576,570 um of wire, 0.94% of
+the release 1.0 nets rerouted and no cell moved. The lock check is not
+applicable in a clone without the locked files beside it; in the checkout it
+passed. Not judged either: antenna (the kit has no rules), levels and
+rebuilt (nothing configured), DRC inside the memories and on 264 of the
+die's 330 windows, and paths through the memories beyond their typical-only
+views.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make eco_handoff`` in the checkout of commit 653193d built the release
+1.0 views again (``build/handoff``), then every view of release 1.1 from the
+ECO's final database into ``build/handoff_eco``, read each back, and
+compared the two abstracts::
+
+    handoff_place_check: PASS, xfmr_engine 216.864 x 144.72 um placed, 173 ports (171 signals) on their layers and places, M1 M2 M3 M4 M5 M6 M7 closed, 3 pairs routed clean
+    handoff: PASS, views and manifest in build/handoff_eco
+    eco_abstract_check: PASS, the release 1.1 abstract equals release 1.0's byte for byte
+
+The models of release 1.1 differ from flat timing of the link ports and
+step_strobe by at most 0.8 ps, as those of release 1.0 do, and fall from SS
+to TT to FF in every arc (clk_link insertion 91.64, 69.62 and 57.07 ps).
+The manifest names commit 653193d and marks the written views +changes,
+because the work tree then held uncommitted changes. The target took
+2 minutes 40 s.

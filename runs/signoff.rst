@@ -113,6 +113,9 @@ ninth, clean clone              ce14e92    PASS, 30 passed                   (th
 tenth, clean clone              4daa737    PASS, 29 passed                   lock not applicable in a clone without the
                                                                              locked files beside it; passed alone in the
                                                                              checkout
+eleventh, clean clone           1060004    PASS, 29 passed                   run after the ECO sign-off and the ECO release
+                                                                             run in the same clone; record 18 of 18, the
+                                                                             tenth's figures; the project's checks passed
 ==============================  =========  ================================  ==============================================
 
 The fifth run was the first with the closure's changes: the frozen outline as
@@ -126,3 +129,44 @@ inputs, a path inside one clock that the sign-off asked to be proved, and
 placement moved to a target density of 0.55 to keep global routing free of
 overflow. The excepted endpoints fell from 616 to 484 with it, since the
 first stages' scan inputs and enables are now timed like any other.
+
+ECO sign-offs
+-------------
+
+Release 1.1 is judged by the configuration xfmr_engine-eco
+(runs/eco.rst). ``make eco_signoff`` builds the ECO on the release 1.0
+database and runs the command, then the project's own checks of the ECO
+layout: banned cells, SLVT share, the floorplan and scan targets, the scan
+shift simulation and the four-state reset check with the patched testbench.
+
+==============================  =========  ================================  ==============================================
+Run                             Commit     Verdict                           Failed items and the fix that followed
+==============================  =========  ================================  ==============================================
+first, checkout                 97badc9    FAIL, 30 passed, 1 failed         record: no row for xfmr_engine-eco yet; the
+                                                                             project's reset check failed on ID version 2
+                                                                             against the release 1.0 reset testbench, which
+                                                                             the bench patch now covers (96ded2e)
+second, checkout                653193d    PASS, 30 passed                   the record written (--record); the project's
+                                                                             checks passed
+third, clean clone              1060004    PASS, 30 passed                   lock not applicable in a clone without the
+                                                                             locked files beside it; record 19 of 19; the
+                                                                             ECO rebuilt final.def byte for byte; the
+                                                                             project's checks passed; 31 minutes
+==============================  =========  ================================  ==============================================
+
+The third ECO sign-off ran ``make gds`` and then ``make eco_signoff`` in a
+clean clone of commit 1060004 with build/ linked to an empty folder. It
+rebuilt release 1.0, built the ECO on it, and ended::
+
+    PASS  equiv        6 of 6 items passed, 255 s
+    PASS  frozen       4 of 4 items passed, 338 s
+    PASS  slack        36 of 36 items passed, 440 s
+    PASS  clocks       16 of 16 items passed, 930 s
+    PASS  gatesim      24 of 24 items passed, 1222 s
+    PASS  ir           2 of 2 items passed, 1237 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 43 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS xfmr_engine-eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    figures: ... cell_area_um2=11955 wire_length_um=5.7657e+05 power_mw=102.89 setup_slack_ns=0.069652
+    hold_slack_ns=0.009109 ... nets_rerouted_pct=0.9433

@@ -43,9 +43,16 @@ Release 1.0 is commit 06090c0 (tag `v1.0` where the checkout keeps tags),
 signed off by the ninth whole sign-off from a clean clone of ce14e92
 (runs/signoff.rst, runs/release.rst).
 
-Release 1.1 passed its first whole ECO sign-off in the checkout of commit
-653193d (`make eco_signoff SIGNOFF_ARGS=--record`, SIGNOFF PASS, 30 passed,
-the record written), and the project's own checks of the ECO layout passed.
+Release 1.1 is commit 1060004, and it is **signed off**. In a clean clone
+of that commit, `make gds` rebuilt release 1.0, `make eco_signoff` built the
+ECO on it (its final DEF equal byte for byte to the checkout's) and ended in
+SIGNOFF PASS with 30 checks passed and the project's own checks of the ECO
+layout passing (the third ECO sign-off, runs/signoff.rst), and the release
+run of xfmr_engine-eco passed too (runs/release.rst). The figures of the two
+releases are recorded apart in runs/signoff.csv.
+After it, `make signoff` in the same clone judged release 1.0 again and
+passed as before (the eleventh whole sign-off, 29 passed, lock not
+applicable in a clone, record 18 of 18, the same figures).
 
 The RTL was frozen at commit 1a62bc1 (tag `rtl-freeze`). It changed once
 since, in 4b274c3, for a failing test: from random start states the RTL
@@ -57,31 +64,44 @@ outline), and the locked limits hold it as a goal on the die area.
 
 ### Targets of release 1.1
 
-Figures from the ECO sign-off in the checkout of commit 653193d, unless a row
-names another run.
+Figures from the third ECO sign-off, in a clean clone of commit 1060004,
+unless a row names another run.
 
 | Target (requirement) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, both clocks, both modes, OCV | slack >= 0 | +69.7 ps (func), +4.21 ns (shift) | ECO sign-off | 653193d |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +9.1 ps at FF, +27.6 ps at SS | ECO sign-off | 653193d |
-| Scan shift, 16 chains, 100 MHz | closes | 14 clk_core chains of 967 or 968, 2 clk_link chains of 632 or 633; all 16 shift on the final netlist | ECO sign-off, make scan_sim | 653193d |
-| Clock tree, new flip-flops on leaf buffers of their own | sign-off clocks check | passes; 25.8 ps skew, 253.6 ps latency on clk_core at SS | ECO sign-off | 653193d |
-| Outline, frozen | die 31,384.0 to 31,385.0 um2 | unchanged, 31,384.6 um2; 56.7% routed (limit 57.0%) | ECO sign-off, goals and frozen; scripts/check_floorplan.tcl | 653193d |
-| Frozen layout of release 1.0 | pins, pin order, outline, placement unchanged | 0 changes | ECO sign-off, frozen | 653193d |
-| ECO goal: cells moved | 0 | 0 (402 added, 0 removed, 0 resized) | ECO sign-off, goals | 653193d |
-| ECO goal: nets rerouted | <= 2% of 80,356 | 0.94% (758 nets) | ECO sign-off, goals | 653193d |
+| Setup at SS, both clocks, both modes, OCV | slack >= 0 | +69.7 ps (func), +4.21 ns (shift) | third ECO sign-off | 1060004 |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +9.1 ps at FF, +27.6 ps at SS | third ECO sign-off | 1060004 |
+| Scan shift, 16 chains, 100 MHz | closes | 14 clk_core chains of 967 or 968, 2 clk_link chains of 632 or 633; all 16 shift on the final netlist | third ECO sign-off, make scan_sim | 1060004 |
+| Clock tree, new flip-flops on leaf buffers of their own | sign-off clocks check | passes; 25.8 ps skew, 253.6 ps latency on clk_core at SS | third ECO sign-off | 1060004 |
+| Outline, frozen | die 31,384.0 to 31,385.0 um2 | unchanged, 31,384.6 um2; 56.7% routed (limit 57.0%) | third ECO sign-off, goals and frozen; scripts/check_floorplan.tcl | 1060004 |
+| Frozen layout of release 1.0 | pins, pin order, outline, placement unchanged | 0 changes | third ECO sign-off, frozen | 1060004 |
+| ECO goal: cells moved | 0 | 0 (402 added, 0 removed, 0 resized) | third ECO sign-off, goals | 1060004 |
+| ECO goal: nets rerouted | <= 2% of 80,356 | 0.94% (758 nets) | third ECO sign-off, goals | 1060004 |
 | Equivalence of the patched netlist, before layout | proved | EQUIVALENT, scan_en at 0, scan_out off both sides | make eco_equiv | 90218a2 |
-| Banned cells in the routed netlist | 0 | 0 | scripts/count_banned.tcl in make eco_signoff | 653193d |
-| SLVT share of logic instances | <= 25% | 3.5% | scripts/slvt_share.tcl in make eco_signoff | 653193d |
-| Static IR drop, SRAMs at 4 mW | <= 3% per rail | 2.25% VDD, 2.27% VSS | ECO sign-off | 653193d |
-| Routing, DRC, LVS | clean | 0 router violations, DRC (66 of 330 windows) and LVS pass | ECO sign-off | 653193d |
-| Power | recorded | 102.9 mW | ECO sign-off | 653193d |
-| Throughput, lane cycles per solve | <= 384 | 297.5 | ECO sign-off, goals | 653193d |
-| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass on the patched RTL and netlists; 99.0% lines, 98.3% branches; 28 of 30 and 19 of 20 mutants | ECO sign-off | 653193d |
+| Banned cells in the routed netlist | 0 | 0 | scripts/count_banned.tcl in make eco_signoff | 1060004 |
+| SLVT share of logic instances | <= 25% | 3.5% | scripts/slvt_share.tcl in make eco_signoff | 1060004 |
+| Static IR drop, SRAMs at 4 mW | <= 3% per rail | 2.25% VDD, 2.27% VSS | third ECO sign-off | 1060004 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC (66 of 330 windows) and LVS pass | third ECO sign-off | 1060004 |
+| Power | recorded | 102.9 mW | third ECO sign-off | 1060004 |
+| Throughput, lane cycles per solve | <= 384 | 297.5 | third ECO sign-off, goals | 1060004 |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass on the patched RTL and netlists; 99.0% lines, 98.3% branches; 28 of 30 and 19 of 20 mutants | third ECO sign-off | 1060004 |
 | Mutants of the new RTL lines | each caught | 59 of 59 | make eco_mutants | 71fea28 |
-| Own check seen to fail | caught | the wrong ECO connection is caught | ECO sign-off, faults | 653193d |
+| Own check seen to fail | caught | the wrong ECO connection is caught | third ECO sign-off, faults | 1060004 |
 | Hand-off abstract | unchanged from release 1.0 | equal byte for byte | make eco_handoff | 653193d |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 passed | ECO sign-off | 653193d |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 passed; release run SIGNOFF PASS | third ECO sign-off, release run | 1060004 |
+
+What changed since release 1.0 is the register map (OVERRUN, FLAGS bit 4,
+ID version 2) and the 402 cells of the ECO; the ports, outline, pins,
+abstract, budgets and the timing of every port are those of release 1.0.
+Open in release 1.1, beside what stays open from release 1.0 below: about
+418 clock pins under the net that feeds the three new leaf buffers arrive 4
+to 5 ps later than before, inside the clocks check; global routing of the
+ECO left 6 gcell edges in the new cluster over their adjusted capacity,
+which detailed routing then routed clean; the wrap of a counter from 65,535
+to 0 is left to the reference model; and eqcheck found no verdict on a
+netlist with the planted wrong connection within five minutes, so the
+planted fault is caught by the netlist stage's simulation instead
+(runs/eco.rst).
 
 ### Targets of release 1.0
 
