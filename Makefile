@@ -95,6 +95,7 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 include flow/scan.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/l4.mk
 
 $(BUILD)/%.def $(BUILD)/%.v: $(BUILD)/%.odb
 	@test -f $@

@@ -15,6 +15,7 @@ UNITS = [
     ("g_lane[0]", "FMA lane 0", "#2ca02c"),
     ("g_lane[1]", "FMA lane 1", "#98df8a"),
     ("g_lane[2]", "FMA lane 2", "#bcbd22"),
+    ("g_lane[3]", "FMA lane 3", "#7f7f00"),
     ("u_curve_search", "curve search", "#e377c2"),
     ("u_hist_update", "history update", "#ff7f0e"),
     ("u_norton_out", "Norton output", "#8c564b"),
@@ -156,7 +157,10 @@ def main():
     title_height = 22
     layout_height = round((die_y1 - die_y0) * scale)
     legend_top = title_height + layout_height + 2 * MARGIN
-    legend_rows = (len(UNITS) + 3 + 2) // 3
+    # List only the units that the netlist has, since the lane count differs between releases
+    present = {unit for unit, _ in cell_units.values()}
+    legend_units = [entry for entry in UNITS if entry[0] in present]
+    legend_rows = (len(legend_units) + 3 + 2) // 3
     height = legend_top + legend_rows * 17 + 24
 
     def to_pixels(x, y):
@@ -295,7 +299,7 @@ def main():
         painter.drawEllipse(pya.QPointF(px, py), 3.0, 3.0)
 
     # Legend of the units, three columns
-    entries = [(f"{unit} ({label})", colours[unit], counts.get(unit, 0)) for unit, label, _ in UNITS]
+    entries = [(f"{unit} ({label})", colours[unit], counts.get(unit, 0)) for unit, label, _ in legend_units]
     entries.append((NEUTRAL[0], neutral, counts.get("neutral", 0)))
     if counts.get("none"):
         entries.append((UNASSIGNED[0], unassigned, counts["none"]))
