@@ -83,15 +83,16 @@ l4_risk_report:
 
 # Picture of the derivative's layout in the style of the release picture
 L4_PICTURE_BUILD = build/picture_l4
+L4_PICTURE_STAGE = final
 .PHONY: l4_picture
 l4_picture: runs/l4_layout.png
-$(L4_PICTURE_BUILD)/cell_units.txt: $(L4_BUILD)/final.v scripts/cell_units.py
+$(L4_PICTURE_BUILD)/cell_units.txt: $(L4_BUILD)/$(L4_PICTURE_STAGE).v scripts/cell_units.py
 	@mkdir -p $(L4_PICTURE_BUILD)
 	@echo "== cell units of the derivative's layout"
-	@python3 scripts/cell_units.py $(L4_BUILD)/final.v $@ $(LEF_FILES) > $(L4_PICTURE_BUILD)/cell_units.log
-runs/l4_layout.png: $(L4_BUILD)/final.def $(L4_PICTURE_BUILD)/cell_units.txt flow/unit_picture.py flow/png_palette.py
+	@python3 scripts/cell_units.py $(L4_BUILD)/$(L4_PICTURE_STAGE).v $@ $(LEF_FILES) > $(L4_PICTURE_BUILD)/cell_units.log
+runs/l4_layout.png: $(L4_BUILD)/$(L4_PICTURE_STAGE).def $(L4_PICTURE_BUILD)/cell_units.txt flow/unit_picture.py flow/png_palette.py
 	@echo "== derivative unit picture"
-	@QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd design_name=$(DESIGN_NAME) -rd def_file=$(L4_BUILD)/final.def \
+	@QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd design_name=$(DESIGN_NAME) -rd def_file=$(L4_BUILD)/$(L4_PICTURE_STAGE).def \
 		-rd units_file=$(L4_PICTURE_BUILD)/cell_units.txt -rd lef_files="$(LEF_FILES)" \
 		-rd target=$(L4_PICTURE_BUILD)/layout_units.png -r flow/unit_picture.py
 	@klayout -zz -rd source=$(L4_PICTURE_BUILD)/layout_units.png -rd target=$@ -rd max_bytes=$(PICTURE_MAX_BYTES) \
