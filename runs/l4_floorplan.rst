@@ -1,5 +1,5 @@
 Floorplan of the four-lane derivative
-====================================
+=====================================
 
 The derivative keeps the macro placement of release 1.0, scaled to its own
 core by flow/macros.tcl: the history banks in the north-west corner, the
@@ -27,18 +27,18 @@ the same x at 94 to 149 in y, the reciprocal at 123 to 163 by 55 to 94, and
 the crossbar in two boxes beside it in the same band, each box 44% to 56%
 full.
 
-=====================================================  ============  ===================
-Run                                                    Placed WNS    Global route
-=====================================================  ============  ===================
-no guides (kept)                                       +80.5 ps      no overflow
-lane and reciprocal registers only, spread again       +54.6 ps      not run
-the same, registers held while the rest spread          -238.9 ps     not run
-every cell of the units, in boxes                      +26.6 ps      210 edges, 224 tracks
-the same, then spread again without the boxes          +32.6 ps      29 edges
-the same, reciprocal box 48 um wide, density 0.50      +49.5 ps      21 edges
-the same, density 0.45                                 +17.9 ps      16 edges
-lanes and reciprocal only, crossbar free, spread again  -53.8 ps     26 edges
-=====================================================  ============  ===================
+========================================================  ============  ======================
+Run                                                       Placed WNS    Global route
+========================================================  ============  ======================
+no guides (kept)                                          +80.5 ps      no overflow
+lane and reciprocal registers only, spread again          +54.6 ps      not run
+the same, registers held while the rest spread            -238.9 ps     not run
+every cell of the units, in boxes                         +26.6 ps      210 edges, 224 tracks
+the same, then spread again without the boxes             +32.6 ps      29 edges
+the same, reciprocal box 48 um wide, density 0.50         +49.5 ps      21 edges
+the same, density 0.45                                    +17.9 ps      16 edges
+lanes and reciprocal only, crossbar free, spread again    -53.8 ps      26 edges
+========================================================  ============  ======================
 
 With the registers alone in boxes, their logic was placed outside them and
 pulled the reciprocal west, toward the host's read view in the packet

@@ -55,3 +55,9 @@ without the 4,869 um2 of macros.
    "third ECO sign-off, clean clone", 1060004, sign-off, "+69.7 (SS)", 0, "+9.1 (FF)", 0, 0, "11,955", signoff
    "ECO release run, clean clone", 1060004, sign-off, "+69.7 (SS)", 0, "+9.1 (FF)", 0, 0, "11,955", release
    "eleventh whole sign-off, clean clone", 1060004, sign-off, "+69.7 (SS)", 0, "+9.1 (FF)", 0, 0, "11,901", signoff
+   "derivative: synthesis at four lanes", fa238d7, synthesis, , , , , , "10,997", l4_first_pass
+   "derivative: placement, no guides", fa238d7, detailed placement, "+80.5 core, +248.8 link", 0, , , , "12,283", l4_floorplan
+   "derivative: placement, every unit in guide boxes", uncommitted, global route, "+26.6 core", 0, , 210, , , l4_floorplan
+   "derivative: guide boxes, then spread again at density 0.45", uncommitted, global route, "+17.9 core", 0, , 16, , , l4_floorplan
+   "derivative: first whole sign-off, no record yet", fa238d7, sign-off, "+45.4 (SS)", 0, "+5.5 (FF)", 0, 0, "13,436", l4_first_pass
+   "derivative: first full pass, recorded", f9aa178, sign-off, "+45.4 (SS)", 0, "+5.5 (FF)", 0, 0, "13,436", l4_first_pass
