@@ -736,6 +736,105 @@ outline and placement, filler excepted. Its own goals, set before the first
 ECO run, are that no release 1.0 cell moves and that at most 2% of the
 release 1.0 nets (1,607 of 80,356) get new wires.
 
+Release 2.0
+-----------
+
+Release 2.0 is a four-lane derivative of release 1.1, with the same function,
+ports, pin edges, clocks, modes, budgets, metal stack and approved cells, and
+its own outline and layout. Releases 1.0 and 1.1 have three lanes, the count
+whose trial synthesis came nearest the size estimate, and their throughput
+limit scales to 128 cycles a solve. Their full workload, four slots of four
+solves with strobes 2,134 cycles apart, ends its last NORTON packet 1,599
+cycles after the strobe, so a three-lane tile cannot serve that workload in
+an unscaled 2 us step. With four lanes the limit is 96 cycles a solve and the
+strobes come 1,600 cycles apart. The derivative is laid out anew from its own
+synthesis, not built as an ECO, and keeps the cell name xfmr_engine. A chip
+uses either release 1.x or release 2.0.
+
+Sources
+~~~~~~~
+
+The derivative's sources are release 1.1's with a small patch of their own.
+``make l4_src`` copies rtl/, tb/, model/ and tests/ to build/l4/src, applies
+the ECO's patches and then the two patches in l4/:
+
+================  ==============================================================
+Patch             Change
+================  ==============================================================
+l4/rtl.patch      DEFAULT_LANES = 4 in the package, and the comment on the
+                  issue offset
+l4/bench.patch    the reset check's identity value takes the lane count from the
+                  package, as the main testbench does
+================  ==============================================================
+
+It then writes every test case again with the model at the package's lane
+count, because each case carries the identity value that it expects, and
+runs the model's case check on them. The identity register reads
+0x58464D45_00020404. rtl/, tb/, model/, eco/ and the flow's stage scripts
+still rebuild releases 1.0 and 1.1.
+
+The issue offset (SLOT_STAGGER) stays at 16 words a slot. Of every offset
+from 0 to 34, 16 gives the shortest workload step by the model's estimate at
+four lanes, and the RTL agrees to the cycle (81.22 cycles a solve, the latest
+NORTON packet 1,312 cycles after its strobe). The issue-order gap grows by
+three cycles a word and passes the testbench's 100 cycles up to an offset
+of 33 (Throughput of the sustained workload, section Four lanes).
+
+Synthesis and outline
+~~~~~~~~~~~~~~~~~~~~~
+
+=================  ============  =============  ===================================
+Synthesis          Instances     Flip-flops     Area (cells and macros)
+=================  ============  =============  ===================================
+release 1.1        65,191        14,809         14,496.3 um2
+release 2.0        75,515        16,285         15,866.1 um2
+=================  ============  =============  ===================================
+
+Release 1.0 placed 11,901 um2 of cells from a 9,604 um2 synthesis, a
+factor of 1.24. The same factor on the derivative's 10,997 um2 of cells
+gives about 13,640 um2, and with the 4,869 um2 of macros at 56% a core of
+about 33,050 um2. The first full pass ran on a provisional core of
+222.912 x 149.04 um (33,223 um2), the nearest whole sites, tracks and rows
+at 3:2.
+
+The first full pass (commit f9aa178) called for no RTL change, so the
+derivative's RTL is frozen as it stands there. Its routed design held
+13,559 um2 of cells and taps and 4,869 um2 of macros, 55.5% of the
+provisional core. At 56% that design needs (13,559 + 4,869) / 0.56 =
+32,907 um2, which at 3:2 is 222.17 um by 148.11 um. Rounded to whole sites
+and M5 tracks in width (0.432 um) and to whole rows and M4 tracks in height
+(2.16 um), the frozen outline of the derivative is:
+
+=====================  ======================
+Figure                 Value
+=====================  ======================
+core                   222.048 x 149.040 um
+die                    226.368 x 153.360 um
+die area               34,715.8 um2
+aspect                 1.490
+utilization at freeze  55.7%
+=====================  ======================
+
+Floorplan
+~~~~~~~~~
+
+The macros keep release 1.0's places, which flow/macros.tcl scales to the
+core: the history banks in the north-west corner, the curve memories west
+of centre, the schedule memory on the east edge, and the factor bank pairs
+at the middle of the south and north core edges. The link, packet control
+and Norton output stay on the west edge, and the pins keep their edges and
+order. The plan for the lanes was to pair them, two beside each factor pair,
+with the crossbar and broadcast in the middle band and the pivot reciprocal
+at the centre of its four sinks. Placement guides that held that arrangement
+overflowed global routing in every variant tried, because the crossbar's
+buses to the four lanes cross the guide boxes, so the derivative is placed
+without guides (Floorplan of the four-lane derivative). The placer puts
+three lanes beside the north pair and one, with the reciprocal, beside the
+south pair. The crossbar reaches every bank from every lane, so this costs
+no function, and the named risks (the reciprocal broadcast to four lanes,
+the schedule word fan-out to four lanes and four banks, and the curve loop)
+kept 89.8 ps or more of slack at placement and needed no RTL change.
+
 Open figures
 ------------
 

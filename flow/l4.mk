@@ -5,8 +5,8 @@ L4_SRC = $(L4)/src
 L4_PATCHES = l4/rtl.patch l4/bench.patch
 L4_BUILD = $(L4)/flow
 
-# Provisional outline of the first full pass, 3:2 from the four-lane synthesis
-L4_CORE_WIDTH = 222.912
+# Frozen outline, 56% of the routed cells, taps and macros of the first full pass of the frozen RTL
+L4_CORE_WIDTH = 222.048
 L4_CORE_HEIGHT = 149.04
 L4_SETTINGS = CORE_WIDTH=$(L4_CORE_WIDTH) CORE_HEIGHT=$(L4_CORE_HEIGHT)
 
