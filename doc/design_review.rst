@@ -10,7 +10,8 @@ recomputed its budgets and reported only faults that they could show with a
 failing case, and the plan was then fixed. A later change to the architecture
 gets the same review. A second review, of the plan as fixed after the first,
 found the cases in rows B1 to B5. Rows C1 to C6 list the other changes made to
-the architecture, each with its reason. Rows D1 to D6 cover release 1.1.
+the architecture, each with its reason. Rows D1 to D6 cover release 1.1, and
+rows E1 to E5 the four-lane derivative of release 2.0.
 
 A finding is high when the design would miss a target, lose data or stop,
 medium when a figure or an outcome is wrong without that, and low when the
@@ -356,6 +357,81 @@ reason for the change is therefore the overrun that no register counts.
        existing tree beside them, so that the clocks check and the tree's
        skew aim hold.
      - the ECO clock report, and the clocks check of xfmr_engine-eco
+
+Release 2.0
+-----------
+
+The four-lane derivative was planned after release 1.1 and reviewed in the
+same way, from the requirements, the plan of the derivative and the released
+repository. Rows E1 to E5 are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - Every test case expects a three-lane identity value. The release 1.1
+       bench patch puts the ID reply 0x58464D45_00020403 into the case
+       files, and at four lanes the tile replies 0x58464D45_00020404, so
+       the case runs, their repeats on the netlists, the mutant check and
+       the model's case check fail if only the workload case is written
+       again.
+     - high
+     - After the patches, make writes every case again in the copy with
+       the model at the package's lane count, and runs the model's case
+       check on them.
+     - make l4_src (case check), and the bench, gatesim and mutants checks
+       of xfmr_engine_l4
+   * - E2
+     - The reset check compares the ID with a three-lane literal in a locked
+       testbench file, so it reports an error at four lanes on the RTL and
+       on the routed netlist.
+     - high
+     - The derivative's bench patch changes that one value in the copy to
+       take the lane count from the package, as the main bench does. No
+       other bench line changes.
+     - the reset check of make l4_signoff on the derivative's RTL and final
+       netlist
+   * - E3
+     - A new issue offset can fail the issue-order run, which fails when
+       neighbouring slots end more than 100 cycles apart. The gap is about
+       three times the offset (49 cycles at 16), so an offset of 34 or more
+       fails it.
+     - medium
+     - The offset is chosen from 0 to 32 words by the model's timing
+       estimate at four lanes, and the candidate must pass the issue-order
+       run, or 16 stays.
+     - the issue_order run of xfmr_engine_l4, and the offset table of the
+       throughput record
+   * - E4
+     - The outline was fixed before the derivative's RTL froze. A register
+       stage added after the first full pass on the four-lane broadcast or
+       fan-out (about 900 scan flip-flops for each 1% of a 33,000 um2 core)
+       can push the routed utilization past the floorplan check's 57% on an
+       outline already fixed, and the derivative's limits hold no die area
+       goal.
+     - medium
+     - The first full pass uses a provisional outline, the RTL is frozen
+       with every timing change in it, and the outline is then derived from
+       a pass of the frozen RTL, to be locked as a die area goal.
+     - the frozen-outline derivation in the plan (Release 2.0), the
+       floorplan check of the derivative's layout
+   * - E5
+     - Views renamed at hand-off match no RTL and were never judged.
+       Renaming the LEF, GDS, Liberty and netlist to a new cell name after
+       sign-off leaves a top with no RTL of that name, while DRC, LVS and
+       the model checks ran on xfmr_engine.
+     - medium
+     - The derivative keeps the signed-off name xfmr_engine in its views,
+       in a folder of its own. Release 2.0 is an alternative to release
+       1.x, and a chip uses one of them.
+     - the derivative's configuration, which judges xfmr_engine; the
+       hand-off of release 2.0 follows with its closure
 
 Known weaknesses
 ----------------

@@ -272,9 +272,9 @@ apart in time.
 Throughput
 ----------
 
-The tile is built with three FMA lanes (LANES in the ID register), and it
-can be built with four. The throughput requirement is 384 lane cycles a
-solve, so it scales with the lane count.
+Releases 1.0 and 1.1 of the tile are built with three FMA lanes (LANES in
+the ID register), and release 2.0 with four. The throughput requirement is
+384 lane cycles a solve, so it scales with the lane count.
 
 BUSY_CYCLES counts the cycles in which any slot is not idle and SOLVES the
 solves completed. Their quotient is the cost of one solve, which must be at
@@ -323,7 +323,7 @@ and are ignored on a write. Counters wrap and are cleared only by rst_core_n.
 ===========  ===========  ======  ==================================================
 Address      Name         Access  Fields
 ===========  ===========  ======  ==================================================
-0x00         ID           RO      7:0 LANES (3); 15:8 CONTEXTS (4);
+0x00         ID           RO      7:0 LANES (3 or 4); 15:8 CONTEXTS (4);
                                   23:16 version (2); 63:32 0x58464D45
 0x01         CONTROL      RW      3:0 slot enable
 0x02         STATE        RO      3:0 slot not idle; 7:4 VOLTAGE waiting;
@@ -343,6 +343,20 @@ Address      Name         Access  Fields
                                   branch b (b from 0 to 7)
 0x28 + s     OVERRUN      RO      15:0 step overruns
 ===========  ===========  ======  ==================================================
+
+The lane field of ID reads the lane count that the tile was built with:
+
+=========  ======  ========  =====================
+Release    Lanes   Version   ID
+=========  ======  ========  =====================
+1.0        3       1         0x58464D45_00010403
+1.1        3       2         0x58464D45_00020403
+2.0        4       2         0x58464D45_00020404
+=========  ======  ========  =====================
+
+Release 2.0 has the function of release 1.1 and differs only in the lane
+count, so software that reads LANES can tell the two apart and size its
+schedules and step rate by it.
 
 A register write takes effect at once, with two exceptions. SLOT_CONFIG is
 read by the slot when it starts a step, so a write during a step applies from
