@@ -138,6 +138,7 @@ reason = "FIFO words, read only once the synchronized Gray pointer shows them"
 # The reset check's identity value put back to the three-lane literal of release 1.1
 [[fault]]
 name = "three_lane_identity"
+needs = ["build/l4/flow/final.v"]
 build = "tclsh tests/faults/three_lane_identity.tcl build/l4/src/tb/reset_xcheck_tb.sv"
 command = "make -s l4_xcheck_as_built"
 says = "xcheck: ID reads 58464d4500020404, expected 58464d4500020403"
