@@ -61,3 +61,5 @@ without the 4,869 um2 of macros.
    "derivative: guide boxes, then spread again at density 0.45", uncommitted, global route, "+17.9 core", 0, , 16, , , l4_floorplan
    "derivative: first whole sign-off, no record yet", fa238d7, sign-off, "+45.4 (SS)", 0, "+5.5 (FF)", 0, 0, "13,436", l4_first_pass
    "derivative: first full pass, recorded", f9aa178, sign-off, "+45.4 (SS)", 0, "+5.5 (FF)", 0, 0, "13,436", l4_first_pass
+   "derivative: frozen outline, first sign-off, recorded", bcae2f6, sign-off, "+61.1 (SS)", 0, "+9.3 (FF)", 0, 0, "13,466", l4_frozen_outline
+   "derivative: frozen outline, second sign-off", 89a514a, sign-off, "+61.1 (SS)", 0, "+9.3 (FF)", 0, 0, "13,466", l4_frozen_outline

@@ -10,7 +10,8 @@ schedule, checks every saturable branch against its piecewise-linear curve,
 re-solves up to three times, and returns a Norton equivalent for each winding
 terminal. It is built in ASAP7 at 800 MHz (core) and 1 GHz (link) with three
 FP32 fused multiply-add lanes, 11 SRAM macros and only the yield-approved
-cells.
+cells. Release 2.0 is a four-lane derivative of the same tile, with its own
+outline, for the full workload in an unscaled 2 us step.
 
 ![xfmr_engine release 1.1, cells coloured by unit and the ECO cells ringed](runs/eco_layout.png)
 
@@ -27,6 +28,80 @@ grey. runs/layout.png is the same picture of release 1.0, and
 runs/layout_routed.png its routing without M1 to M3.
 
 ## Status
+
+### Release 2.0, the four-lane derivative
+
+Release 2.0 has release 1.1's function with four lanes (ID 0x58464D45_00020404),
+its own synthesis, outline and layout, and the cell name xfmr_engine; a chip
+uses either release 1.x or release 2.0. Its sources are release 1.1's with the
+patches in l4/ (the package's lane count, and the reset check's identity
+value taken from the package), applied by `make l4_src` to a copy in
+build/l4/src, where the model writes every test case again at four lanes and
+checks them. The issue offset stays at 16 words, the best of 0 to 34 at four
+lanes (runs/throughput.rst). Its flow targets (`make l4_*`, flow/l4.mk) run
+the release flow's stages in build/l4/flow, and `make l4_signoff` judges it
+with signoff/xfmr_engine_l4.toml, which includes the locked
+signoff/xfmr_engine_l4.limits.toml. doc/plan.rst (Release 2.0) describes it,
+and doc/design_review.rst rows E1 to E5 cover the review of its plan.
+
+State: the first full pass (commit f9aa178, provisional core 222.912 x
+149.04 um) ended in SIGNOFF PASS with 28 checks passed and the project's own
+checks passing (runs/l4_first_pass.rst). It called for no RTL change, so the
+derivative's RTL is **frozen at commit f9aa178** (tag `l4-rtl-freeze` where
+the checkout keeps tags), and its outline is derived from that pass and
+frozen at a core of 222.048 x 149.04 um (die 226.368 x 153.36 um, 34,715.8
+um2, doc/plan.rst, Release 2.0). The frozen RTL on the frozen outline
+then routed at 55.8% utilization and ended in **SIGNOFF PASS** with 30 checks
+passed, its planted fault caught and its record matched, and the project's
+own checks passing (runs/l4_frozen_outline.rst). Releases 1.0 and 1.1 still
+rebuild unchanged: in clean clones of 724e6cc and 89a514a, `make gds` and
+`make eco_gds` gave final DEFs equal byte for byte to those of 1060004 (MD5
+81ded89d… and f3123134…). tb/ and eco/bench.patch are unchanged.
+
+Open in release 2.0: the locked limits do not yet hold the derivative's die
+area as a goal; the plan's pairing of two lanes to each factor pair with the
+reciprocal at the centre was not reached, since every guided placement tried
+overflowed global routing (runs/l4_floorplan.rst), so the placer's own
+arrangement is kept, three lanes beside the north pair and one beside the
+south; and the closure, hand-off views and release of the derivative follow.
+The memories' typical-only timing views, the DRC deck's window sampling and
+the three surviving mutants (W1 to W3) stand as in release 1.x.
+
+![xfmr_engine release 2.0, cells coloured by unit](runs/l4_layout.png)
+
+runs/l4_layout.png shows the derivative's routed layout in the style of the
+picture above (`make l4_picture`).
+
+#### Targets of release 2.0
+
+Figures from the whole sign-off of the frozen RTL on the frozen outline
+(runs/l4_frozen_outline.rst), commit 89a514a, unless a row names
+another run. The first full pass, on the provisional core, is in
+runs/l4_first_pass.rst.
+
+| Target (requirement) | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Setup at SS, both clocks, both modes, OCV | slack >= 0 | +61.1 ps (func), +4.18 ns (shift) | frozen-outline sign-off | 89a514a |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +9.3 ps at FF, +27.4 ps at SS | frozen-outline sign-off | 89a514a |
+| Throughput at four lanes, unscaled | <= 96 cycles a solve; lanes 4 | 81.22 cycles a solve; lanes 4; every NORTON packet within 1,312 of 1,600 cycles, strobes 1,600 apart | frozen-outline sign-off, goals; runs/throughput.rst | 89a514a |
+| Issue offset | 0 to 32 words, passes the issue-order run | 16 (gap 49 cycles of 100) | scripts/l4_offsets.py | f9aa178 |
+| Every case at four lanes | written again, model case check passes | 12 cases written again, all current | make l4_src | 89a514a |
+| Scan shift, 16 chains, 100 MHz | closes | 14 clk_core chains of 1,072 or 1,073, 2 clk_link chains of 632 or 633; all 16 shift on the final netlist | make l4_signoff (scan_sim) | 89a514a |
+| Reset in four states | no X on control outputs, ID read back | passes on the RTL and the final netlist, ID 0x58464D45_00020404 | make l4_signoff (xcheck) | 89a514a |
+| Clock tree | sign-off clocks check | passes; 31.0 ps skew, 257.0 ps latency on clk_core at SS | frozen-outline sign-off | 89a514a |
+| Outline 3:2 at 56%, frozen from the frozen RTL | routed utilization 55% to 57% | core 222.048 x 149.04 um, die 226.368 x 153.36 um (34,715.8 um2); 55.8% routed | scripts/check_floorplan.tcl in make l4_signoff | 89a514a |
+| Banned cells in the routed netlist | 0 | 0 | scripts/count_banned.tcl in make l4_signoff | 89a514a |
+| SLVT share of logic instances | <= 25% | 4.3% | scripts/slvt_share.tcl in make l4_signoff | 89a514a |
+| Static IR drop, SRAMs at 4 mW | <= 3% per rail | 2.21% VDD, 2.26% VSS | frozen-outline sign-off | 89a514a |
+| Routing, DRC, LVS | clean | 0 router violations, DRC (74 of 368 windows) and LVS pass | frozen-outline sign-off | 89a514a |
+| Power | recorded | 106.3 mW | frozen-outline sign-off | 89a514a |
+| Size | ceiling 100,000 cells | 75,504 synthesized (16,285 flip-flops) | frozen-outline sign-off, size | 89a514a |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass on the RTL and on both netlists; 99.0% lines, 98.3% branches; 28 of 30 and 19 of 20 mutants | frozen-outline sign-off | 89a514a |
+| Own check seen to fail | caught | the three-lane identity in the reset check is caught | frozen-outline sign-off, faults | 89a514a |
+| Floorplan from the data flow | two lanes at each factor pair, reciprocal at the centre | not reached: three lanes at the north pair, one at the south; every guided variant overflowed global routing | runs/l4_floorplan.rst | 75b36e9 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 passed, record 17 of 17 | frozen-outline sign-off | 89a514a |
+
+### Releases 1.0 and 1.1
 
 Release 1.1 adds a per-slot count of step overruns (OVERRUN at 0x28 + s),
 the overrun flag (FLAGS bit 4) and ID version 2 as a functional ECO on the
@@ -62,7 +137,7 @@ netlist did not change. The outline is frozen at a core of 212.544 x
 140.400 um (die 216.864 x 144.720 um), derived in doc/plan.rst (Frozen
 outline), and the locked limits hold it as a goal on the die area.
 
-### Targets of release 1.1
+#### Targets of release 1.1
 
 Figures from the third ECO sign-off, in a clean clone of commit 1060004,
 unless a row names another run.
@@ -103,7 +178,7 @@ netlist with the planted wrong connection within five minutes, so the
 planted fault is caught by the netlist stage's simulation instead
 (runs/eco.rst).
 
-### Targets of release 1.0
+#### Targets of release 1.0
 
 | Target (requirement) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -145,21 +220,27 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on release 1.0 and on the patched sources of release 1.1, the mutants
-of the RTL lines that the ECO adds (`make eco_mutants`), the flow through global placement with its checks, the equivalence of
-that netlist with the RTL, the early sign-off of its constraints and taps,
-and the floorplan and scan targets check, and ends with a line
-'N passed, N failed'. The whole sign-off, `make signoff`, rebuilds the design
-to the GDS and takes about 25 minutes on 8 cores, and `make eco_signoff`
-builds the ECO on that database and judges release 1.1 in about 27 minutes.
-Neither is part of CI.
+It ends with a line 'N passed, N failed' and runs, for each release:
+
+| Release | What CI runs |
+|---|---|
+| 1.0 | the sign-off command's lock, design, bench, coverage and mutant checks; the flow through global placement with its constraint, banned-cell, SLVT and floorplan and scan target checks; the equivalence of that netlist with the RTL; the early sign-off of its constraints and taps |
+| 1.1 | the patched sources (`make eco_src`), their lock, design, bench, coverage and mutant checks, and the mutants of the RTL lines that the ECO adds (`make eco_mutants`) |
+| 2.0 | the derivative's sources with every case written again and the model's case check (`make l4_src`), and their lock, design, bench, coverage and mutant checks |
+
+A clean clone of commit 724e6cc ran it in 18.4 minutes (15 passed, 0 failed).
+The whole sign-offs are not part of CI: `make signoff` rebuilds release 1.0
+to the GDS and takes about 25 minutes on 8 cores, `make eco_signoff` builds
+the ECO on that database and judges release 1.1 in about 27 minutes, and
+`make l4_signoff` builds and judges the derivative in about 33 minutes.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make signoff`, `make report`, `make check`, `make equiv`, `make early`,
 `make clock_report`, `make scan_enable_report`, `make picture`, the ECO's
 targets (`make eco_src`, `make eco_synth`, `make eco_equiv`, `make eco_gds`,
-`make eco_picture`), and for the chip team `make handoff`, `make eco_handoff` and `make approved_list APPROVED_DIR=folder`
+`make eco_picture`), the derivative's targets (`make l4_src`, `make l4_synth`,
+`make l4_place`, `make l4_risk_report`, `make l4_gds`, `make l4_signoff`,
+`make l4_picture`), and for the chip team `make handoff`, `make eco_handoff` and `make approved_list APPROVED_DIR=folder`
 (see flow/README.rst and doc/integration.rst). The reference model and the
 schedule compiler are Python (`python3 model/report.py`,
 `python3 model/make_cases.py --check`, `python3 -m pytest -q tests/model`).
@@ -176,14 +257,15 @@ and which one runs each step are in [tools/README.rst](tools/README.rst).
 |---|---|
 | doc/ | the plan (plan.rst), the interface specification (interface.rst), the unit connections (units.rst), the design review (design_review.rst), the integration guide for the chip team (integration.rst) |
 | eco/ | the patches of release 1.1 to the RTL, the model and the testbench, applied by `make eco_src` to a copy in build/eco/src |
+| l4/ | the patches of the four-lane derivative (release 2.0), applied after those of eco/ by `make l4_src` to a copy in build/l4/src |
 | rtl/ | the SystemVerilog RTL, one module per file; rtl/xfmr_pkg.sv holds the parameter set that the compiler also reads |
 | models/ | the project's own models of the four SRAM macros |
 | model/ | the bit-exact reference model, the schedule compiler, the transformer model and the case generator |
 | tb/ | the self-checking testbench (tb/README.rst) |
 | tests/ | cases/ (generated by model/make_cases.py), model/ (model tests), unit/ (unit benches of the RTL), faults/ (the faults that the sign-off plants to see the project's own checks fail) |
 | constraints/ | func.sdc and shift.sdc |
-| flow/ | one script per layout stage and per ECO stage, and the flow's settings |
+| flow/ | one script per layout stage and per ECO stage, the flow's settings, and the derivative's targets (flow/l4.mk) |
 | scripts/ | the approved-cell list, banned-cell, SLVT and floorplan checks, unit attribution, track usage and the hand-off scripts |
-| signoff/ | the locked limits and the sign-off configurations of release 1.0 and of the ECO |
+| signoff/ | the locked limits and the sign-off configurations of release 1.0, of the ECO and of the four-lane derivative |
 | runs/ | the run table, run records, the sign-off and release records and the layout pictures |
 | tools/ | everything that names the four tools |
