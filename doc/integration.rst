@@ -57,6 +57,24 @@ with release 1.0 takes release 1.1 unchanged. Its models read back as those
 of release 1.0 do, within 0.8 ps of flat timing on the link ports and
 step_strobe.
 
+Release 2.0
+-----------
+
+Release 2.0 is a four-lane derivative with release 1.1's function, and a
+chip uses it in place of release 1.x, never beside it. Its cell is also
+named xfmr_engine, its ports, pin edges, supplies, clocks, modes and budgets
+are those of release 1.x, and its ID register reads 0x58464D45_00020404
+(LANES = 4). At four lanes the tile serves four slots of four solves in an
+unscaled 2 us step, with strobes 1,600 cycles apart.
+
+What differs from release 1.x is the outline, the pin positions along each
+edge, the timing models and the lane count. The derivative's frozen die is
+226.368 x 153.36 um, against 216.864 x 144.72 um. Its views are not written
+yet. They will come from the derivative's own signed-off database, in a
+folder of their own and under the same cell name, so this guide's figures
+for the outline, pin map and timing models hold for release 1.x only until
+then.
+
 Outline and orientation
 -----------------------
 
