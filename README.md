@@ -228,7 +228,7 @@ It ends with a line 'N passed, N failed' and runs, for each release:
 | 1.1 | the patched sources (`make eco_src`), their lock, design, bench, coverage and mutant checks, and the mutants of the RTL lines that the ECO adds (`make eco_mutants`) |
 | 2.0 | the derivative's sources with every case written again and the model's case check (`make l4_src`), and their lock, design, bench, coverage and mutant checks |
 
-A clean clone of commit 724e6cc ran it in 18.4 minutes (15 passed, 0 failed).
+A clean clone of commit 918a132 ran it in 15.8 minutes (15 passed, 0 failed).
 The whole sign-offs are not part of CI: `make signoff` rebuilds release 1.0
 to the GDS and takes about 25 minutes on 8 cores, `make eco_signoff` builds
 the ECO on that database and judges release 1.1 in about 27 minutes, and
