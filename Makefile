@@ -191,7 +191,8 @@ signoff: $(BUILD)/final.gds
 	echo "== project checks of the routed design"; \
 	tclsh scripts/count_banned.tcl $(BUILD)/final.v $(CELLS) || status=1; \
 	tclsh scripts/slvt_share.tcl $(BUILD)/final.v $(CELLS) || status=1; \
-	tclsh scripts/check_floorplan.tcl $(BUILD)/final.def $(BUILD)/reports/floorplan.txt legal | tail -1 || status=1; \
+	tclsh scripts/check_floorplan.tcl $(BUILD)/final.def $(BUILD)/reports/floorplan.txt legal > $(LOGS)/floorplan_check.log 2>&1 || status=1; \
+	grep 'FAIL' $(LOGS)/floorplan_check.log; tail -1 $(LOGS)/floorplan_check.log; \
 	for target in $(OPTIONAL_CHECKS); do \
 		if grep -qsE "^$$target:" Makefile $(wildcard flow/*.mk tools/*.mk); then \
 			$(MAKE) --no-print-directory $$target SCAN_SIM_STAGE=final XCHECK_NETLIST=$(BUILD)/final.v || status=1; \

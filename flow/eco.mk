@@ -50,7 +50,8 @@ eco_signoff: $(ECO)/final.gds
 	echo "== project checks of the ECO layout"; \
 	tclsh scripts/count_banned.tcl $(ECO)/final.v $(CELLS) || status=1; \
 	tclsh scripts/slvt_share.tcl $(ECO)/final.v $(CELLS) || status=1; \
-	tclsh scripts/check_floorplan.tcl $(ECO)/final.def $(ECO_BASE)/reports/floorplan.txt legal | tail -1 || status=1; \
+	tclsh scripts/check_floorplan.tcl $(ECO)/final.def $(ECO_BASE)/reports/floorplan.txt legal > $(ECO)/logs/floorplan_check.log 2>&1 || status=1; \
+	grep 'FAIL' $(ECO)/logs/floorplan_check.log; tail -1 $(ECO)/logs/floorplan_check.log; \
 	$(MAKE) --no-print-directory scan_sim_as_built BUILD=$(ECO) SCAN_SIM_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory eco_xcheck_as_built || status=1; \
 	exit $$status

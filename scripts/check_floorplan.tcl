@@ -129,6 +129,10 @@ proc um {value} {
 # Outline
 set aspect [expr {double($core_width) / $core_height}]
 result [expr {abs($aspect - $::env(CORE_ASPECT)) < 0.03}] [format "core aspect %.3f against %.2f" $aspect $::env(CORE_ASPECT)]
+# The die is the outline that the chip top tiles and the abstract gives: 3:2 within 0.5%
+set die_aspect [expr {double($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
+result [expr {abs($die_aspect / 1.5 - 1.0) <= 0.005}] \
+    [format "die aspect %.4f (%s x %s um) against 1.5 within 0.5%%" $die_aspect [um [expr {$die_x1 - $die_x0}]] [um [expr {$die_y1 - $die_y0}]]]
 result [expr {$core_x0 >= $die_x0 && $core_y0 >= $die_y0 && $core_x1 <= $die_x1 && $core_y1 <= $die_y1}] "rows lie inside the die"
 
 # Utilization: cells, taps and macros over the core
