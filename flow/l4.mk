@@ -5,12 +5,17 @@ L4_SRC = $(L4)/src
 L4_PATCHES = l4/rtl.patch l4/bench.patch
 L4_BUILD = $(L4)/flow
 
-# Frozen outline, 56% of the routed cells, taps and macros of the first full pass of the frozen RTL
-L4_CORE_WIDTH = 222.048
-L4_CORE_HEIGHT = 149.04
-L4_SETTINGS = CORE_WIDTH=$(L4_CORE_WIDTH) CORE_HEIGHT=$(L4_CORE_HEIGHT)
+# Outline derived at the die from the first full pass of the frozen RTL: die 226.8 x 151.2 um (3:2),
+# 56.4% of that pass's routed cells, taps and macros (design plan, Release 2.0)
+L4_CORE_WIDTH = 222.48
+L4_CORE_HEIGHT = 146.88
+# Placement density of the derivative: at the release flow's 0.55 the lanes packed into clusters with gaps
+# between them, and the 1.5% shorter core then overflowed one M4 edge in global routing (107% at the
+# tightest place); at 0.50 no edge overflows and the tightest place holds 98% (four-lane derivative closure)
+L4_PLACE_DENSITY = 0.50
+L4_SETTINGS = CORE_WIDTH=$(L4_CORE_WIDTH) CORE_HEIGHT=$(L4_CORE_HEIGHT) PLACE_DENSITY=$(L4_PLACE_DENSITY)
 
-.PHONY: l4_src l4_synth l4_place l4_report l4_gds l4_signoff l4_xcheck_as_built l4_risk_report
+.PHONY: l4_src l4_synth l4_global_place l4_check l4_early l4_place l4_report l4_gds l4_signoff l4_xcheck_as_built l4_risk_report
 
 # Patched copy of the release 1.1 sources with the derivative patch on top, its cases
 # written again by the model at the package's lane count, and its design description
@@ -35,6 +40,20 @@ $(L4)/design.json: $(L4)/hash/src
 l4_synth: $(L4)/design.json
 	@$(MAKE) --no-print-directory synth BUILD=$(L4_BUILD) DESIGN_JSON=$(L4)/design.json $(L4_SETTINGS)
 
+l4_global_place: $(L4)/design.json
+	@$(MAKE) --no-print-directory global_place BUILD=$(L4_BUILD) DESIGN_JSON=$(L4)/design.json $(L4_SETTINGS)
+
+# The release flow's own checks of one stage of the derivative: constraints, macros and supplies, banned cells,
+# SLVT share, and the floorplan and outline
+l4_check: $(L4)/design.json
+	@$(MAKE) --no-print-directory checks check BUILD=$(L4_BUILD) DESIGN_JSON=$(L4)/design.json $(L4_SETTINGS)
+
+# Constraints and taps of one stage of the derivative by the sign-off command, before routing
+L4_EARLY_OUT = build/signoff/xfmr_engine_l4_early
+l4_early: $(L4)/design.json
+	@$(MAKE) --no-print-directory $(L4_BUILD)/$(CHECK_STAGE).odb BUILD=$(L4_BUILD) DESIGN_JSON=$(L4)/design.json $(L4_SETTINGS)
+	signoff run signoff/xfmr_engine_l4.toml -j $(THREADS) --early $(L4_BUILD)/$(CHECK_STAGE).def --out $(L4_EARLY_OUT)
+
 l4_place: $(L4)/design.json
 	@$(MAKE) --no-print-directory place BUILD=$(L4_BUILD) DESIGN_JSON=$(L4)/design.json $(L4_SETTINGS)
 
@@ -56,7 +75,8 @@ l4_signoff: l4_gds
 	echo "== project checks of the derivative's routed design"; \
 	tclsh scripts/count_banned.tcl $(L4_BUILD)/final.v $(CELLS) || status=1; \
 	tclsh scripts/slvt_share.tcl $(L4_BUILD)/final.v $(CELLS) || status=1; \
-	tclsh scripts/check_floorplan.tcl $(L4_BUILD)/final.def $(L4_BUILD)/reports/floorplan.txt legal | tail -1 || status=1; \
+	tclsh scripts/check_floorplan.tcl $(L4_BUILD)/final.def $(L4_BUILD)/reports/floorplan.txt legal > $(L4_BUILD)/logs/floorplan_check.log 2>&1 || status=1; \
+	grep 'FAIL' $(L4_BUILD)/logs/floorplan_check.log; tail -1 $(L4_BUILD)/logs/floorplan_check.log; \
 	$(MAKE) --no-print-directory scan_sim_as_built BUILD=$(L4_BUILD) SCAN_SIM_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory l4_xcheck_as_built || status=1; \
 	exit $$status

@@ -69,3 +69,9 @@ max = 96
 figure = "bench_lanes"
 min = 4
 max = 4
+
+# outline of the frozen derivative: 226.8 x 151.2 um die, 3:2 at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 34291.7
+max = 34292.7
