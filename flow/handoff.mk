@@ -43,6 +43,13 @@ $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME).,odb gds spef): $(HANDOFF_DIR)/$(DESIG
 $(HANDOFF_DIR)/approved_cells.txt: $(HANDOFF_STAMP)
 	@cp $(CELLS)/approved_cells.txt $@
 
+# Copies of the scripts of scripts/ that ship with the views
+HANDOFF_SCRIPTS ?=
+HANDOFF_SCRIPT_COPIES = $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_SCRIPTS)))
+$(HANDOFF_SCRIPT_COPIES): $(HANDOFF_DIR)/%: scripts/%
+	@mkdir -p $(@D)
+	@cp $< $@
+
 # The installed libraries must still give the signed-off approved list
 $(HANDOFF_WORK)/cells/approved_cells.txt: $(HANDOFF_DIR)/approved_cells.txt scripts/approved_cells.tcl
 	@$(MAKE) --no-print-directory approved_list APPROVED_DIR=$(HANDOFF_WORK)/cells > $(HANDOFF_WORK)/logs/approved_list.log
@@ -135,9 +142,9 @@ $(HANDOFF_DIR)/model_accuracy.txt: scripts/handoff_accuracy.tcl \
 	@tclsh scripts/handoff_accuracy.tcl $@ $(foreach corner,$(HANDOFF_ACCURACY_CORNERS),$(corner) $(call handoff_accuracy_files,$(corner)))
 
 # Manifest of every view, with its checksum and commit
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .lef .v _pg.v .spef .odb) \
+HANDOFF_VIEWS = $(strip $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .lef .v _pg.v .spef .odb) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc $(foreach corner,$(HANDOFF_CORNERS),$(call model_lib,$(mode),$(corner)))) \
-	$(HANDOFF_DIR)/approved_cells.txt $(HANDOFF_DIR)/model_accuracy.txt
+	$(HANDOFF_DIR)/approved_cells.txt $(HANDOFF_SCRIPT_COPIES) $(HANDOFF_DIR)/model_accuracy.txt)
 HANDOFF_CHECKS = $(HANDOFF_WORK)/place_check.txt $(HANDOFF_WORK)/cells/approved_cells.txt \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(mode)_$(corner).txt)) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/corner_order_$(mode).txt)

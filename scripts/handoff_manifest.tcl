@@ -24,10 +24,9 @@ set flow_commit [commit_of $flow_sources 0]
 set view_commit [commit_of $view_sources]
 puts "handoff_manifest: signed-off files from $flow_commit, views from $view_commit"
 
-set lines [list "# Hand-off views of the block from $source_dir" \
-    "# A view's commit is the last one that changed its sources, marked +changes where the work tree changed them" \
-    "# when the view was written. The signed-off copies name the last commit that changed the flow's sources." \
-    [format "%-28s %-64s %-48s %s" file sha256 commit origin]]
+# A Tcl view is a copy of the script of that name in scripts/, and names that script's own commit
+set rows {}
+set scripts 0
 foreach path $files {
     if {![file isfile $path]} {
         puts stderr "handoff_manifest: $path is missing"
@@ -38,12 +37,29 @@ foreach path $files {
     if {[dict exists $copies $name]} {
         set commit $flow_commit
         set origin "copy of the signed-off [dict get $copies $name]"
+    } elseif {[file extension $name] eq ".tcl"} {
+        set script [file join scripts $name]
+        if {![file isfile $script] || [lindex [exec sha256sum $script] 0] ne $sum} {
+            puts stderr "handoff_manifest: $path is no copy of $script"
+            exit 1
+        }
+        set commit [commit_of $script]
+        set origin "copy of $script"
+        incr scripts
     } else {
         set commit $view_commit
         set origin "written from the signed-off database"
     }
-    lappend lines [format "%-28s %-64s %-48s %s" $name $sum $commit $origin]
+    lappend rows [format "%-28s %-64s %-48s %s" $name $sum $commit $origin]
 }
+
+set lines [list "# Hand-off views of the block from $source_dir" \
+    "# A view's commit is the last one that changed its sources, marked +changes where the work tree changed them" \
+    "# when the view was written. The signed-off copies name the last commit that changed the flow's sources."]
+if {$scripts} {
+    lappend lines "# A script's copy names the last commit that changed the script."
+}
+lappend lines [format "%-28s %-64s %-48s %s" file sha256 commit origin] {*}$rows
 set channel [open $out_path w]
 puts $channel [join $lines "\n"]
 close $channel
