@@ -433,6 +433,60 @@ repository. Rows E1 to E5 are that review's findings.
      - the derivative's configuration, which judges xfmr_engine; the
        hand-off of release 2.0 follows with its closure
 
+A review of the plan for the derivative's outline, closure, hand-off and
+release found the cases in rows F1 to F4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - F1
+     - The outline held 3:2 at the core, not at the die. The core of
+       222.048 x 149.04 um (1.490) left the die at 226.368 x 153.36 um,
+       aspect 1.476, while release 1.0's die is 1.4985, and the die is what
+       the chip top tiles and the abstract gives. No check read the aspect.
+     - high
+     - The outline is derived again at the die from the same frozen pass:
+       core 222.48 x 146.88 um, die 226.8 x 151.2 um (34,292.16 um2,
+       aspect 1.500), 56.4% at the freeze's figures. The floorplan check
+       judges the die's aspect, 1.5 within 0.5%.
+     - the floorplan check (fails on the first derivation's layout, passes
+       on releases 1.0, 1.1 and 2.0), the die area goal of xfmr_engine_l4
+   * - F2
+     - The derivative's hand-off could take release 1.0's database. The
+       hand-off rules default their source to release 1.0's flow folder,
+       so views of that database would pass every read-back check, and the
+       manifest's commit left out l4/, eco/ and the derivative's make file.
+     - high
+     - make l4_handoff writes the views from build/l4/flow into a folder of
+       its own, names those sources in the manifest, and fails unless the
+       abstract measures 226.8 x 151.2 um.
+     - make l4_handoff, and its size check seen to fail on release 1.0's
+       database
+   * - F3
+     - A closure fix in the shared settings or stage scripts would move
+       releases 1.0 and 1.1. Their stage stamps include those files, so a
+       hold or density fix there rebuilds 1.0 to another final DEF, and the
+       1.1 ECO built on it moves.
+     - medium
+     - Every closure change of the derivative goes through its own settings
+       in flow/l4.mk (the placement density is the one so far).
+     - the release clone's comparison of both final DEFs, byte for byte
+   * - F4
+     - CI never checked the derivative's outline. It ran the flow, the
+       floorplan check and the early sign-off for release 1.0 only, so a
+       wrong core size would pass CI and show only in the whole sign-off.
+     - medium
+     - CI runs the derivative's flow through global placement with its own
+       checks, the floorplan check among them, and the early sign-off,
+       within 17 minutes.
+     - CI on a clean clone, with its time in the README
+
 Known weaknesses
 ----------------
 

@@ -68,12 +68,50 @@ are those of release 1.x, and its ID register reads 0x58464D45_00020404
 unscaled 2 us step, with strobes 1,600 cycles apart.
 
 What differs from release 1.x is the outline, the pin positions along each
-edge, the timing models and the lane count. The derivative's frozen die is
-226.368 x 153.36 um, against 216.864 x 144.72 um. Its views are not written
-yet. They will come from the derivative's own signed-off database, in a
-folder of their own and under the same cell name, so this guide's figures
-for the outline, pin map and timing models hold for release 1.x only until
-then.
+edge, the timing models and budgets, the power and the lane count. The rest
+of this guide describes release 1.x, and the table below gives the
+derivative's own figures. Its views are built by ``make l4_handoff`` from
+the derivative's signed-off database (build/l4/flow) into
+``build/handoff_l4``, with the same file names and read-back checks as
+release 1.0's, and the target fails unless the abstract measures the
+derivative's die.
+
+==========================  ==========================================
+Item                        Release 2.0
+==========================  ==========================================
+die                         226.800 x 151.200 um (3:2), origin at (0, 0)
+core                        222.480 x 146.880 um, 2.16 um inside the die
+mirrored copies             MY: 226.800 - x, MX: 151.200 - y
+link pins (M4, west edge)   link_rx_flit 38.988 to 45.036 um,
+                            link_tx_flit 45.324 to 64.236 um,
+                            link_rx_credit 38.892, link_rx_valid 45.132,
+                            link_tx_credit 45.228, link_tx_valid 48.780,
+                            clk_link 57.612
+south pins (M5)             rst_link_n 12.204, test_mode 14.316,
+                            rst_core_n 37.548, clk_core 84.876,
+                            step_strobe 86.316, scan_en 129.324,
+                            scan_out 50.028 to 51.468, scan_in spread
+                            from 0.780 to 225.996
+supply straps               VDD and VSS, 1.6 um wide at 10.8 um pitch,
+                            21 on M9 and 14 on M8 a rail
+clk_core insertion (mean)   SS 252.6, TT 192.0, FF 155.4 ps
+clk_link insertion (mean)   SS 140.7, TT 103.3, FF 82.5 ps
+models against flat timing  within 2.2 ps on the link ports and
+                            step_strobe at SS and FF
+hand-off budgets            the link outputs lose the common clock path
+                            credit, at most 7.9 ps at SS and 4.2 ps at FF
+power                       106.4 mW in the sign-off workload (release
+                            1.1: 102.9 mW)
+ID register                 0x58464D45_00020404 (LANES = 4)
+==========================  ==========================================
+
+The pin positions above are the centres in the R0 view, from the abstract
+(``xfmr_engine.lef``). The bits of each flit bus are not in order, so you
+connect them from the abstract's pins, not from the release 1.x tables. The
+insertion delays are the mean arrival at the registers that the hand-off
+budgets use (``make l4_handoff``, work/latency files). A chip floorplan made
+for release 1.x must be redone for release 2.0, because both the outline and
+the pin positions differ, and a chip uses one release or the other.
 
 Outline and orientation
 -----------------------

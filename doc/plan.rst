@@ -800,20 +800,35 @@ at 3:2.
 The first full pass (commit f9aa178) called for no RTL change, so the
 derivative's RTL is frozen as it stands there. Its routed design held
 13,559 um2 of cells and taps and 4,869 um2 of macros, 55.5% of the
-provisional core. At 56% that design needs (13,559 + 4,869) / 0.56 =
-32,907 um2, which at 3:2 is 222.17 um by 148.11 um. Rounded to whole sites
-and M5 tracks in width (0.432 um) and to whole rows and M4 tracks in height
-(2.16 um), the frozen outline of the derivative is:
+provisional core.
+
+The outline is derived at the die, because the die is what the chip top
+tiles and what the abstract gives, and release 1.0 holds 3:2 there
+(216.864 x 144.72 um, 1.4985). The core is rounded to whole sites and M5
+tracks in width (0.432 um) and to whole rows and M4 tracks in height
+(2.16 um), and the core margin of 2.16 um a side adds 4.32 um to each. Of
+the outlines on that grid whose die lies within 1% of 3:2 and whose
+utilization at the freeze's figures lies from 55% to 57%, this one is
+nearest both:
 
 =====================  ======================
 Figure                 Value
 =====================  ======================
-core                   222.048 x 149.040 um
-die                    226.368 x 153.360 um
-die area               34,715.8 um2
-aspect                 1.490
-utilization at freeze  55.7%
+core                   222.48 x 146.88 um (515 sites, 68 rows)
+core aspect            1.515
+die                    226.8 x 151.2 um
+die aspect             1.500
+die area               34,292.16 um2
+utilization at freeze  (13,559 + 4,869) / 32,678 = 56.4%
 =====================  ======================
+
+The locked limits hold the die area as a goal, and the floorplan check
+judges the die's aspect, 1.5 within 0.5%. A first derivation put 3:2 on the
+core instead (222.048 x 149.04 um, aspect 1.490), which left the die at
+226.368 x 153.36 um (34,715.8 um2), aspect 1.476. That outline was signed
+off (Frozen outline of the four-lane derivative) and then replaced, since
+its die fails the aspect check, and the die outline saves 423.6 um2 of die
+a tile. Only the outline setting changed, and the RTL stays frozen.
 
 Floorplan
 ~~~~~~~~~
@@ -834,6 +849,15 @@ south pair. The crossbar reaches every bank from every lane, so this costs
 no function, and the named risks (the reciprocal broadcast to four lanes,
 the schedule word fan-out to four lanes and four banks, and the curve loop)
 kept 89.8 ps or more of slack at placement and needed no RTL change.
+
+The derivative is placed at a density of 0.50 instead of release 1.0's 0.55.
+On the die outline, whose core is 1.5% lower, the placer packed the lanes
+into clusters at 0.55 with gaps between them, and one M4 edge then
+overflowed in global routing. At 0.50 the cells spread over those gaps and
+no edge overflows (Closure of the four-lane derivative). The setting stands
+in flow/l4.mk, because release 1.0's stage stamps include the shared
+settings, and a change there would move its final DEF and the release 1.1
+ECO built on it.
 
 Open figures
 ------------
