@@ -63,3 +63,7 @@ without the 4,869 um2 of macros.
    "derivative: first full pass, recorded", f9aa178, sign-off, "+45.4 (SS)", 0, "+5.5 (FF)", 0, 0, "13,436", l4_first_pass
    "derivative: frozen outline, first sign-off, recorded", bcae2f6, sign-off, "+61.1 (SS)", 0, "+9.3 (FF)", 0, 0, "13,466", l4_frozen_outline
    "derivative: frozen outline, second sign-off", 89a514a, sign-off, "+61.1 (SS)", 0, "+9.3 (FF)", 0, 0, "13,466", l4_frozen_outline
+   "derivative: die outline, density 0.55", uncommitted, global route, "+34.8 core (SS), after the tree", 0, "+5.1 (FF)", 1, , , l4_closure
+   "derivative: die outline, density 0.52", uncommitted, global route, "+34.8 core (SS), after the tree", 0, "+5.4 (FF)", 3, , , l4_closure
+   "derivative: die outline, density 0.50", e0360fe, detailed route, "+57.4 core (SS), routed", 0, "+8.5 (FF)", 0, 0, "13,448", l4_closure
+   "derivative: die outline, whole sign-off, recorded", e0360fe, sign-off, "+64.1 (SS)", 0, "+8.3 (FF)", 0, 0, "13,448", l4_closure

@@ -34,16 +34,16 @@ xfmr_engine-eco,timed_endpoints,77510
 xfmr_engine-eco,wire_length_um,576570
 xfmr_engine_l4,bench_cycles_per_solve,81.22
 xfmr_engine_l4,bench_lanes,4
-xfmr_engine_l4,cell_area_um2,13466.2
-xfmr_engine_l4,core_area_um2,33094
-xfmr_engine_l4,die_area_um2,34715.8
+xfmr_engine_l4,cell_area_um2,13447.5
+xfmr_engine_l4,core_area_um2,32677.9
+xfmr_engine_l4,die_area_um2,34292.2
 xfmr_engine_l4,excepted_endpoints,484
 xfmr_engine_l4,exceptions,15
-xfmr_engine_l4,hold_slack_ns,0.009302
+xfmr_engine_l4,hold_slack_ns,0.008282
 xfmr_engine_l4,max_delays_ns,11
 xfmr_engine_l4,period_ns,1.25
-xfmr_engine_l4,power_mw,106.275
-xfmr_engine_l4,setup_slack_ns,0.061087
+xfmr_engine_l4,power_mw,106.427
+xfmr_engine_l4,setup_slack_ns,0.064067
 xfmr_engine_l4,synth_cells,75504
 xfmr_engine_l4,timed_endpoints,84941
-xfmr_engine_l4,wire_length_um,698561
+xfmr_engine_l4,wire_length_um,703317

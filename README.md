@@ -42,64 +42,70 @@ lanes (runs/throughput.rst). Its flow targets (`make l4_*`, flow/l4.mk) run
 the release flow's stages in build/l4/flow, and `make l4_signoff` judges it
 with signoff/xfmr_engine_l4.toml, which includes the locked
 signoff/xfmr_engine_l4.limits.toml. doc/plan.rst (Release 2.0) describes it,
-and doc/design_review.rst rows E1 to E5 cover the review of its plan.
+and doc/design_review.rst rows E1 to E5 and F1 to F4 cover the reviews of
+its plan.
 
-State: the first full pass (commit f9aa178, provisional core 222.912 x
-149.04 um) ended in SIGNOFF PASS with 28 checks passed and the project's own
-checks passing (runs/l4_first_pass.rst). It called for no RTL change, so the
-derivative's RTL is **frozen at commit f9aa178** (tag `l4-rtl-freeze` where
-the checkout keeps tags), and its outline is derived from that pass and
-frozen at a core of 222.048 x 149.04 um (die 226.368 x 153.36 um, 34,715.8
-um2, doc/plan.rst, Release 2.0). The frozen RTL on the frozen outline
-then routed at 55.8% utilization and ended in **SIGNOFF PASS** with 30 checks
-passed, its planted fault caught and its record matched, and the project's
-own checks passing (runs/l4_frozen_outline.rst). Releases 1.0 and 1.1 still
-rebuild unchanged: in clean clones of 724e6cc and 89a514a, `make gds` and
-`make eco_gds` gave final DEFs equal byte for byte to those of 1060004 (MD5
-81ded89d… and f3123134…). tb/ and eco/bench.patch are unchanged.
+State: the first full pass (commit f9aa178, provisional core) ended in
+SIGNOFF PASS and called for no RTL change, so the derivative's RTL is
+**frozen at commit f9aa178** (runs/l4_first_pass.rst). Its outline is derived
+at the die from that pass: core 222.48 x 146.88 um, **die 226.8 x 151.2 um**
+(34,292.16 um2, 3:2), 56.4% utilization (doc/plan.rst, Release 2.0), and the
+locked limits hold that die area as a goal. A first derivation that put 3:2
+on the core (die 226.368 x 153.36 um, runs/l4_frozen_outline.rst) was
+replaced, and the floorplan check now fails any die that is not 3:2 within
+0.5%. On the die outline the derivative is placed at a density of 0.50, its
+own setting, because at 0.55 one M4 edge overflowed in global routing
+(runs/l4_closure.rst). Its whole sign-off there ended in **SIGNOFF PASS**
+with 29 checks passed, the die goal met, the planted fault caught, and the
+project's own checks passing. `make l4_handoff` builds its views into
+build/handoff_l4 under the cell name xfmr_engine and fails unless the
+abstract measures 226.8 x 151.2 um (doc/integration.rst, Release 2.0).
+Releases 1.0 and 1.1 still rebuild unchanged: `make gds` and `make eco_gds`
+give final DEFs equal byte for byte to those of 1060004 (MD5 81ded89d… and
+f3123134…), and tb/ and eco/bench.patch are unchanged.
 
-Open in release 2.0: the locked limits do not yet hold the derivative's die
-area as a goal; the plan's pairing of two lanes to each factor pair with the
-reciprocal at the centre was not reached, since every guided placement tried
-overflowed global routing (runs/l4_floorplan.rst), so the placer's own
-arrangement is kept, three lanes beside the north pair and one beside the
-south; and the closure, hand-off views and release of the derivative follow.
+Open in release 2.0: the release run from a clean clone follows; the plan's
+pairing of two lanes to each factor pair with the reciprocal at the centre
+was not reached, since every guided placement tried overflowed global
+routing (runs/l4_floorplan.rst), so the placer's own arrangement is kept.
 The memories' typical-only timing views, the DRC deck's window sampling and
 the three surviving mutants (W1 to W3) stand as in release 1.x.
 
 ![xfmr_engine release 2.0, cells coloured by unit](runs/l4_layout.png)
 
-runs/l4_layout.png shows the derivative's routed layout in the style of the
+runs/l4_layout.png shows the derivative's routed layout on the die outline in the style of the
 picture above (`make l4_picture`).
 
 #### Targets of release 2.0
 
-Figures from the whole sign-off of the frozen RTL on the frozen outline
-(runs/l4_frozen_outline.rst), commit 89a514a, unless a row names
-another run. The first full pass, on the provisional core, is in
-runs/l4_first_pass.rst.
+Figures from the whole sign-off of the frozen RTL on the die outline
+(runs/l4_closure.rst), layout of commit e0360fe, unless a row names another
+run. The first derivation's figures are in runs/l4_frozen_outline.rst.
 
 | Target (requirement) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, both clocks, both modes, OCV | slack >= 0 | +61.1 ps (func), +4.18 ns (shift) | frozen-outline sign-off | 89a514a |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +9.3 ps at FF, +27.4 ps at SS | frozen-outline sign-off | 89a514a |
-| Throughput at four lanes, unscaled | <= 96 cycles a solve; lanes 4 | 81.22 cycles a solve; lanes 4; every NORTON packet within 1,312 of 1,600 cycles, strobes 1,600 apart | frozen-outline sign-off, goals; runs/throughput.rst | 89a514a |
+| Setup at SS, both clocks, both modes, OCV | slack >= 0 | +64.1 ps (func), +4.21 ns (shift) | die-outline sign-off | e0360fe |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +8.3 ps at FF, +21.1 ps at SS | die-outline sign-off | e0360fe |
+| Throughput at four lanes, unscaled | <= 96 cycles a solve; lanes 4 | 81.22 cycles a solve; lanes 4; every NORTON packet within 1,312 of 1,600 cycles, strobes 1,600 apart | die-outline sign-off, goals; runs/throughput.rst | e0360fe |
 | Issue offset | 0 to 32 words, passes the issue-order run | 16 (gap 49 cycles of 100) | scripts/l4_offsets.py | f9aa178 |
-| Every case at four lanes | written again, model case check passes | 12 cases written again, all current | make l4_src | 89a514a |
-| Scan shift, 16 chains, 100 MHz | closes | 14 clk_core chains of 1,072 or 1,073, 2 clk_link chains of 632 or 633; all 16 shift on the final netlist | make l4_signoff (scan_sim) | 89a514a |
-| Reset in four states | no X on control outputs, ID read back | passes on the RTL and the final netlist, ID 0x58464D45_00020404 | make l4_signoff (xcheck) | 89a514a |
-| Clock tree | sign-off clocks check | passes; 31.0 ps skew, 257.0 ps latency on clk_core at SS | frozen-outline sign-off | 89a514a |
-| Outline 3:2 at 56%, frozen from the frozen RTL | routed utilization 55% to 57% | core 222.048 x 149.04 um, die 226.368 x 153.36 um (34,715.8 um2); 55.8% routed | scripts/check_floorplan.tcl in make l4_signoff | 89a514a |
-| Banned cells in the routed netlist | 0 | 0 | scripts/count_banned.tcl in make l4_signoff | 89a514a |
-| SLVT share of logic instances | <= 25% | 4.3% | scripts/slvt_share.tcl in make l4_signoff | 89a514a |
-| Static IR drop, SRAMs at 4 mW | <= 3% per rail | 2.21% VDD, 2.26% VSS | frozen-outline sign-off | 89a514a |
-| Routing, DRC, LVS | clean | 0 router violations, DRC (74 of 368 windows) and LVS pass | frozen-outline sign-off | 89a514a |
-| Power | recorded | 106.3 mW | frozen-outline sign-off | 89a514a |
-| Size | ceiling 100,000 cells | 75,504 synthesized (16,285 flip-flops) | frozen-outline sign-off, size | 89a514a |
-| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass on the RTL and on both netlists; 99.0% lines, 98.3% branches; 28 of 30 and 19 of 20 mutants | frozen-outline sign-off | 89a514a |
-| Own check seen to fail | caught | the three-lane identity in the reset check is caught | frozen-outline sign-off, faults | 89a514a |
-| Floorplan from the data flow | two lanes at each factor pair, reciprocal at the centre | not reached: three lanes at the north pair, one at the south; every guided variant overflowed global routing | runs/l4_floorplan.rst | 75b36e9 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 passed, record 17 of 17 | frozen-outline sign-off | 89a514a |
+| Every case at four lanes | written again, model case check passes | 12 cases written again, all current | make l4_src | e0360fe |
+| Die outline (locked goal) | 34,291.7 to 34,292.7 um2 | 226.8 x 151.2 um, 34,292.16 um2 | die-outline sign-off, goals | e0360fe |
+| Die aspect | 1.5 within 0.5% | 1.5000 (first derivation 1.4761, fails) | scripts/check_floorplan.tcl in make l4_signoff | e0360fe |
+| Routed utilization | 55% to 57% | 56.4% | scripts/check_floorplan.tcl in make l4_signoff | e0360fe |
+| Scan shift, 16 chains, 100 MHz | closes | 14 clk_core chains of 1,072 or 1,073, 2 clk_link chains of 632 or 633; all 16 shift on the final netlist | make l4_signoff (scan_sim) | e0360fe |
+| Reset in four states | no X on control outputs, ID read back | passes on the RTL and the final netlist, ID 0x58464D45_00020404 | make l4_signoff (xcheck) | e0360fe |
+| Clock tree | sign-off clocks check | passes; 25.5 ps skew, 235.3 ps latency on clk_core at SS | die-outline sign-off | e0360fe |
+| Banned cells in the routed netlist | 0 | 0 | scripts/count_banned.tcl in make l4_signoff | e0360fe |
+| SLVT share of logic instances | <= 25% | 4.6% | scripts/slvt_share.tcl in make l4_signoff | e0360fe |
+| Static IR drop, SRAMs at 4 mW | <= 3% per rail | 2.03% VDD, 1.95% VSS | die-outline sign-off | e0360fe |
+| Routing, DRC, LVS | clean | 0 router violations, DRC (74 of 368 windows) and LVS pass | die-outline sign-off | e0360fe |
+| Power | recorded | 106.4 mW | die-outline sign-off | e0360fe |
+| Size | ceiling 100,000 cells | 75,504 synthesized (16,285 flip-flops) | die-outline sign-off, size | e0360fe |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass on the RTL and on both netlists; 99.0% lines, 98.3% branches; 28 of 30 and 19 of 20 mutants | die-outline sign-off | e0360fe |
+| Own check seen to fail | caught | the three-lane identity in the reset check is caught | die-outline sign-off, faults | e0360fe |
+| Hand-off views from the derivative's database | abstract 226.8 x 151.2 um, read-back checks pass | PASS; models within 2.2 ps of flat timing; the size check fails on release 1.0's database | make l4_handoff | 918edcb |
+| Floorplan from the data flow | two lanes at each factor pair, reciprocal at the centre | not reached: the placer's own arrangement; every guided variant overflowed global routing | runs/l4_floorplan.rst | 75b36e9 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 passed (record written) | die-outline sign-off | e0360fe |
 
 ### Releases 1.0 and 1.1
 
@@ -239,8 +245,10 @@ Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make clock_report`, `make scan_enable_report`, `make picture`, the ECO's
 targets (`make eco_src`, `make eco_synth`, `make eco_equiv`, `make eco_gds`,
 `make eco_picture`), the derivative's targets (`make l4_src`, `make l4_synth`,
-`make l4_place`, `make l4_risk_report`, `make l4_gds`, `make l4_signoff`,
-`make l4_picture`), and for the chip team `make handoff`, `make eco_handoff` and `make approved_list APPROVED_DIR=folder`
+`make l4_global_place`, `make l4_check`, `make l4_early`, `make l4_place`,
+`make l4_risk_report`, `make l4_gds`, `make l4_signoff`, `make l4_picture`),
+and for the chip team `make handoff`, `make eco_handoff`, `make l4_handoff` and
+`make approved_list APPROVED_DIR=folder`
 (see flow/README.rst and doc/integration.rst). The reference model and the
 schedule compiler are Python (`python3 model/report.py`,
 `python3 model/make_cases.py --check`, `python3 -m pytest -q tests/model`).
