@@ -133,3 +133,82 @@ to TT to FF in every arc (clk_link insertion 91.64, 69.62 and 57.07 ps).
 The manifest names commit 653193d and marks the written views +changes,
 because the work tree then held uncommitted changes. The target took
 2 minutes 40 s.
+
+Release 2.0
+-----------
+
+Release 2.0 is the four-lane derivative on its die outline (runs/l4_closure.rst).
+In a clean clone of commit 09bc807, with build/ linked to an empty folder and
+an empty HOME, ``make l4_signoff SIGNOFF_ARGS=--release`` built the
+derivative from its sources to the GDS and ran its whole sign-off with the
+release bars, ``make l4_handoff`` built its views, and ``make gds`` and
+``make eco_gds`` rebuilt releases 1.0 and 1.1. The commit that adds this
+record is release 2.0, tagged ``v2.0`` where the checkout keeps tags.
+
+Release run
+~~~~~~~~~~~
+
+The derivative's layout and release run took 30.7 minutes on 8 cores and
+ended::
+
+    PASS  drc          3 of 3 items passed, 1306 s
+    PASS  mutants      2 of 2 items passed, 1402 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 11 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS xfmr_engine_l4: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    count_banned: build/l4/flow/final.v: 533688 instances, 0 banned, other masters: fakeram_256x64 2, fakeregfile_64x64 4, fakeregfile_128x64 4, fakeram_256x128 1
+    slvt_share: build/l4/flow/final.v: 3982 of 86595 logic instances are SLVT, 4.6% (limit 25.0%)
+    check_floorplan: 0 failures
+    scan_sim: PASS, 16 chains
+    xcheck: PASS
+
+Its final DEF equals the checkout's byte for byte (MD5 7b682193...), and its
+figures equal those recorded: setup +64.1 ps at SS, hold +8.3 ps at FF, IR
+drop 2.03% on VDD and 1.95% on VSS, 106.4 mW, 86,595 placed cells, 703 mm of
+wire, die 226.8 x 151.2 um (the locked goal). The goals check passed the die
+area, the lane count and the cycles a solve. signoff/pending is empty.
+
+The lock check is not applicable in a clone without the locked files beside
+it; in the checkout it passed (3 of 3, runs/l4_closure.rst). Not judged
+either: antenna (the kit has no rules), levels, frozen and rebuilt (nothing
+configured), DRC inside the memories, which have no layout, and 294 of the
+die's 368 DRC windows, since the deck ran on 74 of them. Paths through the
+memories rest on typical-only views.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make l4_handoff`` in the same clone took 100 s. It checked the abstract's
+size before any model was written, then wrote and read back every view from
+build/l4/flow into build/handoff_l4::
+
+    abstract_size: PASS, xfmr_engine in build/handoff_l4/xfmr_engine.lef is 226.8 x 151.2 um, the die of 226.8 x 151.2 um (within 0.001 um)
+    handoff_place_check: PASS, xfmr_engine 226.8 x 151.2 um placed, 173 ports (171 signals) on their layers and places, M1 M2 M3 M4 M5 M6 M7 closed, 3 pairs routed clean
+    handoff_corner_order: PASS, func: 82 outputs and 2 clock insertion arcs fall from SS to TT to FF; closest 0.64 FF/SS at clk_link (insertion) SS 99.17 TT 76.56 FF 63.17 ps
+    handoff_manifest: 17 files in build/handoff_l4/manifest.txt
+    handoff: PASS, views and manifest in build/handoff_l4
+
+The six models read back with every port that has a budget (167 in func,
+166 in shift), the approved list from the installed libraries equals the
+signed-off one, and the folder holds a copy of scripts/approved_cells.tcl.
+The models differ from flat timing of the link ports and step_strobe by at
+most 2.2 ps, and the hand-off budgets take at most 7.9 ps (SS) and 4.2 ps
+(FF) of common clock path credit from the link outputs. The manifest names
+commit 918edcb for the signed-off copies and the views, the last commit
+that changed their sources, l4/, eco/ and the derivative's make files
+among them.
+
+Given release 1.0's database, the same target stops at the size check
+(checkout of commit 918edcb, ``make l4_handoff L4_HANDOFF_SOURCE=build/flow``)::
+
+    abstract_size: FAIL, xfmr_engine in build/handoff_l4_on_1.0/xfmr_engine.lef is 216.864 x 144.72 um, not the die of 226.8 x 151.2 um (within 0.001 um)
+
+Releases 1.0 and 1.1 in the same clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gds`` (140 s) and ``make eco_gds`` (120 s) rebuilt both releases with
+final DEFs equal byte for byte to those of 1060004 (MD5 81ded89d1c5087bf...
+and f3123134d4abdee5...). The bench is unchanged (tb/ and eco/bench.patch,
+lock check in the checkout).

@@ -67,3 +67,4 @@ without the 4,869 um2 of macros.
    "derivative: die outline, density 0.52", uncommitted, global route, "+34.8 core (SS), after the tree", 0, "+5.4 (FF)", 3, , , l4_closure
    "derivative: die outline, density 0.50", e0360fe, detailed route, "+57.4 core (SS), routed", 0, "+8.5 (FF)", 0, 0, "13,448", l4_closure
    "derivative: die outline, whole sign-off, recorded", e0360fe, sign-off, "+64.1 (SS)", 0, "+8.3 (FF)", 0, 0, "13,448", l4_closure
+   "derivative: release run and hand-off views, clean clone", 09bc807, sign-off, "+64.1 (SS)", 0, "+8.3 (FF)", 0, 0, "13,448", release

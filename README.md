@@ -64,12 +64,18 @@ Releases 1.0 and 1.1 still rebuild unchanged: `make gds` and `make eco_gds`
 give final DEFs equal byte for byte to those of 1060004 (MD5 81ded89d… and
 f3123134…), and tb/ and eco/bench.patch are unchanged.
 
-Open in release 2.0: the release run from a clean clone follows; the plan's
-pairing of two lanes to each factor pair with the reciprocal at the centre
-was not reached, since every guided placement tried overflowed global
-routing (runs/l4_floorplan.rst), so the placer's own arrangement is kept.
-The memories' typical-only timing views, the DRC deck's window sampling and
-the three surviving mutants (W1 to W3) stand as in release 1.x.
+The release run from a clean clone of commit 09bc807, with an empty HOME,
+built the derivative from its sources and passed its whole sign-off with
+the release bars (SIGNOFF PASS, 29 passed, record 17 of 17), built its
+hand-off views, and rebuilt releases 1.0 and 1.1 to final DEFs equal byte
+for byte to those of 1060004 (runs/release.rst, Release 2.0).
+
+Open in release 2.0: the plan's pairing of two lanes to each factor pair
+with the reciprocal at the centre was not reached, since every guided
+placement tried overflowed global routing (runs/l4_floorplan.rst), so the
+placer's own arrangement is kept. The memories' typical-only timing views,
+the DRC deck's window sampling (74 of 368 windows) and the three surviving
+mutants (W1 to W3) stand as in release 1.x.
 
 ![xfmr_engine release 2.0, cells coloured by unit](runs/l4_layout.png)
 
@@ -106,6 +112,7 @@ run. The first derivation's figures are in runs/l4_frozen_outline.rst.
 | Hand-off views from the derivative's database | abstract 226.8 x 151.2 um, read-back checks pass | PASS; models within 2.2 ps of flat timing; the size check fails on release 1.0's database | make l4_handoff | 918edcb |
 | Floorplan from the data flow | two lanes at each factor pair, reciprocal at the centre | not reached: the placer's own arrangement; every guided variant overflowed global routing | runs/l4_floorplan.rst | 75b36e9 |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 passed (record written) | die-outline sign-off | e0360fe |
+| Release bars, clean clone | SIGNOFF PASS, nothing open | SIGNOFF PASS, 29 passed, record 17 of 17; same final DEF and figures | release run (runs/release.rst) | 09bc807 |
 
 ### Releases 1.0 and 1.1
 
@@ -232,13 +239,17 @@ It ends with a line 'N passed, N failed' and runs, for each release:
 |---|---|
 | 1.0 | the sign-off command's lock, design, bench, coverage and mutant checks; the flow through global placement with its constraint, banned-cell, SLVT and floorplan and scan target checks; the equivalence of that netlist with the RTL; the early sign-off of its constraints and taps |
 | 1.1 | the patched sources (`make eco_src`), their lock, design, bench, coverage and mutant checks, and the mutants of the RTL lines that the ECO adds (`make eco_mutants`) |
-| 2.0 | the derivative's sources with every case written again and the model's case check (`make l4_src`), and their lock, design, bench, coverage and mutant checks |
+| 2.0 | the derivative's sources with every case written again and the model's case check (`make l4_src`), and their lock, design, bench, coverage and mutant checks; its flow through global placement (`make l4_global_place`) with its constraint, banned-cell, SLVT and floorplan checks, the die's aspect among them (`make l4_check`), and the early sign-off of its constraints and taps (`make l4_early`) |
 
-A clean clone of commit 918a132 ran it in 15.8 minutes (15 passed, 0 failed).
+The three benches and the two flows run side by side, each with a fifth of
+the machine's cores, so CI needs about 10 minutes on 15 cores. Two clean
+clones with the 2.0 steps added took 9.2 and 10.0 minutes (18 passed,
+0 failed). On fewer cores it takes longer (about 19 minutes on 5). No step
+was moved from CI to the release run.
 The whole sign-offs are not part of CI: `make signoff` rebuilds release 1.0
 to the GDS and takes about 25 minutes on 8 cores, `make eco_signoff` builds
 the ECO on that database and judges release 1.1 in about 27 minutes, and
-`make l4_signoff` builds and judges the derivative in about 33 minutes.
+`make l4_signoff` builds and judges the derivative in about 28 minutes.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make signoff`, `make report`, `make check`, `make equiv`, `make early`,
