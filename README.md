@@ -64,7 +64,9 @@ Releases 1.0 and 1.1 still rebuild unchanged: `make gds` and `make eco_gds`
 give final DEFs equal byte for byte to those of 1060004 (MD5 81ded89d… and
 f3123134…), and tb/ and eco/bench.patch are unchanged.
 
-The release run from a clean clone of commit 09bc807, with an empty HOME,
+**Release 2.0 is commit 0216ab1** (tag `v2.0` where the checkout keeps
+tags), which records its release run. The release run from a clean clone
+of commit 09bc807, with an empty HOME,
 built the derivative from its sources and passed its whole sign-off with
 the release bars (SIGNOFF PASS, 29 passed, record 17 of 17), built its
 hand-off views, and rebuilt releases 1.0 and 1.1 to final DEFs equal byte
