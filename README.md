@@ -244,9 +244,9 @@ It ends with a line 'N passed, N failed' and runs, for each release:
 | 2.0 | the derivative's sources with every case written again and the model's case check (`make l4_src`), and their lock, design, bench, coverage and mutant checks; its flow through global placement (`make l4_global_place`) with its constraint, banned-cell, SLVT and floorplan checks, the die's aspect among them (`make l4_check`), and the early sign-off of its constraints and taps (`make l4_early`) |
 
 The three benches and the two flows run side by side, each with a fifth of
-the machine's cores, so CI needs about 10 minutes on 15 cores. Two clean
-clones with the 2.0 steps added took 9.2 and 10.0 minutes (18 passed,
-0 failed). On fewer cores it takes longer (about 19 minutes on 5). No step
+the machine's cores, so CI needs 8 to 10 minutes on 15 cores. A clean
+clone of commit 6c23c0c ran it in 7.8 minutes (18 passed, 0 failed), and
+two earlier clones with the 2.0 steps took 9.2 and 10.0 minutes. On fewer cores it takes longer (about 19 minutes on 5). No step
 was moved from CI to the release run.
 The whole sign-offs are not part of CI: `make signoff` rebuilds release 1.0
 to the GDS and takes about 25 minutes on 8 cores, `make eco_signoff` builds
