@@ -251,7 +251,7 @@ was moved from CI to the release run.
 The whole sign-offs are not part of CI: `make signoff` rebuilds release 1.0
 to the GDS and takes about 25 minutes on 8 cores, `make eco_signoff` builds
 the ECO on that database and judges release 1.1 in about 27 minutes, and
-`make l4_signoff` builds and judges the derivative in about 28 minutes.
+`make l4_signoff` builds and judges the derivative in about 31 minutes.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make signoff`, `make report`, `make check`, `make equiv`, `make early`,
