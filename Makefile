@@ -24,7 +24,9 @@ include tools/tools.mk
 
 LOGS = $(BUILD)/logs
 HASH = $(BUILD)/hash
-SETUP = flow/setup.tcl flow/config.mk tools/tools.mk $(wildcard constraints/*.sdc) $(DONT_USE_LIST)
+# A grade keeps its constraints in a folder of its own, which only its stamps read
+SETUP = flow/setup.tcl flow/config.mk tools/tools.mk $(wildcard constraints/*.sdc) \
+	$(filter-out $(wildcard constraints/*.sdc),$(SDC_FILE) $(SHIFT_SDC_FILE)) $(DONT_USE_LIST)
 SHARED_SETTINGS = THREADS SIGNAL_LAYERS CLOCK_LAYERS
 
 .PHONY: all cells synth floorplan macros pins pdn scan global_place place report checks banned slvt floorplan_check check early ci clean FORCE
@@ -96,6 +98,7 @@ include flow/scan.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/l4.mk
+include flow/l4_900.mk
 
 $(BUILD)/%.def $(BUILD)/%.v: $(BUILD)/%.odb
 	@test -f $@

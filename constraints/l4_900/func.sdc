@@ -1,0 +1,18 @@
+# Functional mode at 900 MHz
+
+set core_period 1111
+set link_period 1000
+
+# Clocks
+# Setup uncertainty stays 3% of each period, as in the 800 MHz release.
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_link -period $link_period [get_ports clk_link]
+set_clock_uncertainty -setup 33.3 [get_clocks clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_link]
+set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_link}]
+
+# Test controls
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] ../common.sdc]
