@@ -24,7 +24,7 @@ HANDOFF_INPUTS = $(HANDOFF_STAMP) flow/setup.tcl flow/corners.tcl flow/config.mk
 
 # Sources of the signed-off files and of the hand-off views, for the manifest's commits
 HANDOFF_FLOW_SOURCES = design.json rtl models constraints tools flow/config.mk flow/settings.mk flow/scan.mk flow/gds.py \
-	$(filter-out flow/handoff%,$(wildcard flow/*.tcl)) scripts/approved_cells.tcl scripts/stamp
+	$(filter-out flow/handoff% flow/l4_900%,$(wildcard flow/*.tcl)) scripts/approved_cells.tcl scripts/stamp
 HANDOFF_VIEW_SOURCES = $(HANDOFF_FLOW_SOURCES) flow/handoff.mk $(wildcard flow/handoff*.tcl scripts/handoff*.tcl)
 
 .PHONY: handoff handoff_fault approved_list
@@ -57,11 +57,14 @@ $(HANDOFF_WORK)/cells/approved_cells.txt: $(HANDOFF_DIR)/approved_cells.txt scri
 		|| { echo "handoff: the installed libraries give another approved list than the signed-off one"; exit 1; }
 	@echo "handoff: the approved list from the installed libraries equals the signed-off one"
 
-# Clock arrival behind the budgets, in each mode at each corner
+# Clock arrival behind the budgets, in each mode at each corner, from the constraints folder and the files it sources
+HANDOFF_CONSTRAINTS ?= constraints
+HANDOFF_SOURCED_SDC ?= constraints/common.sdc
 define handoff_latency
-$(HANDOFF_WORK)/latency_$(1)_$(2).txt $(HANDOFF_WORK)/ports_$(1)_$(2).txt &: flow/handoff_latency.tcl flow/handoff_ports.tcl constraints/$(1).sdc constraints/common.sdc $(HANDOFF_INPUTS)
+$(HANDOFF_WORK)/latency_$(1)_$(2).txt $(HANDOFF_WORK)/ports_$(1)_$(2).txt &: flow/handoff_latency.tcl flow/handoff_ports.tcl \
+		$(HANDOFF_CONSTRAINTS)/$(1).sdc $(HANDOFF_SOURCED_SDC) $(HANDOFF_INPUTS)
 	@echo "== handoff: clock arrival, $(1) at $(2)"
-	@$(HANDOFF_SESSION) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) SDC_FILE=constraints/$(1).sdc \
+	@$(HANDOFF_SESSION) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) SDC_FILE=$(HANDOFF_CONSTRAINTS)/$(1).sdc \
 		$(PNR) flow/handoff_latency.tcl > $(HANDOFF_WORK)/logs/latency_$(1)_$(2).log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/logs/latency_$(1)_$(2).log; exit 1; }
 endef
@@ -69,9 +72,9 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 
 # Constraints of each mode with plain budgets, and the model's copy without input drivers
 define handoff_sdc
-$(HANDOFF_DIR)/$(1).sdc $(HANDOFF_WORK)/$(1)_model.sdc &: scripts/handoff_sdc.tcl constraints/$(1).sdc constraints/common.sdc \
+$(HANDOFF_DIR)/$(1).sdc $(HANDOFF_WORK)/$(1)_model.sdc &: scripts/handoff_sdc.tcl $(HANDOFF_CONSTRAINTS)/$(1).sdc $(HANDOFF_SOURCED_SDC) \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/latency_$(1)_$(corner).txt)
-	@tclsh scripts/handoff_sdc.tcl constraints/$(1).sdc $(HANDOFF_BUDGET_CORNER) $(HANDOFF_DIR)/$(1).sdc $(HANDOFF_WORK)/$(1)_model.sdc \
+	@tclsh scripts/handoff_sdc.tcl $(HANDOFF_CONSTRAINTS)/$(1).sdc $(HANDOFF_BUDGET_CORNER) $(HANDOFF_DIR)/$(1).sdc $(HANDOFF_WORK)/$(1)_model.sdc \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/latency_$(1)_$(corner).txt)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
