@@ -84,13 +84,14 @@ detail_place_OUTPUT = placed
 
 LAYOUT_STAGES = floorplan macros pins pdn scan_swap global_place detail_place
 
+# A grade may run a stage with a script of its own (STAGE_SCRIPT) and read more files in it (STAGE_EXTRA_INPUTS)
 define layout_stage
-$(HASH)/$(1): $($(1)_INPUT) flow/$(1).tcl $(SETUP) FORCE
+$(HASH)/$(1): $($(1)_INPUT) $(or $($(1)_SCRIPT),flow/$(1).tcl) $($(1)_EXTRA_INPUTS) $(SETUP) FORCE
 	@scripts/stamp $$@ $$(filter-out FORCE,$$^) -- $$(foreach name,$(SHARED_SETTINGS) $($(1)_SETTINGS),$$(name)=$$($$(name)))
 $(BUILD)/$($(1)_OUTPUT).odb: $(HASH)/$(1)
 	@mkdir -p $(LOGS)
 	@echo "== $(1)"
-	@$(PNR) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	@$(PNR) $(or $($(1)_SCRIPT),flow/$(1).tcl) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 

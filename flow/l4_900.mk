@@ -6,7 +6,13 @@ L4_900_PERIOD_NS = 1.111
 
 # The grade's own constraints, outside constraints/*.sdc so that the releases' setup stamps stay as they are
 L4_900_CONSTRAINTS = constraints/l4_900
-L4_900_SETTINGS = $(L4_SETTINGS) SDC_FILE=$(L4_900_CONSTRAINTS)/func.sdc SHIFT_SDC_FILE=$(L4_900_CONSTRAINTS)/shift.sdc
+# Pins at release 2.0's places, from the reference that make l4_900_release_pins writes
+export L4_900_PINS = l4_900/release_2.0_pins.txt
+# Placement density: with release 2.0's pins and 1% more cells, 0.50 left one M4 edge a track over its adjusted
+# capacity in global routing, east of the factor banks
+L4_900_PLACE_DENSITY = 0.48
+L4_900_SETTINGS = CORE_WIDTH=$(L4_CORE_WIDTH) CORE_HEIGHT=$(L4_CORE_HEIGHT) PLACE_DENSITY=$(L4_900_PLACE_DENSITY) SDC_FILE=$(L4_900_CONSTRAINTS)/func.sdc SHIFT_SDC_FILE=$(L4_900_CONSTRAINTS)/shift.sdc \
+	pins_SCRIPT=flow/l4_900_pins.tcl pins_EXTRA_INPUTS=$(L4_900_PINS)
 L4_900_RUN = $(MAKE) --no-print-directory BUILD=$(L4_900_BUILD) DESIGN_JSON=$(L4_900)/design.json $(L4_900_SETTINGS)
 
 .PHONY: l4_900_src l4_900_synth l4_900_global_place l4_900_check l4_900_early l4_900_place l4_900_report l4_900_route \

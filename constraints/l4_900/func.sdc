@@ -12,7 +12,9 @@ set_clock_uncertainty -setup 30 [get_clocks clk_link]
 set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_link}]
 
 # Test controls
+# test_mode and scan_en are 0 whenever the tile runs its function.
 set_case_analysis 0 [get_ports test_mode]
+# scan_en is 0 outside scan shift, so every flip-flop takes D and every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] ../common.sdc]
