@@ -68,3 +68,8 @@ without the 4,869 um2 of macros.
    "derivative: die outline, density 0.50", e0360fe, detailed route, "+57.4 core (SS), routed", 0, "+8.5 (FF)", 0, 0, "13,448", l4_closure
    "derivative: die outline, whole sign-off, recorded", e0360fe, sign-off, "+64.1 (SS)", 0, "+8.3 (FF)", 0, 0, "13,448", l4_closure
    "derivative: release run and hand-off views, clean clone", 09bc807, sign-off, "+64.1 (SS)", 0, "+8.3 (FF)", 0, 0, "13,448", release
+   "900 MHz grade: first pass, release 2.0's settings", 4cde803, final database, "+31.6 core (SS), routed", 0, "+9.6 (FF)", 0, 0, "13,707", l4_900_closure
+   "900 MHz grade: first pass, whole sign-off", 4cde803, sign-off, "+43.1 (SS)", 0, "+9.4 (FF)", 0, 0, "13,586", l4_900_closure
+   "900 MHz grade: release 2.0's pins, density 0.50", uncommitted, global route, , , , 1, , , l4_900_closure
+   "900 MHz grade: release 2.0's pins, density 0.48", b1eb453, final database, "+42.8 core (SS), routed", 0, "+8.7 (FF)", 0, 0, "13,596", l4_900_closure
+   "900 MHz grade: whole sign-off, recorded (SIGNOFF OPEN, bench)", b1eb453, sign-off, "+57.1 (SS)", 0, "+7.9 (FF)", 0, 0, "13,475", l4_900_closure

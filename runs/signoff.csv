@@ -47,3 +47,18 @@ xfmr_engine_l4,setup_slack_ns,0.064067
 xfmr_engine_l4,synth_cells,75504
 xfmr_engine_l4,timed_endpoints,84941
 xfmr_engine_l4,wire_length_um,703317
+xfmr_engine_l4_900,bench_cycles_per_solve,81.22
+xfmr_engine_l4_900,bench_lanes,4
+xfmr_engine_l4_900,cell_area_um2,13475.2
+xfmr_engine_l4_900,core_area_um2,32677.9
+xfmr_engine_l4_900,die_area_um2,34292.2
+xfmr_engine_l4_900,excepted_endpoints,578
+xfmr_engine_l4_900,exceptions,15
+xfmr_engine_l4_900,hold_slack_ns,0.007933
+xfmr_engine_l4_900,max_delays_ns,11
+xfmr_engine_l4_900,period_ns,1.111
+xfmr_engine_l4_900,power_mw,113.775
+xfmr_engine_l4_900,setup_slack_ns,0.057146
+xfmr_engine_l4_900,synth_cells,75962
+xfmr_engine_l4_900,timed_endpoints,84941
+xfmr_engine_l4_900,wire_length_um,701763
