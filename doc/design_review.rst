@@ -487,6 +487,77 @@ release found the cases in rows F1 to F4.
        within 17 minutes.
      - CI on a clean clone, with its time in the README
 
+Release 2.1
+-----------
+
+The 900 MHz grade was planned after release 2.0 and reviewed in the same
+way. Rows G1 to G5 are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G1
+     - The closure order rested on a provisional figure and retried a failed
+       fix. It named the FMA path at placement on the provisional core as
+       the worst, while on release 2.0's routed design the reciprocal comes
+       to about -78 ps at 1.111 ns, and its second fix, lanes beside their
+       factor pair, had failed global routing in every guided attempt.
+     - medium
+     - The grade's classes are read from its own placed and routed reports
+       by group (make l4_900_groups). Synthesized at the new period, the
+       first pass met setup at SS in every group (reciprocal +31.6 ps), so
+       no timing class needed a fix and the lane pairing was not tried.
+     - the grade's routed path report by group in its closure record
+   * - G2
+     - One more FMA stage would break release 2.0's schedules under the same
+       identity. FMA latency and issue distances are package parameters,
+       and with no interlock a schedule compiled for release 2.0 would read
+       undefined operands while the ID register reports no change.
+     - high
+     - The grade keeps release 2.0's frozen RTL unchanged. No path report
+       called for an RTL change, so latencies, issue distances and the
+       identity value are release 2.0's.
+     - the locked bench with release 2.0's cases on the grade's RTL and
+       netlists in the grade's sign-off (every run but the overrun_races
+       sweep, which is open, see Known weaknesses)
+   * - G3
+     - No area was left on the fixed die for the planned fixes. Release 2.0
+       routes at 56.4%, which leaves about 188 um2 of cells below 57%, and
+       one more FMA stage alone is about 252 um2 of scan flip-flops.
+     - medium
+     - Threshold voltage comes before drive, and no stage is added. The
+       grade routes 13,596 um2 of cells, 27 um2 above release 2.0, at 56.5%.
+     - the floorplan check of the grade's routed design
+   * - G4
+     - The grade's constraints would move every earlier release's stamps.
+       The release flow's setup stamp reads constraints/*.sdc, and the
+       hand-off read constraints/func.sdc at 1,250 ps.
+     - medium
+     - The grade's SDC stands in constraints/l4_900/ and reaches the flow
+       (SDC_FILE, SHIFT_SDC_FILE) and the hand-off (HANDOFF_CONSTRAINTS) as
+       variables. Its stage scripts of its own (pins) go through the stage's
+       script variable, so no release's stage script or stamp changes.
+     - the stage stamps of releases 1.0 and 2.0 compared before and after,
+       and the release clone's final DEFs of 1.0, 1.1 and 2.0 compared byte
+       for byte
+   * - G5
+     - The grade's hand-off could not tell itself from release 2.0. Release
+       2.0's database has the same die and pins, so size and pin checks pass
+       on it, and views of build/l4/flow or with func.sdc at 1,250 ps would
+       ship as the 900 MHz grade.
+     - high
+     - make l4_900_handoff also fails unless the delivered func.sdc gives
+       clk_core 1.111 ns, the final DEF is not release 2.0's, and the
+       database meets clk_core at 1.111 ns at SS with its own SPEF.
+     - make l4_900_handoff, and its failing record on release 2.0's
+       database
+
 Known weaknesses
 ----------------
 
@@ -536,3 +607,16 @@ test can catch, and the table gives the reason.
        the 64 ns minimum reset. The request therefore falls in the first
        link cycles after the reset, long before the first credit.
      - link_reset, link_skew
+
+The testbench has one weakness of its own, found when the 900 MHz grade
+first ran it. Its race sweeps align the two clocks by waiting for a core
+cycle that is a multiple of 4. At 1.25 ns that cycle spans exactly five link
+cycles, so every step of a sweep starts at the same phase of clk_link. At
+1.111 ns it does not, and the NORTON packet's arrival at the link partner,
+which crosses the asynchronous link, moves by one core cycle from step to
+step. The overrun_races sweep, which expects the same arrival after every
+overrun, then fails on the RTL and on both netlists (138 and 139 cycles
+after overruns at 45 and 46). The same bench build passes that sweep at
+1.25 ns and 1.0 ns and fails it at 1.111 ns with link phases of 0.0, 0.3
+and 0.85 ns. The testbench is locked, so the failing run, and the coverage
+and mutant checks that stop on it, stand open in tb/pending for the grade.

@@ -113,6 +113,94 @@ budgets use (``make l4_handoff``, work/latency files). A chip floorplan made
 for release 1.x must be redone for release 2.0, because both the outline and
 the pin positions differ, and a chip uses one release or the other.
 
+Release 2.1
+-----------
+
+Release 2.1 is a speed grade of release 2.0 that runs clk_core at 900 MHz
+(1.111 ns). It is synthesized and laid out again from release 2.0's RTL at
+the shorter period, on the same die. Its cell is also named xfmr_engine, and
+its footprint, pins, supplies, clk_link and modes are those of release 2.0.
+The Release 2.0 table therefore holds for it, except for the insertion
+delays, the models' accuracy, the hand-off budgets' clock path credit and
+the power. The software interface is also that of release 2.0. The ID
+register reads the same value, and the latencies in clk_core cycles and the
+schedules are unchanged. Note that software cannot tell the grades apart
+from the ID register.
+
+A chip uses one grade for all its tiles, because both grades deliver a cell
+named xfmr_engine. A chip floorplan made for release 2.0 takes release 2.1
+unchanged, but your chip timing must be redone with the models of release
+2.1, whose clk_core budgets are shorter.
+
+The constraints differ from release 2.0's only in clk_core. The port budgets
+outside the tile are those of release 2.0, and the share left inside the
+tile shrinks with the period:
+
+==================================  =======================  =======================
+Item                                Release 2.1              Release 2.0
+==================================  =======================  =======================
+clk_core period                     1.111 ns (900 MHz)       1.25 ns (800 MHz)
+clk_core setup uncertainty          33.3 ps (3%)             37.5 ps (3%)
+step_strobe                         625 ps outside,          625 ps outside,
+                                    452.7 ps inside          587.5 ps inside
+scan ports on clk_core, func mode   444.4 ps outside (40%)   500 ps outside (40%)
+link ports on clk_link              450 ps outside,          the same
+                                    520 ps inside
+shift mode                          10 ns, 300 ps setup      the same
+                                    uncertainty
+==================================  =======================  =======================
+
+The six Liberty models are written from the grade's own layout and
+constraints. The functional ones time clk_core at 1.111 ns, and the shift
+ones use release 2.0's shift constraints.
+
+The following figures come from the grade's sign-off run and hand-off
+(runs/l4_900_closure.rst, layout of commit b1eb453):
+
+==================================  =======================  =======================
+Figure                              Release 2.1              Release 2.0
+==================================  =======================  =======================
+setup slack of clk_core, SS         +57.1 ps                 +64.1 ps
+hold slack, FF                      +7.9 ps                  +8.3 ps
+clk_core insertion (mean)           SS 274.4, TT 206.3,      SS 252.6, TT 192.0,
+                                    FF 167.2 ps              FF 155.4 ps
+clk_link insertion (mean)           SS 141.3, TT 103.7,      SS 140.7, TT 103.3,
+                                    FF 82.8 ps               FF 82.5 ps
+power in the sign-off workload      113.8 mW (2.14 mW        106.4 mW (2.04 mW
+                                    leakage)                 leakage)
+static IR drop, VDD / VSS           2.16% / 2.07%            2.03% / 1.95%
+SLVT share of logic instances       6.9%                     4.6%
+models against flat timing          within 1.9 ps            within 2.2 ps
+==================================  =======================  =======================
+
+The power is higher because the sign-off workload runs at the grade's
+period, so the same work takes 11% less time. As in release 2.0, the
+hand-off budgets take up to 7.9 ps of common clock path credit from the
+link outputs at SS.
+
+Note that the grade is not signed off yet. Every layout, netlist and timing
+check of its sign-off passes, but the testbench's overrun_races sweep
+fails at 1.111 ns for a reason of the testbench's own (design review,
+Known weaknesses), and stands open.
+
+``make l4_900_handoff`` builds the views from the grade's signed-off
+database (build/l4_900/flow) into ``build/handoff_l4_900``, with the same
+file names and read-back checks as release 2.0's. Its func.sdc and
+shift.sdc are written from the grade's own constraints. Before it writes
+a model, the target checks the following and fails if any check misses:
+
+=============  ============================================================
+Check          Passes when
+=============  ============================================================
+die            the abstract measures 226.8 x 151.2 um
+pins           every pin of the abstract has release 2.0's name, layer and
+               place, and no pin is added or missing
+constraints    clk_core in the delivered func.sdc has a period of 1.111 ns
+database       the final DEF differs from release 2.0's, and a timing
+               session on the database with the grade's constraints and
+               its own SPEF gives clk_core no negative setup slack at SS
+=============  ============================================================
+
 Outline and orientation
 -----------------------
 

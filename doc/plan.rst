@@ -859,6 +859,54 @@ in flow/l4.mk, because release 1.0's stage stamps include the shared
 settings, and a change there would move its final DEF and the release 1.1
 ECO built on it.
 
+Release 2.1
+-----------
+
+Release 2.1 is a speed grade of release 2.0 that runs clk_core at 900 MHz
+(1.111 ns), at the same corners, derates and uncertainty rule (3% of the
+period, 33.3 ps). It is a drop-in for release 2.0: the same die, pins,
+supplies and clk_link, and the same function, identity value, latencies and
+schedules. The RTL is release 2.0's frozen RTL with no patch. At 900 MHz the
+workload's latest NORTON packet, 1,312 cycles after its strobe in release
+2.0's workload run, comes 1.458 us after it, so the grade can serve a time
+step shorter than 2 us. That figure is derived from the measured cycle
+count; the testbench still runs 1,600-cycle steps.
+
+Everything that the grade changes is its own. Its constraints stand in
+constraints/l4_900/ and reach the flow as SDC_FILE and SHIFT_SDC_FILE,
+because the release flow's setup stamp reads constraints/*.sdc. Its settings
+and targets stand in flow/l4_900.mk, its build folder is build/l4_900, and
+the one stage script of its own (pins) goes through the stage's script
+variable. The stage stamps of releases 1.0, 1.1 and 2.0 are unchanged.
+
+Synthesis at the new period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  ============  ===============  =========================
+Synthesis       Instances     Area             SLVT share of logic
+==============  ============  ===============  =========================
+release 2.0     75,515        15,866.1 um2     3.4%
+release 2.1     75,973        15,959.1 um2     9.7%
+==============  ============  ===============  =========================
+
+Synthesis at 1.111 ns already takes SLVT cells and larger drives on the
+longest cones, so most of the 135 ps that the shorter period takes from
+every path is won back before placement. The plan expected the reciprocal
+at about -78 ps from release 2.0's routed slack; the first routed pass at
+900 MHz kept +31.6 ps on it at SS, and no group failed (Closure of the
+900 MHz grade).
+
+Floorplan
+~~~~~~~~~
+
+The die, the macros and the pins are release 2.0's. The pin placer follows
+the netlist, and on the grade's netlist it put 154 of 173 pins elsewhere,
+so the grade places every signal pin from a reference written from release
+2.0's final DEF (l4_900/release_2.0_pins.txt, by make l4_900_release_pins).
+The supply pins follow from the same power grid. With those pins and 1% more
+cells, density 0.50 left one M4 gcell edge a track over its adjusted
+capacity, and the grade is placed at 0.48.
+
 Open figures
 ------------
 
