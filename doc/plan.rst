@@ -866,11 +866,13 @@ Release 2.1 is a speed grade of release 2.0 that runs clk_core at 900 MHz
 (1.111 ns), at the same corners, derates and uncertainty rule (3% of the
 period, 33.3 ps). It is a drop-in for release 2.0: the same die, pins,
 supplies and clk_link, and the same function, identity value, latencies and
-schedules. The RTL is release 2.0's frozen RTL with no patch. At 900 MHz the
-workload's latest NORTON packet, 1,312 cycles after its strobe in release
-2.0's workload run, comes 1.458 us after it, so the grade can serve a time
-step shorter than 2 us. That figure is derived from the measured cycle
-count; the testbench still runs 1,600-cycle steps.
+schedules. The RTL is release 2.0's frozen RTL with no patch. In the grade's
+own workload run at 1.111 ns the latest NORTON packet comes 1,313 cycles
+after its strobe (1,312 in release 2.0's run, since the packet crosses the
+asynchronous link), which is 1.459 us. The grade can therefore serve a time
+step down to about 1.46 us, against 1.64 us for release 2.0. That figure is
+derived from the measured cycle count and the period; the testbench still
+runs 1,600-cycle steps, and no shorter step was simulated.
 
 Everything that the grade changes is its own. Its constraints stand in
 constraints/l4_900/ and reach the flow as SDC_FILE and SHIFT_SDC_FILE,

@@ -212,3 +212,99 @@ Releases 1.0 and 1.1 in the same clone
 final DEFs equal byte for byte to those of 1060004 (MD5 81ded89d1c5087bf...
 and f3123134d4abdee5...). The bench is unchanged (tb/ and eco/bench.patch,
 lock check in the checkout).
+
+Release 2.1
+-----------
+
+Release 2.1 is the 900 MHz grade of the four-lane tile (runs/l4_900_closure.rst).
+In a clean clone of commit bd56964, with build/ linked to an empty folder
+and an empty HOME, ``make l4_900_signoff SIGNOFF_ARGS=--release`` built the
+grade from its sources to the GDS and ran its whole sign-off with the
+release bars, ``make l4_900_handoff`` built its views, and ``make l4_gds``,
+``make gds`` and ``make eco_gds`` rebuilt releases 2.0, 1.0 and 1.1. The
+commit that adds this record is the release 2.1 candidate, tagged
+``v2.1-rc1`` where the checkout keeps tags. It is not release 2.1, because
+the release bars fail on the testbench's open items.
+
+Release run
+~~~~~~~~~~~
+
+The grade's layout and release run took 30.6 minutes on 8 cores and ended::
+
+    ERROR coverage     1 of 2 items passed, 125 s
+    FAIL  bench        15 of 16 items passed, 116 s
+    ERROR mutants      0 of 1 items passed, 654 s
+    PASS  slack        36 of 36 items passed, 520 s
+    PASS  ir           2 of 2 items passed, 1278 s
+    FAIL  gatesim      22 of 24 items passed, 1286 s
+    PASS  drc          3 of 3 items passed, 1347 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 14 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL xfmr_engine_l4_900 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels
+    count_banned: build/l4_900/flow/final.v: 534628 instances, 0 banned, other masters: fakeram_256x64 2, fakeregfile_64x64 4, fakeregfile_128x64 4, fakeram_256x128 1
+    slvt_share: build/l4_900/flow/final.v: 5952 of 86761 logic instances are SLVT, 6.9% (limit 25.0%)
+    check_floorplan: 0 failures
+    scan_sim: PASS, 16 chains
+    xcheck: PASS
+
+The four failing checks are the items in tb/pending: the testbench's
+overrun_races sweep at 1.111 ns on the RTL and both netlists, and the
+coverage and mutant checks, which stop on that run (design review, Known
+weaknesses). Without the release bars the same items are open, as in the
+checkout's run (SIGNOFF OPEN). Every other check passed, and the record
+check found all 17 figures within 2% of runs/signoff.csv. The final DEF
+equals the checkout's byte for byte (MD5 f96dc46d...), and the figures are
+those of the closure record: setup +57.1 ps at SS, hold +7.9 ps at FF, IR
+drop 2.16% on VDD and 2.07% on VSS, 113.8 mW, 86,761 placed cells, 702 mm
+of wire, die 226.8 x 151.2 um (the locked goal).
+
+Not judged: the lock (no locked files beside the clone; in the checkout it
+passed 3 of 3), antenna (the kit has no rules), levels, frozen and rebuilt
+(nothing configured), DRC inside the memories, which have no layout, and the
+die's windows that the deck's sampling left out. Paths through the memories
+rest on typical-only views. The grade's coverage and mutants were not
+measured (above).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make l4_900_handoff`` in the same clone took 113 s. Its checks ran before
+any model was written::
+
+    abstract_size: PASS, xfmr_engine in build/handoff_l4_900/xfmr_engine.lef is 226.8 x 151.2 um, the die of 226.8 x 151.2 um (within 0.001 um)
+    block_pins: PASS, the 173 pins of build/handoff_l4_900/xfmr_engine.lef equal l4_900/release_2.0_pins.txt in name, layer and place (241 shapes)
+    l4_900_handoff: build/l4_900/flow/final.def has MD5 f96dc46d06f062089be6729547fd8bcb, not release 2.0's
+    l4_900_handoff_timing: PASS, clk_core (period 1111.0 ps) has a worst setup slack of 42.8 ps at SS in build/l4_900/flow/final.odb with constraints/l4_900/func.sdc and its own SPEF, g_lane[0].u_lane.operand_a[11]$_DFF_P_/QN to g_lane[0].u_lane.u_fma.stage1_sum[23]$_DFFE_PP_/D
+    sdc_period: PASS, clk_core in build/handoff_l4_900/func.sdc has a period of 1.111 ns (1111 ps)
+    handoff_place_check: PASS, xfmr_engine 226.8 x 151.2 um placed, 173 ports (171 signals) on their layers and places, M1 M2 M3 M4 M5 M6 M7 closed, 3 pairs routed clean
+    handoff_manifest: 17 files in build/handoff_l4_900/manifest.txt
+    handoff: PASS, views and manifest in build/handoff_l4_900
+
+The models differ from flat timing of the link ports and step_strobe by at
+most 1.9 ps, and the corner order check passed in both modes. The manifest
+names commit 2aa5529, the last that changed the views' sources, the grade's
+constraints, make files and scripts among them. The timing check above is
+the flow's own timing of the hand-off session; the sign-off's figure is
++57.1 ps.
+
+Given release 2.0's database, the same target stops before any model
+(checkout of commit bd56964, ``make l4_900_handoff
+L4_900_HANDOFF_SOURCE=build/l4/flow L4_900_HANDOFF_DIR=build/handoff_l4_900_on_2.0``)::
+
+    l4_900_handoff: FAIL, build/l4/flow/final.def is release 2.0's final DEF (MD5 7b6821930602cde5b9bf554b0450bab1)
+    l4_900_handoff_timing: FAIL, clk_core (period 1111.0 ps) has a worst setup slack of -77.4 ps at SS in build/l4/flow/final.odb ...
+    l4_900_handoff: FAIL, 2 of 5 checks failed on build/l4/flow, no model written
+
+Releases 2.0, 1.0 and 1.1 in the same clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make l4_gds`` (166 s) rebuilt release 2.0 to a final DEF equal byte for
+byte to that of 09bc807's release run (MD5 7b6821930602cde5...), and
+``make gds`` (178 s) and ``make eco_gds`` (155 s) rebuilt releases 1.0 and
+1.1 to final DEFs equal byte for byte to those of 1060004 (MD5
+81ded89d1c5087bf... and f3123134d4abdee5...). The grade's constraints stand
+outside constraints/*.sdc and its pins stage goes through its own script
+variable, so no earlier release's stage stamp moved. The testbench is
+unchanged (tb/, eco/bench.patch and l4/bench.patch; lock check in the
+checkout).

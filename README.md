@@ -11,7 +11,8 @@ re-solves up to three times, and returns a Norton equivalent for each winding
 terminal. It is built in ASAP7 at 800 MHz (core) and 1 GHz (link) with three
 FP32 fused multiply-add lanes, 11 SRAM macros and only the yield-approved
 cells. Release 2.0 is a four-lane derivative of the same tile, with its own
-outline, for the full workload in an unscaled 2 us step.
+outline, for the full workload in an unscaled 2 us step, and release 2.1 is
+a 900 MHz speed grade of release 2.0 on the same die and pins.
 
 ![xfmr_engine release 1.1, cells coloured by unit and the ECO cells ringed](runs/eco_layout.png)
 
@@ -28,6 +29,97 @@ grey. runs/layout.png is the same picture of release 1.0, and
 runs/layout_routed.png its routing without M1 to M3.
 
 ## Status
+
+### Release 2.1, the 900 MHz grade of the four-lane tile
+
+Release 2.1 runs release 2.0's frozen RTL with clk_core at 1.111 ns
+(900 MHz), at the same corners, derates and uncertainty rule (33.3 ps), on
+release 2.0's die and pins, with the same identity, latencies and schedules.
+Its constraints stand in constraints/l4_900/, its settings and targets
+(`make l4_900_*`) in flow/l4_900.mk, and it builds in build/l4_900. `make
+l4_900_signoff` judges it with signoff/xfmr_engine_l4_900.toml, which includes
+the locked signoff/xfmr_engine_l4_900.limits.toml. doc/plan.rst (Release 2.1)
+describes it, doc/design_review.rst rows G1 to G5 cover the review of its
+plan, and runs/l4_900_closure.rst records its closure.
+
+State: synthesized at the new period, the first pass met setup at SS in
+every group, so no timing class needed a fix and **no RTL change** was made.
+The grade places its pins from release 2.0's final DEF (the pin placer had
+moved 154 of them) and its cells at density 0.48 (at 0.50 one M4 edge
+overflowed by a track). Its whole sign-off ended in **SIGNOFF OPEN**: 25
+checks passed, among them every timing, layout, netlist, power and IR check,
+the goals and the planted fault, and the project's own checks passed. The
+four open items are the testbench's. The locked testbench's overrun_races
+sweep aligns its steps on a core cycle that spans whole link cycles only at
+1.25 ns, so at 1.111 ns the NORTON packet's arrival across the asynchronous
+link moves by one cycle and the sweep fails on the RTL and both netlists,
+and the coverage and mutant checks stop on that run. These items stand in
+tb/pending, which narrows the locked pending list, and the testbench cannot
+be mended here, so **release 2.1 is not signed off**
+(doc/design_review.rst, Known weaknesses). `make l4_900_handoff` builds its
+views into build/handoff_l4_900 and fails unless the abstract measures
+226.8 x 151.2 um, the pins equal release 2.0's, the delivered func.sdc gives
+clk_core 1.111 ns and the database is the grade's. On release 2.0's
+database it fails on the DEF and on timing (-77.4 ps at SS) and writes no
+model.
+
+In the grade's workload run the latest NORTON packet comes 1,313 cycles
+after its strobe, which at 1.111 ns is 1.459 us, so the grade can serve a
+time step down to about 1.46 us (1.64 us for release 2.0). This figure is
+derived from the measured cycle and the period; the testbench runs
+1,600-cycle steps, and no shorter step was simulated.
+
+The release run from a clean clone of commit bd56964, with an empty HOME,
+built the grade from its sources and ran its whole sign-off with the release
+bars: SIGNOFF FAIL on the testbench's four open items only, with 25 checks
+passed, the record 17 of 17 and the final DEF equal to the checkout's. Its
+hand-off passed, and in the same clone releases 2.0, 1.0 and 1.1 rebuilt to
+final DEFs equal byte for byte to those of their release runs
+(runs/release.rst, Release 2.1). **The release 2.1 candidate is the commit
+that adds that record** (tag `v2.1-rc1` where the checkout keeps tags). It
+becomes release 2.1 once the testbench's clock alignment is mended and the
+grade's sign-off passes with the release bars.
+
+Open in release 2.1: the testbench's four items above; the grade's coverage
+and mutants, not measured for the same reason; and, as in release 2.0, the
+lane pairing, the memories' typical-only timing views, the DRC deck's
+window sampling and the three surviving mutants (W1 to W3).
+
+![xfmr_engine release 2.1, cells coloured by unit](runs/l4_900_layout.png)
+
+runs/l4_900_layout.png shows the grade's routed layout (`make l4_900_picture`).
+
+#### Targets of release 2.1
+
+Figures from the grade's whole sign-off (runs/l4_900_closure.rst), layout of
+commit b1eb453 with the pending list of commit 24a553b, unless a row names
+another run.
+
+| Target (requirement) | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Setup at SS, both clocks, both modes, OCV | slack >= 0 at 1.111 ns | +57.1 ps (func), +4.27 ns (shift) | grade sign-off | b1eb453 |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +7.9 ps at FF, +24.5 ps at SS | grade sign-off | b1eb453 |
+| Worst path of each group at SS | recorded beside release 2.0 | reciprocal +58.0 ps, lanes +42.8 ps or more, all others +89.9 ps or more; first pass +31.6 ps (reciprocal) | make l4_900_groups | 4cde803, b1eb453 |
+| Throughput at four lanes, unscaled | <= 96 cycles a solve; lanes 4 | 81.22 cycles a solve; lanes 4; every NORTON packet within 1,313 of 1,600 cycles | grade sign-off, goals | b1eb453 |
+| Time step the grade can serve | shorter than 2 us | about 1.46 us, derived: 1,313 cycles x 1.111 ns | grade sign-off, bench workload | b1eb453 |
+| Die and pins | release 2.0's die (locked goal) and pins | 226.8 x 151.2 um, 34,292.16 um2; 173 pins equal release 2.0's | grade sign-off, goals; make l4_900_handoff | b1eb453 |
+| Die aspect | 1.5 within 0.5% | 1.5000 | scripts/check_floorplan.tcl in make l4_900_signoff | b1eb453 |
+| Routed utilization, area budget | <= 57%; about 188 um2 above release 2.0 | 56.5%; 13,596 um2, 27 um2 above | scripts/check_floorplan.tcl in make l4_900_signoff | b1eb453 |
+| Scan shift, 16 chains, 100 MHz | closes | all 16 chains shift on the final netlist | make l4_900_signoff (scan_sim) | b1eb453 |
+| Reset in four states | no X on control outputs, ID read back | passes on the RTL and the final netlist, ID 0x58464D45_00020404 | make l4_900_signoff (xcheck) | b1eb453 |
+| Clock tree | sign-off clocks check | passes; 22.4 ps skew, 255.8 ps latency on clk_core at SS | grade sign-off | b1eb453 |
+| Banned cells in the routed netlist | 0 | 0 | scripts/count_banned.tcl in make l4_900_signoff | b1eb453 |
+| SLVT share of logic instances | <= 25% | 6.9% (release 2.0: 4.6%) | scripts/slvt_share.tcl in make l4_900_signoff | b1eb453 |
+| Static IR drop, SRAMs at 4 mW | <= 3% per rail | 2.16% VDD, 2.07% VSS | grade sign-off | b1eb453 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC (sampled windows) and LVS pass | grade sign-off | b1eb453 |
+| Power | recorded | 113.8 mW, of which 2.14 mW leakage | grade sign-off | b1eb453 |
+| Size | ceiling 100,000 cells | 75,962 synthesized | grade sign-off, size | b1eb453 |
+| Testbench | every run passes on the RTL and both netlists | **open**: 15 of 16 runs on the RTL and 22 of 24 gate-level runs pass; overrun_races fails at 1.111 ns (testbench's clock alignment) | grade sign-off | b1eb453 |
+| Coverage, mutants | 90%, 85% and 70% | **not measured**: both stop on the open run; release 2.0 measured them on the same RTL and testbench at 1.25 ns | grade sign-off | b1eb453 |
+| Own check seen to fail | caught | the three-lane identity in the reset check is caught | grade sign-off, faults | b1eb453 |
+| Hand-off views from the grade's database | size, pins, 1.111 ns, the grade's database | PASS; models within 1.9 ps of flat timing; fails on release 2.0's database | make l4_900_handoff | b1eb453 |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF OPEN**, 25 passed, the testbench's four items open | grade sign-off | b1eb453 |
+| Release bars, clean clone | SIGNOFF PASS, nothing open | **SIGNOFF FAIL** on the four open testbench items only; 25 passed, record 17 of 17; same final DEF and figures; hand-off PASS; 2.0, 1.0 and 1.1 DEFs equal byte for byte | release run (runs/release.rst) | bd56964 |
 
 ### Release 2.0, the four-lane derivative
 
@@ -242,6 +334,7 @@ It ends with a line 'N passed, N failed' and runs, for each release:
 | 1.0 | the sign-off command's lock, design, bench, coverage and mutant checks; the flow through global placement with its constraint, banned-cell, SLVT and floorplan and scan target checks; the equivalence of that netlist with the RTL; the early sign-off of its constraints and taps |
 | 1.1 | the patched sources (`make eco_src`), their lock, design, bench, coverage and mutant checks, and the mutants of the RTL lines that the ECO adds (`make eco_mutants`) |
 | 2.0 | the derivative's sources with every case written again and the model's case check (`make l4_src`), and their lock, design, bench, coverage and mutant checks; its flow through global placement (`make l4_global_place`) with its constraint, banned-cell, SLVT and floorplan checks, the die's aspect among them (`make l4_check`), and the early sign-off of its constraints and taps (`make l4_early`) |
+| 2.1 | the grade's flow at 1.111 ns through global placement (`make l4_900_global_place`), with release 2.0's pins, its constraint, banned-cell, SLVT and floorplan checks (`make l4_900_check`) and the early sign-off of its constraints and taps (`make l4_900_early`); its sources and bench are release 2.0's, which the 2.0 row runs |
 
 The three benches and the two flows run side by side, each with a fifth of
 the machine's cores, so CI needs 8 to 10 minutes on 15 cores. A clean
@@ -260,7 +353,11 @@ targets (`make eco_src`, `make eco_synth`, `make eco_equiv`, `make eco_gds`,
 `make eco_picture`), the derivative's targets (`make l4_src`, `make l4_synth`,
 `make l4_global_place`, `make l4_check`, `make l4_early`, `make l4_place`,
 `make l4_risk_report`, `make l4_gds`, `make l4_signoff`, `make l4_picture`),
-and for the chip team `make handoff`, `make eco_handoff`, `make l4_handoff` and
+the grade's targets (`make l4_900_synth`, `make l4_900_global_place`,
+`make l4_900_check`, `make l4_900_early`, `make l4_900_groups`,
+`make l4_900_gds`, `make l4_900_signoff`, `make l4_900_picture`),
+and for the chip team `make handoff`, `make eco_handoff`, `make l4_handoff`,
+`make l4_900_handoff` and
 `make approved_list APPROVED_DIR=folder`
 (see flow/README.rst and doc/integration.rst). The reference model and the
 schedule compiler are Python (`python3 model/report.py`,
@@ -279,14 +376,15 @@ and which one runs each step are in [tools/README.rst](tools/README.rst).
 | doc/ | the plan (plan.rst), the interface specification (interface.rst), the unit connections (units.rst), the design review (design_review.rst), the integration guide for the chip team (integration.rst) |
 | eco/ | the patches of release 1.1 to the RTL, the model and the testbench, applied by `make eco_src` to a copy in build/eco/src |
 | l4/ | the patches of the four-lane derivative (release 2.0), applied after those of eco/ by `make l4_src` to a copy in build/l4/src |
+| l4_900/ | release 2.0's pins, which the 900 MHz grade (release 2.1) places and its hand-off compares (generated by `make l4_900_release_pins`) |
 | rtl/ | the SystemVerilog RTL, one module per file; rtl/xfmr_pkg.sv holds the parameter set that the compiler also reads |
 | models/ | the project's own models of the four SRAM macros |
 | model/ | the bit-exact reference model, the schedule compiler, the transformer model and the case generator |
-| tb/ | the self-checking testbench (tb/README.rst) |
+| tb/ | the self-checking testbench (tb/README.rst), and the list of its items that stand open (tb/pending) |
 | tests/ | cases/ (generated by model/make_cases.py), model/ (model tests), unit/ (unit benches of the RTL), faults/ (the faults that the sign-off plants to see the project's own checks fail) |
-| constraints/ | func.sdc and shift.sdc |
-| flow/ | one script per layout stage and per ECO stage, the flow's settings, and the derivative's targets (flow/l4.mk) |
+| constraints/ | func.sdc and shift.sdc, and the 900 MHz grade's in constraints/l4_900/ |
+| flow/ | one script per layout stage and per ECO stage, the flow's settings, the derivative's targets (flow/l4.mk) and the 900 MHz grade's (flow/l4_900.mk) |
 | scripts/ | the approved-cell list, banned-cell, SLVT and floorplan checks, unit attribution, track usage and the hand-off scripts |
-| signoff/ | the locked limits and the sign-off configurations of release 1.0, of the ECO and of the four-lane derivative |
+| signoff/ | the locked limits and the sign-off configurations of release 1.0, of the ECO, of the four-lane derivative and of its 900 MHz grade |
 | runs/ | the run table, run records, the sign-off and release records and the layout pictures |
 | tools/ | everything that names the four tools |
