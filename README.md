@@ -336,15 +336,18 @@ It ends with a line 'N passed, N failed' and runs, for each release:
 | 2.0 | the derivative's sources with every case written again and the model's case check (`make l4_src`), and their lock, design, bench, coverage and mutant checks; its flow through global placement (`make l4_global_place`) with its constraint, banned-cell, SLVT and floorplan checks, the die's aspect among them (`make l4_check`), and the early sign-off of its constraints and taps (`make l4_early`) |
 | 2.1 | the grade's flow at 1.111 ns through global placement (`make l4_900_global_place`), with release 2.0's pins, its constraint, banned-cell, SLVT and floorplan checks (`make l4_900_check`) and the early sign-off of its constraints and taps (`make l4_900_early`); its sources and bench are release 2.0's, which the 2.0 row runs |
 
-The three benches and the two flows run side by side, each with a fifth of
-the machine's cores, so CI needs 8 to 10 minutes on 15 cores. A clean
-clone of commit 6c23c0c ran it in 7.8 minutes (18 passed, 0 failed), and
-two earlier clones with the 2.0 steps took 9.2 and 10.0 minutes. On fewer cores it takes longer (about 19 minutes on 5). No step
-was moved from CI to the release run.
+The three benches and the three flows run side by side, each with a sixth of
+the machine's cores. A clean clone of commit b675e5f ran CI in 11.9 minutes
+on 15 cores (21 passed, 0 failed), against 7.8 to 10.0 minutes for the five
+lanes before the 2.1 steps. On fewer cores it takes longer (about 19 minutes
+on 5 cores with five lanes, untimed with six). No step was moved from CI to
+the release run.
 The whole sign-offs are not part of CI: `make signoff` rebuilds release 1.0
 to the GDS and takes about 25 minutes on 8 cores, `make eco_signoff` builds
 the ECO on that database and judges release 1.1 in about 27 minutes, and
-`make l4_signoff` builds and judges the derivative in about 31 minutes.
+`make l4_signoff` builds and judges the derivative in about 31 minutes,
+and `make l4_900_signoff` builds and judges the 900 MHz grade in about
+31 minutes.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make signoff`, `make report`, `make check`, `make equiv`, `make early`,
