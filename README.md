@@ -75,8 +75,8 @@ bars: SIGNOFF FAIL on the testbench's four open items only, with 25 checks
 passed, the record 17 of 17 and the final DEF equal to the checkout's. Its
 hand-off passed, and in the same clone releases 2.0, 1.0 and 1.1 rebuilt to
 final DEFs equal byte for byte to those of their release runs
-(runs/release.rst, Release 2.1). **The release 2.1 candidate is the commit
-that adds that record** (tag `v2.1-rc1` where the checkout keeps tags). It
+(runs/release.rst, Release 2.1). **The release 2.1 candidate is commit
+b675e5f**, the commit that adds that record (tag `v2.1-rc1` where the checkout keeps tags). It
 becomes release 2.1 once the testbench's clock alignment is mended and the
 grade's sign-off passes with the release bars.
 
