@@ -618,5 +618,8 @@ step. The overrun_races sweep, which expects the same arrival after every
 overrun, then fails on the RTL and on both netlists (138 and 139 cycles
 after overruns at 45 and 46). The same bench build passes that sweep at
 1.25 ns and 1.0 ns and fails it at 1.111 ns with link phases of 0.0, 0.3
-and 0.85 ns. The testbench is locked, so the failing run, and the coverage
-and mutant checks that stop on it, stand open in tb/pending for the grade.
+and 0.85 ns. A scratch copy whose align_clocks waits for a core cycle that
+is a multiple of 1,000 (1,111 ns, whole link cycles) passes the sweep at
+1.111 ns on the RTL, so the fault lies in the alignment, not in the tile.
+The testbench is locked, so the failing run, and the coverage and mutant
+checks that stop on it, stand open in tb/pending for the grade.

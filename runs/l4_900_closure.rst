@@ -86,9 +86,14 @@ The sweep aligns its steps on a core cycle that is a multiple of 4, which
 spans five link cycles at 1.25 ns but not at 1.111 ns, so the packet's
 arrival across the asynchronous link moves by one cycle with the phase.
 The same bench build passes the sweep at 1.25 ns and 1.0 ns and fails it at
-1.111 ns with link phases of 0.0, 0.3 and 0.85 ns. The testbench is
-locked, so the four items stand open in tb/pending with this reason
-(design review, Known weaknesses). Every other run of the bench, 15 of 16,
+1.111 ns with link phases of 0.0, 0.3 and 0.85 ns. In a scratch copy of the
+testbench outside the repository, whose only change makes align_clocks wait
+for a core cycle that is a multiple of 1,000 (1,111 ns, a whole number of
+link cycles), the sweep passes at 1.111 ns on the RTL with link phases of
+0.0, 0.3 and 0.85 ns, and so does the sign-off's own run of it (both_resets,
+overruns and overrun_races, seed 13). That copy was not run on the
+netlists. The testbench is locked, so the four items stand open in
+tb/pending with this reason (design review, Known weaknesses). Every other run of the bench, 15 of 16,
 passes on the RTL, and 22 of 24 gate-level runs pass.
 
 Sign-off
