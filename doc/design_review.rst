@@ -491,7 +491,8 @@ Release 2.1
 -----------
 
 The 900 MHz grade was planned after release 2.0 and reviewed in the same
-way. Rows G1 to G5 are that review's findings.
+way. Rows G1 to G5 are that review's findings. Row G6 is the testbench's
+clock alignment, which the grade's first sign-off showed.
 
 .. list-table::
    :header-rows: 1
@@ -523,9 +524,8 @@ way. Rows G1 to G5 are that review's findings.
      - The grade keeps release 2.0's frozen RTL unchanged. No path report
        called for an RTL change, so latencies, issue distances and the
        identity value are release 2.0's.
-     - the locked bench with release 2.0's cases on the grade's RTL and
-       netlists in the grade's sign-off (every run but the overrun_races
-       sweep, which is open, see Known weaknesses)
+     - the bench with release 2.0's cases on the grade's RTL and netlists
+       in the grade's sign-off, every run with the alignment of row G6
    * - G3
      - No area was left on the fixed die for the planned fixes. Release 2.0
        routes at 56.4%, which leaves about 188 um2 of cells below 57%, and
@@ -536,7 +536,7 @@ way. Rows G1 to G5 are that review's findings.
      - the floorplan check of the grade's routed design
    * - G4
      - The grade's constraints would move every earlier release's stamps.
-       The release flow's setup stamp reads constraints/*.sdc, and the
+       The release flow's setup stamp reads ``constraints/*.sdc``, and the
        hand-off read constraints/func.sdc at 1,250 ps.
      - medium
      - The grade's SDC stands in constraints/l4_900/ and reaches the flow
@@ -557,6 +557,25 @@ way. Rows G1 to G5 are that review's findings.
        database meets clk_core at 1.111 ns at SS with its own SPEF.
      - make l4_900_handoff, and its failing record on release 2.0's
        database
+   * - G6
+     - The race sweeps aligned their trials on a core cycle that is a
+       multiple of 4, which brings the clocks back to the same phase with
+       clk_core at 1.25 ns or 1.0 ns against clk_link at 1.0 ns. At 1.111 ns
+       (1.112 ns as the simulator applies it) the phase repeats every 125
+       core cycles, the NORTON packet's arrival across the link moved by a
+       cycle between trials, and overrun_races failed on the RTL and both
+       netlists: after overruns at 45 and 46 the next NORTON packet came
+       138 and 139 cycles after the first strobe.
+     - medium
+     - align_clocks in eco/bench.patch takes both periods from the half
+       periods as applied and waits for a multiple of link period /
+       gcd(core period, link period): 4 at 1.25 ns, 125 at 1.111 ns, 1 at
+       1.0 ns. Each aligned start checks its offset from the core edge to
+       the next clk_link rise against the first start's; with the count
+       held at 4 that check fails the sweep's run at 1.111 ns.
+     - bench, gate-level, coverage and mutant runs of releases 1.1 and 2.0
+       at 1.25 ns and of the grade at 1.111 ns; overrun_races at 1.0,
+       1.111 and 1.25 ns on the RTL (runs/bench_alignment.rst)
 
 Known weaknesses
 ----------------
@@ -608,18 +627,16 @@ test can catch, and the table gives the reason.
        link cycles after the reset, long before the first credit.
      - link_reset, link_skew
 
-The testbench has one weakness of its own, found when the 900 MHz grade
-first ran it. Its race sweeps align the two clocks by waiting for a core
-cycle that is a multiple of 4. At 1.25 ns that cycle spans exactly five link
-cycles, so every step of a sweep starts at the same phase of clk_link. At
-1.111 ns it does not, and the NORTON packet's arrival at the link partner,
-which crosses the asynchronous link, moves by one core cycle from step to
-step. The overrun_races sweep, which expects the same arrival after every
-overrun, then fails on the RTL and on both netlists (138 and 139 cycles
-after overruns at 45 and 46). The same bench build passes that sweep at
-1.25 ns and 1.0 ns and fails it at 1.111 ns with link phases of 0.0, 0.3
-and 0.85 ns. A scratch copy whose align_clocks waits for a core cycle that
-is a multiple of 1,000 (1,111 ns, whole link cycles) passes the sweep at
-1.111 ns on the RTL, so the fault lies in the alignment, not in the tile.
-The testbench is locked, so the failing run, and the coverage and mutant
-checks that stop on it, stand open in tb/pending for the grade.
+The testbench had one weakness of its own, found when the 900 MHz grade
+first ran it (row G6). Its race sweeps aligned the two clocks by waiting for
+a core cycle that is a multiple of 4, which holds the phase with clk_core at
+1.25 ns or 1.0 ns against clk_link at 1.0 ns but not at 1.111 ns, where the
+overrun_races sweep failed on the RTL and both netlists. align_clocks in
+eco/bench.patch now takes the count from the periods as applied and checks
+the phase of every aligned start. The locked copy of eco/bench.patch does
+not yet hold that fix, so the lock check fails in this checkout until the
+lock is brought level with it, and no whole sign-off in this checkout can
+pass; the sign-off command takes no pending row for the lock ("the lock
+can't be left open"). The alignment check reads the phase from the last
+clk_link rise and the period measured at each start, so it assumes clocks
+of fixed period, as every run applies them.

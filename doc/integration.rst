@@ -178,10 +178,11 @@ period, so the same work takes 11% less time. As in release 2.0, the
 hand-off budgets take up to 7.9 ps of common clock path credit from the
 link outputs at SS.
 
-Note that the grade is not signed off yet. Every layout, netlist and timing
-check of its sign-off passes, but the testbench's overrun_races sweep
-fails at 1.111 ns for a reason of the testbench's own (design review,
-Known weaknesses), and stands open.
+Note that the grade is not signed off yet. Every check of its sign-off
+passes but the lock: the testbench's alignment of its race trials, which
+failed the overrun_races sweep at 1.111 ns, is mended in eco/bench.patch
+(design review, row G6), and the locked copy of that file does not yet hold
+the fix.
 
 ``make l4_900_handoff`` builds the views from the grade's signed-off
 database (build/l4_900/flow) into ``build/handoff_l4_900``, with the same

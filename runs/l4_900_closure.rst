@@ -75,56 +75,75 @@ Exceptions. The grade's func.sdc had lost the reasons above its two
 set_case_analysis lines, and the exceptions check failed on them. They are
 back.
 
-Testbench. The locked testbench's overrun_races sweep fails at 1.111 ns on
-the RTL and both netlists, and the coverage and mutant checks stop on that
+Testbench. The testbench's overrun_races sweep failed at 1.111 ns on the
+RTL and both netlists, and the coverage and mutant checks stopped on that
 run::
 
     [30798.508 ns] slot 2: the step's NORTON packet arrives 75 cycles after its strobe; strobes 45 to 77 cycles after it give OOOOOOOOOOOOOOOOOOOPPPPPPPPPPPPPP
     [30798.508 ns] BENCH FAIL slot 2: after overruns at 45 and 46 the next NORTON packet came 138 and 139 cycles after the first strobe
 
-The sweep aligns its steps on a core cycle that is a multiple of 4, which
+The sweep aligned its steps on a core cycle that is a multiple of 4, which
 spans five link cycles at 1.25 ns but not at 1.111 ns, so the packet's
-arrival across the asynchronous link moves by one cycle with the phase.
-The same bench build passes the sweep at 1.25 ns and 1.0 ns and fails it at
-1.111 ns with link phases of 0.0, 0.3 and 0.85 ns. In a scratch copy of the
-testbench outside the repository, whose only change makes align_clocks wait
-for a core cycle that is a multiple of 1,000 (1,111 ns, a whole number of
-link cycles), the sweep passes at 1.111 ns on the RTL with link phases of
-0.0, 0.3 and 0.85 ns, and so does the sign-off's own run of it (both_resets,
-overruns and overrun_races, seed 13). That copy was not run on the
-netlists. The testbench is locked, so the four items stand open in
-tb/pending with this reason (design review, Known weaknesses). Every other run of the bench, 15 of 16,
-passes on the RTL, and 22 of 24 gate-level runs pass.
+arrival across the asynchronous link moved by one cycle with the phase.
+The same bench build passed the sweep at 1.25 ns and 1.0 ns and failed it at
+1.111 ns with link phases of 0.0, 0.3 and 0.85 ns. The first whole sign-off
+below (layout of b1eb453, the old bench) left the four items open in
+tb/pending. Commit 46dfbbe mends align_clocks in eco/bench.patch: it takes
+the count from the periods as the simulator applies them (125 core cycles
+at 1.111 ns, 4 at 1.25 ns) and checks the phase of every aligned start
+(runs/bench_alignment.rst). With it every bench, gate-level, coverage and
+mutant run of the grade passes, and the four rows are gone from tb/pending
+(commit bb53518).
 
 Sign-off
 --------
 
-The whole sign-off of the layout from commit b1eb453, with the pending
-list of commit 24a553b (``make l4_900_signoff SIGNOFF_ARGS=--record``),
-took 27.9 minutes on 8 cores and ended::
+The whole sign-off of the layout from commit b1eb453, with the bench of
+commit 46dfbbe and the empty pending list of commit bb53518 (``make
+l4_900_signoff SIGNOFF_ARGS=--record``), took about 27 minutes on 8 cores,
+side by side with the bench checks of releases 1.1 and 2.0 on 7 more, and
+ended::
 
-    OPEN  coverage     1 of 2 items passed, 114 s
-    OPEN  bench        15 of 16 items passed, 116 s
-    OPEN  mutants      0 of 1 items passed, 468 s
-    PASS  slack        36 of 36 items passed, 632 s
-    PASS  exceptions   3 of 3 items passed, 1096 s
-    PASS  power        4 of 4 items passed, 1105 s
-    OPEN  gatesim      22 of 24 items passed, 1302 s
-    PASS  drc          3 of 3 items passed, 1351 s
-    PASS  ir           2 of 2 items passed, 1410 s
+    FAIL  lock         2 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 121 s
+    PASS  bench        16 of 16 items passed, 134 s
+    PASS  coverage     3 of 3 items passed, 235 s
+    PASS  slack        36 of 36 items passed, 734 s
+    PASS  exceptions   3 of 3 items passed, 1185 s
+    PASS  gatesim      24 of 24 items passed, 1372 s
+    PASS  ir           2 of 2 items passed, 1387 s
+    PASS  drc          3 of 3 items passed, 1525 s
+    PASS  mutants      2 of 2 items passed, 1628 s
     PASS  goals        5 of 5 items passed, 0 s
-    PASS  faults       1 of 1 items passed, 15 s
-    SIGNOFF OPEN xfmr_engine_l4_900 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, record
+    PASS  faults       1 of 1 items passed, 12 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL xfmr_engine_l4_900 (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, record
     count_banned: build/l4_900/flow/final.v: 534628 instances, 0 banned, other masters: fakeram_256x64 2, fakeregfile_64x64 4, fakeregfile_128x64 4, fakeram_256x128 1
     slvt_share: build/l4_900/flow/final.v: 5952 of 86761 logic instances are SLVT, 6.9% (limit 25.0%)
     check_floorplan: 0 failures
     scan_sim: PASS, 16 chains
     xcheck: PASS
 
-Every check of the layout, the netlists and the timing passes. The grade
-is not signed off, because the four open items are the testbench's. The
-first pass's own sign-off (layout of 4cde803) had given +43.1 ps setup at
-SS and +9.4 ps hold at FF, with the same bench failure and the two missing
+The lock item::
+
+    files fail 1 of 11 locked files are missing or changed: eco/bench.patch
+
+Every check but the lock passes, the bench's, coverage and mutants among
+them. The lock fails because eco/bench.patch holds the alignment fix and the
+locked copy does not yet. The sign-off takes no pending row for the lock:
+with one in tb/pending, the run stopped before any check with
+``SIGNOFF ERROR: tb/pending: xfmr_engine_l4_900:lock:files: the lock can't
+be left open``. So the run ends in SIGNOFF FAIL on the lock alone, not in
+SIGNOFF OPEN, and the grade is not signed off until the lock holds the
+mended file. The 15 recorded figures are those of the earlier run to the
+last digit, so runs/signoff.csv did not change.
+
+The earlier whole sign-off of the same layout, with the old bench and
+the four testbench rows in tb/pending (commit 24a553b), took 27.9 minutes
+and ended ``SIGNOFF OPEN xfmr_engine_l4_900 (not signed off): 25 passed;
+open: bench, coverage, mutants, gatesim``, with the same figures. The first
+pass's own sign-off (layout of 4cde803) had given +43.1 ps setup at SS and
++9.4 ps hold at FF, with the same bench failure and the two missing
 reasons.
 
 The project's floorplan check of the routed design::
@@ -152,19 +171,23 @@ wire length, vias                      703 mm, 942,089           702 mm, 954,684
 static IR drop, VDD / VSS              2.03% / 1.95%             2.16% / 2.07%
 power, of which leakage                106.4 mW, 2.04 mW         113.8 mW, 2.14 mW
 SLVT share                             4.6%                      6.9%
+bench, gate-level runs                 16 of 16, 24 of 24        16 of 16, 24 of 24
+coverage, lines / branches             99.008% / 98.333%         99.008% / 98.333%
+mutants, all / control                 28 of 30 / 19 of 20       28 of 30 / 19 of 20
 =====================================  ========================  ========================
 
 The setup and hold figures are the sign-off command's, with OCV and
-uncertainty. The area is 27 um2 above release 2.0's, inside the plan's
+uncertainty. The grade's bench, coverage and mutant figures come from its
+whole sign-off with the bench of 46dfbbe; release 2.0's from its own
+sign-off with the old bench, which its bench check with the new bench
+repeats (runs/bench_alignment.rst). The survivors are the same three
+(W1 to W3). The area is 27 um2 above release 2.0's, inside the plan's
 budget of about 188 um2. The power run takes the workload at the signed-off
 period, so the same work runs in 20.3 us against 22.8 us. Its energy is
 2,309 nJ against 2,425 nJ, and the power is higher because the time is
 shorter.
 
 Not run or not judged: the DRC deck's sampled windows, as for release 2.0,
-the memories' typical-only timing views (estimates), and the grade's
-coverage and mutants, which stop on the open bench run. The RTL and
-testbench are release 2.0's, whose sign-off measured coverage and mutants at
-1.25 ns.
+and the memories' typical-only timing views (estimates).
 
 The layout picture (runs/l4_900_layout.png) is drawn from this layout.

@@ -46,17 +46,22 @@ State: synthesized at the new period, the first pass met setup at SS in
 every group, so no timing class needed a fix and **no RTL change** was made.
 The grade places its pins from release 2.0's final DEF (the pin placer had
 moved 154 of them) and its cells at density 0.48 (at 0.50 one M4 edge
-overflowed by a track). Its whole sign-off ended in **SIGNOFF OPEN**: 25
-checks passed, among them every timing, layout, netlist, power and IR check,
-the goals and the planted fault, and the project's own checks passed. The
-four open items are the testbench's. The locked testbench's overrun_races
-sweep aligns its steps on a core cycle that spans whole link cycles only at
-1.25 ns, so at 1.111 ns the NORTON packet's arrival across the asynchronous
-link moves by one cycle and the sweep fails on the RTL and both netlists,
-and the coverage and mutant checks stop on that run. These items stand in
-tb/pending, which narrows the locked pending list, and the testbench cannot
-be mended here, so **release 2.1 is not signed off**
-(doc/design_review.rst, Known weaknesses). `make l4_900_handoff` builds its
+overflowed by a track). Its first whole sign-off was open on the testbench
+alone: the race sweeps aligned their trials on a core cycle that spans whole
+link cycles only at 1.25 ns, so at 1.111 ns overrun_races failed on the RTL
+and both netlists, and coverage and mutants stopped on that run. The
+testbench's align_clocks (eco/bench.patch) now takes its count from the
+clocks' periods as applied and checks the phase of every aligned start
+(runs/bench_alignment.rst; doc/design_review.rst, row G6). With it the
+bench, gate-level, coverage and mutant checks pass for release 1.1 and 2.0
+at 1.25 ns and for the grade at 1.111 ns, with the same coverage, mutants
+and survivors as before, and tb/pending is empty. The grade's whole
+sign-off with the mended bench passed **28 checks, every one but the lock**,
+and the project's own checks passed. It ends in **SIGNOFF FAIL on the lock
+alone**: the locked copy of eco/bench.patch does not yet hold the fix, and
+the sign-off takes no pending row for the lock. So **release 2.1 is not
+signed off** until the lock is brought level with eco/bench.patch.
+`make l4_900_handoff` builds its
 views into build/handoff_l4_900 and fails unless the abstract measures
 226.8 x 151.2 um, the pins equal release 2.0's, the delivered func.sdc gives
 clk_core 1.111 ns and the database is the grade's. On release 2.0's
@@ -71,19 +76,19 @@ derived from the measured cycle and the period; the testbench runs
 
 The release run from a clean clone of commit bd56964, with an empty HOME,
 built the grade from its sources and ran its whole sign-off with the release
-bars: SIGNOFF FAIL on the testbench's four open items only, with 25 checks
-passed, the record 17 of 17 and the final DEF equal to the checkout's. Its
-hand-off passed, and in the same clone releases 2.0, 1.0 and 1.1 rebuilt to
-final DEFs equal byte for byte to those of their release runs
+bars: SIGNOFF FAIL on the testbench's four open items of that time, with 25
+checks passed, the record 17 of 17 and the final DEF equal to the
+checkout's. Its hand-off passed, and in the same clone releases 2.0, 1.0 and
+1.1 rebuilt to final DEFs equal byte for byte to those of their release runs
 (runs/release.rst, Release 2.1). **The release 2.1 candidate is commit
-b675e5f**, the commit that adds that record (tag `v2.1-rc1` where the checkout keeps tags). It
-becomes release 2.1 once the testbench's clock alignment is mended and the
-grade's sign-off passes with the release bars.
+b675e5f**, the commit that adds that record (tag `v2.1-rc1` where the
+checkout keeps tags). It becomes release 2.1 once the lock holds the mended
+eco/bench.patch and a release run passes with the release bars; that run
+has not been made with the mended bench.
 
-Open in release 2.1: the testbench's four items above; the grade's coverage
-and mutants, not measured for the same reason; and, as in release 2.0, the
-lane pairing, the memories' typical-only timing views, the DRC deck's
-window sampling and the three surviving mutants (W1 to W3).
+Open in release 2.1: the lock item above; and, as in release 2.0, the lane
+pairing, the memories' typical-only timing views, the DRC deck's window
+sampling and the three surviving mutants (W1 to W3).
 
 ![xfmr_engine release 2.1, cells coloured by unit](runs/l4_900_layout.png)
 
@@ -91,35 +96,39 @@ runs/l4_900_layout.png shows the grade's routed layout (`make l4_900_picture`).
 
 #### Targets of release 2.1
 
-Figures from the grade's whole sign-off (runs/l4_900_closure.rst), layout of
-commit b1eb453 with the pending list of commit 24a553b, unless a row names
-another run.
+Figures from the grade's whole sign-off with the mended bench
+(runs/l4_900_closure.rst, Sign-off): layout of commit b1eb453, bench of
+46dfbbe and the empty pending list of bb53518, so the commit is bb53518,
+unless a row names another run. Its layout, timing, power and IR figures
+equal those of the earlier whole sign-off of the same layout to the last
+digit.
 
 | Target (requirement) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, both clocks, both modes, OCV | slack >= 0 at 1.111 ns | +57.1 ps (func), +4.27 ns (shift) | grade sign-off | b1eb453 |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +7.9 ps at FF, +24.5 ps at SS | grade sign-off | b1eb453 |
+| Setup at SS, both clocks, both modes, OCV | slack >= 0 at 1.111 ns | +57.1 ps (func), +4.27 ns (shift) | grade sign-off | bb53518 |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +7.9 ps at FF, +24.5 ps at SS | grade sign-off | bb53518 |
 | Worst path of each group at SS | recorded beside release 2.0 | reciprocal +58.0 ps, lanes +42.8 ps or more, all others +89.9 ps or more; first pass +31.6 ps (reciprocal) | make l4_900_groups | 4cde803, b1eb453 |
-| Throughput at four lanes, unscaled | <= 96 cycles a solve; lanes 4 | 81.22 cycles a solve; lanes 4; every NORTON packet within 1,313 of 1,600 cycles | grade sign-off, goals | b1eb453 |
-| Time step the grade can serve | shorter than 2 us | about 1.46 us, derived: 1,313 cycles x 1.111 ns | grade sign-off, bench workload | b1eb453 |
-| Die and pins | release 2.0's die (locked goal) and pins | 226.8 x 151.2 um, 34,292.16 um2; 173 pins equal release 2.0's | grade sign-off, goals; make l4_900_handoff | b1eb453 |
-| Die aspect | 1.5 within 0.5% | 1.5000 | scripts/check_floorplan.tcl in make l4_900_signoff | b1eb453 |
-| Routed utilization, area budget | <= 57%; about 188 um2 above release 2.0 | 56.5%; 13,596 um2, 27 um2 above | scripts/check_floorplan.tcl in make l4_900_signoff | b1eb453 |
-| Scan shift, 16 chains, 100 MHz | closes | all 16 chains shift on the final netlist | make l4_900_signoff (scan_sim) | b1eb453 |
-| Reset in four states | no X on control outputs, ID read back | passes on the RTL and the final netlist, ID 0x58464D45_00020404 | make l4_900_signoff (xcheck) | b1eb453 |
-| Clock tree | sign-off clocks check | passes; 22.4 ps skew, 255.8 ps latency on clk_core at SS | grade sign-off | b1eb453 |
-| Banned cells in the routed netlist | 0 | 0 | scripts/count_banned.tcl in make l4_900_signoff | b1eb453 |
-| SLVT share of logic instances | <= 25% | 6.9% (release 2.0: 4.6%) | scripts/slvt_share.tcl in make l4_900_signoff | b1eb453 |
-| Static IR drop, SRAMs at 4 mW | <= 3% per rail | 2.16% VDD, 2.07% VSS | grade sign-off | b1eb453 |
-| Routing, DRC, LVS | clean | 0 router violations, DRC (sampled windows) and LVS pass | grade sign-off | b1eb453 |
-| Power | recorded | 113.8 mW, of which 2.14 mW leakage | grade sign-off | b1eb453 |
-| Size | ceiling 100,000 cells | 75,962 synthesized | grade sign-off, size | b1eb453 |
-| Testbench | every run passes on the RTL and both netlists | **open**: 15 of 16 runs on the RTL and 22 of 24 gate-level runs pass; overrun_races fails at 1.111 ns (testbench's clock alignment) | grade sign-off | b1eb453 |
-| Coverage, mutants | 90%, 85% and 70% | **not measured**: both stop on the open run; release 2.0 measured them on the same RTL and testbench at 1.25 ns | grade sign-off | b1eb453 |
-| Own check seen to fail | caught | the three-lane identity in the reset check is caught | grade sign-off, faults | b1eb453 |
-| Hand-off views from the grade's database | size, pins, 1.111 ns, the grade's database | PASS; models within 1.9 ps of flat timing; fails on release 2.0's database | make l4_900_handoff | b1eb453 |
-| Sign-off command | SIGNOFF PASS | **SIGNOFF OPEN**, 25 passed, the testbench's four items open | grade sign-off | b1eb453 |
-| Release bars, clean clone | SIGNOFF PASS, nothing open | **SIGNOFF FAIL** on the four open testbench items only; 25 passed, record 17 of 17; same final DEF and figures; hand-off PASS; 2.0, 1.0 and 1.1 DEFs equal byte for byte | release run (runs/release.rst) | bd56964 |
+| Throughput at four lanes, unscaled | <= 96 cycles a solve; lanes 4 | 81.22 cycles a solve; lanes 4; every NORTON packet within 1,313 of 1,600 cycles | grade sign-off, goals | bb53518 |
+| Time step the grade can serve | shorter than 2 us | about 1.46 us, derived: 1,313 cycles x 1.111 ns | grade sign-off, bench workload | bb53518 |
+| Die and pins | release 2.0's die (locked goal) and pins | 226.8 x 151.2 um, 34,292.16 um2; 173 pins equal release 2.0's | grade sign-off, goals; make l4_900_handoff | bb53518, cf41975 |
+| Die aspect | 1.5 within 0.5% | 1.5000 | scripts/check_floorplan.tcl in make l4_900_signoff | bb53518 |
+| Routed utilization, area budget | <= 57%; about 188 um2 above release 2.0 | 56.5%; 13,596 um2, 27 um2 above | scripts/check_floorplan.tcl in make l4_900_signoff | bb53518 |
+| Scan shift, 16 chains, 100 MHz | closes | all 16 chains shift on the final netlist | make l4_900_signoff (scan_sim) | bb53518 |
+| Reset in four states | no X on control outputs, ID read back | passes on the RTL and the final netlist, ID 0x58464D45_00020404 | make l4_900_signoff (xcheck) | bb53518 |
+| Clock tree | sign-off clocks check | passes; 22.4 ps skew, 255.8 ps latency on clk_core at SS | grade sign-off | bb53518 |
+| Banned cells in the routed netlist | 0 | 0 | scripts/count_banned.tcl in make l4_900_signoff | bb53518 |
+| SLVT share of logic instances | <= 25% | 6.9% (release 2.0: 4.6%) | scripts/slvt_share.tcl in make l4_900_signoff | bb53518 |
+| Static IR drop, SRAMs at 4 mW | <= 3% per rail | 2.16% VDD, 2.07% VSS | grade sign-off | bb53518 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC (sampled windows) and LVS pass | grade sign-off | bb53518 |
+| Power | recorded | 113.8 mW, of which 2.14 mW leakage | grade sign-off | bb53518 |
+| Size | ceiling 100,000 cells | 75,962 synthesized | grade sign-off, size | bb53518 |
+| Testbench | every run passes on the RTL and both netlists | 12 runs pass on the RTL (bench 16 of 16) and 24 of 24 gate-level runs, at 1.111 ns (1.112 ns applied), with the mended alignment; the old bench failed overrun_races | grade sign-off; bench, gatesim, coverage and mutants alone (runs/bench_alignment.rst) | bb53518 |
+| Coverage, mutants | 90%, 85% and 70% | 99.0% lines, 98.3% branches; 28 of 30 and 19 of 20 mutants (survivors W1 to W3, as release 2.0) | grade sign-off | bb53518 |
+| Own check seen to fail | caught | the three-lane identity in the reset check is caught | grade sign-off, faults | bb53518 |
+| Hand-off views from the grade's database | size, pins, 1.111 ns, the grade's database | PASS; models within 1.9 ps of flat timing (run again at cf41975, same figures); fails on release 2.0's database (b1eb453) | make l4_900_handoff | cf41975 |
+| Bench of releases 1.1 and 2.0 with the mended alignment | as before | bench 16 of 16, gatesim 24 of 24, 99.0% / 98.3%, 28 of 30 and 19 of 20 mutants for each; logs at 1.25 ns line for line as before; make eco_mutants 59 of 59 | bench, gatesim, coverage and mutants alone (runs/bench_alignment.rst) | 46dfbbe |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF FAIL on the lock alone** (eco/bench.patch holds the alignment fix, the locked copy does not); 28 passed | grade sign-off | bb53518 |
+| Release bars, clean clone | SIGNOFF PASS, nothing open | **SIGNOFF FAIL** on the four open testbench items of that time only (old bench); not yet run with the mended bench; 25 passed, record 17 of 17; same final DEF and figures; hand-off PASS; 2.0, 1.0 and 1.1 DEFs equal byte for byte | release run (runs/release.rst) | bd56964 |
 
 ### Release 2.0, the four-lane derivative
 
@@ -334,7 +343,7 @@ It ends with a line 'N passed, N failed' and runs, for each release:
 | 1.0 | the sign-off command's lock, design, bench, coverage and mutant checks; the flow through global placement with its constraint, banned-cell, SLVT and floorplan and scan target checks; the equivalence of that netlist with the RTL; the early sign-off of its constraints and taps |
 | 1.1 | the patched sources (`make eco_src`), their lock, design, bench, coverage and mutant checks, and the mutants of the RTL lines that the ECO adds (`make eco_mutants`) |
 | 2.0 | the derivative's sources with every case written again and the model's case check (`make l4_src`), and their lock, design, bench, coverage and mutant checks; its flow through global placement (`make l4_global_place`) with its constraint, banned-cell, SLVT and floorplan checks, the die's aspect among them (`make l4_check`), and the early sign-off of its constraints and taps (`make l4_early`) |
-| 2.1 | the grade's flow at 1.111 ns through global placement (`make l4_900_global_place`), with release 2.0's pins, its constraint, banned-cell, SLVT and floorplan checks (`make l4_900_check`) and the early sign-off of its constraints and taps (`make l4_900_early`); its sources and bench are release 2.0's, which the 2.0 row runs |
+| 2.1 | the grade's design description (`make l4_900_src`) and the lock, design, bench, coverage and mutant checks with release 2.0's sources and bench at clk_core 1.111 ns; the grade's flow at 1.111 ns through global placement (`make l4_900_global_place`), with release 2.0's pins, its constraint, banned-cell, SLVT and floorplan checks (`make l4_900_check`) and the early sign-off of its constraints and taps (`make l4_900_early`) |
 
 The three benches and the three flows run side by side, each with a sixth of
 the machine's cores. A clean clone of commit b675e5f ran CI in 11.9 minutes
