@@ -345,11 +345,13 @@ It ends with a line 'N passed, N failed' and runs, for each release:
 | 2.0 | the derivative's sources with every case written again and the model's case check (`make l4_src`), and their lock, design, bench, coverage and mutant checks; its flow through global placement (`make l4_global_place`) with its constraint, banned-cell, SLVT and floorplan checks, the die's aspect among them (`make l4_check`), and the early sign-off of its constraints and taps (`make l4_early`) |
 | 2.1 | the grade's design description (`make l4_900_src`) and the lock, design, bench, coverage and mutant checks with release 2.0's sources and bench at clk_core 1.111 ns; the grade's flow at 1.111 ns through global placement (`make l4_900_global_place`), with release 2.0's pins, its constraint, banned-cell, SLVT and floorplan checks (`make l4_900_check`) and the early sign-off of its constraints and taps (`make l4_900_early`) |
 
-The three benches and the three flows run side by side, each with a sixth of
-the machine's cores. A clean clone of commit b675e5f ran CI in 11.9 minutes
-on 15 cores (21 passed, 0 failed), against 7.8 to 10.0 minutes for the five
-lanes before the 2.1 steps. On fewer cores it takes longer (about 19 minutes
-on 5 cores with five lanes, untimed with six). No step was moved from CI to
+The four benches and the three flows run side by side, each with a seventh
+of the machine's cores. A clean clone of commit e7120c6 ran CI in 10.0
+minutes on 15 cores with an empty HOME (23 passed, 0 failed; the grade's
+bench lane took 574 s), against 11.9 minutes for the six lanes of commit
+b675e5f. In a clone the sign-off's lock check has no locked files to read
+and is not applicable. On fewer cores CI takes longer (about 19 minutes on
+5 cores with five lanes, untimed with seven). No step was moved from CI to
 the release run.
 The whole sign-offs are not part of CI: `make signoff` rebuilds release 1.0
 to the GDS and takes about 25 minutes on 8 cores, `make eco_signoff` builds
