@@ -574,8 +574,9 @@ clock alignment, which the grade's first sign-off showed.
        the next clk_link rise against the first start's; with the count
        held at 4 that check fails the sweep's run at 1.111 ns.
      - bench, gate-level, coverage and mutant runs of releases 1.1 and 2.0
-       at 1.25 ns and of the grade at 1.111 ns; overrun_races at 1.0,
-       1.111 and 1.25 ns on the RTL (runs/bench_alignment.rst)
+       at 1.25 ns and of the grade at 1.111 ns; bench and gate-level runs
+       of each at the other period (make bench_periods); overrun_races at
+       1.0, 1.111 and 1.25 ns on the RTL (runs/bench_alignment.rst)
 
 Known weaknesses
 ----------------

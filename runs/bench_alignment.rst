@@ -148,3 +148,37 @@ mended bench.
 The bench check's time is the sign-off's wall time up to the bench's
 verdict, with the bench's build and the twelve runs side by side, and
 other checks sharing the cores in the whole run; it is not the sum above.
+
+Each level at the other period
+------------------------------
+
+``make bench_periods`` (flow/bench_periods.mk) runs the bench and
+gate-level checks of each level at the other level's period: release 1.1
+and release 2.0 at 1.111 ns (1.112 ns applied), and the grade at 1.25 ns.
+For each it writes a copy of the level's configuration whose design
+description differs only in clk_core's period (build/bench_periods), and
+runs ``--only bench,gatesim -j 5`` with its own output folder
+(build/signoff/periods_NAME), the three side by side. At commit 8a14ce9 it
+passed in 7.7 minutes::
+
+    -- eco_1111
+    PASS  bench        16 of 16 items passed, 70 s
+    PASS  gatesim      24 of 24 items passed, 419 s
+    -- l4_1111
+    PASS  bench        16 of 16 items passed, 75 s
+    PASS  gatesim      24 of 24 items passed, 456 s
+    -- l4_900_125
+    PASS  bench        16 of 16 items passed, 72 s
+    PASS  gatesim      24 of 24 items passed, 458 s
+
+So every level's twelve runs pass on its RTL and both netlists at both
+periods. Coverage and mutants were not run at the other period.
+
+The target fails when a run fails. Given the scratch copy with the old
+count of 4 as release 2.0's sources at 1.111 ns, it ended
+``SIGNOFF FAIL old_1111 (not signed off): 0 passed; failed: bench,
+gatesim`` and make stopped with an error. The sign-off's own runs showed the
+alignment check on the RTL and both netlists::
+
+    bench run/test=both_resets,overruns,overrun_races,...: BENCH FAIL align_clocks: clk_link rises 0.234 ns after the aligned core edge of core cycle 16880, but 0.218 ns after the first aligned start's (core cycle 16648)
+    gatesim final/test=both_resets,overruns,overrun_races,...: fails from seed1, seed2, seed3, ones: BENCH FAIL align_clocks: clk_link rises 0.442 ns after the aligned core edge of core cycle 16896, but 0.426 ns after the first aligned start's (core cycle 16664)

@@ -126,7 +126,7 @@ digit.
 | Coverage, mutants | 90%, 85% and 70% | 99.0% lines, 98.3% branches; 28 of 30 and 19 of 20 mutants (survivors W1 to W3, as release 2.0) | grade sign-off | bb53518 |
 | Own check seen to fail | caught | the three-lane identity in the reset check is caught | grade sign-off, faults | bb53518 |
 | Hand-off views from the grade's database | size, pins, 1.111 ns, the grade's database | PASS; models within 1.9 ps of flat timing (run again at cf41975, same figures); fails on release 2.0's database (b1eb453) | make l4_900_handoff | cf41975 |
-| Bench of releases 1.1 and 2.0 with the mended alignment | as before | bench 16 of 16, gatesim 24 of 24, 99.0% / 98.3%, 28 of 30 and 19 of 20 mutants for each; logs at 1.25 ns line for line as before; make eco_mutants 59 of 59 | bench, gatesim, coverage and mutants alone (runs/bench_alignment.rst) | 46dfbbe |
+| Bench of releases 1.1 and 2.0 with the mended alignment | as before | bench 16 of 16, gatesim 24 of 24, 99.0% / 98.3%, 28 of 30 and 19 of 20 mutants for each; logs at 1.25 ns line for line as before; make eco_mutants 59 of 59; bench and gatesim pass at 1.111 ns too, and the grade's at 1.25 ns | bench, gatesim, coverage and mutants alone; make bench_periods (runs/bench_alignment.rst) | 46dfbbe, 8a14ce9 |
 | Sign-off command | SIGNOFF PASS | **SIGNOFF FAIL on the lock alone** (eco/bench.patch holds the alignment fix, the locked copy does not); 28 passed | grade sign-off | bb53518 |
 | Release bars, clean clone | SIGNOFF PASS, nothing open | **SIGNOFF FAIL** on the four open testbench items of that time only (old bench); not yet run with the mended bench; 25 passed, record 17 of 17; same final DEF and figures; hand-off PASS; 2.0, 1.0 and 1.1 DEFs equal byte for byte | release run (runs/release.rst) | bd56964 |
 
@@ -370,6 +370,8 @@ targets (`make eco_src`, `make eco_synth`, `make eco_equiv`, `make eco_gds`,
 the grade's targets (`make l4_900_synth`, `make l4_900_global_place`,
 `make l4_900_check`, `make l4_900_early`, `make l4_900_groups`,
 `make l4_900_gds`, `make l4_900_signoff`, `make l4_900_picture`),
+the bench and gate-level runs of every level at the other period
+(`make bench_periods`, about 8 minutes),
 and for the chip team `make handoff`, `make eco_handoff`, `make l4_handoff`,
 `make l4_900_handoff` and
 `make approved_list APPROVED_DIR=folder`
