@@ -348,7 +348,8 @@ It ends with a line 'N passed, N failed' and runs, for each release:
 The four benches and the three flows run side by side, each with a seventh
 of the machine's cores. A clean clone of commit e7120c6 ran CI in 10.0
 minutes on 15 cores with an empty HOME (23 passed, 0 failed; the grade's
-bench lane took 574 s), against 11.9 minutes for the six lanes of commit
+bench lane took 574 s), and one of commit 8761aa3 in 7.9 minutes (23
+passed, 0 failed), against 11.9 minutes for the six lanes of commit
 b675e5f. In a clone the sign-off's lock check has no locked files to read
 and is not applicable. On fewer cores CI takes longer (about 19 minutes on
 5 cores with five lanes, untimed with seven). No step was moved from CI to
