@@ -9,8 +9,8 @@ lines are skipped; any other line that does not have three fields fails.
 
 The run counts as passed for CI when:
 - its verdict is PASS, PARTIAL or OPEN, and no listed item that it ran passed;
-- or its verdict is FAIL, and every check that failed did so only on items
-  that a row lists with the same text.
+- or its verdict is FAIL, at least one check failed, and every check that
+  failed did so only on items that a row lists with the same text.
 
 A listed item that the run judged and passed fails too, so that its row is
 taken out once the cause is gone. A missing or unreadable report, an ERROR
@@ -85,7 +85,8 @@ def main(argv):
                 listed.append(f"{key}: {text} (listed: {rows[key][1]})")
 
     if verdict == "FAIL":
-        pass
+        if not any(check.get("status") == "fail" for check in checks.values()):
+            problems.append("verdict FAIL with no failed check (such as a run that judged nothing)")
     elif verdict in PASSING_VERDICTS:
         if listed:
             problems.append(f"verdict {verdict}, yet a listed item failed")
