@@ -638,6 +638,8 @@ the phase of every aligned start. The locked copy of eco/bench.patch does
 not yet hold that fix, so the lock check fails in this checkout until the
 lock is brought level with it, and no whole sign-off in this checkout can
 pass; the sign-off command takes no pending row for the lock ("the lock
-can't be left open"). The alignment check reads the phase from the last
+can't be left open"). CI accepts that one failed item as a listed miss,
+by its exact text, and fails once it passes (.ci/listed_misses;
+runs/bench_alignment.rst, The lock item in CI). The alignment check reads the phase from the last
 clk_link rise and the period measured at each start, so it assumes clocks
 of fixed period, as every run applies them.

@@ -182,3 +182,41 @@ alignment check on the RTL and both netlists::
 
     bench run/test=both_resets,overruns,overrun_races,...: BENCH FAIL align_clocks: clk_link rises 0.234 ns after the aligned core edge of core cycle 16880, but 0.218 ns after the first aligned start's (core cycle 16648)
     gatesim final/test=both_resets,overruns,overrun_races,...: fails from seed1, seed2, seed3, ones: BENCH FAIL align_clocks: clk_link rises 0.442 ns after the aligned core edge of core cycle 16896, but 0.426 ns after the first aligned start's (core cycle 16664)
+
+The lock item in CI
+-------------------
+
+CI runs the lock item in its four bench lanes and its three early
+sign-offs, where the locked files stand beside the clone. With the mended
+eco/bench.patch, all seven steps ended ``SIGNOFF FAIL`` on
+``lock:files: 1 of 11 locked files are missing or changed:
+eco/bench.patch`` alone (CI of commit 9d4c7dc, 16 passed, 7 failed), and
+the sign-off takes no pending row for the lock. In a clone with no locked
+files beside it, the item is not applicable, which is why the clean clones
+above passed.
+
+Since commit 5aa5aac, CI judges each of those seven runs against
+.ci/listed_misses (scripts/listed_misses.py, which reads the run's
+report.json). A run passes when the sign-off passed, or when every check
+that failed did so only on items that the list holds with the same text.
+The list holds one row: the lock's files item with the text above, and
+the reason that eco/bench.patch holds the alignment fix that the locked
+copy does not yet hold. The summary prints each accepted miss with its
+reason. A listed item that passes fails CI, so the row is taken out once
+the lock is level.
+
+The reading was seen to fail on bad inputs: on copies of the grade's
+whole sign-off report with a bench item failed, the lock's text changed, the
+lock passed, the verdict ERROR, and a failed check with no failed item;
+on a missing report and a malformed list row; and on a real run with
+one more locked file changed, ``--only lock`` on release 1.0 with a line
+appended to tb/xfmr_tb.sv::
+
+    not accepted: lock:files failed with another text than the listed one: 2 of 11 locked files are missing or changed: eco/bench.patch, tb/xfmr_tb.sv
+    listed misses: FAIL (1 not accepted)
+
+It also passed a run in a clone with no locked files, which judged
+nothing and ended ``SIGNOFF FAIL``; commit e827d19 fails such a run. A clone
+of commit 5aa5aac with the locked files beside it, as in CI, passed CI
+in 8.2 minutes: 23 passed, 0 failed, the seven steps each with the one
+listed miss.

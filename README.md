@@ -86,7 +86,8 @@ checkout keeps tags). It becomes release 2.1 once the lock holds the mended
 eco/bench.patch and a release run passes with the release bars; that run
 has not been made with the mended bench.
 
-Open in release 2.1: the lock item above; and, as in release 2.0, the lane
+Open in release 2.1: the lock item above, which CI accepts as its one listed
+miss until the lock is level (see Using the repository); and, as in release 2.0, the lane
 pairing, the memories' typical-only timing views, the DRC deck's window
 sampling and the three surviving mutants (W1 to W3).
 
@@ -346,14 +347,23 @@ It ends with a line 'N passed, N failed' and runs, for each release:
 | 2.1 | the grade's design description (`make l4_900_src`) and the lock, design, bench, coverage and mutant checks with release 2.0's sources and bench at clk_core 1.111 ns; the grade's flow at 1.111 ns through global placement (`make l4_900_global_place`), with release 2.0's pins, its constraint, banned-cell, SLVT and floorplan checks (`make l4_900_check`) and the early sign-off of its constraints and taps (`make l4_900_early`) |
 
 The four benches and the three flows run side by side, each with a seventh
-of the machine's cores. A clean clone of commit e7120c6 ran CI in 10.0
-minutes on 15 cores with an empty HOME (23 passed, 0 failed; the grade's
-bench lane took 574 s), and one of commit 8761aa3 in 7.9 minutes (23
-passed, 0 failed), against 11.9 minutes for the six lanes of commit
-b675e5f. In a clone the sign-off's lock check has no locked files to read
-and is not applicable. On fewer cores CI takes longer (about 19 minutes on
-5 cores with five lanes, untimed with seven). No step was moved from CI to
-the release run.
+of the machine's cores. CI runs the lock item where the locked files stand
+beside the clone; in a clone without them the item is not applicable.
+While eco/bench.patch holds the alignment fix that the locked copy does not
+yet hold, the lock item fails in every sign-off run, and the sign-off takes
+no pending row for the lock. CI therefore judges its seven sign-off runs
+against **one listed miss**, in .ci/listed_misses: a run passes when every
+item that failed is listed there with the same text (scripts/listed_misses.py
+reads the run's report.json). The one row is the lock's files item on
+eco/bench.patch; CI's summary prints it with its reason in every step that
+it stands in, and CI fails once that item passes, so that the row is taken
+out when the lock is level (runs/bench_alignment.rst, The lock item in CI).
+A clone of commit 5aa5aac with the locked files beside it ran CI in 8.2
+minutes on 15 cores with an empty HOME (23 passed, 0 failed), against 10.0
+minutes for a clone of commit e7120c6 without them and 11.9 minutes for
+the six lanes of commit b675e5f. On fewer cores CI takes longer (about 19
+minutes on 5 cores with five lanes, untimed with seven). No step was moved
+from CI to the release run.
 The whole sign-offs are not part of CI: `make signoff` rebuilds release 1.0
 to the GDS and takes about 25 minutes on 8 cores, `make eco_signoff` builds
 the ECO on that database and judges release 1.1 in about 27 minutes, and
