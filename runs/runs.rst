@@ -74,4 +74,5 @@ without the 4,869 um2 of macros.
    "900 MHz grade: release 2.0's pins, density 0.48", b1eb453, final database, "+42.8 core (SS), routed", 0, "+8.7 (FF)", 0, 0, "13,596", l4_900_closure
    "900 MHz grade: whole sign-off, recorded (SIGNOFF OPEN, bench)", b1eb453, sign-off, "+57.1 (SS)", 0, "+7.9 (FF)", 0, 0, "13,475", l4_900_closure
    "bench alignment: releases 1.1 and 2.0 and the grade, bench, gate-level, coverage and mutant checks", 46dfbbe, RTL and netlist simulation, , , , , , , bench_alignment
+   "CI with the locked files beside the clone, the lock item as one listed miss", 5aa5aac, "CI, 23 passed", , , , , , , bench_alignment
    "900 MHz grade: whole sign-off with the mended bench, recorded (SIGNOFF FAIL, lock only)", bb53518, sign-off, "+57.1 (SS)", 0, "+7.9 (FF)", 0, 0, "13,475", l4_900_closure
