@@ -358,9 +358,11 @@ reads the run's report.json). The one row is the lock's files item on
 eco/bench.patch; CI's summary prints it with its reason in every step that
 it stands in, and CI fails once that item passes, so that the row is taken
 out when the lock is level (runs/bench_alignment.rst, The lock item in CI).
-A clone of commit 5aa5aac with the locked files beside it ran CI in 8.2
-minutes on 15 cores with an empty HOME (23 passed, 0 failed), against 10.0
-minutes for a clone of commit e7120c6 without them and 11.9 minutes for
+A clone of commit 7cd02d0 with the locked files beside it ran CI in 8.3
+minutes on 15 cores with an empty HOME (23 passed, 0 failed, the one
+listed miss in each of the seven steps), and one without them in 9.2
+minutes (23 passed, 0 failed), against 10.0 minutes for a clone of commit
+e7120c6 without them and 11.9 minutes for
 the six lanes of commit b675e5f. On fewer cores CI takes longer (about 19
 minutes on 5 cores with five lanes, untimed with seven). No step was moved
 from CI to the release run.
