@@ -8,20 +8,21 @@ as the sign-off prints it, and the reason. Lines that start with '#' and empty
 lines are skipped; any other line that does not have three fields fails.
 
 The run counts as passed for CI when:
-- its verdict is PASS, PARTIAL or OPEN, and no listed item that it ran passed;
+- its verdict is PASS or PARTIAL, and no listed item that it ran passed;
 - or its verdict is FAIL, at least one check failed, and every check that
   failed did so only on items that a row lists with the same text.
 
 A listed item that the run judged and passed fails too, so that its row is
-taken out once the cause is gone. A missing or unreadable report, an ERROR
-verdict, a failed check with no failed item, or any other verdict fails.
+taken out once the cause is gone. A missing or unreadable report, an OPEN or
+ERROR verdict, a failed check with no failed item, or any other verdict fails.
+With no rows, a run passes only on PASS or PARTIAL with nothing failed.
 This reads the verdict; it judges nothing that the sign-off judges.
 """
 
 import json
 import sys
 
-PASSING_VERDICTS = {"PASS", "PARTIAL", "OPEN"}
+PASSING_VERDICTS = {"PASS", "PARTIAL"}
 
 
 def read_misses(path):

@@ -348,22 +348,20 @@ It ends with a line 'N passed, N failed' and runs, for each release:
 
 The four benches and the three flows run side by side, each with a seventh
 of the machine's cores. CI runs the lock item where the locked files stand
-beside the clone; in a clone without them the item is not applicable.
-While eco/bench.patch holds the alignment fix that the locked copy does not
-yet hold, the lock item fails in every sign-off run, and the sign-off takes
-no pending row for the lock. CI therefore judges its seven sign-off runs
-against **one listed miss**, in .ci/listed_misses: a run passes when every
-item that failed is listed there with the same text (scripts/listed_misses.py
-reads the run's report.json). The one row is the lock's files item on
-eco/bench.patch; CI's summary prints it with its reason in every step that
-it stands in, and CI fails once that item passes, so that the row is taken
-out when the lock is level (runs/bench_alignment.rst, The lock item in CI).
-A clone of commit 7cd02d0 with the locked files beside it ran CI in 8.3
-minutes on 15 cores with an empty HOME (23 passed, 0 failed, the one
-listed miss in each of the seven steps), and one without them in 9.2
-minutes (23 passed, 0 failed), against 10.0 minutes for a clone of commit
-e7120c6 without them and 11.9 minutes for
-the six lanes of commit b675e5f. On fewer cores CI takes longer (about 19
+beside the clone; in a clone without them the item is not applicable. CI
+judges its seven sign-off runs with scripts/listed_misses.py, which reads
+each run's report.json against .ci/listed_misses. That list is **empty**:
+the locked files equal the project's, so a run passes only on SIGNOFF PASS
+or SIGNOFF PARTIAL with nothing failed, and an OPEN, FAIL or ERROR verdict
+fails its step. A row may list a failed item with its exact text and reason;
+CI then accepts that item, prints it in its summary, and fails once the item
+passes, so that the row is taken out (runs/bench_alignment.rst, The lock
+item in CI, for the one row that stood while the locked copy of
+eco/bench.patch lacked the alignment fix).
+A clone of commit 7cd02d0, with the one row that then stood, ran CI in 8.3
+minutes on 15 cores with an empty HOME and the locked files beside it (23
+passed, 0 failed), and in 9.2 minutes without them.
+On fewer cores CI takes longer (about 19
 minutes on 5 cores with five lanes, untimed with seven). No step was moved
 from CI to the release run.
 The whole sign-offs are not part of CI: `make signoff` rebuilds release 1.0
