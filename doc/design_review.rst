@@ -634,12 +634,13 @@ a core cycle that is a multiple of 4, which holds the phase with clk_core at
 1.25 ns or 1.0 ns against clk_link at 1.0 ns but not at 1.111 ns, where the
 overrun_races sweep failed on the RTL and both netlists. align_clocks in
 eco/bench.patch now takes the count from the periods as applied and checks
-the phase of every aligned start. The locked copy of eco/bench.patch does
-not yet hold that fix, so the lock check fails in this checkout until the
-lock is brought level with it, and no whole sign-off in this checkout can
-pass; the sign-off command takes no pending row for the lock ("the lock
-can't be left open"). CI accepts that one failed item as a listed miss,
-by its exact text, and fails once it passes (.ci/listed_misses;
-runs/bench_alignment.rst, The lock item in CI). The alignment check reads the phase from the last
+the phase of every aligned start. The locked copy of eco/bench.patch now
+holds that fix. While it did not, the lock check failed and no whole
+sign-off could pass, since the sign-off command takes no pending row for
+the lock ("the lock can't be left open"), and CI accepted that one item as
+a listed miss (runs/bench_alignment.rst, The lock item in CI). The list
+of misses is empty since commit 761a4e9, at which the grade's whole
+sign-off and its release run end in SIGNOFF PASS (runs/release.rst,
+Release 2.1). The alignment check reads the phase from the last
 clk_link rise and the period measured at each start, so it assumes clocks
 of fixed period, as every run applies them.

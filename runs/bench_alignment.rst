@@ -220,3 +220,18 @@ nothing and ended ``SIGNOFF FAIL``; commit e827d19 fails such a run. A clone
 of commit 5aa5aac with the locked files beside it, as in CI, passed CI
 in 8.2 minutes: 23 passed, 0 failed, the seven steps each with the one
 listed miss.
+
+The lock was then brought level: its eco/bench.patch equals the project's,
+and ``signoff lock`` passes: "0 of 11 locked files are missing or changed"
+and "0 pending rows are not on the locked list" (the project's tb/pending is
+empty).
+Commit 761a4e9 takes the row out of .ci/listed_misses, which now holds
+only its comment lines, and no longer accepts an OPEN verdict, so each of
+the seven sign-off steps passes only on SIGNOFF PASS or SIGNOFF PARTIAL
+with nothing failed. With the empty list, the reading was seen to fail on
+small reports written for the test: the lock item failed with the old
+text, under verdict FAIL and again under OPEN, and verdict OPEN with every
+item passed; it passed the same report with verdicts PASS and PARTIAL. Clones of commit 761a4e9 passed CI on 7 of
+the 15 cores, beside a whole sign-off on the other 8: with the locked files
+beside the clone in 21.2 minutes, without them in 20.1 minutes, each 23
+passed, 0 failed and no listed miss.

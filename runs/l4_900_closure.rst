@@ -138,6 +138,14 @@ SIGNOFF OPEN, and the grade is not signed off until the lock holds the
 mended file. The 15 recorded figures are those of the earlier run to the
 last digit, so runs/signoff.csv did not change.
 
+Once the lock held the mended file, the same command at commit 761a4e9,
+from an empty build folder (31.8 minutes on 8 cores, the build included),
+ended ``SIGNOFF PASS xfmr_engine_l4_900: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, record``, with the lock's three items passed, the
+same final DEF (MD5 f96dc46d...) and the same 15 recorded figures. The
+release run from a clean clone of that commit passed too (runs/release.rst,
+Release 2.1).
+
 The earlier whole sign-off of the same layout, with the old bench and
 the four testbench rows in tb/pending (commit 24a553b), took 27.9 minutes
 and ended ``SIGNOFF OPEN xfmr_engine_l4_900 (not signed off): 25 passed;

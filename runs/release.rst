@@ -213,10 +213,11 @@ final DEFs equal byte for byte to those of 1060004 (MD5 81ded89d1c5087bf...
 and f3123134d4abdee5...). The bench is unchanged (tb/ and eco/bench.patch,
 lock check in the checkout).
 
-Release 2.1
------------
+Release 2.1 candidate
+---------------------
 
 Release 2.1 is the 900 MHz grade of the four-lane tile (runs/l4_900_closure.rst).
+Its first release run, with the testbench of that time, made the candidate.
 In a clean clone of commit bd56964, with build/ linked to an empty folder
 and an empty HOME, ``make l4_900_signoff SIGNOFF_ARGS=--release`` built the
 grade from its sources to the GDS and ran its whole sign-off with the
@@ -304,7 +305,180 @@ byte to that of 09bc807's release run (MD5 7b6821930602cde5...), and
 ``make gds`` (178 s) and ``make eco_gds`` (155 s) rebuilt releases 1.0 and
 1.1 to final DEFs equal byte for byte to those of 1060004 (MD5
 81ded89d1c5087bf... and f3123134d4abdee5...). The grade's constraints stand
-outside constraints/*.sdc and its pins stage goes through its own script
+outside ``constraints/*.sdc`` and its pins stage goes through its own script
 variable, so no earlier release's stage stamp moved. The testbench is
 unchanged (tb/, eco/bench.patch and l4/bench.patch; lock check in the
 checkout).
+
+Release 2.1
+-----------
+
+Release 2.1 is the 900 MHz grade of the four-lane tile, signed off from a
+clean clone of commit 761a4e9, the first commit at which the locked files
+equal the project's, eco/bench.patch with the alignment fix among them. The
+tag ``v2.1`` marks commit 761a4e9 where the checkout keeps tags. Before the
+release run, the whole sign-offs of the grade and of releases 2.0 and 1.1
+ran in the checkout at the same commit, one at a time.
+
+Whole sign-offs at commit 761a4e9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each run started with build/ linked to an empty folder and had its own
+--out; each took 8 cores, one after the other, while builds and CI ran
+beside them on the other 7:
+
+=============================================  ======  =========================================  ===============================  ============
+Run                                            Time    Verdict                                    Record                           Final DEF MD5
+=============================================  ======  =========================================  ===============================  ============
+``make l4_900_signoff SIGNOFF_ARGS=--record``  31.8 m  SIGNOFF PASS, 29 passed                    15 figures written, none moved   f96dc46d...
+``make l4_signoff`` (release 2.0)              31.0 m  SIGNOFF PASS, 30 passed                    17 of 17                         7b682193...
+``make eco_signoff`` (release 1.1)             25.9 m  SIGNOFF PASS, 31 passed                    19 of 19                         f3123134...
+=============================================  ======  =========================================  ===============================  ============
+
+The first two times include the build from synthesis to the GDS; release
+1.1's database was built beforehand by ``make gds`` and ``make eco_gds``,
+whose final DEFs equal release 1.0's and 1.1's (MD5 81ded89d... and
+f3123134...). Not applicable in each: antenna (the kit has no rules),
+rebuilt and levels (nothing configured), and frozen for the grade and
+release 2.0 (nothing frozen). The --record run writes the record instead of
+comparing it, and runs/signoff.csv did not change. The project's own checks
+passed after each run (banned cells 0, SLVT share 6.9% and 4.6%, floorplan,
+scan shift on 16 chains, reset in four states). The three runs' last lines::
+
+    SIGNOFF PASS xfmr_engine_l4_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS xfmr_engine_l4: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS xfmr_engine-eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+Release run
+~~~~~~~~~~~
+
+The clone stood beside a copy of the locked files, so the lock was judged;
+build/ was linked to an empty folder, HOME was an empty folder, and every
+command ran under ``env -i`` with only PATH, FLOW_HOME and PDK_ROOT set.
+The commands, in this order, with their times:
+
+==============================================  ======  =======================================
+Command                                         Time    Result
+==============================================  ======  =======================================
+``make l4_900_gds``                             204 s   grade built from its sources to the GDS
+``make l4_900_handoff``                         110 s   handoff: PASS
+``make l4_gds``                                 190 s   release 2.0 rebuilt
+``make gds``                                    167 s   release 1.0 rebuilt
+``make eco_gds``                                139 s   release 1.1 rebuilt
+``make l4_900_signoff SIGNOFF_ARGS=--release``  1613 s  SIGNOFF PASS, 30 passed, release bars
+==============================================  ======  =======================================
+
+The builds and the hand-off ran on 7 cores beside the checkout's sign-offs,
+and the release sign-off on 8 cores after them. The release sign-off
+ended (report.json: verdict PASS, release true, nothing left unrun)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 155 s
+    PASS  coverage     3 of 3 items passed, 175 s
+    PASS  slack        36 of 36 items passed, 580 s
+    PASS  gatesim      24 of 24 items passed, 1129 s
+    PASS  ir           2 of 2 items passed, 1273 s
+    PASS  drc          3 of 3 items passed, 1304 s
+    PASS  mutants      2 of 2 items passed, 1408 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 8 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS xfmr_engine_l4_900: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    count_banned: build/l4_900/flow/final.v: 534628 instances, 0 banned, other masters: fakeram_256x64 2, fakeregfile_64x64 4, fakeregfile_128x64 4, fakeram_256x128 1
+    slvt_share: build/l4_900/flow/final.v: 5952 of 86761 logic instances are SLVT, 6.9% (limit 25.0%)
+    check_floorplan: 0 failures
+    scan_sim: PASS, 16 chains
+    xcheck: PASS
+
+The lock's items: "0 of 11 locked files are missing or changed", "0
+pending rows are not on the locked list" and "0 locked limits files of this
+name are not included". The excerpt keeps the checks that failed in the
+candidate's run and the last lines; all 30 checks passed.
+Every one of the 94 figures of the report equals that of the checkout's
+recorded run except rtl_simulation_s, the simulator's time (6.2 s against
+7.7 s): setup +57.1 ps at SS, hold +7.9 ps at FF, IR drop 2.16% on VDD,
+113.8 mW, 99.0% lines and 98.3% branches, 28 of 30 and 19 of 20 mutants
+(survivors W1 to W3), 81.22 cycles a solve at four lanes.
+
+Final DEFs in the clone, against those of each release's run:
+
+============  ================================  =====================
+Release       Final DEF MD5                     Equal to
+============  ================================  =====================
+2.1 (grade)   f96dc46d06f062089be6729547fd8bcb  the closure run (b1eb453)
+2.0           7b6821930602cde5b9bf554b0450bab1  release 2.0's run (09bc807)
+1.0           81ded89d1c5087bf26fbc17dd1966728  release 1.0 (1060004)
+1.1           f3123134d4abdee593fe0543035502b1  release 1.1 (1060004)
+============  ================================  =====================
+
+The grade's final GDS differs from the checkout's only in the dates of its
+276 library and structure headers: with those dates set to zero in both,
+the files have the same MD5 (8d8e19b7...).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make l4_900_handoff`` in the clone passed every check before writing its
+models, as in the candidate's run: the abstract is 226.8 x 151.2 um, the
+173 pins equal release 2.0's (241 shapes), the delivered func.sdc gives
+clk_core 1.111 ns, the database is the grade's (MD5 f96dc46d...), the
+flow's own timing of the hand-off session gives +42.8 ps at SS, the six
+models read back, and the corner order holds in both modes::
+
+    handoff_corner_order: PASS, func: 82 outputs and 2 clock insertion arcs fall from SS to TT to FF; closest 0.64 FF/SS at clk_link (insertion) SS 99.93 TT 77.26 FF 64.16 ps
+    handoff_corner_order: PASS, shift: 80 outputs and 2 clock insertion arcs fall from SS to TT to FF; closest 0.64 FF/SS at clk_link (insertion) SS 99.93 TT 77.26 FF 64.16 ps
+    handoff: PASS, views and manifest in build/handoff_l4_900
+
+The models differ from flat timing of the link ports and step_strobe by at
+most 1.9 ps (model_accuracy.txt), and the hand-off budgets take up to 7.9 ps
+of common clock path credit from the link outputs at SS and 4.1 ps at FF.
+The manifest names commit 46dfbbe for the signed-off files and the views,
+the last commit that changed their sources.
+
+Power by component
+~~~~~~~~~~~~~~~~~~
+
+From the report.json of the grade's and release 2.0's whole sign-offs at
+commit 761a4e9 (``python3 scripts/power_table.py "grade,
+761a4e9=build/signoff/xfmr_engine_l4_900/report.json" "release 2.0,
+761a4e9=build/signoff/xfmr_engine_l4/report.json"``; the table is its
+output)::
+
+    ===================================  =====================  ===========================
+    Figure                               grade, 761a4e9 (PASS)  release 2.0, 761a4e9 (PASS)
+    ===================================  =====================  ===========================
+    total power (mW)                                     113.8                        106.4
+    internal (mW)                                        59.97                        53.61
+    switching (mW)                                        7.66                         6.78
+    leakage (mW)                                          2.14                         2.04
+    clock network (mW)                                    5.51                         5.17
+    sequential (mW)                                      10.42                         9.39
+    combinational (mW)                                    6.16                         5.29
+    memories (mW)                                        91.68                        86.57
+    pads (mW)                                             0.00                         0.00
+    workload (ns)                                        20290                        22787
+    workload energy (nJ)                                2308.5                       2425.1
+    internal + switching + leakage (mW)                  69.77                        62.43
+    total less that sum (mW)                             44.00                        44.00
+    ===================================  =====================  ===========================
+
+    grade, 761a4e9: 113.8 mW on the run test=workload,link_phase_ns=0.3,credit_delay=2,watchdog_us=400, mode func, corner SS
+    grade, 761a4e9, note: activity comes from a run without cell delays, so glitch power is left out
+    grade, 761a4e9, note: the power of fakeram_256x64, fakeregfile_64x64, fakeregfile_128x64, fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    release 2.0, 761a4e9: 106.4 mW on the run test=workload,link_phase_ns=0.3,credit_delay=2,watchdog_us=400, mode func, corner SS
+    release 2.0, 761a4e9, note: activity comes from a run without cell delays, so glitch power is left out
+    release 2.0, 761a4e9, note: the power of fakeram_256x64, fakeregfile_64x64, fakeregfile_128x64, fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+
+Both rest on the same basis: mode func at the SS corner, the activity of
+the testbench's workload run on the final netlist with its extracted
+parasitics (clk_core applied at 1.112 ns for the grade and 1.25 ns for
+release 2.0, clk_link at 1 ns), glitches not counted, and the memories taken
+at what their typical-only Liberty views give plus 4 mW each, as the
+locked limits set (power.macro_mw). The last row is that added power, 44
+mW for the 11 memories; it is in the total and the memories' part but not
+in the internal, switching and leakage parts, which sum the Liberty power
+of every instance. Clock network, sequential, combinational and memories
+sum to the total. The release run's figures are equal to the grade's here.
+The integration guide gives the same table for the chip team (Release 2.1,
+Power by component).

@@ -76,3 +76,8 @@ without the 4,869 um2 of macros.
    "bench alignment: releases 1.1 and 2.0 and the grade, bench, gate-level, coverage and mutant checks", 46dfbbe, RTL and netlist simulation, , , , , , , bench_alignment
    "CI with the locked files beside the clone, the lock item as one listed miss", 5aa5aac, "CI, 23 passed", , , , , , , bench_alignment
    "900 MHz grade: whole sign-off with the mended bench, recorded (SIGNOFF FAIL, lock only)", bb53518, sign-off, "+57.1 (SS)", 0, "+7.9 (FF)", 0, 0, "13,475", l4_900_closure
+   "CI with the list of misses empty and the locked files beside the clone, on 7 cores beside a sign-off", 761a4e9, "CI, 23 passed", , , , , , , bench_alignment
+   "900 MHz grade: whole sign-off with the lock level, recorded", 761a4e9, sign-off, "+57.1 (SS)", 0, "+7.9 (FF)", 0, 0, "13,475", release
+   "derivative: whole sign-off at the release 2.1 commit", 761a4e9, sign-off, "+64.1 (SS)", 0, "+8.3 (FF)", 0, 0, "13,448", release
+   "ECO: whole sign-off at the release 2.1 commit", 761a4e9, sign-off, "+69.7 (SS)", 0, "+9.1 (FF)", 0, 0, "11,955", release
+   "900 MHz grade: release run and hand-off views, clean clone (release 2.1)", 761a4e9, sign-off, "+57.1 (SS)", 0, "+7.9 (FF)", 0, 0, "13,475", release

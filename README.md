@@ -55,12 +55,17 @@ clocks' periods as applied and checks the phase of every aligned start
 (runs/bench_alignment.rst; doc/design_review.rst, row G6). With it the
 bench, gate-level, coverage and mutant checks pass for release 1.1 and 2.0
 at 1.25 ns and for the grade at 1.111 ns, with the same coverage, mutants
-and survivors as before, and tb/pending is empty. The grade's whole
-sign-off with the mended bench passed **28 checks, every one but the lock**,
-and the project's own checks passed. It ends in **SIGNOFF FAIL on the lock
-alone**: the locked copy of eco/bench.patch does not yet hold the fix, and
-the sign-off takes no pending row for the lock. So **release 2.1 is not
-signed off** until the lock is brought level with eco/bench.patch.
+and survivors as before, and tb/pending is empty. With the locked files level with the project's,
+**release 2.1 is signed off at commit 761a4e9** (tag `v2.1` where the
+checkout keeps tags): the release run from a clean clone of that commit,
+with an empty HOME and an empty build folder, built the grade from its
+sources and ended in **SIGNOFF PASS with the release bars** (30 passed, the
+lock's three items among them, tb/pending empty), with the final DEF of the
+closure run. Its hand-off passed, and in the same clone releases 2.0, 1.0
+and 1.1 rebuilt to final DEFs equal byte for byte to those of their releases
+(runs/release.rst, Release 2.1). At the same commit, in the checkout, the
+grade's whole sign-off with --record, release 2.0's and release 1.1's each
+ended in SIGNOFF PASS, and no recorded figure moved.
 `make l4_900_handoff` builds its
 views into build/handoff_l4_900 and fails unless the abstract measures
 226.8 x 151.2 um, the pins equal release 2.0's, the delivered func.sdc gives
@@ -74,22 +79,23 @@ time step down to about 1.46 us (1.64 us for release 2.0). This figure is
 derived from the measured cycle and the period; the testbench runs
 1,600-cycle steps, and no shorter step was simulated.
 
-The release run from a clean clone of commit bd56964, with an empty HOME,
-built the grade from its sources and ran its whole sign-off with the release
-bars: SIGNOFF FAIL on the testbench's four open items of that time, with 25
-checks passed, the record 17 of 17 and the final DEF equal to the
-checkout's. Its hand-off passed, and in the same clone releases 2.0, 1.0 and
-1.1 rebuilt to final DEFs equal byte for byte to those of their release runs
-(runs/release.rst, Release 2.1). **The release 2.1 candidate is commit
-b675e5f**, the commit that adds that record (tag `v2.1-rc1` where the
-checkout keeps tags). It becomes release 2.1 once the lock holds the mended
-eco/bench.patch and a release run passes with the release bars; that run
-has not been made with the mended bench.
+The earlier release run, from commit bd56964 with the old bench, had ended
+in SIGNOFF FAIL on the testbench's four open items of that time; its record
+made the candidate b675e5f (tag `v2.1-rc1`; runs/release.rst, Release 2.1
+candidate).
 
-Open in release 2.1: the lock item above, which CI accepts as its one listed
-miss until the lock is level (see Using the repository); and, as in release 2.0, the lane
-pairing, the memories' typical-only timing views, the DRC deck's window
-sampling and the three surviving mutants (W1 to W3).
+Open in release 2.1, each with its reason in doc/integration.rst (Open
+items and known weaknesses) and doc/design_review.rst (Known weaknesses):
+the lane pairing, which was not tried since no timing class needed it; the
+memories' typical-only timing views, on which every path through a memory
+and the memories' share of power and IR drop rest; DRC on the die's windows
+that the deck's sampling leaves out, and inside the memories, which have no
+layout; LVS without a device deck, and chip LVS with the netlist that has
+supply pins not run; antenna not judged (the kit has no rules); the three
+surviving mutants (W1 to W3), which no input within the interface
+specification can catch; one budget set per corner in the hand-off SDC; no
+ATPG patterns run; and the alignment check's assumption of clocks of fixed
+period.
 
 ![xfmr_engine release 2.1, cells coloured by unit](runs/l4_900_layout.png)
 
@@ -97,39 +103,39 @@ runs/l4_900_layout.png shows the grade's routed layout (`make l4_900_picture`).
 
 #### Targets of release 2.1
 
-Figures from the grade's whole sign-off with the mended bench
-(runs/l4_900_closure.rst, Sign-off): layout of commit b1eb453, bench of
-46dfbbe and the empty pending list of bb53518, so the commit is bb53518,
-unless a row names another run. Its layout, timing, power and IR figures
-equal those of the earlier whole sign-off of the same layout to the last
-digit.
+Figures from the grade's whole sign-off at commit 761a4e9 (`make
+l4_900_signoff SIGNOFF_ARGS=--record`, runs/release.rst, Release 2.1),
+unless a row names another run. The release run from a clean clone of the
+same commit gave the same figures (all 94 of its report but the simulator's
+time), and both equal those of the earlier sign-offs of the same layout
+(b1eb453) to the last digit.
 
 | Target (requirement) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, both clocks, both modes, OCV | slack >= 0 at 1.111 ns | +57.1 ps (func), +4.27 ns (shift) | grade sign-off | bb53518 |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +7.9 ps at FF, +24.5 ps at SS | grade sign-off | bb53518 |
+| Setup at SS, both clocks, both modes, OCV | slack >= 0 at 1.111 ns | +57.1 ps (func), +4.27 ns (shift) | grade sign-off | 761a4e9 |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +7.9 ps at FF, +24.5 ps at SS | grade sign-off | 761a4e9 |
 | Worst path of each group at SS | recorded beside release 2.0 | reciprocal +58.0 ps, lanes +42.8 ps or more, all others +89.9 ps or more; first pass +31.6 ps (reciprocal) | make l4_900_groups | 4cde803, b1eb453 |
-| Throughput at four lanes, unscaled | <= 96 cycles a solve; lanes 4 | 81.22 cycles a solve; lanes 4; every NORTON packet within 1,313 of 1,600 cycles | grade sign-off, goals | bb53518 |
-| Time step the grade can serve | shorter than 2 us | about 1.46 us, derived: 1,313 cycles x 1.111 ns | grade sign-off, bench workload | bb53518 |
-| Die and pins | release 2.0's die (locked goal) and pins | 226.8 x 151.2 um, 34,292.16 um2; 173 pins equal release 2.0's | grade sign-off, goals; make l4_900_handoff | bb53518, cf41975 |
-| Die aspect | 1.5 within 0.5% | 1.5000 | scripts/check_floorplan.tcl in make l4_900_signoff | bb53518 |
-| Routed utilization, area budget | <= 57%; about 188 um2 above release 2.0 | 56.5%; 13,596 um2, 27 um2 above | scripts/check_floorplan.tcl in make l4_900_signoff | bb53518 |
-| Scan shift, 16 chains, 100 MHz | closes | all 16 chains shift on the final netlist | make l4_900_signoff (scan_sim) | bb53518 |
-| Reset in four states | no X on control outputs, ID read back | passes on the RTL and the final netlist, ID 0x58464D45_00020404 | make l4_900_signoff (xcheck) | bb53518 |
-| Clock tree | sign-off clocks check | passes; 22.4 ps skew, 255.8 ps latency on clk_core at SS | grade sign-off | bb53518 |
-| Banned cells in the routed netlist | 0 | 0 | scripts/count_banned.tcl in make l4_900_signoff | bb53518 |
-| SLVT share of logic instances | <= 25% | 6.9% (release 2.0: 4.6%) | scripts/slvt_share.tcl in make l4_900_signoff | bb53518 |
-| Static IR drop, SRAMs at 4 mW | <= 3% per rail | 2.16% VDD, 2.07% VSS | grade sign-off | bb53518 |
-| Routing, DRC, LVS | clean | 0 router violations, DRC (sampled windows) and LVS pass | grade sign-off | bb53518 |
-| Power | recorded | 113.8 mW, of which 2.14 mW leakage | grade sign-off | bb53518 |
-| Size | ceiling 100,000 cells | 75,962 synthesized | grade sign-off, size | bb53518 |
-| Testbench | every run passes on the RTL and both netlists | 12 runs pass on the RTL (bench 16 of 16) and 24 of 24 gate-level runs, at 1.111 ns (1.112 ns applied), with the mended alignment; the old bench failed overrun_races | grade sign-off; bench, gatesim, coverage and mutants alone (runs/bench_alignment.rst) | bb53518 |
-| Coverage, mutants | 90%, 85% and 70% | 99.0% lines, 98.3% branches; 28 of 30 and 19 of 20 mutants (survivors W1 to W3, as release 2.0) | grade sign-off | bb53518 |
-| Own check seen to fail | caught | the three-lane identity in the reset check is caught | grade sign-off, faults | bb53518 |
-| Hand-off views from the grade's database | size, pins, 1.111 ns, the grade's database | PASS; models within 1.9 ps of flat timing (run again at cf41975, same figures); fails on release 2.0's database (b1eb453) | make l4_900_handoff | cf41975 |
+| Throughput at four lanes, unscaled | <= 96 cycles a solve; lanes 4 | 81.22 cycles a solve; lanes 4; every NORTON packet within 1,313 of 1,600 cycles | grade sign-off, goals | 761a4e9 |
+| Time step the grade can serve | shorter than 2 us | about 1.46 us, derived: 1,313 cycles x 1.111 ns | grade sign-off, bench workload | 761a4e9 |
+| Die and pins | release 2.0's die (locked goal) and pins | 226.8 x 151.2 um, 34,292.16 um2; 173 pins equal release 2.0's | grade sign-off, goals; make l4_900_handoff | 761a4e9, cf41975 |
+| Die aspect | 1.5 within 0.5% | 1.5000 | scripts/check_floorplan.tcl in make l4_900_signoff | 761a4e9 |
+| Routed utilization, area budget | <= 57%; about 188 um2 above release 2.0 | 56.5%; 13,596 um2, 27 um2 above | scripts/check_floorplan.tcl in make l4_900_signoff | 761a4e9 |
+| Scan shift, 16 chains, 100 MHz | closes | all 16 chains shift on the final netlist | make l4_900_signoff (scan_sim) | 761a4e9 |
+| Reset in four states | no X on control outputs, ID read back | passes on the RTL and the final netlist, ID 0x58464D45_00020404 | make l4_900_signoff (xcheck) | 761a4e9 |
+| Clock tree | sign-off clocks check | passes; 22.4 ps skew, 255.8 ps latency on clk_core at SS | grade sign-off | 761a4e9 |
+| Banned cells in the routed netlist | 0 | 0 | scripts/count_banned.tcl in make l4_900_signoff | 761a4e9 |
+| SLVT share of logic instances | <= 25% | 6.9% (release 2.0: 4.6%) | scripts/slvt_share.tcl in make l4_900_signoff | 761a4e9 |
+| Static IR drop, SRAMs at 4 mW | <= 3% per rail | 2.16% VDD, 2.07% VSS | grade sign-off | 761a4e9 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC (sampled windows) and LVS pass | grade sign-off | 761a4e9 |
+| Power | recorded | 113.8 mW at SS in the workload, of which 2.14 mW leakage and 44 mW added for the memories; by component in doc/integration.rst (Power by component) | grade sign-off | 761a4e9 |
+| Size | ceiling 100,000 cells | 75,962 synthesized | grade sign-off, size | 761a4e9 |
+| Testbench | every run passes on the RTL and both netlists | 12 runs pass on the RTL (bench 16 of 16) and 24 of 24 gate-level runs, at 1.111 ns (1.112 ns applied), with the mended alignment; the old bench failed overrun_races | grade sign-off; bench, gatesim, coverage and mutants alone (runs/bench_alignment.rst) | 761a4e9 |
+| Coverage, mutants | 90%, 85% and 70% | 99.0% lines, 98.3% branches; 28 of 30 and 19 of 20 mutants (survivors W1 to W3, as release 2.0) | grade sign-off | 761a4e9 |
+| Own check seen to fail | caught | the three-lane identity in the reset check is caught | grade sign-off, faults | 761a4e9 |
+| Hand-off views from the grade's database | size, pins, 1.111 ns, the grade's database | PASS; models within 1.9 ps of flat timing (cf41975, and again in the release run, same figures); fails on release 2.0's database (b1eb453) | make l4_900_handoff | cf41975, 761a4e9 |
 | Bench of releases 1.1 and 2.0 with the mended alignment | as before | bench 16 of 16, gatesim 24 of 24, 99.0% / 98.3%, 28 of 30 and 19 of 20 mutants for each; logs at 1.25 ns line for line as before; make eco_mutants 59 of 59; bench and gatesim pass at 1.111 ns too, and the grade's at 1.25 ns | bench, gatesim, coverage and mutants alone; make bench_periods (runs/bench_alignment.rst) | 46dfbbe, 8a14ce9 |
-| Sign-off command | SIGNOFF PASS | **SIGNOFF FAIL on the lock alone** (eco/bench.patch holds the alignment fix, the locked copy does not); 28 passed | grade sign-off | bb53518 |
-| Release bars, clean clone | SIGNOFF PASS, nothing open | **SIGNOFF FAIL** on the four open testbench items of that time only (old bench); not yet run with the mended bench; 25 passed, record 17 of 17; same final DEF and figures; hand-off PASS; 2.0, 1.0 and 1.1 DEFs equal byte for byte | release run (runs/release.rst) | bd56964 |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (record written, not compared); the lock's three items passed; release 2.0 (30 passed) and release 1.1 (31 passed) also SIGNOFF PASS at the same commit | grade sign-off; make l4_signoff; make eco_signoff | 761a4e9 |
+| Release bars, clean clone | SIGNOFF PASS, nothing open | **SIGNOFF PASS** with --release, 30 passed, record 17 of 17, lock judged; final DEF equal to the closure run's; hand-off PASS; 2.0, 1.0 and 1.1 DEFs equal byte for byte | release run (runs/release.rst, Release 2.1) | 761a4e9 |
 
 ### Release 2.0, the four-lane derivative
 
