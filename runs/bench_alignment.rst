@@ -234,4 +234,8 @@ text, under verdict FAIL and again under OPEN, and verdict OPEN with every
 item passed; it passed the same report with verdicts PASS and PARTIAL. Clones of commit 761a4e9 passed CI on 7 of
 the 15 cores, beside a whole sign-off on the other 8: with the locked files
 beside the clone in 21.2 minutes, without them in 20.1 minutes, each 23
-passed, 0 failed and no listed miss.
+passed, 0 failed and no listed miss. On all 15 cores, clones of commit 498d709
+passed in 9.6 minutes with the locked files beside them (the lock item
+passed in all seven sign-off runs, each ending SIGNOFF PARTIAL) and in 8.5
+minutes without them (the item not applicable), 23 passed and 0 failed
+each.

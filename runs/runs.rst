@@ -81,3 +81,4 @@ without the 4,869 um2 of macros.
    "derivative: whole sign-off at the release 2.1 commit", 761a4e9, sign-off, "+64.1 (SS)", 0, "+8.3 (FF)", 0, 0, "13,448", release
    "ECO: whole sign-off at the release 2.1 commit", 761a4e9, sign-off, "+69.7 (SS)", 0, "+9.1 (FF)", 0, 0, "11,955", release
    "900 MHz grade: release run and hand-off views, clean clone (release 2.1)", 761a4e9, sign-off, "+57.1 (SS)", 0, "+7.9 (FF)", 0, 0, "13,475", release
+   "CI with the list of misses empty, locked files beside the clone, 15 cores (9.6 min; 8.5 min without them)", 498d709, "CI, 23 passed", , , , , , , bench_alignment

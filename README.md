@@ -364,9 +364,11 @@ CI then accepts that item, prints it in its summary, and fails once the item
 passes, so that the row is taken out (runs/bench_alignment.rst, The lock
 item in CI, for the one row that stood while the locked copy of
 eco/bench.patch lacked the alignment fix).
-A clone of commit 7cd02d0, with the one row that then stood, ran CI in 8.3
-minutes on 15 cores with an empty HOME and the locked files beside it (23
-passed, 0 failed), and in 9.2 minutes without them.
+A clone of commit 498d709, with the list empty, ran CI in 9.6 minutes on 15
+cores with an empty HOME and the locked files beside it (23 passed, 0
+failed; the lock item passed in each of the seven sign-off steps), and one
+without them in 8.5 minutes (23 passed, 0 failed). On 7 cores, beside a
+whole sign-off, clones of commit 761a4e9 took 21.2 and 20.1 minutes.
 On fewer cores CI takes longer (about 19
 minutes on 5 cores with five lanes, untimed with seven). No step was moved
 from CI to the release run.
