@@ -142,3 +142,19 @@ needs = ["build/l4_lp/flow/final.v"]
 build = "tclsh tests/faults/three_lane_identity.tcl build/l4_lp/src/tb/reset_xcheck_tb.sv"
 command = "make -s l4_lp_xcheck_as_built"
 says = "xcheck: ID reads 58464d4500020404, expected 58464d4500020403"
+
+# The schedule memory's gate enable tied to 0 in the level's sources: the gating check must miss its pulses
+[[fault]]
+name = "schedule_memory_gate_held_low"
+build = "tclsh l4_lp/hold_gate_low.tcl build/l4_lp/src/rtl/sram_sched.sv u_clock_gate enable build/l4_lp/src/rtl/sram_sched.sv"
+command = "make -s l4_lp_gating_rtl_as_built"
+says = "gating: FAIL u_sched_seq.u_sched clk: ce_in is 1 and the pin did not pulse"
+
+# The same gate enable tied to 0 in the final netlist
+[[fault]]
+name = "schedule_memory_gate_held_low_netlist"
+needs = ["build/l4_lp/flow/final.v"]
+build = "tclsh l4_lp/hold_gate_low.tcl build/l4_lp/flow/final.v u_sched_seq.u_sched.u_clock_gate.u_icg ENA build/l4_lp/flow/final.v"
+command = "make -s l4_lp_gating_netlist_as_built L4_LP_GATING_NETLIST=build/l4_lp/flow/final.v"
+says = "gating: FAIL u_sched_seq.u_sched clk: ce_in is 1 and the pin did not pulse"
+release = true
