@@ -101,6 +101,7 @@ include flow/eco.mk
 include flow/l4.mk
 include flow/l4_900.mk
 include flow/l4_lp.mk
+include flow/l4_lp_measure.mk
 include flow/bench_periods.mk
 
 $(BUILD)/%.def $(BUILD)/%.v: $(BUILD)/%.odb
