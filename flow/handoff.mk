@@ -24,7 +24,7 @@ HANDOFF_INPUTS = $(HANDOFF_STAMP) flow/setup.tcl flow/corners.tcl flow/config.mk
 
 # Sources of the signed-off files and of the hand-off views, for the manifest's commits
 HANDOFF_FLOW_SOURCES = design.json rtl models constraints tools flow/config.mk flow/settings.mk flow/scan.mk flow/gds.py \
-	$(filter-out flow/handoff% flow/l4_900%,$(wildcard flow/*.tcl)) scripts/approved_cells.tcl scripts/stamp
+	$(filter-out flow/handoff% flow/l4_900% flow/l4_lp%,$(wildcard flow/*.tcl)) scripts/approved_cells.tcl scripts/stamp
 HANDOFF_VIEW_SOURCES = $(HANDOFF_FLOW_SOURCES) flow/handoff.mk $(wildcard flow/handoff*.tcl scripts/handoff*.tcl)
 
 .PHONY: handoff handoff_fault approved_list
