@@ -41,25 +41,25 @@ l4_lp_gating_netlist l4_lp_gating_netlist_as_built:
 
 # The check must fail on the schedule memory's pin alone once that memory's gate enable is tied to 0,
 # in a copy of its wrapper and in a copy of the netlist. Its one instance keeps the fault to one gate.
-L4_LP_FAULT = $(L4_LP)/gating_fault
+L4_LP_GATING_FAULT = $(L4_LP)/gating_fault
 L4_LP_FAULT_MEMORY = u_sched_seq.u_sched
 L4_LP_FAULT_RUNS ?= config_readback
 
 l4_lp_gating_fault: $(L4_LP)/design.json $(L4_LP_GATING_NETLIST)
 	@echo "== memory clock gating check, gate enable of $(L4_LP_FAULT_MEMORY) held low in the RTL"
-	@mkdir -p $(L4_LP_FAULT)/rtl
-	@tclsh l4_lp/hold_gate_low.tcl $(L4_LP_SRC)/rtl/sram_sched.sv u_clock_gate enable $(L4_LP_FAULT)/rtl/sram_sched.sv
-	@tclsh scripts/design_files.tcl $(L4_LP)/design.json $(L4_LP_FAULT)/rtl/design.f
-	@sed 's#^.*/rtl/sram_sched.sv$$#$(L4_LP_FAULT)/rtl/sram_sched.sv#' $(L4_LP_FAULT)/rtl/design.f > $(L4_LP_FAULT)/rtl/rtl.f
-	@tclsh scripts/cell_models.tcl $(L4_LP_FAULT)/rtl $$(grep -v '^+' $(L4_LP_FAULT)/rtl/rtl.f)
-	@$(L4_LP_GATING_RUNNER) --runs '$(L4_LP_FAULT_RUNS)' --label gating_fault_rtl --out $(L4_LP_FAULT)/rtl \
-		--files '$(L4_LP_FAULT)/rtl/cells.f $(L4_LP_FAULT)/rtl/rtl.f' --held '$(L4_LP_FAULT_MEMORY) clk'
+	@mkdir -p $(L4_LP_GATING_FAULT)/rtl
+	@tclsh l4_lp/hold_gate_low.tcl $(L4_LP_SRC)/rtl/sram_sched.sv u_clock_gate enable $(L4_LP_GATING_FAULT)/rtl/sram_sched.sv
+	@tclsh scripts/design_files.tcl $(L4_LP)/design.json $(L4_LP_GATING_FAULT)/rtl/design.f
+	@sed 's#^.*/rtl/sram_sched.sv$$#$(L4_LP_GATING_FAULT)/rtl/sram_sched.sv#' $(L4_LP_GATING_FAULT)/rtl/design.f > $(L4_LP_GATING_FAULT)/rtl/rtl.f
+	@tclsh scripts/cell_models.tcl $(L4_LP_GATING_FAULT)/rtl $$(grep -v '^+' $(L4_LP_GATING_FAULT)/rtl/rtl.f)
+	@$(L4_LP_GATING_RUNNER) --runs '$(L4_LP_FAULT_RUNS)' --label gating_fault_rtl --out $(L4_LP_GATING_FAULT)/rtl \
+		--files '$(L4_LP_GATING_FAULT)/rtl/cells.f $(L4_LP_GATING_FAULT)/rtl/rtl.f' --held '$(L4_LP_FAULT_MEMORY) clk'
 	@echo "== memory clock gating check, gate enable of $(L4_LP_FAULT_MEMORY) held low in $(L4_LP_GATING_NETLIST)"
 	@tclsh l4_lp/hold_gate_low.tcl $(L4_LP_GATING_NETLIST) $(L4_LP_FAULT_MEMORY).u_clock_gate.u_icg ENA \
-		$(L4_LP_FAULT)/netlist/netlist.v
-	@tclsh scripts/cell_models.tcl $(L4_LP_FAULT)/netlist $(L4_LP_FAULT)/netlist/netlist.v
-	@$(L4_LP_GATING_RUNNER) --runs '$(L4_LP_FAULT_RUNS)' --label gating_fault_netlist --out $(L4_LP_FAULT)/netlist \
-		--files '$(L4_LP_FAULT)/netlist/cells.f $(L4_LP_SRC)/rtl/xfmr_pkg.sv $(L4_LP_FAULT)/netlist/netlist.v' \
+		$(L4_LP_GATING_FAULT)/netlist/netlist.v
+	@tclsh scripts/cell_models.tcl $(L4_LP_GATING_FAULT)/netlist $(L4_LP_GATING_FAULT)/netlist/netlist.v
+	@$(L4_LP_GATING_RUNNER) --runs '$(L4_LP_FAULT_RUNS)' --label gating_fault_netlist --out $(L4_LP_GATING_FAULT)/netlist \
+		--files '$(L4_LP_GATING_FAULT)/netlist/cells.f $(L4_LP_SRC)/rtl/xfmr_pkg.sv $(L4_LP_GATING_FAULT)/netlist/netlist.v' \
 		--held '$(L4_LP_FAULT_MEMORY) clk'
 
 # Mutants of the level's RTL lines, each judged by a short set of the testbench's runs with the gating check

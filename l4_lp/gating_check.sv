@@ -1,4 +1,4 @@
-// Memory clock gating check
+// Clock gating check
 
 package gating_pkg;
 
@@ -42,6 +42,12 @@ package gating_pkg;
   int faults = 0;
   int resets_checked = 0;
   realtime shortest_reset = 0.0;
+
+  // every clock gate, memory or register, judged in shift mode
+  string gate_cells[$];
+  bit gate_is_memory[$];
+  int gate_judged[$];
+  int gate_pulses[$];
 
   // names of each pin, its port enable and its gate
 
@@ -146,6 +152,38 @@ package gating_pkg;
     return -1;
   endfunction
 
+  // Name a gate by its clk_gate instance in the RTL or its cell in a netlist, without the bench's path.
+  function automatic string cell_name(string probe);
+    string name;
+    int dots;
+    name = plain(probe);
+    dots = 0;
+    for (int i = name.len() - 1; i >= 0; i--) begin
+      if (name[i] == ".") begin
+        dots++;
+        if (dots == 2) begin
+          name = name.substr(0, i - 1);
+          break;
+        end
+      end
+    end
+    if (name.len() > 12 && name.substr(0, 11) == "xfmr_tb.dut.") begin
+      name = name.substr(12, name.len() - 1);
+    end
+    if (ends_with(name, "u_icg")) begin
+      name = name.substr(0, name.len() - 7);
+    end
+    return name;
+  endfunction
+
+  function automatic int add_gate(string probe, bit memory);
+    gate_cells.push_back(cell_name(probe));
+    gate_is_memory.push_back(memory);
+    gate_judged.push_back(0);
+    gate_pulses.push_back(0);
+    return gate_cells.size() - 1;
+  endfunction
+
   // judging
 
   function automatic void fail(int pin, string reason, longint count);
@@ -190,6 +228,19 @@ package gating_pkg;
     shift_pulses[pin] += pulsed;
     if (!pulsed) begin
       fail(pin, "the pin did not pulse in shift mode", shift_judged[pin] - shift_pulses[pin]);
+    end
+  endfunction
+
+  // judge one shift cycle of one clock gate, whose gated clock must pulse in it
+  function automatic void judge_gate_shift(int gate, bit pulsed);
+    gate_judged[gate]++;
+    gate_pulses[gate] += pulsed;
+    if (!pulsed) begin
+      faults++;
+      if (gate_judged[gate] - gate_pulses[gate] <= SHOWN_FAULTS) begin
+        $display("[%0.3f ns] gating: FAIL clock gate %s: the gated clock did not pulse in shift mode", $realtime,
+                 gate_cells[gate]);
+      end
     end
   endfunction
 
@@ -252,14 +303,39 @@ endmodule
 
 // Probe on a clock gate cell
 module gating_gate_probe (
-  input logic enable
+  input logic enable,
+  input logic gated_clock
 );
   import gating_pkg::*;
 
   int pin;
+  int gate;
+  int pulses = 0;
+  int pulses_judged = 0;
+  bit shift_at_edge = 1'b0;
 
   initial begin
     pin = find_gate($sformatf("%m"));
+    gate = add_gate($sformatf("%m"), pin >= 0);
+  end
+
+  // count clean rising edges of the gated clock
+  always @(posedge gated_clock) begin
+    if (gated_clock === 1'b1) begin
+      pulses++;
+    end
+  end
+
+  // judge each shift cycle as the pin probes do
+  always @(posedge xfmr_tb.clk_core) begin
+    shift_at_edge = shifting;
+  end
+
+  always @(negedge xfmr_tb.clk_core) begin
+    if (shift_at_edge) begin
+      judge_gate_shift(gate, pulses != pulses_judged);
+    end
+    pulses_judged = pulses;
   end
 
   always @(posedge xfmr_tb.rst_core_n) begin
@@ -349,6 +425,9 @@ module gating_check;
 
   final begin
     int shifted;
+    int gates_judged;
+    int register_gates;
+    int gates_shifted;
     bit failed;
     shifted = 0;
     $display("gating: %s %s %9s %9s %7s %7s", padded("memory", 32), padded("pin", 5), "enabled", "extra", "longest",
@@ -360,13 +439,34 @@ module gating_check;
     end
     $display("gating: %0d cycles checked, %0d core resets checked, the shortest %0.3f ns; %0d of %0d pins pulsed in %0d shift cycles",
              cycles, resets_checked, shortest_reset, shifted, PINS, SHIFT_CYCLES);
+
+    // every clock gate in shift mode
+    gates_judged = 0;
+    register_gates = 0;
+    gates_shifted = 0;
+    foreach (gate_cells[gate]) begin
+      gates_judged += gate_judged[gate] > 0;
+      register_gates += gate_judged[gate] > 0 && !gate_is_memory[gate];
+      gates_shifted += gate_pulses[gate] == SHIFT_CYCLES;
+    end
+    $display("gating: %0d clock gates judged in shift mode, %0d of them on registers; %0d passed the clock in all %0d shift cycles",
+             gates_judged, register_gates, gates_shifted, SHIFT_CYCLES);
+    if (gates_judged <= PINS || register_gates == 0) begin
+      $display("gating: FAIL only %0d clock gates (%0d on registers) were judged in shift mode, but the design has more than %0d",
+               gates_judged, register_gates, PINS);
+      faults++;
+    end
+    if (gates_shifted < gates_judged) begin
+      $display("gating: FAIL %0d clock gates did not pass the clock in every shift cycle", gates_judged - gates_shifted);
+    end
+
     if (extra.sum() * 100 > enabled.sum() * EXTRA_PERCENT_LIMIT) begin
       $display("gating: FAIL the memory clock pins pulsed %0d times with their enables at 0 and %0d times with them at 1, more than %0d%%",
                extra.sum(), enabled.sum(), EXTRA_PERCENT_LIMIT);
       faults++;
     end
     failed = faults > 0 || strangers > 0 || found_pins < PINS || found_gates < PINS || shifted < PINS
-             || resets_checked == 0;
+             || gates_shifted < gates_judged || resets_checked == 0;
     $display("gating: %s %0d of %0d pins and %0d of %0d gates found, %0d missed pulses, %0d extra pulses (%0d%% of the enabled cycles), %0d faults",
              failed ? "FAIL" : "PASS", found_pins, PINS, found_gates, PINS, missed.sum(), extra.sum(),
              enabled.sum() > 0 ? extra.sum() * 100 / enabled.sum() : 0, faults);
@@ -386,4 +486,4 @@ bind fakeregfile_64x64 gating_pin_probe u_gating_wclk (.clock(wclk), .enable(wen
 bind fakeregfile_128x64 gating_pin_probe u_gating_rclk (.clock(rclk), .enable(ren_in));
 bind fakeregfile_128x64 gating_pin_probe u_gating_wclk (.clock(wclk), .enable(wen_in));
 
-bind cell_model_clock_gate gating_gate_probe u_gating (.enable(ENA));
+bind cell_model_clock_gate gating_gate_probe u_gating (.enable(ENA), .gated_clock(GCLK));
