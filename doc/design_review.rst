@@ -578,6 +578,91 @@ clock alignment, which the grade's first sign-off showed.
        of each at the other period (make bench_periods); overrun_races at
        1.0, 1.111 and 1.25 ns on the RTL (runs/bench_alignment.rst)
 
+Release 2.2
+-----------
+
+The power recovery of the four-lane tile was planned after release 2.1 and
+reviewed in the same way. Rows H1 to H5 are that review's findings. The
+review also worked the power arithmetic (19 clock pins at 1.345 pJ an edge
+give 40.9 mW at 800 MHz, and 90 mW is 15.4% below 106.4 mW), the exactness
+of gating for the memory models, the host access paths, shift mode and
+reset, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - H1
+     - Gated memory clocks had no place in the released clock tree. Release
+       2.0's tree script hangs each memory pin on a BUFx12 beside the
+       nearest leaf. With a gate in front it finds no leaf and adds the
+       gate's delay to every memory clock, and a gate at the macro driving
+       its 25 fF pin alone gives about 148 ps of slew at SS against the
+       60 ps limit. A late memory clock costs setup on the read paths and
+       hold on up to 1,430 memory inputs at FF.
+     - high
+     - The level's tree script (flow/l4_lp_cts.tcl) takes the gates off the
+       tree and hangs each beside the nearest leaf buffer, fed from its
+       input net, driving a kept BUFx12. Gate and buffer are SLVT, and a
+       memory that still arrives late is fed from one level up through a
+       BUFx2 of its own.
+     - make l4_lp_clock_report after the tree and after routing (every
+       memory pin inside the registers' spread at SS and FF, slew under
+       60 ps at TT), and the hold buffer count against release 2.0's
+   * - H2
+     - The fallback for a late gate enable could not be built. The schedule
+       memory's ce is the issue choice on due and hold, the factor banks'
+       wen takes the restamp, host write and hold, and hold is one register
+       driving 73 gate enables in the crossbar, so no register holds these
+       enables a cycle early. The plan also put the equality assertion into
+       the locked testbench.
+     - medium
+     - Each gate enable is built from registers and covers its port enable,
+       which stays on the macro pin. The assertions are the level's own, in
+       its RTL patch, and the gating check is a bench of its own beside the
+       locked testbench, shown failing with the schedule memory's gate
+       enable held low.
+     - placed timing by gate enable pin (make l4_lp_groups); make
+       l4_lp_gating on the RTL and the final netlist; the sign-off's
+       faults schedule_memory_gate_held_low and its netlist twin
+   * - H3
+     - No area budget was left on the fixed die. 57% of the 32,678 um2 core
+       is 18,626 um2 against 18,438 um2 used by release 2.0, so 188 um2 is
+       left, and hold buffers on memory inputs, operand isolation in four
+       lanes and 19 gates would take about 143 um2 before any setup repair.
+     - medium
+     - The budget is derived in the plan (Release 2.2, Area). The memory
+       clocks arrive inside the registers' spread, so hold repair added no
+       buffers over release 2.0's count, and no operand isolation was added.
+     - the floorplan check at global placement and on the routed design,
+       the hold buffer count in the clock report
+   * - H4
+     - The power figure includes the testbench's idle time. The workload
+       run lasts 18,229 cycles, of which its time steps take 12,800, and
+       idle cycles cost the memories as much as busy ones in release 2.0 and
+       almost nothing in release 2.2, so part of the gain is the bench's idle
+       share, and a chip running steps back to back draws more.
+     - medium
+     - The locked goal stays on the whole run, release 2.0's basis. A figure
+       over whole time steps only is measured for both releases on the same
+       netlists and activity, and quoted in the integration guide.
+     - make l4_lp_measure_2_0 and l4_lp_measure_2_2 (Power of the four-lane
+       tile by memory, unit and register)
+   * - H5
+     - CI would be oversubscribed. It took 20.1 to 21.2 minutes on 7 cores
+       with seven lanes, and a bench lane with coverage and mutants and a
+       flow lane to global placement add to it.
+     - medium
+     - The level's bench lane runs the mutants of the lines its patch adds
+       (make l4_lp_mutants) in place of the sign-off's mutant check, which
+       runs in its whole sign-off, and holds the gating check.
+     - CI on clean clones on 7 and 15 cores, with its times in the README
+
 Known weaknesses
 ----------------
 

@@ -876,7 +876,7 @@ runs 1,600-cycle steps, and no shorter step was simulated.
 
 Everything that the grade changes is its own. Its constraints stand in
 constraints/l4_900/ and reach the flow as SDC_FILE and SHIFT_SDC_FILE,
-because the release flow's setup stamp reads constraints/*.sdc. Its settings
+because the release flow's setup stamp reads ``constraints/*.sdc``. Its settings
 and targets stand in flow/l4_900.mk, its build folder is build/l4_900, and
 the one stage script of its own (pins) goes through the stage's script
 variable. The stage stamps of releases 1.0, 1.1 and 2.0 are unchanged.
@@ -908,6 +908,157 @@ so the grade places every signal pin from a reference written from release
 The supply pins follow from the same power grid. With those pins and 1% more
 cells, density 0.50 left one M4 gcell edge a track over its adjusted
 capacity, and the grade is placed at 0.48.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.0's tile with its power recovered. It has release
+2.0's function cycle for cycle at every port (the same identity value,
+latencies, issue distances and schedules), the same die, pins, clocks,
+modes, budgets and approved cells, and a power limit of 90 mW at SS on the
+testbench's workload run, against release 2.0's 106.4 mW on the same run,
+period and corner. Its sources are release 2.0's with one more patch
+(l4_lp/rtl.patch, applied by ``make l4_lp_src`` into build/l4_lp/src), its
+settings and targets (``make l4_lp_*``) stand in flow/l4_lp.mk, its
+constraints in constraints/l4_lp/, and it builds in build/l4_lp. Every
+setting, constraint and stage script that differs from release 2.0 is its
+own, so the stage stamps of releases 1.0, 1.1, 2.0 and 2.1 do not change.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The memories' Liberty views charge 1.345 pJ on every edge of each clock pin,
+whatever the port enables say, and release 2.0 ties all 19 clock pins of its
+11 memories to clk_core. The sign-off's power/instances.tsv of release 2.0
+(``make l4_signoff``, Power of the four-lane tile by memory, unit and
+register) splits its 106.4 mW as follows.
+
+==========================================  ==========
+Part                                        Power (mW)
+==========================================  ==========
+memories' fixed power, 11 x 4 mW            44.0
+memory clock pins, 19 x 2.152 mW            40.9
+memories' other Liberty power               1.7
+register clock tree and memory buffers      4.9
+lanes (four)                                7.7
+link port                                   2.3
+rest of the logic                           4.9
+total                                       106.4
+==========================================  ==========
+
+The memory ports are enabled in a small share of the run's 18,229 core
+cycles. The history and curve ports work in 2% to 6% of them, the factor
+banks' read ports in 33% to 37% and their write ports in 23% to 26%, and the
+schedule memory in 50%. Of the 40.9 mW of clock-pin power, 33.6 mW is spent
+in cycles in which the port does nothing.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each of the 19 memory clock pins has its own clock gate (``clk_gate``, an
+approved ICG) inside its memory wrapper: u_clock_gate in the single-port
+RAMs, u_read_clock_gate and u_write_clock_gate in the register files. A
+gate's enable is built from registers only and covers its port's enable: it
+is high in every cycle in which the port reads or writes, host accesses
+included, and may be high in a few more. The port enable stays on the macro
+pin, and a memory does nothing on an edge whose enable is low, so the
+function is unchanged whatever the cover adds.
+
+=====================  ==================================  ===============================================
+Port                   Gate enable                         Extra cycles
+=====================  ==================================  ===============================================
+schedule memory        any slot due, or host request to    a due slot that is held, a host wait
+                       the schedule memory
+curve memories (2)     the chip enable, a register         none
+factor bank read (4)   the stage-3 read strobe             held cycles
+factor bank write (4)  the stage-9 write strobe, the       held lane writes, host waits
+                       bank's restamp, or host write
+                       request to the bank
+history read (4)       the valid registers of the lane,    host waits
+                       Norton and history readers for the
+                       bank, or host read request to it
+history write (4)      the write enable, a register        none
+=====================  ==================================  ===============================================
+
+The host requests are nine new registers in the packet control, one for the
+schedule memory and one for each factor bank's writes and each history
+bank's reads, loaded and cleared with the host request itself. The port
+enables end in the issue choice, the hold register and the host
+arbitration, so none of that logic reaches a gate enable. Every gate takes
+its test enable from scan_en, as the design's other gates do, so in shift
+mode the memories see release 2.0's clock. Every port and gate enable is 0
+by the end of the minimum reset. An assertion beside each memory fails a
+simulation in any cycle in which a port enable is high and its gate enable
+is low.
+
+The level's gating check (l4_lp/gating_check.sv, ``make l4_lp_gating``)
+runs the locked testbench with a monitor bound to every memory and clock
+gate, on the RTL and on a netlist. It fails when a memory's clock does not
+pulse in a cycle of its port enable, when an enable is not 0 at the end of a
+reset, when a memory's clock or the output of any clock gate does not pulse
+in each of eight shift-mode cycles, when a pin pulses with its enable low in more than 4 cycles in a
+row, or when the pulses with the enable low exceed half the enabled cycles
+over a run. The testbench's runs show at most 2 cycles in a row and 37%.
+
+Register clock gating and operand isolation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 already has 166 register clock gates, which hold 8,487 of its
+16,285 flip-flops. The other 7,798 flip-flops, on the free clk_core and
+clk_link, draw 8.98 mW of clock power, and a gate on every register that
+holds often enough to pay for one would save at most 7.14 mW, by the
+measurement's upper bound. The largest groups are the receive FIFO's 16
+entries and the transmit flit register of the link port (about 1.4 mW), the
+packet control's 15 reply words (960 flip-flops, about 1.0 mW), and the
+history unit's FMA pipeline (about 0.4 mW).
+
+A trial gated the reply words, the active configuration masks of the
+sequencer and the history FMA pipeline with 20 more gates, for at most
+1.6 mW. Synthesis took 240 um2 less, since the hold multiplexers go, but the
+layout needed 210 more hold buffers than release 2.0, where the memory gates
+alone needed 180 fewer, and three gate clock pins on loaded leaf nets came to
+61.2 to 61.4 ps of slew at TT against the 60 ps of the level's clock report.
+The link FIFO entries, the largest group, also change the crossing
+structure, the transmit flit's port timing and the hold paths from the link
+inputs. Release 2.2 meets its power limit with the memory gates alone, so it
+keeps release 2.0's register gating, and the register gates stay for a later
+release. No operand isolation was added, since the combinational share of
+the lanes and the crossbar is about 5 mW in all.
+
+Area
+~~~~
+
+The die is fixed. 57% of its core of 32,678 um2 is 18,626 um2, against
+release 2.0's 18,438 um2 of cells, taps and macros, so about 188 um2 is
+left. Nineteen gates take about 5 um2 and the nine host request registers
+about 3 um2. Hold buffers on the memory inputs would take up to about
+100 um2 if the memory clocks arrived late at FF, so the clock tree keeps
+them inside the registers' spread.
+
+Clock tree
+~~~~~~~~~~
+
+Release 2.0's tree script hangs each memory clock pin on its own BUFx12
+beside the nearest leaf buffer, which puts the memories inside the
+registers' spread. The level's tree script (flow/l4_lp_cts.tcl) takes the
+memory gates off the clock net before the tree is built, since the tree
+builder would balance the gated branches against the free ones only
+coarsely. Once the tree stands, each gate is placed where release 2.0's
+buffer stood, fed from the nearest leaf buffer's input net, and drives a
+kept BUFx12 with its wide wire to the macro. A gate beside the macro driving
+the 25 fF pin alone would give about 148 ps of slew at SS, against the 60 ps
+limit. The level's clock report (``make l4_lp_clock_report``) checks every
+memory pin's arrival against the registers' spread at SS and FF and its slew
+at TT, after the tree and after routing.
+
+Expected gain
+~~~~~~~~~~~~~
+
+On the RTL the workload's memory clock pulses fall from 346,370 to 63,164,
+of which 1,685 come with the port enable low. At 2.69 pJ a pulse (both
+edges) the clock-pin power falls from 40.9 mW to about 7.5 mW, so the level
+is expected at about 73 mW, 33 mW below release 2.0, before any register
+gating.
 
 Open figures
 ------------
