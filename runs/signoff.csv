@@ -62,3 +62,18 @@ xfmr_engine_l4_900,setup_slack_ns,0.057146
 xfmr_engine_l4_900,synth_cells,75962
 xfmr_engine_l4_900,timed_endpoints,84941
 xfmr_engine_l4_900,wire_length_um,701763
+xfmr_engine_l4_lp,bench_cycles_per_solve,81.22
+xfmr_engine_l4_lp,bench_lanes,4
+xfmr_engine_l4_lp,cell_area_um2,13514.6
+xfmr_engine_l4_lp,core_area_um2,32677.9
+xfmr_engine_l4_lp,die_area_um2,34292.2
+xfmr_engine_l4_lp,excepted_endpoints,510
+xfmr_engine_l4_lp,exceptions,15
+xfmr_engine_l4_lp,hold_slack_ns,0.008401
+xfmr_engine_l4_lp,max_delays_ns,11
+xfmr_engine_l4_lp,period_ns,1.25
+xfmr_engine_l4_lp,power_mw,72.6901
+xfmr_engine_l4_lp,setup_slack_ns,0.072368
+xfmr_engine_l4_lp,synth_cells,75396
+xfmr_engine_l4_lp,timed_endpoints,85043
+xfmr_engine_l4_lp,wire_length_um,675401
