@@ -482,3 +482,95 @@ of every instance. Clock network, sequential, combinational and memories
 sum to the total. The release run's figures are equal to the grade's here.
 The integration guide gives the same table for the chip team (Release 2.1,
 Power by component).
+
+Release 2.2
+-----------
+
+Release 2.2 is the four-lane tile with gated memory clocks, signed off from
+a clean clone of commit cc1a0c8, the commit that records the level's
+sign-off figures in runs/signoff.csv. Before it, the level's whole sign-off
+with --record ran in the checkout on the same layout (SIGNOFF PASS, 29
+passed; runs/l4_lp_closure.rst).
+
+Release run
+~~~~~~~~~~~
+
+The clone stood beside a copy of the locked files, so the lock was judged;
+build/ was linked to an empty folder, HOME was an empty folder, and every
+command ran under ``env -i`` with only PATH, FLOW_HOME and PDK_ROOT set. The
+level's build and its release sign-off ran on 8 cores, and once the level
+was built the hand-off and the earlier releases' builds ran on the other 7:
+
+=============================================  ======  ==========================================
+Command                                        Time    Result
+=============================================  ======  ==========================================
+``make l4_lp_gds``                             199 s   level built from its sources to the GDS
+``make l4_lp_signoff SIGNOFF_ARGS=--release``  1778 s  SIGNOFF PASS, 30 passed, release bars
+``make l4_lp_handoff``                         91 s    handoff: PASS
+``make l4_gds``                                194 s   release 2.0 rebuilt
+``make l4_900_gds``                            177 s   release 2.1 rebuilt
+``make gds``                                   154 s   release 1.0 rebuilt
+``make eco_gds``                               150 s   release 1.1 rebuilt
+=============================================  ======  ==========================================
+
+The release sign-off ended (report.json: verdict PASS, release true,
+nothing left unrun)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 115 s
+    PASS  coverage     3 of 3 items passed, 203 s
+    PASS  slack        36 of 36 items passed, 659 s
+    PASS  power        4 of 4 items passed, 875 s
+    PASS  gatesim      24 of 24 items passed, 1219 s
+    PASS  mutants      2 of 2 items passed, 1464 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 117 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS xfmr_engine_l4_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    count_banned: build/l4_lp/flow/final.v: 533290 instances, 0 banned, other masters: fakeram_256x64 2, fakeregfile_64x64 4, fakeregfile_128x64 4, fakeram_256x128 1
+    slvt_share: build/l4_lp/flow/final.v: 3996 of 86818 logic instances are SLVT, 4.6% (limit 25.0%)
+    check_floorplan: 0 failures
+    scan_sim: PASS, 16 chains
+    xcheck: PASS
+
+The lock's items: "0 of 12 locked files are missing or changed", "0 pending
+rows are not on the locked list" and "0 locked limits files of this name are
+not included". The goals: 81.22 cycles a solve (at most 96), lanes 4, die
+34,292 um2, power 72.69 mW (at most 90). The three faults were caught: the
+three-lane identity in the reset check, and the schedule memory's gate
+enable held low in the RTL and, with the release bars only, in the final
+netlist. Every one of the 94 figures of the report equals that of the
+checkout's recorded run except rtl_simulation_s, the simulator's time (9.0 s
+against 6.8 s).
+
+Final DEFs in the clone, against those of each release's run:
+
+============  ================================  ===================================
+Release       Final DEF MD5                     Equal to
+============  ================================  ===================================
+2.2           204aac985770cbab6aa0c150cbfb32c2  the closure run (fc19fa9)
+2.1 (grade)   f96dc46d06f062089be6729547fd8bcb  release 2.1's run (761a4e9)
+2.0           7b6821930602cde5b9bf554b0450bab1  release 2.0's run (09bc807)
+1.0           81ded89d1c5087bf26fbc17dd1966728  release 1.0 (1060004)
+1.1           f3123134d4abdee593fe0543035502b1  release 1.1 (1060004)
+============  ================================  ===================================
+
+The level's final GDS in the clone has another MD5 than the checkout's
+(aff6c6f1... against 249b6b5e...). A comparison with the headers' dates set
+to zero was not run for this release.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make l4_lp_handoff`` in the clone passed its four checks before writing
+the models: the abstract is 226.8 x 151.2 um, the 173 pins equal release
+2.0's, the final DEF is not release 2.0's, and the database holds the 19
+memory clock gates. The six models read back and the corner order holds in
+both modes::
+
+    handoff_corner_order: PASS, func: 82 outputs and 2 clock insertion arcs fall from SS to TT to FF; closest 0.61 FF/SS at clk_core (insertion) SS 228.81 TT 173.76 FF 140.5 ps
+    handoff: PASS, views and manifest in build/handoff_l4_lp
+
+The models differ from flat timing of the link ports and step_strobe by at
+most 0.6 ps (model_accuracy.txt). The manifest names commit 1410fc0 for the
+signed-off files and the views, the last commit that changed their sources.

@@ -82,3 +82,10 @@ without the 4,869 um2 of macros.
    "ECO: whole sign-off at the release 2.1 commit", 761a4e9, sign-off, "+69.7 (SS)", 0, "+9.1 (FF)", 0, 0, "11,955", release
    "900 MHz grade: release run and hand-off views, clean clone (release 2.1)", 761a4e9, sign-off, "+57.1 (SS)", 0, "+7.9 (FF)", 0, 0, "13,475", release
    "CI with the list of misses empty, locked files beside the clone, 15 cores (9.6 min; 8.5 min without them)", 498d709, "CI, 23 passed", , , , , , , bench_alignment
+   "power recovery: release 2.0 measured by memory, unit and register", 1032b8e, power analysis, , , , , , , l4_lp_power
+   "power recovery, run A: density 0.50, first tree script", uncommitted, global route, , , , 3, , , l4_lp_closure
+   "power recovery, run D: own global placement, kept tree script", fc19fa9, sign-off, "+72.4 (SS)", 0, "+8.4 (FF)", 0, 0, "13,515", l4_lp_closure
+   "power recovery: whole sign-off with --record, 72.69 mW", 1f46589, sign-off, "+72.4 (SS)", 0, "+8.4 (FF)", 0, 0, "13,515", l4_lp_closure
+   "power recovery, trial: 20 register gates", uncommitted, final database, , , , 0, , , l4_lp_closure
+   "power recovery, trial: common constraints in synthesis", uncommitted, global route, , , , 4, , , l4_lp_closure
+   "power recovery: release run and hand-off views, clean clone (release 2.2)", cc1a0c8, sign-off, "+72.4 (SS)", 0, "+8.4 (FF)", 0, 0, "13,515", release

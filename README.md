@@ -12,7 +12,9 @@ terminal. It is built in ASAP7 at 800 MHz (core) and 1 GHz (link) with three
 FP32 fused multiply-add lanes, 11 SRAM macros and only the yield-approved
 cells. Release 2.0 is a four-lane derivative of the same tile, with its own
 outline, for the full workload in an unscaled 2 us step, and release 2.1 is
-a 900 MHz speed grade of release 2.0 on the same die and pins.
+a 900 MHz speed grade of release 2.0 on the same die and pins. Release 2.2
+is release 2.0's tile with gated memory clocks, which draws 72.7 mW instead of
+106.4 mW in the sign-off workload, with the same function, die and pins.
 
 ![xfmr_engine release 1.1, cells coloured by unit and the ECO cells ringed](runs/eco_layout.png)
 
@@ -29,6 +31,82 @@ grey. runs/layout.png is the same picture of release 1.0, and
 runs/layout_routed.png its routing without M1 to M3.
 
 ## Status
+
+### Release 2.2, the four-lane tile with power recovery
+
+Release 2.2 is release 2.0's tile with its power recovered: the same
+function cycle for cycle at every port (ID 0x58464D45_00020404, the same
+latencies and schedules), the same die, pins, clocks, budgets and targets,
+and a locked power goal of at most 90 mW at SS in the workload. Its sources
+are release 2.0's with one more patch, l4_lp/rtl.patch, applied by `make
+l4_lp_src` into build/l4_lp/src. The patch puts a clock gate in front of each
+of the 19 memory clock pins, enabled from registers that cover the port's
+enable, with an assertion for each port. Its constraints stand in
+constraints/l4_lp/, its settings and targets (`make l4_lp_*`) in
+flow/l4_lp.mk, and it builds in build/l4_lp. `make l4_lp_signoff` judges it
+with signoff/xfmr_engine_l4_lp.toml, which includes the locked
+signoff/xfmr_engine_l4_lp.limits.toml. doc/plan.rst (Release 2.2) describes
+it, doc/design_review.rst rows H1 to H5 cover the review of its plan,
+runs/l4_lp_power.rst measures where the power goes, and
+runs/l4_lp_closure.rst records its closure.
+
+State: the memory clock gates alone take the workload's power from 106.4 to
+**72.7 mW** (goal at most 90), with setup +72.4 ps at SS and hold +8.4 ps at
+FF. The level's own tree script hangs each memory gate beside the nearest
+leaf buffer, so that every memory clock pin arrives inside the registers'
+spread at SS and FF, and hold repair needed 180 buffers fewer than release
+2.0. The level's gating check (`make l4_lp_gating`) shows on the RTL and the
+final netlist that every memory clock pulses in each cycle of its port
+enable, and every clock gate in shift mode; it fails with the schedule
+memory's gate enable held low, which the sign-off plants as two faults.
+Register clock gating was measured (up to 7.1 mW on the free clocks, by an
+upper bound) and a trial of 20 register gates did not close the level's
+clock report, so release 2.2 keeps release 2.0's register gates (doc/plan.rst,
+Release 2.2). The whole sign-off with --record ended in **SIGNOFF PASS**
+(29 passed) at commit cc1a0c8, and **release 2.2 is signed off at commit
+cc1a0c8**: the release run from a clean clone of that commit, with the
+locked files beside it, an empty HOME and an empty build folder, built the
+level from its sources to the final DEF of the closure run and ended in
+SIGNOFF PASS with the release bars; its hand-off passed, and releases 1.0,
+1.1, 2.0 and 2.1 rebuilt to final DEFs equal byte for byte to those of their
+releases (runs/release.rst, Release 2.2).
+
+Open in release 2.2, each with its reason in doc/integration.rst and
+doc/plan.rst: register clock gating beyond release 2.0's gates and operand
+isolation, not taken (above); synthesis reads the level's constraints, as
+the grade's, without common.sdc (tools/README.rst), and their layout and
+sign-off read them in full; and release 2.1's open items, which stand for
+this level too (below).
+
+![xfmr_engine release 2.2, cells coloured by unit](runs/l4_lp_layout.png)
+
+runs/l4_lp_layout.png shows the level's routed layout (`make l4_lp_picture`).
+
+#### Targets of release 2.2
+
+Figures from the level's whole sign-off at commit cc1a0c8 (`make
+l4_lp_signoff SIGNOFF_ARGS=--record`, runs/l4_lp_closure.rst), unless a row
+names another run.
+
+| Target (requirement) | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Power at SS in the workload | <= 90 mW (locked goal) | 72.7 mW (release 2.0: 106.4 mW); over whole time steps only 78.2 mW (release 2.0: 109.0 mW) | level sign-off, power; make l4_lp_measure_2_2 | cc1a0c8 |
+| Setup at SS, both clocks, both modes, OCV | slack >= 0 at 1.25 ns | +72.4 ps (func) | level sign-off | cc1a0c8 |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +8.4 ps at FF | level sign-off | cc1a0c8 |
+| Function, cycle for cycle | release 2.0's figures | 81.22 cycles a solve, lanes 4, last NORTON packet at cycle 1,312, as release 2.0; bench 16 of 16, gatesim 24 of 24 | level sign-off | cc1a0c8 |
+| Memory clock gating | every port enable covered | 0 missed pulses on the RTL (12 runs) and the final netlist (2 runs); 185 gates pass the clock in shift mode; fails with a gate enable held low | make l4_lp_gating, sign-off faults | 1f46589, cc1a0c8 |
+| Memory clocks in the tree | inside the registers' spread at SS and FF, slew under 60 ps at TT | 19 of 19 at SS and FF, 31.9 ps at TT; hold buffers 4,570 (release 2.0: 4,750) | make l4_lp_clock_report | fc19fa9 |
+| Die and pins | release 2.0's die (locked goal) and pins | 226.8 x 151.2 um; 173 pins equal release 2.0's | level sign-off, goals; make l4_lp_handoff | cc1a0c8 |
+| Routed utilization | 55% to 57% | 56.6%; 13,515 um2 of cells, 67 um2 above release 2.0 | level sign-off; scripts/check_floorplan.tcl | cc1a0c8 |
+| Scan shift, reset in four states | closes; no X | 16 chains shift; passes on the RTL and the final netlist | make l4_lp_signoff (scan_sim, xcheck) | cc1a0c8 |
+| Clock tree | sign-off clocks check | passes; 23.9 ps skew, 255.7 ps latency on clk_core at SS | level sign-off | cc1a0c8 |
+| Banned cells, SLVT share | 0; <= 25% | 0; 4.6% | make l4_lp_signoff | cc1a0c8 |
+| Static IR drop, SRAMs at 4 mW | <= 3% per rail | 1.26% VDD, 1.21% VSS | level sign-off | cc1a0c8 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC (sampled windows) and LVS pass | level sign-off | cc1a0c8 |
+| Coverage, mutants | 90%, 85% and 70% | 99.0% lines, 98.4% branches; 28 of 30 and 19 of 20 (survivors W1 to W3, as release 2.0); the patch's own 152 mutants: 149 caught, 3 equivalent set aside | level sign-off; make l4_lp_mutants | cc1a0c8, 1f46589 |
+| Size | ceiling 100,000 cells | 75,396 synthesized | level sign-off | cc1a0c8 |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (record written) | level sign-off | cc1a0c8 |
+| Release bars, clean clone | SIGNOFF PASS, nothing open | **SIGNOFF PASS** with --release, 30 passed, record 17 of 17, lock judged, faults 3 of 3; final DEF equal to the closure run's; hand-off PASS, models within 0.6 ps of flat timing; 1.0, 1.1, 2.0 and 2.1 DEFs equal byte for byte | release run (runs/release.rst, Release 2.2) | cc1a0c8 |
 
 ### Release 2.1, the 900 MHz grade of the four-lane tile
 
@@ -351,11 +429,12 @@ It ends with a line 'N passed, N failed' and runs, for each release:
 | 1.1 | the patched sources (`make eco_src`), their lock, design, bench, coverage and mutant checks, and the mutants of the RTL lines that the ECO adds (`make eco_mutants`) |
 | 2.0 | the derivative's sources with every case written again and the model's case check (`make l4_src`), and their lock, design, bench, coverage and mutant checks; its flow through global placement (`make l4_global_place`) with its constraint, banned-cell, SLVT and floorplan checks, the die's aspect among them (`make l4_check`), and the early sign-off of its constraints and taps (`make l4_early`) |
 | 2.1 | the grade's design description (`make l4_900_src`) and the lock, design, bench, coverage and mutant checks with release 2.0's sources and bench at clk_core 1.111 ns; the grade's flow at 1.111 ns through global placement (`make l4_900_global_place`), with release 2.0's pins, its constraint, banned-cell, SLVT and floorplan checks (`make l4_900_check`) and the early sign-off of its constraints and taps (`make l4_900_early`) |
+| 2.2 | the level's sources (`make l4_lp_src`), their lock, design, bench and coverage checks, the gating check on the RTL (`make l4_lp_gating_rtl`) and the mutants of the lines that its patch adds (`make l4_lp_mutants`); its flow through global placement (`make l4_lp_global_place`) with its constraint, banned-cell, SLVT and floorplan checks (`make l4_lp_check`) and the early sign-off (`make l4_lp_early`) |
 
-The four benches and the three flows run side by side, each with a seventh
+The five benches and the four flows run side by side, each with a ninth
 of the machine's cores. CI runs the lock item where the locked files stand
 beside the clone; in a clone without them the item is not applicable. CI
-judges its seven sign-off runs with scripts/listed_misses.py, which reads
+judges its nine sign-off runs with scripts/listed_misses.py, which reads
 each run's report.json against .ci/listed_misses. That list is **empty**:
 the locked files equal the project's, so a run passes only on SIGNOFF PASS
 or SIGNOFF PARTIAL with nothing failed, and an OPEN, FAIL or ERROR verdict
@@ -370,14 +449,22 @@ failed; the lock item passed in each of the seven sign-off steps), and one
 without them in 8.5 minutes (23 passed, 0 failed). On 7 cores, beside a
 whole sign-off, clones of commit 761a4e9 took 21.2 and 20.1 minutes.
 On fewer cores CI takes longer (about 19
-minutes on 5 cores with five lanes, untimed with seven). No step was moved
-from CI to the release run.
+minutes on 5 cores with five lanes, untimed with seven or nine).
+With release 2.2's two lanes added, a clone of commit cc1a0c8 ran CI in
+24.7 minutes on 7 cores beside the release 2.2 sign-off, with an empty HOME
+and the locked files beside it (30 passed, 0 failed), and a clone of commit
+6502214 in 22.5 minutes on 7 cores beside a layout run (30 passed).
+One step was moved from CI to the release run: the sign-off's own mutant
+check of release 2.2 runs only in its whole sign-off, and CI runs the
+mutants of the lines that its patch adds instead (doc/design_review.rst,
+row H5).
 The whole sign-offs are not part of CI: `make signoff` rebuilds release 1.0
 to the GDS and takes about 25 minutes on 8 cores, `make eco_signoff` builds
 the ECO on that database and judges release 1.1 in about 27 minutes, and
 `make l4_signoff` builds and judges the derivative in about 31 minutes,
 and `make l4_900_signoff` builds and judges the 900 MHz grade in about
-31 minutes.
+31 minutes, and `make l4_lp_signoff` builds and judges release 2.2 in about
+30 minutes.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make signoff`, `make report`, `make check`, `make equiv`, `make early`,
@@ -389,10 +476,15 @@ targets (`make eco_src`, `make eco_synth`, `make eco_equiv`, `make eco_gds`,
 the grade's targets (`make l4_900_synth`, `make l4_900_global_place`,
 `make l4_900_check`, `make l4_900_early`, `make l4_900_groups`,
 `make l4_900_gds`, `make l4_900_signoff`, `make l4_900_picture`),
+release 2.2's targets (`make l4_lp_src`, `make l4_lp_global_place`,
+`make l4_lp_check`, `make l4_lp_early`, `make l4_lp_groups`,
+`make l4_lp_clock_report`, `make l4_lp_gating`, `make l4_lp_gating_fault`,
+`make l4_lp_mutants`, `make l4_lp_measure_2_0`, `make l4_lp_measure_2_2`,
+`make l4_lp_gds`, `make l4_lp_signoff`, `make l4_lp_picture`),
 the bench and gate-level runs of every level at the other period
 (`make bench_periods`, about 8 minutes),
 and for the chip team `make handoff`, `make eco_handoff`, `make l4_handoff`,
-`make l4_900_handoff` and
+`make l4_900_handoff`, `make l4_lp_handoff` and
 `make approved_list APPROVED_DIR=folder`
 (see flow/README.rst and doc/integration.rst). The reference model and the
 schedule compiler are Python (`python3 model/report.py`,
@@ -412,14 +504,15 @@ and which one runs each step are in [tools/README.rst](tools/README.rst).
 | eco/ | the patches of release 1.1 to the RTL, the model and the testbench, applied by `make eco_src` to a copy in build/eco/src |
 | l4/ | the patches of the four-lane derivative (release 2.0), applied after those of eco/ by `make l4_src` to a copy in build/l4/src |
 | l4_900/ | release 2.0's pins, which the 900 MHz grade (release 2.1) places and its hand-off compares (generated by `make l4_900_release_pins`) |
+| l4_lp/ | the RTL patch of release 2.2 (memory clock gates), applied after those of l4/ by `make l4_lp_src` to a copy in build/l4_lp/src, and its gating check with its fault script |
 | rtl/ | the SystemVerilog RTL, one module per file; rtl/xfmr_pkg.sv holds the parameter set that the compiler also reads |
 | models/ | the project's own models of the four SRAM macros |
 | model/ | the bit-exact reference model, the schedule compiler, the transformer model and the case generator |
 | tb/ | the self-checking testbench (tb/README.rst), and the list of its items that stand open (tb/pending) |
 | tests/ | cases/ (generated by model/make_cases.py), model/ (model tests), unit/ (unit benches of the RTL), faults/ (the faults that the sign-off plants to see the project's own checks fail) |
-| constraints/ | func.sdc and shift.sdc, and the 900 MHz grade's in constraints/l4_900/ |
-| flow/ | one script per layout stage and per ECO stage, the flow's settings, the derivative's targets (flow/l4.mk), the 900 MHz grade's (flow/l4_900.mk), and the bench runs of every level at the other period (flow/bench_periods.mk) |
+| constraints/ | func.sdc and shift.sdc, the 900 MHz grade's in constraints/l4_900/, and release 2.2's in constraints/l4_lp/ |
+| flow/ | one script per layout stage and per ECO stage, the flow's settings, the derivative's targets (flow/l4.mk), the 900 MHz grade's (flow/l4_900.mk), release 2.2's (flow/l4_lp*.mk), and the bench runs of every level at the other period (flow/bench_periods.mk) |
 | scripts/ | the approved-cell list, banned-cell, SLVT and floorplan checks, unit attribution, track usage and the hand-off scripts |
-| signoff/ | the locked limits and the sign-off configurations of release 1.0, of the ECO, of the four-lane derivative and of its 900 MHz grade |
+| signoff/ | the locked limits and the sign-off configurations of release 1.0, of the ECO, of the four-lane derivative, of its 900 MHz grade and of release 2.2 |
 | runs/ | the run table, run records, the sign-off and release records and the layout pictures |
 | tools/ | everything that names the four tools |
