@@ -933,6 +933,16 @@ three surviving mutants                     link_port's transmit discard, hist_u
                                             input that the interface specification allows
                                             (design review, Known weaknesses W1 to W3), so
                                             keep the resets and the link within it
+release 2.2: register clock gating          the free registers keep release 2.0's clocking,
+                                            which costs up to about 7 mW (an upper bound
+                                            from the measurement); no operand isolation
+release 2.1 and 2.2: synthesis constraints  synthesis of these two levels read their
+                                            constraints without the port budgets, derates and
+                                            crossing exceptions of common.sdc; their layout
+                                            and sign-off read them in full, so the delivered
+                                            timing is not affected
+release 2.2: power over time steps          budget 78.2 mW for back-to-back steps, not the
+                                            sign-off's 72.7 mW over the whole workload run
 ==========================================  ===================================================
 
 The link and hand-off figures come from the port timing session and

@@ -89,3 +89,4 @@ without the 4,869 um2 of macros.
    "power recovery, trial: 20 register gates", uncommitted, final database, , , , 0, , , l4_lp_closure
    "power recovery, trial: common constraints in synthesis", uncommitted, global route, , , , 4, , , l4_lp_closure
    "power recovery: release run and hand-off views, clean clone (release 2.2)", cc1a0c8, sign-off, "+72.4 (SS)", 0, "+8.4 (FF)", 0, 0, "13,515", release
+   "CI with release 2.2's lanes, locked files beside the clone, 15 cores (19.4 min; 24.7 min on 7 cores beside a sign-off at cc1a0c8)", 312f439, "CI, 30 passed", , , , , , , release

@@ -450,10 +450,13 @@ without them in 8.5 minutes (23 passed, 0 failed). On 7 cores, beside a
 whole sign-off, clones of commit 761a4e9 took 21.2 and 20.1 minutes.
 On fewer cores CI takes longer (about 19
 minutes on 5 cores with five lanes, untimed with seven or nine).
-With release 2.2's two lanes added, a clone of commit cc1a0c8 ran CI in
-24.7 minutes on 7 cores beside the release 2.2 sign-off, with an empty HOME
-and the locked files beside it (30 passed, 0 failed), and a clone of commit
-6502214 in 22.5 minutes on 7 cores beside a layout run (30 passed).
+With release 2.2's two lanes added, a clone of commit 312f439 ran CI in
+19.4 minutes on 15 cores with an empty HOME and the locked files beside it
+(30 passed, 0 failed). Nine lanes on 15 cores get one thread each, where
+seven lanes got two, so CI on 15 cores now takes about twice the 9.6
+minutes above. A clone of commit cc1a0c8 took 24.7 minutes on 7 cores
+beside the release 2.2 sign-off, and one of commit 6502214 22.5 minutes on
+7 cores beside a layout run (30 passed, 0 failed, each).
 One step was moved from CI to the release run: the sign-off's own mutant
 check of release 2.2 runs only in its whole sign-off, and CI runs the
 mutants of the lines that its patch adds instead (doc/design_review.rst,
