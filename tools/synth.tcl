@@ -54,6 +54,15 @@ set clock_gates [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 puts "synth: [llength $clock_gates] clock gates kept"
 set_dont_touch $clock_gates
 
+# Keep the spare cells and their tie nets, which drive nothing or only each other
+set spare_cells [get_cells -quiet -hierarchical -filter {ref_name =~ *_ASAP7_75t_* && ref_name !~ ICG*}]
+if {[llength $spare_cells] > 0} {
+    set tie_nets [get_nets -of_objects [get_pins -of_objects [get_cells -hierarchical -filter {ref_name =~ TIE*}] -filter {direction == output}]]
+    puts "synth: [llength $spare_cells] spare cells and [llength $tie_nets] tie nets kept"
+    set_dont_touch $spare_cells
+    set_dont_touch $tie_nets
+}
+
 # Build
 synthesize -stages $setting(stages)
 write_netlist $setting(netlist)
