@@ -101,6 +101,7 @@ include flow/eco.mk
 include flow/l4.mk
 include flow/l4_900.mk
 include flow/l4_lp.mk
+include flow/l4_sp.mk
 include flow/l4_lp_measure.mk
 include flow/bench_periods.mk
 
@@ -140,12 +141,14 @@ final: $(BUILD)/final.odb
 # GDS, with the kit's cell layouts; the memories ship none
 CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 GDS_ALLOW_EMPTY = fake(ram|regfile)_.*
+# A level may leave the write time out of the GDS, so that its bytes follow from the DEF alone
+GDS_TIMESTAMPS ?= 1
 gds: $(BUILD)/final.gds
 $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
 	@echo "== gds"
 	@klayout -zz -rd design=$(DESIGN_NAME) -rd def_file=$(BUILD)/final.def -rd out_file=$@ \
 		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(LEF_FILES)" \
-		-rd gds_files="$(CELL_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+		-rd gds_files="$(CELL_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd timestamps=$(GDS_TIMESTAMPS) \
 		-r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 	@tail -1 $(LOGS)/gds.log
 

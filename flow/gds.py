@@ -5,6 +5,8 @@ import sys
 
 import pya
 
+write_timestamps = globals().get("timestamps", "1")
+
 
 def main():
     # Read the DEF with the platform's layer map and the LEF views named here
@@ -47,7 +49,10 @@ def main():
             print(f"gds: ERROR {cell.name} is an orphan")
             errors += 1
 
-    merged.write(out_file)
+    # Leave the time out of the library and cell headers where asked, so that the same DEF gives the same bytes
+    save_options = pya.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = write_timestamps != "0"
+    merged.write(out_file, save_options)
     print(f"gds: wrote {out_file} with {merged.cells()} cells, {errors} errors")
     return 1 if errors else 0
 

@@ -1,0 +1,138 @@
+# Release 2.3: the power-recovery tile with spare-cell islands
+
+L4_SP = build/l4_sp
+L4_SP_SRC = $(L4_SP)/src
+L4_SP_PATCHES = l4_lp/rtl.patch l4_sp/rtl.patch
+L4_SP_BUILD = $(L4_SP)/flow
+
+# Release 2.2's constraints, pins and placement density
+L4_SP_CONSTRAINTS = constraints/l4_lp
+L4_SP_PINS = l4_900/release_2.0_pins.txt
+L4_SP_PLACE_DENSITY = 0.48
+L4_SP_ISLANDS = l4_sp/islands.txt
+L4_SP_REGIONS = l4_sp/regions.txt
+
+# The floorplan keeps the spare gates and tie nets, a stage of its own places the islands before global
+# placement, and the tree's script keeps the spare flip-flops once its hold repair is done
+L4_SP_SETTINGS = CORE_WIDTH=$(L4_CORE_WIDTH) CORE_HEIGHT=$(L4_CORE_HEIGHT) PLACE_DENSITY=$(L4_SP_PLACE_DENSITY) \
+	SDC_FILE=$(L4_SP_CONSTRAINTS)/func.sdc SHIFT_SDC_FILE=$(L4_SP_CONSTRAINTS)/shift.sdc \
+	floorplan_SCRIPT=flow/l4_sp_floorplan.tcl floorplan_EXTRA_INPUTS=flow/floorplan.tcl \
+	pins_SCRIPT=flow/l4_900_pins.tcl pins_EXTRA_INPUTS=$(L4_SP_PINS) L4_900_PINS=$(L4_SP_PINS) \
+	SPARE_ISLANDS=$(L4_SP_ISLANDS) spares_EXTRA_INPUTS=$(L4_SP_ISLANDS) \
+	global_place_SCRIPT=flow/l4_sp_global_place.tcl global_place_INPUT=$(L4_SP_BUILD)/spares.odb \
+	cts_SCRIPT=flow/l4_sp_cts.tcl cts_EXTRA_INPUTS="flow/l4_lp_cts.tcl flow/l4_lp_gates.tcl" GDS_TIMESTAMPS=0
+L4_SP_RUN = $(MAKE) --no-print-directory BUILD=$(L4_SP_BUILD) DESIGN_JSON=$(L4_SP)/design.json $(L4_SP_SETTINGS)
+
+.PHONY: l4_sp_src l4_sp_synth l4_sp_spares_stage l4_sp_global_place l4_sp_check l4_sp_early l4_sp_place l4_sp_cts \
+	l4_sp_global_route l4_sp_report l4_sp_route l4_sp_gds l4_sp_signoff l4_sp_xcheck_as_built l4_sp_clock_report
+
+# Release 2.0's patched sources with release 2.2's patch and the level's own on top
+l4_sp_src: $(L4_SP)/design.json
+$(L4_SP)/hash/src: $(L4)/design.json $(L4)/hash/src $(L4_SP_PATCHES) scripts/eco_design_json.py FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^) -- $(L4_SP_CONSTRAINTS)/func.sdc
+$(L4_SP)/design.json: $(L4_SP)/hash/src
+	@echo "== spare-cell sources in $(L4_SP_SRC)"
+	@rm -rf $(L4_SP_SRC)
+	@mkdir -p $(L4_SP)
+	@cp -r $(L4_SRC) $(L4_SP_SRC)
+	@for patch in $(L4_SP_PATCHES); do \
+		patch -s -p1 -d $(L4_SP_SRC) < $$patch || { echo "l4_sp_src: $$patch does not apply"; exit 1; }; \
+	done
+	@python3 scripts/eco_design_json.py $(L4_SP_SRC)/design.json $(L4_SP_SRC) $(L4_SP)/design_src.json
+	@python3 scripts/grade_design_json.py $(L4_SP)/design_src.json $@ clk_core 1.25 $(L4_SP_CONSTRAINTS)/func.sdc
+
+# Synthesis and layout with the release flow's stages
+l4_sp_synth: $(L4_SP)/design.json
+	@$(L4_SP_RUN) synth
+
+l4_sp_spares_stage: $(L4_SP)/design.json
+	@$(L4_SP_RUN) $(L4_SP_BUILD)/spares.odb
+
+l4_sp_global_place: $(L4_SP)/design.json
+	@$(L4_SP_RUN) global_place
+
+l4_sp_check: $(L4_SP)/design.json
+	@$(L4_SP_RUN) checks check
+
+L4_SP_EARLY_OUT = build/signoff/xfmr_engine_l4_sp_early
+l4_sp_early: $(L4_SP)/design.json
+	@$(L4_SP_RUN) $(L4_SP_BUILD)/$(CHECK_STAGE).odb
+	signoff run signoff/xfmr_engine_l4_sp.toml -j $(THREADS) --early $(L4_SP_BUILD)/$(CHECK_STAGE).def --out $(L4_SP_EARLY_OUT)
+
+l4_sp_place: $(L4_SP)/design.json
+	@$(L4_SP_RUN) place
+
+l4_sp_cts: $(L4_SP)/design.json
+	@$(L4_SP_RUN) cts
+
+l4_sp_global_route: $(L4_SP)/design.json
+	@$(L4_SP_RUN) global_route
+
+l4_sp_report: $(L4_SP)/design.json
+	@$(L4_SP_RUN) report
+
+l4_sp_route: $(L4_SP)/design.json
+	@$(L4_SP_RUN) route
+
+l4_sp_gds: $(L4_SP)/design.json
+	@$(L4_SP_RUN) gds
+
+# The islands' stage, between the scan swap and global placement
+spares_INPUT = $(BUILD)/scan.odb
+spares_SCRIPT = flow/l4_sp_spares.tcl
+spares_SETTINGS = SPARE_ISLANDS
+spares_OUTPUT = spares
+$(eval $(call layout_stage,spares))
+
+# Memory clock pins against the registers' spread after the tree and after routing, one corner a session,
+# as release 2.2 judges them
+L4_SP_CLOCK_STAGES ?= cts final
+l4_sp_clock_report: $(L4_SP)/design.json
+	@status=0; \
+	for stage in $(L4_SP_CLOCK_STAGES); do \
+		$(L4_SP_RUN) $(L4_SP_BUILD)/$$stage.odb || exit 1; \
+		for corner in $(L4_LP_CLOCK_CORNERS); do \
+			echo "== memory clocks of $$stage at $$corner"; \
+			log=$(L4_SP_BUILD)/logs/l4_lp_clock_$${stage}_$$corner.log; \
+			FLOW_BUILD=$(L4_SP_BUILD) CLOCK_STAGE=$$stage CLOCK_CORNER=$$corner $(L4_SP_SETTINGS) \
+				$(PNR) flow/l4_lp_clock_report.tcl > $$log 2>&1 || status=1; \
+			grep '^l4_lp_clock_report:' $$log || { tail -20 $$log; status=1; }; \
+		done; \
+	done; \
+	exit $$status
+
+# Release 2.2's gating check, on the level's RTL and netlist
+L4_SP_AS_LP = L4_LP=$(L4_SP) L4_LP_BUILD=$(L4_SP_BUILD) L4_LP_PATCHES="$(L4_SP_PATCHES)"
+L4_SP_GATING_NETLIST ?= $(L4_SP_BUILD)/final.v
+.PHONY: l4_sp_gating l4_sp_gating_rtl_as_built l4_sp_gating_netlist_as_built
+l4_sp_gating: $(L4_SP)/design.json
+	@$(MAKE) --no-print-directory l4_sp_gating_rtl_as_built l4_sp_gating_netlist_as_built
+l4_sp_gating_rtl_as_built:
+	@$(MAKE) --no-print-directory l4_lp_gating_rtl_as_built $(L4_SP_AS_LP)
+l4_sp_gating_netlist_as_built:
+	@$(MAKE) --no-print-directory l4_lp_gating_netlist_as_built $(L4_SP_AS_LP) L4_LP_GATING_NETLIST=$(L4_SP_GATING_NETLIST)
+
+# Reset in four states on the level's RTL and final netlist
+l4_sp_xcheck_as_built:
+	@$(MAKE) --no-print-directory l4_xcheck_as_built L4_BUILD=$(L4_SP_BUILD) L4_XCHECK_DIR=$(L4_SP_BUILD)/xcheck \
+		L4_SRC=$(L4_SP_SRC) L4_XCHECK_TB=$(L4_SP_SRC)/tb/reset_xcheck_tb.sv
+
+# Whole sign-off of the level's GDS, then the project's own checks of its routed design.
+# Every check runs even when an earlier one fails, and the target fails if any did.
+L4_SP_SIGNOFF_OUT = build/signoff/xfmr_engine_l4_sp
+l4_sp_signoff: l4_sp_gds
+	@mkdir -p $(L4_SP_BUILD)/logs
+	@echo "== spare-cell signoff, log in $(L4_SP_BUILD)/logs/signoff.log"
+	@status=0; \
+	signoff run signoff/xfmr_engine_l4_sp.toml -j $(THREADS) --out $(L4_SP_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(L4_SP_BUILD)/logs/signoff.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF' $(L4_SP_BUILD)/logs/signoff.log; \
+	echo "== project checks of the spare-cell routed design"; \
+	tclsh scripts/count_banned.tcl $(L4_SP_BUILD)/final.v $(CELLS) || status=1; \
+	tclsh scripts/slvt_share.tcl $(L4_SP_BUILD)/final.v $(CELLS) || status=1; \
+	tclsh scripts/check_floorplan.tcl $(L4_SP_BUILD)/final.def $(L4_SP_BUILD)/reports/floorplan.txt legal > $(L4_SP_BUILD)/logs/floorplan_check.log 2>&1 || status=1; \
+	grep 'FAIL' $(L4_SP_BUILD)/logs/floorplan_check.log; tail -1 $(L4_SP_BUILD)/logs/floorplan_check.log; \
+	$(MAKE) --no-print-directory scan_sim_as_built BUILD=$(L4_SP_BUILD) SCAN_SIM_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory l4_sp_xcheck_as_built || status=1; \
+	$(MAKE) --no-print-directory l4_sp_spares_as_built || status=1; \
+	$(MAKE) --no-print-directory l4_sp_gating_rtl_as_built l4_sp_gating_netlist_as_built || status=1; \
+	exit $$status
