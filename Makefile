@@ -52,7 +52,7 @@ $(HASH)/synth: $(BUILD)/rtl.f tools/synth.tcl $(SETUP) FORCE
 $(BUILD)/synth.v: $(HASH)/synth
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	@echo "== synthesis"
-	@$(SYNTHESIZE) top $(DESIGN_NAME) files $(BUILD)/rtl.f sdc $(SDC_FILE) sdc_dir $(SIGNOFF_DIR) \
+	@$(SYNTHESIZE) top $(DESIGN_NAME) files $(BUILD)/rtl.f sdc $(or $(SYNTH_SDC_FILE),$(SDC_FILE)) sdc_dir $(SIGNOFF_DIR) \
 		libs "$(LIB_FILES)" dont_use $(DONT_USE_LIST) extra_dont_use "$(SYNTH_EXTRA_DONT_USE)" resets "$(RESETS)" \
 		netlist $@ reports $(BUILD)/reports stages $(BUILD)/synth_stages threads $(THREADS) \
 		> $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
