@@ -25,10 +25,11 @@ L4_SP_RUN = $(MAKE) --no-print-directory BUILD=$(L4_SP_BUILD) DESIGN_JSON=$(L4_S
 
 # Synthesis constraints
 
-# Choose what synthesis reads: base is the level's func.sdc, without the common.sdc that it sources, since
-# synthesis reads only the SDC's own folder; whole is a copy with common.sdc written in place.
-# Layout and sign-off read SDC_FILE and SHIFT_SDC_FILE in either case.
-L4_SP_SYNTH_SDC ?= base
+# Choose what synthesis reads: whole is a copy of the level's func.sdc with common.sdc written in place;
+# base is func.sdc as release 2.2 gives it, whose source of common.sdc synthesis can't read, since it reads
+# only the SDC's own folder and the sign-off helper's. Layout and sign-off read SDC_FILE and SHIFT_SDC_FILE
+# in either case. The level synthesizes whole (runs/l4_sp_closure.rst, Constraints in synthesis).
+L4_SP_SYNTH_SDC ?= whole
 L4_SP_SYNTH_DIR ?= $(L4_SP)/synth
 L4_SP_SYNTH_SDC_FILE = $(L4_SP_SYNTH_DIR)/func.sdc
 L4_SP_SYNTH_SDC_REPORT = $(L4_SP_BUILD)/reports/synth_sdc.txt
@@ -43,9 +44,10 @@ else ifneq ($(L4_SP_SYNTH_SDC),base)
 $(error L4_SP_SYNTH_SDC is $(L4_SP_SYNTH_SDC), not whole or base)
 endif
 
-# Write the level's func.sdc out whole
+# Write the level's func.sdc out whole. L4_SP_SYNTH_SDC_APPEND adds one line at its end, for the check's fault.
+L4_SP_SYNTH_SDC_APPEND ?=
 $(L4_SP_SYNTH_SDC_FILE): $(L4_SP_CONSTRAINTS)/func.sdc $(wildcard constraints/*.sdc) scripts/l4_sp_synth_sdc.py
-	@python3 scripts/l4_sp_synth_sdc.py $(L4_SP_CONSTRAINTS)/func.sdc $@
+	@python3 scripts/l4_sp_synth_sdc.py $(L4_SP_CONSTRAINTS)/func.sdc $@ $(if $(L4_SP_SYNTH_SDC_APPEND),--append '$(L4_SP_SYNTH_SDC_APPEND)')
 
 # Check every line of the whole file in the synthesis log
 $(L4_SP_SYNTH_SDC_REPORT): $(L4_SP_BUILD)/synth.v $(L4_SP_SYNTH_SDC_FILE) tools/synth_sdc_check.tcl
@@ -55,11 +57,27 @@ $(L4_SP_SYNTH_SDC_REPORT): $(L4_SP_BUILD)/synth.v $(L4_SP_SYNTH_SDC_FILE) tools/
 	@mv $@.part $@
 	@tail -2 $@
 
-.PHONY: l4_sp_synth_sdc l4_sp_synth_sdc_check
+.PHONY: l4_sp_synth_sdc l4_sp_synth_sdc_check l4_sp_synth_sdc_fault
 l4_sp_synth_sdc: $(L4_SP_SYNTH_SDC_FILE)
 
 l4_sp_synth_sdc_check: $(L4_SP)/design.json
 	@$(L4_SP_RUN) $(L4_SP_SYNTH_SDC_REPORT)
+
+# The check must fail on a synthesis whose constraints end in a line that names no port, in a level folder
+# of its own
+L4_SP_SYNTH_SDC_FAULT = build/l4_sp_sdc_fault
+L4_SP_SYNTH_SDC_FAULT_LINE = set_input_delay 100 -clock clk_core [get_ports no_such_port]
+l4_sp_synth_sdc_fault:
+	@mkdir -p build
+	@echo "== synthesis constraints ending in: $(L4_SP_SYNTH_SDC_FAULT_LINE)"
+	@if $(MAKE) --no-print-directory l4_sp_synth_sdc_check L4_SP=$(L4_SP_SYNTH_SDC_FAULT) L4_SP_SYNTH_SDC=whole \
+		L4_SP_SYNTH_SDC_APPEND='$(L4_SP_SYNTH_SDC_FAULT_LINE)' > $(L4_SP_SYNTH_SDC_FAULT).log 2>&1; then \
+		echo "l4_sp_synth_sdc_fault: FAIL, the check passed the line, log in $(L4_SP_SYNTH_SDC_FAULT).log"; exit 1; fi
+	@line=$$(grep -n -F 'no_such_port' $(L4_SP_SYNTH_SDC_FAULT)/synth/func.sdc | cut -d: -f1); \
+	grep -E "^ *$$line  set_input_delay +FAIL" $(L4_SP_SYNTH_SDC_FAULT)/flow/reports/synth_sdc.txt.part \
+		|| { tail -5 $(L4_SP_SYNTH_SDC_FAULT).log; echo "l4_sp_synth_sdc_fault: FAIL, the check failed, but not on line $$line"; exit 1; }
+	@grep 'synth_sdc_check: FAIL' $(L4_SP_SYNTH_SDC_FAULT)/flow/reports/synth_sdc.txt.part
+	@echo "l4_sp_synth_sdc_fault: PASS, the check failed on the line that synthesis did not take"
 
 .PHONY: l4_sp_src l4_sp_synth l4_sp_spares_stage l4_sp_global_place l4_sp_check l4_sp_early l4_sp_place l4_sp_cts \
 	l4_sp_global_route l4_sp_report l4_sp_route l4_sp_gds l4_sp_signoff l4_sp_xcheck_as_built l4_sp_clock_report
@@ -123,7 +141,7 @@ spares_OUTPUT = spares
 $(eval $(call layout_stage,spares))
 
 # Memory clock pins against the registers' spread after the tree and after routing, one corner a session,
-# as release 2.2 judges them
+# as release 2.2 judges them, with the hold buffers counted against release 2.2's build of the same stage
 L4_SP_CLOCK_STAGES ?= cts final
 l4_sp_clock_report: $(L4_SP)/design.json
 	@status=0; \
@@ -132,7 +150,8 @@ l4_sp_clock_report: $(L4_SP)/design.json
 		for corner in $(L4_LP_CLOCK_CORNERS); do \
 			echo "== memory clocks of $$stage at $$corner"; \
 			log=$(L4_SP_BUILD)/logs/l4_lp_clock_$${stage}_$$corner.log; \
-			FLOW_BUILD=$(L4_SP_BUILD) CLOCK_STAGE=$$stage CLOCK_CORNER=$$corner $(L4_SP_SETTINGS) \
+			FLOW_BUILD=$(L4_SP_BUILD) CLOCK_STAGE=$$stage CLOCK_CORNER=$$corner L4_LP_REFERENCE_BUILD=$(L4_LP_BUILD) \
+				$(L4_SP_SETTINGS) \
 				$(PNR) flow/l4_lp_clock_report.tcl > $$log 2>&1 || status=1; \
 			grep '^l4_lp_clock_report:' $$log || { tail -20 $$log; status=1; }; \
 		done; \
@@ -142,9 +161,11 @@ l4_sp_clock_report: $(L4_SP)/design.json
 # Release 2.2's gating check, on the level's RTL and netlist
 L4_SP_AS_LP = L4_LP=$(L4_SP) L4_LP_BUILD=$(L4_SP_BUILD) L4_LP_PATCHES="$(L4_SP_PATCHES)"
 L4_SP_GATING_NETLIST ?= $(L4_SP_BUILD)/final.v
-.PHONY: l4_sp_gating l4_sp_gating_rtl_as_built l4_sp_gating_netlist_as_built
+.PHONY: l4_sp_gating l4_sp_gating_rtl l4_sp_gating_rtl_as_built l4_sp_gating_netlist_as_built
 l4_sp_gating: $(L4_SP)/design.json
 	@$(MAKE) --no-print-directory l4_sp_gating_rtl_as_built l4_sp_gating_netlist_as_built
+l4_sp_gating_rtl: $(L4_SP)/design.json
+	@$(MAKE) --no-print-directory l4_sp_gating_rtl_as_built
 l4_sp_gating_rtl_as_built:
 	@$(MAKE) --no-print-directory l4_lp_gating_rtl_as_built $(L4_SP_AS_LP)
 l4_sp_gating_netlist_as_built:

@@ -5,9 +5,14 @@ import os
 import re
 import sys
 
-if len(sys.argv) != 3:
-    sys.exit("usage: l4_sp_synth_sdc.py LEVEL_SDC OUT_SDC")
-level_sdc, out_sdc = sys.argv[1:]
+import argparse
+
+parser = argparse.ArgumentParser(description="Write a level's SDC with the files it sources beside itself in place")
+parser.add_argument("level_sdc")
+parser.add_argument("out_sdc")
+parser.add_argument("--append", help="one more line at the end, as a check's fault")
+args = parser.parse_args()
+level_sdc, out_sdc = args.level_sdc, args.out_sdc
 
 NEAR_SOURCE = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*(;.*|#.*)?$")
 SOURCE = re.compile(r"^\s*source\s+(\S+)\s*$")
@@ -54,6 +59,8 @@ header = [
     "",
 ]
 footer = ["", f'puts "end constraints {out_sdc}"']
+if args.append:
+    footer[1:1] = ["# One line added by --append", args.append]
 
 # Write beside the target, then move the whole file into place
 os.makedirs(os.path.dirname(out_sdc) or ".", exist_ok=True)
