@@ -20,6 +20,7 @@ UNITS = [
     ("u_hist_update", "history update", "#ff7f0e"),
     ("u_norton_out", "Norton output", "#8c564b"),
     ("u_core_reset_sync", "reset synchronizer", "#000000"),
+    ("u_spares", "spare cells", "#ff00ff"),
 ]
 NEUTRAL = ("clock, scan and repair buffers", "#a0a0a0")
 MARKED = ("ECO cells, ringed", "#ff00ff")
@@ -145,6 +146,8 @@ def read_marks(path):
 
 def main():
     marks = read_marks(globals().get("marks_file", ""))
+    global marks_label
+    marks_label = globals().get("marks_label", "ECO cells")
     masters = read_masters(lef_files.split())
     design = read_def(def_file)
     cell_units = read_units(units_file)
@@ -228,7 +231,7 @@ def main():
     title = f"{design_name}: standard cells by unit, memories outlined"
     if marks:
         title += ", ECO cells ringed"
-    painter.drawText(pya.QPointF(MARGIN, 17), title)
+    painter.drawText(pya.QPointF(MARGIN, 17), title.replace("ECO cells", marks_label))
     painter.drawImage(pya.QPointF(*to_pixels(die_x0, die_y1)), coarse)
 
     # Outline the die and the core
@@ -304,7 +307,7 @@ def main():
     if counts.get("none"):
         entries.append((UNASSIGNED[0], unassigned, counts["none"]))
     if marks:
-        entries.append((MARKED[0], pya.QColor(MARKED[1]), len(marked)))
+        entries.append((MARKED[0].replace("ECO cells", marks_label), pya.QColor(MARKED[1]), len(marked)))
     column_width = (WIDTH - 2 * MARGIN) / 3
     painter.setFont(font(FONT, 11))
     for index, (label, colour, count) in enumerate(entries):
