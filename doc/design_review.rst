@@ -663,6 +663,88 @@ reset, and found them sound.
        runs in its whole sign-off, and holds the gating check.
      - CI on clean clones on 7 and 15 cores, with its times in the README
 
+Release 2.3
+-----------
+
+The spare cells of the power-recovered tile were planned after release 2.2
+and reviewed in the same way. Rows S1 to S5 are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - Spares kept from the floorplan on could not be stitched or clocked.
+       Scan stitching reconnects each flip-flop's scan input, the tree
+       builder moves each sink's clock pin, and the scan enable's buffer
+       tree and shift-mode hold repair rewire the rest; a kept instance or
+       net refuses each edit, and CI's flow lane stops before the stitch,
+       so CI would pass while the release build failed.
+     - high
+     - The floorplan script keeps only the spare gates and the tie nets.
+       The spare flip-flops are stitched, clocked and repaired as every
+       other flip-flop, and the level's tree script keeps them from
+       resizing and removal once its hold repair is done. Before the
+       stitch a spare flip-flop's scan input is on its own QN, never on a
+       tie net.
+     - the level's flow to the final DEF (stitch log with 16 chains of
+       the spares included, shift hold at FF in the sign-off), make
+       l4_sp_spares on the final DEF (every spare flip-flop in a chain,
+       no spare moved or changed master since the islands' stage)
+   * - S2
+     - The synthesis constraint fix had already failed routing on this
+       RTL. Release 2.2's trial with common.sdc overflowed four edges and
+       raised hold buffers by about 480, synthesis could not read the
+       sign-off's SDC helper, and with spares and constraints changed in
+       one run a failure could not be traced to either.
+     - high
+     - The spares were laid out first on release 2.2's synthesis settings.
+       The whole constraints were then tried as a run of their own, from a
+       synthesis SDC of the level's own written from its files
+       (scripts/l4_sp_synth_sdc.py), and kept, since that run routed
+       without overflow at 56.9% and kept the clock report. A check of
+       the synthesis log fails on any unread line.
+     - both runs through global route, the final DEF and the clock report
+       (runs/l4_sp_closure.rst, Constraints in synthesis); make
+       l4_sp_synth_sdc_fault
+   * - S3
+     - Reach, island count, regional bias and area could not all hold. A
+       uniform 8 x 5 grid reaches 28.6 um, rows beside the schedule memory
+       are about 24.7 um from any free site, and 20 um everywhere needs
+       55 to 60 islands, 103 to 112 um2 of the 121 um2 left.
+     - medium
+     - The reach is measured as the Manhattan distance from every point of
+       the cell rows to the nearest spare of each kind, by region: at most
+       20 um in the control regions and 30 um elsewhere. The table of 50
+       islands is generated from the floorplan's rows to meet it.
+     - make l4_sp_spares on the final DEF and make l4_sp_spares_floorplan
+       on the islands' stage (CI), by region and kind
+   * - S4
+     - Packet-control fixes had no spare core-clock flip-flop: the west
+       band holds 1,371 clk_core flip-flops of the packet control beside
+       1,265 clk_link ones of the link port, and link-clock spares alone
+       would make a status fix a new crossing.
+     - medium
+     - Each west-band island has one spare flip-flop on clk_core and one
+       on clk_link.
+     - make l4_sp_spares: the reach of the spare flip-flops of each clock
+       by region, and each spare flip-flop's clock traced to its root
+   * - S5
+     - Chains balanced to one flip-flop is not the stitcher's rule, which
+       cuts by count, never inside a synchronizer, and bounds the lengths
+       within 10%.
+     - medium
+     - The chains keep the stitcher's rule, and their 16 lengths are
+       recorded (14 of 1,079 to 1,080 flip-flops on clk_core, 2 of 639 to
+       640 on clk_link).
+     - the level's stitch log, the scan shift check of all 16 chains in
+       make l4_sp_signoff, and the crossing check of the sign-off
+
 Known weaknesses
 ----------------
 
