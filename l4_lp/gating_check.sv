@@ -20,6 +20,11 @@ package gating_pkg;
   localparam int SHIFT_START = 3;
   localparam int SHIFT_CYCLES = 8;
 
+  // The shift leaves the chains' data in every flip-flop, the link's reset synchronizers included, so
+  // test_mode keeps the link outputs quiet for this many more cycles of clk_core, while the held
+  // resets clear the link again, as the bench allows after the start of a reset.
+  localparam int SHIFT_SETTLE = 10;
+
   // pin table, filled as the probes find their pins and gates
   int pins_found[PINS];
   int gates_found[PINS];
@@ -382,10 +387,11 @@ module gating_check;
         shifting = 1'b1;
       end else if (early_edges == SHIFT_START + SHIFT_CYCLES) begin
         force xfmr_tb.scan_en = 1'b0;
-        force xfmr_tb.test_mode = 1'b0;
         release xfmr_tb.scan_en;
-        release xfmr_tb.test_mode;
         shifting = 1'b0;
+      end else if (early_edges == SHIFT_START + SHIFT_CYCLES + SHIFT_SETTLE) begin
+        force xfmr_tb.test_mode = 1'b0;
+        release xfmr_tb.test_mode;
       end
     end
   end
@@ -398,6 +404,11 @@ module gating_check;
   always @(posedge xfmr_tb.rst_core_n) begin
     if (resets_checked == 0) begin
       check_table();
+      if (early_edges < SHIFT_START + SHIFT_CYCLES + SHIFT_SETTLE) begin
+        $display("gating: FAIL the first core reset ended after %0d edges of clk_core, before the shift and its settling (%0d)",
+                 early_edges, SHIFT_START + SHIFT_CYCLES + SHIFT_SETTLE);
+        faults++;
+      end
     end
     resets_checked++;
     if (resets_checked == 1 || $realtime - reset_start < shortest_reset) begin
