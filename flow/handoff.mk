@@ -144,10 +144,11 @@ $(HANDOFF_DIR)/model_accuracy.txt: scripts/handoff_accuracy.tcl \
 		$(foreach corner,$(HANDOFF_ACCURACY_CORNERS),$(call handoff_accuracy_files,$(corner)))
 	@tclsh scripts/handoff_accuracy.tcl $@ $(foreach corner,$(HANDOFF_ACCURACY_CORNERS),$(corner) $(call handoff_accuracy_files,$(corner)))
 
-# Manifest of every view, with its checksum and commit
+# Manifest of every view, with its checksum and commit. A level may add views that its own target writes first.
+HANDOFF_EXTRA_VIEWS ?=
 HANDOFF_VIEWS = $(strip $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .lef .v _pg.v .spef .odb) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc $(foreach corner,$(HANDOFF_CORNERS),$(call model_lib,$(mode),$(corner)))) \
-	$(HANDOFF_DIR)/approved_cells.txt $(HANDOFF_SCRIPT_COPIES) $(HANDOFF_DIR)/model_accuracy.txt)
+	$(HANDOFF_DIR)/approved_cells.txt $(HANDOFF_SCRIPT_COPIES) $(HANDOFF_DIR)/model_accuracy.txt $(HANDOFF_EXTRA_VIEWS))
 HANDOFF_CHECKS = $(HANDOFF_WORK)/place_check.txt $(HANDOFF_WORK)/cells/approved_cells.txt \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(mode)_$(corner).txt)) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/corner_order_$(mode).txt)

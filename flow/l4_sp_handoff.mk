@@ -13,6 +13,7 @@ L4_SP_HANDOFF_ARGS = HANDOFF_SOURCE=$(L4_SP_HANDOFF_SOURCE) HANDOFF_DIR=$(L4_SP_
 # Final DEFs of releases 2.0 and 2.2 (runs/release.rst), which the level's database must not be
 L4_SP_EARLIER_DEF_MD5 = 7b6821930602cde5b9bf554b0450bab1 204aac985770cbab6aa0c150cbfb32c2
 L4_SP_SPARE_LIST = $(L4_SP_HANDOFF_DIR)/$(DESIGN_NAME)_spares.txt
+L4_SP_HANDOFF_ARGS += HANDOFF_EXTRA_VIEWS=$(L4_SP_SPARE_LIST)
 
 .PHONY: l4_sp_handoff l4_sp_handoff_fault
 
