@@ -357,6 +357,91 @@ memory gates   the database holds 19 memory clock gates, one in front of
                each memory clock pin
 =============  ============================================================
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2's tile with spare cells in its base layers. Its
+function is release 2.2's cycle for cycle at every port, with the same ID
+register value, latencies and schedules, and it has the same die, pins,
+supplies, clocks, modes, timing budgets and cell name. A chip floorplan,
+chip timing budgets and software made for release 2.0 or 2.2 take release
+2.3 unchanged; its delivered func.sdc and shift.sdc are release 2.2's, and
+clk_core runs at 1.25 ns.
+
+The tile holds 50 spare-cell islands of 15 approved RVT cells each, 750
+cells and 94.0 um2 in all, fixed in place before global placement and
+kept through every repair. An island has two scan flip-flops
+(SDFHx1), two inverters, a BUFx2, two NAND2, two NOR2, an AOI22, an
+OAI22, an XOR2, an AO21, and a tie-low and a tie-high cell. Every gate
+input is on one of the island's tie nets, and no gate output has a load.
+The spare flip-flops take D from the tie-low net, run on a free clock
+(clk_core, and in the 14 islands of the west band, where the link port
+and the packet control lie, one on clk_core and one on clk_link) and
+stand in the scan chains like every other flip-flop, so the tile has 16
+chains of 1,079 to 1,080 (clk_core) and 639 to 640 (clk_link) flip-flops
+in place of release 2.2's 1,073 to 1,074 and 632 to 633. Every point of
+the cell rows has a spare of each kind within 20 um in the west band and
+the control regions and within 30 um elsewhere (runs/l4_sp_spares.rst).
+
+Spare list
+~~~~~~~~~~
+
+``make l4_sp_handoff`` writes ``xfmr_engine_spares.txt`` beside the views,
+and lists it in the manifest. It has one line for each spare cell:
+instance, master, x and y in um (lower left corner, DEF coordinates),
+orientation, island, region, and the tie net or nets that its inputs are
+on. The list is written from the signed-off final DEF, and the target
+fails if the DEF holds no spare.
+
+A metal-only fix uses the list in this way. Pick the spares nearest the
+logic to be changed, of the kinds the fix needs. For each spare gate,
+take each input that the fix uses off its tie net and onto the fix's
+net, and connect its output, which has no load, to the loads the fix
+gives it; inputs that the fix does not use stay tied. For a spare
+flip-flop, move only D from the tie net to the fix's net and take its
+output to the fix's loads; its clock, scan input, scan enable and the
+next flip-flop's scan input stay as they are, so the chains and their
+lengths do not change. Choose a flip-flop on the clock of the logic that
+it joins: in the west band each island has one of each clock. Since the
+change is in routing and vias only, the base layers of the tile stay as
+signed off. The fix itself, its equivalence and its sign-off belong to
+the release that makes it.
+
+Figures
+~~~~~~~
+
+The following figures come from the level's whole sign-off with --record
+on the layout of commit 36d5a1b and its closure runs
+(runs/l4_sp_closure.rst):
+
+==================================  =======================  =======================
+Figure                              Release 2.3              Release 2.2
+==================================  =======================  =======================
+setup slack of clk_core, SS         +50.4 ps                 +72.4 ps
+hold slack, FF                      +7.6 ps                  +8.4 ps
+clk_core latency at registers, SS;  248.3 ps; 16.8 ps        255.7 ps; 23.9 ps
+skew
+power in the sign-off workload      72.97 mW (1.99 mW        72.69 mW (2.02 mW
+                                    leakage)                 leakage)
+static IR drop                      1.26%                    1.26%
+SLVT share of logic instances       4.3%                     4.6%
+routed utilization                  56.9%                    56.6%
+scan chains (clk_core; clk_link)    14 of 1,079 to 1,080; 2  14 of 1,073 to 1,074; 2
+                                    of 639 to 640            of 632 to 633
+==================================  =======================  =======================
+
+Release 2.3's synthesis read the level's whole constraints, common.sdc
+included, which releases 2.1 and 2.2 did not; layout and sign-off read
+the same files as release 2.2's.
+
+``make l4_sp_handoff`` builds release 2.2's views and the spare list from
+the level's database (build/l4_sp/flow) into ``build/handoff_l4_sp``.
+Before it writes a view, it checks the die (226.8 x 151.2 um), the pins
+against release 2.0's, that the final DEF is neither release 2.0's nor
+release 2.2's, the 19 memory clock gates, and that the spare list can be
+written, and it fails if any check misses; ``make l4_sp_handoff_fault``
+shows it refusing release 2.2's database.
+
 Outline and orientation
 -----------------------
 
@@ -940,7 +1025,15 @@ release 2.1 and 2.2: synthesis constraints  synthesis of these two levels read t
                                             constraints without the port budgets, derates and
                                             crossing exceptions of common.sdc; their layout
                                             and sign-off read them in full, so the delivered
-                                            timing is not affected
+                                            timing is not affected; release 2.3 synthesizes
+                                            with them whole
+release 2.3: spare reach in the history     the rows between and beside the history banks
+corner                                      have spares within 25.8 um, not 20 um, since
+                                            no island stands in the banks' pin channels
+release 2.3: spares                         spare cells serve fixes of a few gates and
+                                            flip-flops; the metal-only fix itself, its
+                                            equivalence and its sign-off are the next
+                                            release's
 release 2.2: power over time steps          budget 78.2 mW for back-to-back steps, not the
                                             sign-off's 72.7 mW over the whole workload run
 ==========================================  ===================================================

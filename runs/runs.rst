@@ -90,3 +90,10 @@ without the 4,869 um2 of macros.
    "power recovery, trial: common constraints in synthesis", uncommitted, global route, , , , 4, , , l4_lp_closure
    "power recovery: release run and hand-off views, clean clone (release 2.2)", cc1a0c8, sign-off, "+72.4 (SS)", 0, "+8.4 (FF)", 0, 0, "13,515", release
    "CI with release 2.2's lanes, locked files beside the clone, 15 cores (19.4 min; 24.7 min on 7 cores beside a sign-off at cc1a0c8)", 312f439, "CI, 30 passed", , , , , , , release
+   "spare cells, run A: first island table, release 2.2's tree script", fde8d03, final database, , , , 0, , , l4_sp_closure
+   "spare cells, run B: memory feeds at the best tree level", uncommitted, global route, , , , 1, , , l4_sp_closure
+   "spare cells, run C: generated islands, lowest feed level, release 2.2's synthesis settings", dfc40b4, final database, "+31.7 core (SS)", 0, "+9.1 (FF)", 0, 0, "13,736", l4_sp_closure
+   "spare cells, run D: whole constraints in synthesis (kept)", 36d5a1b, final database, "+39.3 core (SS)", 0, "+8.2 (FF)", 0, 0, "13,725", l4_sp_closure
+   "spare cells, run E: whole constraints in synthesis on the first island table", uncommitted, global route, , , , 1, , , l4_sp_closure
+   "spare cells: whole sign-off with --record, 72.97 mW", 36d5a1b, sign-off, "+50.4 (SS)", 0, "+7.6 (FF)", 0, 0, "13,604", l4_sp_closure
+   "CI with release 2.3's lanes, locked files beside the clone, 7 cores beside a sign-off (27.6 min)", 7d5ca12, "CI, 33 passed", , , , , , , release

@@ -77,3 +77,18 @@ xfmr_engine_l4_lp,setup_slack_ns,0.072368
 xfmr_engine_l4_lp,synth_cells,75396
 xfmr_engine_l4_lp,timed_endpoints,85043
 xfmr_engine_l4_lp,wire_length_um,675401
+xfmr_engine_l4_sp,bench_cycles_per_solve,81.22
+xfmr_engine_l4_sp,bench_lanes,4
+xfmr_engine_l4_sp,cell_area_um2,13603.7
+xfmr_engine_l4_sp,core_area_um2,32677.9
+xfmr_engine_l4_sp,die_area_um2,34292.2
+xfmr_engine_l4_sp,excepted_endpoints,484
+xfmr_engine_l4_sp,exceptions,15
+xfmr_engine_l4_sp,hold_slack_ns,0.007563
+xfmr_engine_l4_sp,max_delays_ns,11
+xfmr_engine_l4_sp,period_ns,1.25
+xfmr_engine_l4_sp,power_mw,72.9668
+xfmr_engine_l4_sp,setup_slack_ns,0.050358
+xfmr_engine_l4_sp,synth_cells,76372
+xfmr_engine_l4_sp,timed_endpoints,85343
+xfmr_engine_l4_sp,wire_length_um,682164
