@@ -712,7 +712,7 @@ Stage          Work
 eco_netlist    synthesizes overrun_count alone onto the approved cells, finds the
                release 1.0 nets of its inputs and of the read value by random
                simulation of both netlists, and splices the cells into a copy of
-               the database; eqcheck then proves the patched netlist equal to the
+               the database; the equivalence checker then proves the patched netlist equal to the
                patched RTL, with scan_en at 0 and scan_out taken off both sides
 eco_place      swaps the new flip-flops for scan flip-flops and places every new
                cell in free sites near its connections, taking out filler and

@@ -56,7 +56,7 @@ The netlist stage also simulates the patched netlist against the patched
 design on 8,768 patterns (16,771 points compared, 0 differ). With one input
 of the new logic moved to another slot's net (the planted fault
 eco_wrong_connection), that simulation reports 9 differing points in 20 s.
-eqcheck on the same faulty netlist had found no verdict after more than five
+The equivalence checker on the same faulty netlist had found no verdict after more than five
 minutes of its 900 s budget and was stopped, so the fault is planted against
 the simulation.
 

@@ -49,7 +49,7 @@ without the 4,869 um2 of macros.
    "release run and hand-off views, clean clone", ce14e92, sign-off, "+69.7 (SS)", 0, "+9.1 (FF)", 0, 0, "11,901", release
    "tenth whole sign-off, clean clone on a new machine", 4daa737, sign-off, "+69.7 (SS)", 0, "+9.1 (FF)", 0, 0, "11,901", signoff
    "ECO: reference synthesis of the patched RTL", 90218a2, synthesis, , , , , , "9,627 with memories taken off", eco
-   "ECO: netlist patch, eqcheck before layout", 90218a2, netlist, , , , , , , eco
+   "ECO: netlist patch, equivalence before layout", 90218a2, netlist, , , , , , , eco
    "first ECO sign-off, checkout", 97badc9, sign-off, "+69.7 (SS)", 0, "+9.1 (FF)", 0, 0, "11,955", eco
    "ECO sign-off with the record, checkout", 653193d, sign-off, "+69.7 (SS)", 0, "+9.1 (FF)", 0, 0, "11,955", eco
    "third ECO sign-off, clean clone", 1060004, sign-off, "+69.7 (SS)", 0, "+9.1 (FF)", 0, 0, "11,955", signoff
