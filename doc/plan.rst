@@ -1169,7 +1169,10 @@ memories on a 222.48 x 146.88 um core of 32,678 um2), so the floorplan
 check's 57% leaves about 121 um2. The islands take 94.0 um2 of it and leave
 about 27 um2 for closure. At release 2.2's 1.15 uW for each flip-flop on a
 free clock, the 100 spare flip-flops add about 0.12 mW, and their gates
-and ties draw only leakage.
+and ties draw only leakage. Measured in the level's sign-off, the tile
+routes at 56.9% with the islands counted and draws 72.97 mW against
+release 2.2's 72.69 mW, 0.28 mW more than release 2.2 against the 0.12 mW
+planned (runs/l4_sp_closure.rst, Sign-off).
 
 Clock tree
 ~~~~~~~~~~

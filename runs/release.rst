@@ -574,3 +574,151 @@ both modes::
 The models differ from flat timing of the link ports and step_strobe by at
 most 0.6 ps (model_accuracy.txt). The manifest names commit 1410fc0 for the
 signed-off files and the views, the last commit that changed their sources.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2's tile with 50 spare-cell islands, signed off
+from a clean clone of commit 967ad6b, the commit that records the level's
+sign-off figures in runs/signoff.csv. Before it, the level's whole
+sign-off with --record ran in the checkout on the same layout (SIGNOFF
+PASS, 29 passed; runs/l4_sp_closure.rst, Sign-off).
+
+Release run
+~~~~~~~~~~~
+
+The clone stood beside a copy of the locked files, so the lock was judged;
+build/ was linked to an empty folder, HOME was an empty folder, and every
+command ran under ``env -i`` with only PATH, FLOW_HOME and PDK_ROOT set.
+The level's build and its release sign-off ran on cores 0 to 7, and once
+the level was built the hand-off, the spare report and the earlier
+releases' builds ran on cores 8 to 14:
+
+=============================================  ======  ========================================
+Command                                        Time    Result
+=============================================  ======  ========================================
+``make l4_sp_gds``                             361 s   level built from its sources to the GDS
+``make l4_sp_signoff SIGNOFF_ARGS=--release``  2257 s  SIGNOFF PASS, 30 passed, release bars;
+                                                       project checks PASS
+``make l4_sp_handoff``                         96 s    l4_sp_handoff: PASS, with the spare list
+``make l4_sp_spares``                          12 s    57 passed, 0 failed
+``make l4_lp_gds``                             194 s   release 2.2 rebuilt
+``make l4_sp_spares_fault``                    14 s    PASS, the report failed on both damaged
+                                                       inputs
+``make l4_sp_handoff_fault``                   5 s     PASS, release 2.2's database refused
+``make l4_gds``                                211 s   release 2.0 rebuilt
+``make l4_900_gds``                            193 s   release 2.1 rebuilt
+``make gds``                                   155 s   release 1.0 rebuilt
+``make eco_gds``                               183 s   release 1.1 rebuilt
+=============================================  ======  ========================================
+
+The release sign-off ended (report.json: verdict PASS, release true,
+nothing left unrun)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 128 s
+    PASS  coverage     3 of 3 items passed, 279 s
+    PASS  slack        36 of 36 items passed, 681 s
+    PASS  power        4 of 4 items passed, 904 s
+    PASS  gatesim      24 of 24 items passed, 1521 s
+    PASS  mutants      2 of 2 items passed, 1744 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 137 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS xfmr_engine_l4_sp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    count_banned: build/l4_sp/flow/final.v: 531592 instances, 0 banned, other masters: fakeram_256x64 2, fakeregfile_64x64 4, fakeregfile_128x64 4, fakeram_256x128 1
+    slvt_share: build/l4_sp/flow/final.v: 3785 of 88136 logic instances are SLVT, 4.3% (limit 25.0%)
+    check_floorplan: 0 failures
+    scan_sim: PASS, 16 chains
+    l4_sp_spares: 57 passed, 0 failed
+    gating_rtl: PASS, 12 runs, 271463 cycles checked, 19 pins, 0 missed pulses, 13630 extra pulses
+    gating_netlist: PASS, 2 runs, 45739 cycles checked, 19 pins, 0 missed pulses, 4865 extra pulses
+    xcheck: PASS
+
+The lock's three items passed with the locked files beside the clone. The
+goals: 81.22 cycles a solve (at most 96), lanes 4, die 34,292 um2, power
+72.97 mW (at most 90). The three faults were caught: the three-lane
+identity in the reset check, and the schedule memory's gate enable held
+low in the RTL and, with the release bars only, in the final netlist.
+Every one of the 94 figures of the report equals that of the checkout's
+recorded run except rtl_simulation_s, the simulator's time (8.5 s against
+8.6 s).
+
+Final DEFs and GDS in the clone, against those of each release's run:
+
+=============  ================================  ===================================
+Release        MD5                               Equal to
+=============  ================================  ===================================
+2.3, GDS       a16759697b3b544606bf1aaf19f4cf52  the checkout's (commit 36d5a1b's
+                                                 flow, runs/l4_sp_closure.rst)
+2.3, DEF       a6abb2cdcc7aaa55ae094fc08e3ee408  the checkout's
+2.2            204aac985770cbab6aa0c150cbfb32c2  release 2.2's run (cc1a0c8)
+2.1 (grade)    f96dc46d06f062089be6729547fd8bcb  release 2.1's run (761a4e9)
+2.0            7b6821930602cde5b9bf554b0450bab1  release 2.0's run (09bc807)
+1.0            81ded89d1c5087bf26fbc17dd1966728  release 1.0 (1060004)
+1.1            f3123134d4abdee593fe0543035502b1  release 1.1 (1060004)
+=============  ================================  ===================================
+
+The level writes its GDS without the headers' dates (flow/gds.py with
+``timestamps=0``, set by flow/l4_sp.mk), so the clone's GDS equals the
+checkout's byte for byte; release 2.2's open item on this is closed for
+release 2.3. Earlier levels still write the dates, so their DEFs are
+compared and their GDS files are not.
+
+Spare report and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make l4_sp_spares`` in the clone passed (57 passed, 0 failed), with the
+same figures as runs/l4_sp_spares.rst. ``make l4_sp_spares_fault`` failed
+the report on release 2.2's final DEF, which the clone had just rebuilt,
+and on the cut tie::
+
+    l4_sp_spares: FAIL no spare cell (u_spares.*) in build/l4_lp/flow/final.def
+    l4_sp_spares: FAIL u_spares.u_island_00.u_nand_a A is on no net
+    l4_sp_spares_fault: PASS, the report failed on both damaged inputs and named the fault
+
+``make l4_sp_handoff`` passed its five checks before writing the views
+(the abstract is 226.8 x 151.2 um, the 173 pins equal release 2.0's, the
+final DEF is neither release 2.0's nor release 2.2's, the database holds
+the 19 memory clock gates, and the spare list holds 750 cells in 50
+islands). The six models read back and the corner order holds in both
+modes::
+
+    handoff_corner_order: PASS, func: 82 outputs and 2 clock insertion arcs fall from SS to TT to FF; closest 0.63 FF/SS at clk_core (insertion) SS 222.56 TT 170.79 FF 140.11 ps
+    handoff: PASS, views and manifest in build/handoff_l4_sp
+    l4_sp_handoff: PASS, views and build/handoff_l4_sp/xfmr_engine_spares.txt in build/handoff_l4_sp
+
+The models differ from flat timing of the link ports and step_strobe by at
+most 1.9 ps, and the hand-off constraints lose at most 7.8 ps of common
+clock path credit on the link outputs at SS (model_accuracy.txt). The
+manifest lists the spare list with its checksum and names commit b87a362
+for the signed-off files and the views. ``make l4_sp_handoff_fault``
+refused release 2.2's database::
+
+    l4_sp_handoff: FAIL, build/l4_lp/flow/final.def is an earlier release's final DEF (MD5 204aac985770cbab6aa0c150cbfb32c2)
+    spare_list: FAIL, no spare cell in build/l4_lp/flow/final.def
+    l4_sp_handoff_fault: PASS, release 2.2's database was refused
+
+CI
+~~
+
+Release 2.3's bench and flow lanes took the place of release 2.2's in CI
+(scripts/ci). Clean clones with the locked files beside them, an empty
+HOME and ``env -i`` ran ``.ci/run``:
+
+==========  =====  =====================================  ==============  =====================
+Commit      Cores  Beside                                 Time            Result
+==========  =====  =====================================  ==============  =====================
+7d5ca12     7      the level's whole sign-off on cores    27.6 min        33 passed, 0 failed
+                   0 to 7
+f15ca91     15     nothing                                22.6 min        33 passed, 0 failed
+d073376     15     nothing                                15.0 min        33 passed, 0 failed
+d073376     7      nothing                                27.0 min        33 passed, 0 failed
+==========  =====  =====================================  ==============  =====================
+
+At f15ca91 every lane ran one thread on 15 cores, and the four benches
+with coverage and mutants were the longest steps (1,157 to 1,335 s), each
+a lane's main step. Commit d073376 gives those four benches the cores that
+the other five lanes leave, 2 threads each on 15 cores and 1 on 7; they
+then took 615 to 736 s, and the flow lanes, whose early sign-offs took 705
+to 770 s after global placement, end CI.

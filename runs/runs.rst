@@ -97,3 +97,7 @@ without the 4,869 um2 of macros.
    "spare cells, run E: whole constraints in synthesis on the first island table", uncommitted, global route, , , , 1, , , l4_sp_closure
    "spare cells: whole sign-off with --record, 72.97 mW", 36d5a1b, sign-off, "+50.4 (SS)", 0, "+7.6 (FF)", 0, 0, "13,604", l4_sp_closure
    "CI with release 2.3's lanes, locked files beside the clone, 7 cores beside a sign-off (27.6 min)", 7d5ca12, "CI, 33 passed", , , , , , , release
+   "spare cells: release run and hand-off views, clean clone (release 2.3)", 967ad6b, sign-off, "+50.4 (SS)", 0, "+7.6 (FF)", 0, 0, "13,604", release
+   "CI with release 2.3's lanes, locked files beside the clone, 15 cores, every lane at one thread (22.6 min)", f15ca91, "CI, 33 passed", , , , , , , release
+   "CI with the long benches at 2 threads, locked files beside the clone, 15 cores (15.0 min)", d073376, "CI, 33 passed", , , , , , , release
+   "CI with the long benches at 2 threads, locked files beside the clone, 7 cores (27.0 min)", d073376, "CI, 33 passed", , , , , , , release

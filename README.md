@@ -14,7 +14,9 @@ cells. Release 2.0 is a four-lane derivative of the same tile, with its own
 outline, for the full workload in an unscaled 2 us step, and release 2.1 is
 a 900 MHz speed grade of release 2.0 on the same die and pins. Release 2.2
 is release 2.0's tile with gated memory clocks, which draws 72.7 mW instead of
-106.4 mW in the sign-off workload, with the same function, die and pins.
+106.4 mW in the sign-off workload, with the same function, die and pins, and
+release 2.3 is release 2.2's tile with 50 spare-cell islands in its base
+layers, for later fixes in the metal and via layers alone.
 
 ![xfmr_engine release 1.1, cells coloured by unit and the ECO cells ringed](runs/eco_layout.png)
 
@@ -31,6 +33,92 @@ grey. runs/layout.png is the same picture of release 1.0, and
 runs/layout_routed.png its routing without M1 to M3.
 
 ## Status
+
+### Release 2.3, the power-recovered tile with spare cells
+
+Release 2.3 is release 2.2's tile with 50 spare-cell islands in its base
+layers, so that a logic fix of a few gates and flip-flops can later be made
+in the metal and via layers alone. Function, die, pins, clocks, modes,
+budgets and targets are release 2.2's, and so is the locked power goal (at
+most 90 mW at SS in the workload). Its sources are release 2.2's with one
+more patch, l4_sp/rtl.patch, applied by `make l4_sp_src` into
+build/l4_sp/src, which instantiates the islands (module spare_islands,
+generated from the island table l4_sp/islands.txt). Its settings and targets
+(`make l4_sp_*`) stand in flow/l4_sp.mk, it reads release 2.2's constraints,
+and it builds in build/l4_sp. `make l4_sp_signoff` judges it with
+signoff/xfmr_engine_l4_sp.toml, which includes the locked
+signoff/xfmr_engine_l4_sp.limits.toml. doc/plan.rst (Release 2.3) describes
+it, doc/design_review.rst rows S1 to S5 cover the review of its plan,
+runs/l4_sp_spares.rst records the spare report and runs/l4_sp_closure.rst
+its closure.
+
+State: 50 islands of 15 approved RVT cells (750 cells, 94.0 um2: two scan
+flip-flops, two inverters, a buffer, two NAND2, two NOR2, AOI22, OAI22,
+XOR2, AO21 and two tie cells), fixed before global placement on a table
+generated from the cell rows, and they reach every row point within 20 um in the
+west band and the control regions and within 30 um over the lanes and the
+crossbar (farthest points 19.82, 19.94 and 29.88 um; 25.78 um in the
+history corner, which takes 30 um). The 100 spare flip-flops (86 on
+clk_core, 14 on clk_link in the west band) stand in the 16 scan chains.
+Synthesis now reads the level's whole constraints, common.sdc included,
+checked line by line; releases 2.1 and 2.2 listed that as open. Release
+2.2's gating check passes on the level's RTL and final netlist, once the
+check's own shift probe left the link outputs quiet until the held reset had
+cleared the shifted data (runs/l4_sp_closure.rst, Project checks of the
+routed design). The level
+draws **72.97 mW** (goal at most 90; release 2.2 72.69), with setup +50.4 ps
+at SS and hold +7.6 ps at FF. The whole sign-off with --record ended in
+**SIGNOFF PASS** (29 passed) on the layout of commit 36d5a1b, recorded at
+commit 967ad6b, and **release 2.3 is signed off at commit 967ad6b**: the
+release run from a clean clone of that commit, with the locked files beside
+it, an empty HOME and an empty build folder, built the level from its
+sources to the checkout's final DEF and a GDS equal byte for byte to the
+checkout's (MD5 a16759697b3b544606bf1aaf19f4cf52), ended in SIGNOFF PASS
+with the release bars (30 passed), and its hand-off with the spare list and
+its spare report passed; releases 1.0, 1.1, 2.0, 2.1 and 2.2 rebuilt to final
+DEFs equal byte for byte to those of their releases (runs/release.rst,
+Release 2.3).
+
+Open in release 2.3, each with its reason in doc/integration.rst and
+runs/l4_sp_closure.rst: hold buffers 5,030 against release 2.2's 4,570
+(+460, inside 57%), whose inverter-ended share was not traced to its loads;
+the history corner's 30 um bound, since the plan gives 20 um only to the
+control regions and its rows lie in the history banks' pin channels; and
+release 2.2's and 2.1's open items, which stand for this level too, apart
+from the synthesis constraints, closed here.
+
+![xfmr_engine release 2.3, cells coloured by unit and the spare islands ringed](runs/l4_sp_layout.png)
+
+runs/l4_sp_layout.png shows the level's routed layout with the 50 islands
+ringed (`make l4_sp_picture`).
+
+#### Targets of release 2.3
+
+Figures from the level's whole sign-off with --record on the layout of
+commit 36d5a1b (`make l4_sp_signoff SIGNOFF_ARGS=--record`,
+runs/l4_sp_closure.rst, Sign-off), unless a row names another run.
+
+| Target (requirement) | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Power at SS in the workload | <= 90 mW (locked goal) | 72.97 mW (release 2.2: 72.69 mW) | level sign-off, power | 36d5a1b |
+| Setup at SS, both clocks, both modes, OCV | slack >= 0 at 1.25 ns | +50.4 ps (func) | level sign-off | 36d5a1b |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +7.6 ps at FF, +10.4 ps at TT, +14.5 ps at SS | level sign-off | 36d5a1b |
+| Function, cycle for cycle | release 2.2's figures | 81.22 cycles a solve, lanes 4, worst NORTON latency 1,312 cycles, as release 2.2; bench 16 of 16, gatesim 24 of 24 | level sign-off | 36d5a1b |
+| Spare islands | 20 um in the control regions, 30 um over lanes and crossbar; plan 45 to 50 islands, about 90 um2 | 50 islands, 750 cells, 94.0 um2; farthest 19.82 um (west), 19.94 um (control), 29.88 um (lanes), 25.78 um (history, 30 um); every input tied, no output loaded, 100 flip-flops clocked and chained, none moved since the islands' stage; fails on release 2.2's DEF and on a cut tie | make l4_sp_spares, l4_sp_spares_floorplan, l4_sp_spares_fault (runs/l4_sp_spares.rst) | 36d5a1b |
+| Whole constraints in synthesis | read in full; no overflow, inside 57%, clock report kept | 63 of 63 commands read; no overflow; 56.9%; clock report PASS; the check fails on an unread line | runs D and E, make l4_sp_synth_sdc_fault (runs/l4_sp_closure.rst) | 36d5a1b |
+| Memory clocks in the tree | inside the registers' spread at SS and FF, slew under 60 ps at TT | 19 of 19 at SS and FF after the tree and on the final database, slew at most 35.3 ps at TT; hold buffers 5,030 (release 2.2: 4,570) | make l4_sp_clock_report | 36d5a1b |
+| Memory clock gating | release 2.2's gating check | passes on the level's RTL (12 runs) and final netlist (2 runs), 0 missed pulses | make l4_sp_gating; release run | 1ce74e2, 967ad6b |
+| Die and pins | release 2.0's die (locked goal) and pins | 226.8 x 151.2 um; 173 pins equal release 2.0's | level sign-off, goals; make l4_sp_handoff | 36d5a1b |
+| Routed utilization, spares counted | 55% to 57% | 56.9% (13,725 um2 of cells by the floorplan check) | make l4_sp_signoff (floorplan) | 36d5a1b |
+| Scan shift, reset in four states | chains within 10%; closes; no X | 14 chains of 1,079 to 1,080 (clk_core), 2 of 639 to 640 (clk_link); 16 chains shift; reset passes on the RTL and the final netlist | make l4_sp_signoff (scan_sim, xcheck) | 36d5a1b |
+| Clock tree | sign-off clocks check | passes; 16.8 ps skew, 248.3 ps latency on clk_core at SS | level sign-off | 36d5a1b |
+| Banned cells, SLVT share | 0; <= 25% | 0; 4.3% | make l4_sp_signoff | 36d5a1b |
+| Static IR drop, SRAMs at 4 mW | <= 3% per rail | 1.26% | level sign-off | 36d5a1b |
+| Routing, DRC, LVS | clean | 0 router violations, DRC (sampled windows) and LVS pass | level sign-off | 36d5a1b |
+| Coverage, mutants | 90%, 85% and 70% | 99.0% lines, 98.4% branches; 28 of 30 and 19 of 20 (survivors W1 to W3, as release 2.2) | level sign-off | 36d5a1b |
+| Size | ceiling 100,000 cells | 76,372 synthesized | level sign-off | 36d5a1b |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (record written) | level sign-off | 36d5a1b |
+| Release bars, clean clone | SIGNOFF PASS, nothing open | **SIGNOFF PASS** with --release, 30 passed, record 17 of 17, lock judged, faults 3 of 3; final DEF and GDS equal to the checkout's (GDS MD5 a16759697b3b544606bf1aaf19f4cf52); hand-off PASS with the spare list, models within 1.9 ps of flat timing; spare report PASS; 1.0, 1.1, 2.0, 2.1 and 2.2 DEFs equal byte for byte | release run (runs/release.rst, Release 2.3) | 967ad6b |
 
 ### Release 2.2, the four-lane tile with power recovery
 
@@ -374,7 +462,7 @@ Open in release 1.1, beside what stays open from release 1.0 below: about
 to 5 ps later than before, inside the clocks check; global routing of the
 ECO left 6 gcell edges in the new cluster over their adjusted capacity,
 which detailed routing then routed clean; the wrap of a counter from 65,535
-to 0 is left to the reference model; and eqcheck found no verdict on a
+to 0 is left to the reference model; and the equivalence checker found no verdict on a
 netlist with the planted wrong connection within five minutes, so the
 planted fault is caught by the netlist stage's simulation instead
 (runs/eco.rst).
@@ -429,10 +517,12 @@ It ends with a line 'N passed, N failed' and runs, for each release:
 | 1.1 | the patched sources (`make eco_src`), their lock, design, bench, coverage and mutant checks, and the mutants of the RTL lines that the ECO adds (`make eco_mutants`) |
 | 2.0 | the derivative's sources with every case written again and the model's case check (`make l4_src`), and their lock, design, bench, coverage and mutant checks; its flow through global placement (`make l4_global_place`) with its constraint, banned-cell, SLVT and floorplan checks, the die's aspect among them (`make l4_check`), and the early sign-off of its constraints and taps (`make l4_early`) |
 | 2.1 | the grade's design description (`make l4_900_src`) and the lock, design, bench, coverage and mutant checks with release 2.0's sources and bench at clk_core 1.111 ns; the grade's flow at 1.111 ns through global placement (`make l4_900_global_place`), with release 2.0's pins, its constraint, banned-cell, SLVT and floorplan checks (`make l4_900_check`) and the early sign-off of its constraints and taps (`make l4_900_early`) |
-| 2.2 | the level's sources (`make l4_lp_src`), their lock, design, bench and coverage checks, the gating check on the RTL (`make l4_lp_gating_rtl`) and the mutants of the lines that its patch adds (`make l4_lp_mutants`); its flow through global placement (`make l4_lp_global_place`) with its constraint, banned-cell, SLVT and floorplan checks (`make l4_lp_check`) and the early sign-off (`make l4_lp_early`) |
+| 2.2 | the level's sources (`make l4_lp_src`) and the mutants of the lines that its patch adds (`make l4_lp_mutants`); its bench and flow lanes gave way to release 2.3's, which hold its RTL and flow with the islands added |
+| 2.3 | the level's sources (`make l4_sp_src`), their lock, design, bench and coverage checks and release 2.2's gating check on its RTL (`make l4_sp_gating_rtl`); its flow through the islands' stage and global placement (`make l4_sp_global_place`), with the whole constraints' check before the floorplan, its constraint, banned-cell, SLVT and floorplan checks (`make l4_sp_check`), the early sign-off (`make l4_sp_early`), the spare report on the islands' stage (`make l4_sp_spares_floorplan_as_built`) and on its two damaged inputs (`make l4_sp_spares_fault_as_built`, with release 1.0's global placement as the DEF without spares) |
 
 The five benches and the four flows run side by side, each with a ninth
-of the machine's cores. CI runs the lock item where the locked files stand
+of the machine's cores, and the four benches with coverage and mutants
+also share what the other five lanes leave (2 threads each on 15 cores). CI runs the lock item where the locked files stand
 beside the clone; in a clone without them the item is not applicable. CI
 judges its nine sign-off runs with scripts/listed_misses.py, which reads
 each run's report.json against .ci/listed_misses. That list is **empty**:
@@ -460,14 +550,29 @@ beside the release 2.2 sign-off, and one of commit 6502214 22.5 minutes on
 One step was moved from CI to the release run: the sign-off's own mutant
 check of release 2.2 runs only in its whole sign-off, and CI runs the
 mutants of the lines that its patch adds instead (doc/design_review.rst,
-row H5).
+row H5), and so does release 2.3's. Release 2.3's bench and flow lanes
+took the place of release 2.2's, whose RTL and flow they hold with the
+islands added, so release 2.2's bench, coverage, gating check and flow to
+global placement run in CI only as release 2.3's. CI's spare report on a
+DEF without spares takes release 1.0's global placement; the report on
+release 2.2's final DEF (`make l4_sp_spares_fault`) runs in the release
+run. With release 2.3's lanes, a clone of commit f15ca91 ran CI in 22.6
+minutes on 15 cores (33 passed, 0 failed), all lanes at one thread; commit
+d073376 gives the four benches with coverage and mutants the cores that the
+other five lanes leave, and a clone of it ran CI in **15.0 minutes on 15
+cores** with an empty HOME and the locked files beside it (33 passed, 0
+failed). On 7 cores, where the benches keep one thread, a clone of commit
+7d5ca12 took 27.6 minutes beside the level's whole sign-off and one of
+commit d073376 27.0 minutes alone (33 passed, 0 failed, each;
+runs/release.rst, Release 2.3, CI).
 The whole sign-offs are not part of CI: `make signoff` rebuilds release 1.0
 to the GDS and takes about 25 minutes on 8 cores, `make eco_signoff` builds
 the ECO on that database and judges release 1.1 in about 27 minutes, and
 `make l4_signoff` builds and judges the derivative in about 31 minutes,
 and `make l4_900_signoff` builds and judges the 900 MHz grade in about
-31 minutes, and `make l4_lp_signoff` builds and judges release 2.2 in about
-30 minutes.
+31 minutes, `make l4_lp_signoff` builds and judges release 2.2 in about
+30 minutes, and `make l4_sp_signoff` builds and judges release 2.3 in about
+40 minutes.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make signoff`, `make report`, `make check`, `make equiv`, `make early`,
@@ -484,10 +589,17 @@ release 2.2's targets (`make l4_lp_src`, `make l4_lp_global_place`,
 `make l4_lp_clock_report`, `make l4_lp_gating`, `make l4_lp_gating_fault`,
 `make l4_lp_mutants`, `make l4_lp_measure_2_0`, `make l4_lp_measure_2_2`,
 `make l4_lp_gds`, `make l4_lp_signoff`, `make l4_lp_picture`),
+release 2.3's targets (`make l4_sp_src`, `make l4_sp_global_place`,
+`make l4_sp_check`, `make l4_sp_early`, `make l4_sp_synth_sdc_check`,
+`make l4_sp_synth_sdc_fault`, `make l4_sp_clock_report`, `make l4_sp_spares`,
+`make l4_sp_spares_floorplan`, `make l4_sp_spares_fault`, `make l4_sp_gating`,
+`make l4_sp_gds`, `make l4_sp_signoff`, `make l4_sp_picture`,
+`make l4_sp_handoff_fault`),
 the bench and gate-level runs of every level at the other period
 (`make bench_periods`, about 8 minutes),
 and for the chip team `make handoff`, `make eco_handoff`, `make l4_handoff`,
-`make l4_900_handoff`, `make l4_lp_handoff` and
+`make l4_900_handoff`, `make l4_lp_handoff`, `make l4_sp_handoff` (with the
+spare list) and
 `make approved_list APPROVED_DIR=folder`
 (see flow/README.rst and doc/integration.rst). The reference model and the
 schedule compiler are Python (`python3 model/report.py`,
@@ -508,14 +620,15 @@ and which one runs each step are in [tools/README.rst](tools/README.rst).
 | l4/ | the patches of the four-lane derivative (release 2.0), applied after those of eco/ by `make l4_src` to a copy in build/l4/src |
 | l4_900/ | release 2.0's pins, which the 900 MHz grade (release 2.1) places and its hand-off compares (generated by `make l4_900_release_pins`) |
 | l4_lp/ | the RTL patch of release 2.2 (memory clock gates), applied after those of l4/ by `make l4_lp_src` to a copy in build/l4_lp/src, and its gating check with its fault script |
+| l4_sp/ | the RTL patch of release 2.3 (spare-cell islands), applied after release 2.2's by `make l4_sp_src` to a copy in build/l4_sp/src, the island table and the regions of the spare reach (islands.txt, generated by scripts/l4_sp_islands.py; regions.txt) |
 | rtl/ | the SystemVerilog RTL, one module per file; rtl/xfmr_pkg.sv holds the parameter set that the compiler also reads |
 | models/ | the project's own models of the four SRAM macros |
 | model/ | the bit-exact reference model, the schedule compiler, the transformer model and the case generator |
 | tb/ | the self-checking testbench (tb/README.rst), and the list of its items that stand open (tb/pending) |
 | tests/ | cases/ (generated by model/make_cases.py), model/ (model tests), unit/ (unit benches of the RTL), faults/ (the faults that the sign-off plants to see the project's own checks fail) |
 | constraints/ | func.sdc and shift.sdc, the 900 MHz grade's in constraints/l4_900/, and release 2.2's in constraints/l4_lp/ |
-| flow/ | one script per layout stage and per ECO stage, the flow's settings, the derivative's targets (flow/l4.mk), the 900 MHz grade's (flow/l4_900.mk), release 2.2's (flow/l4_lp*.mk), and the bench runs of every level at the other period (flow/bench_periods.mk) |
-| scripts/ | the approved-cell list, banned-cell, SLVT and floorplan checks, unit attribution, track usage and the hand-off scripts |
-| signoff/ | the locked limits and the sign-off configurations of release 1.0, of the ECO, of the four-lane derivative, of its 900 MHz grade and of release 2.2 |
+| flow/ | one script per layout stage and per ECO stage, the flow's settings, the derivative's targets (flow/l4.mk), the 900 MHz grade's (flow/l4_900.mk), release 2.2's (flow/l4_lp*.mk), release 2.3's (flow/l4_sp*.mk), and the bench runs of every level at the other period (flow/bench_periods.mk) |
+| scripts/ | the approved-cell list, banned-cell, SLVT and floorplan checks, unit attribution, track usage, the hand-off scripts, and release 2.3's island generator, spare report, spare list and whole synthesis constraints |
+| signoff/ | the locked limits and the sign-off configurations of release 1.0, of the ECO, of the four-lane derivative, of its 900 MHz grade and of releases 2.2 and 2.3 |
 | runs/ | the run table, run records, the sign-off and release records and the layout pictures |
 | tools/ | everything that names the four tools |
