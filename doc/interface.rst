@@ -324,12 +324,12 @@ and are ignored on a write. Counters wrap and are cleared only by rst_core_n.
 Address      Name         Access  Fields
 ===========  ===========  ======  ==================================================
 0x00         ID           RO      7:0 LANES (3 or 4); 15:8 CONTEXTS (4);
-                                  23:16 version (2); 63:32 0x58464D45
+                                  23:16 version (1 to 3); 63:32 0x58464D45
 0x01         CONTROL      RW      3:0 slot enable
 0x02         STATE        RO      3:0 slot not idle; 7:4 VOLTAGE waiting;
                                   11:8 strobe pending; 15:12 active voltage set
 0x03         FLAGS        RW1C    0 NaN; 1 infinity; 2 zero pivot; 3 schedule rule;
-                                  4 overrun
+                                  4 overrun; 5 not converged (version 3)
 0x04         ERRORS       RO      15:0 bad packets; 31:16 dropped writes;
                                   47:32 framing errors; 63:48 voltage overruns
 0x05         BUSY_CYCLES  RO      47:0 cycles with any slot not idle
@@ -352,11 +352,14 @@ Release    Lanes   Version   ID
 1.0        3       1         0x58464D45_00010403
 1.1        3       2         0x58464D45_00020403
 2.0        4       2         0x58464D45_00020404
+2.3.1      4       3         0x58464D45_00030404
 =========  ======  ========  =====================
 
 Release 2.0 has the function of release 1.1 and differs only in the lane
 count, so software that reads LANES can tell the two apart and size its
-schedules and step rate by it.
+schedules and step rate by it. Releases 2.1 to 2.3 read as release 2.0.
+Version 3 adds the not-converged bit of FLAGS and is otherwise version 2,
+cycle for cycle at every port.
 
 A register write takes effect at once, with two exceptions. SLOT_CONFIG is
 read by the slot when it starts a step, so a write during a step applies from
@@ -368,6 +371,33 @@ NaN result of an FMA and by a NaN pivot. Infinity is set by any infinite FMA
 result. Zero pivot is set when the reciprocal unit receives a zero. Schedule
 rule is set when a schedule word breaks a rule of the op format. Overrun is
 set by any step overrun in any slot.
+
+Not converged (version 3) is set by any step that a slot ends without
+converging, which is the event that SLOT_STATUS bits 31:16 count. A host
+that watches convergence can therefore poll FLAGS alone and read the four
+SLOT_STATUS registers only when the bit is set, where version 2 needs all
+four after every step. The bit is set at the clock edge at which the step
+is added to its slot's count, so a read returns the bit set in the first
+cycle in which it returns the new count. In version 2 the bit reads as 0.
+
+===================================  ==========================================
+Case                                 Not-converged bit
+===================================  ==========================================
+step ends not converged, any slot    set, together with the slot's count
+step ends converged                  unchanged
+write of 1 to bit 5                  cleared
+write of 0 to bit 5                  unchanged
+write of 1 to bit 5 in the cycle in  stays set; the count is added as in any
+which a step ends not converged      other cycle
+rst_core_n                           cleared, with every count
+===================================  ==========================================
+
+A read of FLAGS in the cycle in which the bit is set returns it clear, and
+the next read shows it, as for the counts. Only a read of register address
+0x03 returns the bit. A memory word whose low address bits are 0x03, such as
+curve breakpoint word 0x0001_0003, returns the memory's contents only, and
+the same holds for the version bits of ID at memory words whose low address
+bits are 0x00.
 
 Register addresses 0x2C to 0xFF hold no register and read as 0. A write to
 OVERRUN is dropped and counted as a dropped write, as a write to such an

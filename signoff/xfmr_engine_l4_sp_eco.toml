@@ -1,0 +1,166 @@
+# Transformer model engine sign-off, release 2.3.1: the not-converged flag as a metal-only fix on release 2.3
+
+include = "signoff/xfmr_engine_l4_sp.limits.toml"
+name = "xfmr_engine_l4_sp-eco"
+design = "build/l4_sp_eco/design.json"
+
+# Whole synthesis of the patched RTL, and the fixed layout
+[files]
+synth = "build/l4_sp_eco/ref/synth.v"
+def = "build/l4_sp_eco/final.def"
+gds = "build/l4_sp_eco/final.gds"
+
+# Release 2.3's layout, which the fix changes only in the wiring of spare cells and of the nets that
+# they tap, on M1 to M4 and V1 to V3
+[frozen]
+start = "build/l4_sp/flow/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["V4", "V5", "V6", "V7", "V8", "M5", "M6", "M7", "M8", "M9"]
+
+# Goals of the fix, set before its first layout run: no cell is added, removed, moved or resized, and at
+# most the edit table's own 27 nets plus a margin of 40 get new wires
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 67
+
+# As in the release 1.x configurations from here on
+[[mode]]
+name = "func"
+sdc = ["constraints/l4_lp/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l4_lp/shift.sdc"]
+
+# Memories, with the project's own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Scan is swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flip-flop for a scan flip-flop and stitches the chains; the RTL leaves scan_in unread and scan_out at 0"
+
+# Every port, clocks and static controls included, sees the link's driver and load
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Link and strobe budgets of functional mode, kept in shift
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "step_strobe"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Scan enable in shift, where it changes between the last shift and the capture:
+# timed as data at the shift clocks, with 40% of the period outside the tile
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Scan ports, with 40% of the shift period outside the tile
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Scan ports in functional mode: the constraints keep 40% of the chain's
+# clock period outside the tile, 0.5 ns on clk_core and 0.4 ns on clk_link
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Asynchronous resets, bounded by a maximum delay to their synchronizers
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Test mode, held by case analysis in each mode, and the scan enable in functional mode, held at 0
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Crossings, judged in both modes, since scan_en is free in shift mode and the capture runs the functional paths
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n"]
+modes = ["func", "shift"]
+reason = "both resets are asynchronous inputs, each taken by a three-flop sync_bit in its own clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_port.u_rx_fifo.shown_gray*", "u_link_port.u_rx_fifo.read_gray*", "u_link_port.u_tx_fifo.shown_gray*", "u_link_port.u_tx_fifo.read_gray*"]
+modes = ["func", "shift"]
+reason = "Gray pointers of the two link FIFOs, each bit through its own three-flop sync_bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_port.flush_req*", "u_link_port.flush_ack*"]
+modes = ["func", "shift"]
+reason = "flush request and acknowledgement, levels held until the other side answers, each through a three-flop sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_port.u_rx_fifo.storage*", "u_link_port.u_tx_fifo.storage*"]
+modes = ["func", "shift"]
+reason = "FIFO words, read only once the synchronized Gray pointer shows them"
