@@ -62,3 +62,70 @@ $(L4_SP_ECO_EQUIV)/ref.v: $(L4_SP_ECO_REF)/synth.v
 l4_sp_eco_equiv_netlist: $(L4_SP_ECO_EQUIV)/ref.v $(L4_SP_ECO_EQUIV_NETLIST)
 	@echo "== equivalence of $(L4_SP_ECO_EQUIV_NETLIST) with the patched RTL"
 	@$(call eco_equivalence,$(L4_SP_ECO_EQUIV)/$(basename $(notdir $(L4_SP_ECO_EQUIV_NETLIST))),$(L4_SP_ECO_EQUIV)/ref.v,$(L4_SP_ECO_EQUIV_NETLIST),$(L4_SP_ECO_REF)/synth_stages $(L4_SP_BUILD)/synth_stages)
+
+# Layout of the fix on release 2.3's routed database: the table's edits with dont_touch lifted on exactly the
+# table's instances and nets, the changed nets routed in a scratch database where every other net is special
+# and holds its wiring, and their wiring spliced into the edited DEF. Nets that lose a pin are routed whole,
+# and a tapped net keeps its wiring and gains the route's new shapes only.
+L4_SP_ECO_LAYOUT = $(L4_SP_ECO)/layout
+L4_SP_ECO_LOGS = $(L4_SP_ECO)/logs
+L4_SP_ECO_ROUTE_ITERATIONS = 64
+L4_SP_ECO_WINDOW_MARGIN = 10
+L4_SP_ECO_LAYOUT_SOURCES = flow/l4_sp_eco_edit.tcl flow/l4_sp_eco_route.tcl flow/l4_sp_eco_check.tcl \
+	scripts/l4_sp_eco_def.py scripts/l4_sp_eco_scratch.py scripts/l4_sp_eco_splice.py
+L4_SP_ECO_ENV = THREADS=$(THREADS) TECH_LEF=$(TECH_LEF) LEF_FILES="$(LEF_FILES)"
+
+.PHONY: l4_sp_eco_def l4_sp_eco_gds l4_sp_eco_route_check
+$(L4_SP_ECO)/hash/layout: $(L4_SP_BUILD)/final.odb $(L4_SP_BUILD)/final.def $(L4_SP_ECO_EDITS) $(L4_SP_ECO_LAYOUT_SOURCES) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^) -- $(THREADS) $(L4_SP_ECO_ROUTE_ITERATIONS) $(L4_SP_ECO_WINDOW_MARGIN)
+
+$(L4_SP_ECO)/final.def $(L4_SP_ECO)/final.v &: $(L4_SP_ECO)/hash/layout
+	@mkdir -p $(L4_SP_ECO_LAYOUT) $(L4_SP_ECO_LOGS)
+	@echo "== fix: edits on $(L4_SP_BUILD)/final.odb"
+	@L4_SP_ECO_START=$(L4_SP_BUILD)/final.odb L4_SP_ECO_EDITS=$(L4_SP_ECO_EDITS) L4_SP_ECO_OUT=$(L4_SP_ECO_LAYOUT)/edited \
+		$(PNR) flow/l4_sp_eco_edit.tcl > $(L4_SP_ECO_LOGS)/edit.log 2>&1 || { tail -20 $(L4_SP_ECO_LOGS)/edit.log; exit 1; }
+	@grep -E '^edit: (with|dont_touch|saved)' $(L4_SP_ECO_LOGS)/edit.log
+	@echo "== fix: scratch database with every other net held"
+	@python3 scripts/l4_sp_eco_scratch.py --def $(L4_SP_ECO_LAYOUT)/edited.def --table $(L4_SP_ECO_EDITS) \
+		--tech-lef $(TECH_LEF) --margin $(L4_SP_ECO_WINDOW_MARGIN) --out $(L4_SP_ECO_LAYOUT)/scratch.def \
+		--plan $(L4_SP_ECO_LAYOUT)/plan.json
+	@echo "== fix: routing of the changed nets"
+	@$(L4_SP_ECO_ENV) L4_SP_ECO_SCRATCH=$(L4_SP_ECO_LAYOUT)/scratch.def L4_SP_ECO_SCRATCH_OUT=$(L4_SP_ECO_LAYOUT)/routed \
+		L4_SP_ECO_ROUTE_ITERATIONS=$(L4_SP_ECO_ROUTE_ITERATIONS) \
+		$(PNR) flow/l4_sp_eco_route.tcl > $(L4_SP_ECO_LOGS)/route.log 2>&1 || { tail -20 $(L4_SP_ECO_LOGS)/route.log; exit 1; }
+	@grep 'Number of violations' $(L4_SP_ECO_LOGS)/route.log | tail -1
+	@echo "== fix: wiring spliced into the edited DEF"
+	@python3 scripts/l4_sp_eco_splice.py --edited $(L4_SP_ECO_LAYOUT)/edited.def --routed $(L4_SP_ECO_LAYOUT)/routed.def \
+		--plan $(L4_SP_ECO_LAYOUT)/plan.json --tech-lef $(TECH_LEF) --out $(L4_SP_ECO)/final.def \
+		> $(L4_SP_ECO_LOGS)/splice.log || { cat $(L4_SP_ECO_LOGS)/splice.log; exit 1; }
+	@tail -2 $(L4_SP_ECO_LOGS)/splice.log
+	@cp $(L4_SP_ECO_LAYOUT)/edited.v $(L4_SP_ECO)/final.v
+
+# The routing rules on the fixed DEF, checked by the router with nothing routed
+L4_SP_ECO_ROUTE_CHECK = $(L4_SP_ECO)/reports/route_check.txt
+$(L4_SP_ECO_ROUTE_CHECK): $(L4_SP_ECO)/final.def flow/l4_sp_eco_check.tcl
+	@mkdir -p $(L4_SP_ECO)/reports
+	@echo "== fix: routing rules on $(L4_SP_ECO)/final.def"
+	@$(L4_SP_ECO_ENV) L4_SP_ECO_DEF=$(L4_SP_ECO)/final.def L4_SP_ECO_DRC_REPORT=$@.drc \
+		$(PNR) flow/l4_sp_eco_check.tcl > $(L4_SP_ECO_LOGS)/route_check.log 2>&1 || { tail -20 $(L4_SP_ECO_LOGS)/route_check.log; exit 1; }
+	@grep -E 'Number of violations|not counted|Not counted' $(L4_SP_ECO_LOGS)/route_check.log | cut -c1-160 > $@.part
+	@cat $@.part
+	@grep -q 'Number of violations = 0\.' $@.part || { echo "l4_sp_eco: FAIL, the fixed DEF breaks routing rules, see $@.drc"; exit 1; }
+	@mv $@.part $@
+
+# GDS of the fixed layout, merged as release 2.3's, without write times
+$(L4_SP_ECO)/final.gds: $(L4_SP_ECO)/final.def flow/gds.py
+	@echo "== fix: gds"
+	@klayout -zz -rd design=$(DESIGN_NAME) -rd def_file=$(L4_SP_ECO)/final.def -rd out_file=$@ \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(LEF_FILES)" \
+		-rd gds_files="$(CELL_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd timestamps=0 \
+		-r flow/gds.py > $(L4_SP_ECO_LOGS)/gds.log 2>&1 || { tail -20 $(L4_SP_ECO_LOGS)/gds.log; exit 1; }
+	@tail -1 $(L4_SP_ECO_LOGS)/gds.log
+
+l4_sp_eco_def: l4_sp_gds
+	@$(MAKE) --no-print-directory $(L4_SP_ECO)/final.def $(L4_SP_ECO_ROUTE_CHECK)
+
+l4_sp_eco_gds: l4_sp_eco_def
+	@$(MAKE) --no-print-directory $(L4_SP_ECO)/final.gds
+
+l4_sp_eco_route_check: l4_sp_eco_def

@@ -18,7 +18,7 @@ keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "cl
 layers = ["V4", "V5", "V6", "V7", "V8", "M5", "M6", "M7", "M8", "M9"]
 
 # Goals of the fix, set before its first layout run: no cell is added, removed, moved or resized, and at
-# most the edit table's own 27 nets plus a margin of 40 get new wires
+# most the edit table's own 29 nets plus a margin of 40 get new wires
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -37,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 67
+max = 69
 
 # As in the release 1.x configurations from here on
 [[mode]]
