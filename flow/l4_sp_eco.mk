@@ -129,3 +129,30 @@ l4_sp_eco_gds: l4_sp_eco_def
 	@$(MAKE) --no-print-directory $(L4_SP_ECO)/final.gds
 
 l4_sp_eco_route_check: l4_sp_eco_def
+
+# Spare report of the fixed tile: the table's pins on their nets, every free spare tied, unloaded and in its
+# chain, the spares where the floorplan put them, and the reach of the free spares against release 2.3's bounds
+L4_SP_ECO_SPARES = $(L4_SP_SPARES) --edits $(L4_SP_ECO_EDITS)
+.PHONY: l4_sp_eco_spares l4_sp_eco_spares_as_built l4_sp_eco_spares_fault l4_sp_eco_spares_fault_as_built
+l4_sp_eco_spares: l4_sp_eco_def
+	@$(MAKE) --no-print-directory l4_sp_eco_spares_as_built
+l4_sp_eco_spares_as_built:
+	@echo "== spare cells of $(L4_SP_ECO)/final.def"
+	@$(L4_SP_ECO_SPARES) --def $(L4_SP_ECO)/final.def --netlist $(L4_SP_ECO)/final.v --reference $(L4_SP_BUILD)/spares.def
+
+# The report must fail when the table leaves out a spare that the layout uses: island 32's OAI22 here
+L4_SP_ECO_SPARES_FAULT_DIR = $(L4_SP_ECO)/spares_fault
+L4_SP_ECO_SPARES_FAULT_CELL = u_spares.u_island_32.u_oai
+l4_sp_eco_spares_fault: l4_sp_eco_def
+	@$(MAKE) --no-print-directory l4_sp_eco_spares_fault_as_built
+l4_sp_eco_spares_fault_as_built:
+	@mkdir -p $(L4_SP_ECO_SPARES_FAULT_DIR)
+	@echo "== spare report with $(L4_SP_ECO_SPARES_FAULT_CELL) left out of the edit table"
+	@grep -v -F '$(L4_SP_ECO_SPARES_FAULT_CELL) ' $(L4_SP_ECO_EDITS) > $(L4_SP_ECO_SPARES_FAULT_DIR)/edits.txt
+	@if $(L4_SP_SPARES) --edits $(L4_SP_ECO_SPARES_FAULT_DIR)/edits.txt --def $(L4_SP_ECO)/final.def \
+		> $(L4_SP_ECO_SPARES_FAULT_DIR)/report.log 2>&1; then \
+		echo "l4_sp_eco_spares_fault: FAIL, the report passed a used spare that the table leaves out"; exit 1; fi
+	@grep -E '^l4_sp_spares: FAIL $(L4_SP_ECO_SPARES_FAULT_CELL) (A1|A2|B1) is on net|^l4_sp_spares: FAIL $(L4_SP_ECO_SPARES_FAULT_CELL) Y drives' \
+		$(L4_SP_ECO_SPARES_FAULT_DIR)/report.log \
+		|| { grep FAIL $(L4_SP_ECO_SPARES_FAULT_DIR)/report.log; echo "l4_sp_eco_spares_fault: FAIL, the report did not name the spare"; exit 1; }
+	@echo "l4_sp_eco_spares_fault: PASS, the report failed on the spare that the table leaves out"

@@ -566,8 +566,8 @@ def spare_inventory(design, library, islands, regions, tally):
     return found, centre
 
 
-def tie_check(design, tracer, found, tally):
-    say("-- gate inputs and flip-flop D on their island's ties")
+def tie_check(design, tracer, found, tally, listed=frozenset()):
+    say("-- gate inputs and flip-flop D on their island's ties" + (", but for the edit table's pins" if listed else ""))
     checked = 0
     bad = 0
     for island in sorted(found):
@@ -576,6 +576,7 @@ def tie_check(design, tracer, found, tally):
         pins = [(cells[cell], pin, TIES) for cell in GATES if cell in cells
                 for pin in tracer.library.inputs(CELLS[cell])]
         pins += [(cells[cell], "D", ("u_tie_lo",)) for cell in FLOPS if cell in cells]
+        pins = [(name, pin, allowed) for name, pin, allowed in pins if (name, pin) not in listed]
         for name, pin, allowed in pins:
             checked += 1
             net = design.pin_nets.get((name, pin))
@@ -595,8 +596,8 @@ def tie_check(design, tracer, found, tally):
                 f"on their own island's tie nets")
 
 
-def output_check(design, tracer, found, tally):
-    say("-- spare gate outputs")
+def output_check(design, tracer, found, tally, used=frozenset()):
+    say("-- spare gate outputs" + (", but for the edit table's cells" if used else ""))
     checked = 0
     bad = 0
     for island in sorted(found):
@@ -604,6 +605,8 @@ def output_check(design, tracer, found, tally):
             if cell not in found[island]:
                 continue
             name = found[island][cell]
+            if name in used:
+                continue
             for pin in tracer.library.outputs(CELLS[cell]):
                 checked += 1
                 net = design.pin_nets.get((name, pin))
@@ -731,8 +734,10 @@ def sample_points(design, library):
     return numpy.concatenate(points)
 
 
-def reach_check(design, library, found, centre, clocks, regions, tally):
-    say("-- reach from every row point to the nearest spare of each kind")
+def reach_check(design, library, found, centre, clocks, regions, tally, report_only=False):
+    say("-- reach from every row point to the nearest " + ("free " if report_only else "") + "spare of each kind")
+    within = 0
+    judged = 0
     # Give each row point the first region that holds it
     points = sample_points(design, library)
     owner = numpy.full(len(points), len(regions) - 1)
@@ -777,8 +782,54 @@ def reach_check(design, library, found, centre, clocks, regions, tally):
                 nearest[start:start + 4096] = distance.min(axis=1)
             worst = int(numpy.argmax(nearest))
             x, y = inside[worst]
-            tally.check(nearest[worst] <= reach,
-                        f"{region:<8} {kind:<29} {reach:5.1f} {nearest[worst]:8.2f}  ({x:.2f}, {y:.3f})")
+            line = f"{region:<8} {kind:<29} {reach:5.1f} {nearest[worst]:8.2f}  ({x:.2f}, {y:.3f})"
+            judged += 1
+            within += nearest[worst] <= reach
+            if report_only:
+                say(f"{'within' if nearest[worst] <= reach else 'OVER  '} {line}")
+            else:
+                tally.check(nearest[worst] <= reach, line)
+    if report_only:
+        say(f"free spares: {within} of {judged} regions and kinds within release 2.3's reach")
+
+
+def read_edits(path):
+    rows = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            fields = text.split()
+            if len(fields) != 4:
+                raise ReadError(f"{path}:{number}: not instance pin leaves joins")
+            rows.append(tuple(fields))
+    if not rows:
+        raise ReadError(f"{path} holds no edit")
+    return rows
+
+
+def edits_check(design, tracer, edits, tally):
+    say("-- pins of the edit table")
+    good = 0
+    for instance, pin, leaves, joins in edits:
+        net = design.pin_nets.get((instance, pin))
+        if net == joins:
+            good += 1
+        else:
+            tally.fail(f"{instance} {pin} is on {net or 'no net'}, the edit table moves it from {leaves} to {joins}")
+    tally.check(good == len(edits), f"{good} of {len(edits)} pins of the edit table on the nets that it names")
+    used = sorted({instance for instance, _, _, _ in edits if SPARE_NAME.match(instance)})
+    loaded = 0
+    for name in used:
+        outputs = [design.pin_nets.get((name, pin)) for pin in tracer.library.outputs(design.masters[name])]
+        if any(net and tracer.loads(net) for net in outputs):
+            loaded += 1
+        else:
+            tally.fail(f"{name} is in the edit table, but its output drives nothing")
+    tally.check(loaded == len(used), f"{loaded} of {len(used)} spare cells of the edit table drive loads")
+    say("used spares: " + " ".join(used))
+    return set(used), {(instance, pin) for instance, pin, _, _ in edits}
 
 
 def place_um(design, name):
@@ -861,6 +912,8 @@ def main():
     parser.add_argument("--islands", required=True)
     parser.add_argument("--regions", required=True)
     parser.add_argument("--lef", nargs="+", help="LEF files, by default those of flow/config.mk in FLOW_HOME")
+    parser.add_argument("--edits", help="edit table of a metal-only fix: its spares are judged by the table, and the "
+                        "reach of the free spares is reported against the regions' bounds")
     parser.add_argument("--unstitched", action="store_true",
                         help="the chains are not stitched yet, so every spare SI must still be on its own QN")
     arguments = parser.parse_args()
@@ -886,10 +939,15 @@ def main():
         found, centre = spare_inventory(design, library, islands, regions, tally)
 
         tracer = Tracer(design, library)
-        tie_check(design, tracer, found, tally)
-        output_check(design, tracer, found, tally)
+        used, listed = set(), set()
+        if arguments.edits:
+            used, listed = edits_check(design, tracer, read_edits(arguments.edits), tally)
+        tie_check(design, tracer, found, tally, listed)
+        output_check(design, tracer, found, tally, used)
         clocks = flop_check(design, tracer, found, islands, arguments.unstitched, tally)
-        reach_check(design, library, found, centre, clocks, regions, tally)
+        free = {island: {cell: name for cell, name in cells.items() if name not in used}
+                for island, cells in found.items()}
+        reach_check(design, library, free, centre, clocks, regions, tally, report_only=bool(arguments.edits))
 
         # Compare with the floorplan and the netlist
         if arguments.reference:
