@@ -156,3 +156,65 @@ l4_sp_eco_spares_fault_as_built:
 		$(L4_SP_ECO_SPARES_FAULT_DIR)/report.log \
 		|| { grep FAIL $(L4_SP_ECO_SPARES_FAULT_DIR)/report.log; echo "l4_sp_eco_spares_fault: FAIL, the report did not name the spare"; exit 1; }
 	@echo "l4_sp_eco_spares_fault: PASS, the report failed on the spare that the table leaves out"
+
+# Database and parasitics of the fixed layout, for the hand-off, and the flow's own timing of it
+$(L4_SP_ECO)/final.odb $(L4_SP_ECO)/final.spef &: $(L4_SP_ECO)/final.def flow/l4_sp_eco_final.tcl flow/corners.tcl flow/setup.tcl
+	@echo "== fix: database, parasitics and timing"
+	@FLOW_BUILD=$(L4_SP_ECO) L4_SP_ECO_DEF=$(L4_SP_ECO)/final.def SDC_FILE=$(L4_SP_CONSTRAINTS)/func.sdc \
+		SHIFT_SDC_FILE=$(L4_SP_CONSTRAINTS)/shift.sdc $(PNR) flow/l4_sp_eco_final.tcl > $(L4_SP_ECO_LOGS)/final.log 2>&1 \
+		|| { tail -20 $(L4_SP_ECO_LOGS)/final.log; exit 1; }
+	@grep '^final:' $(L4_SP_ECO_LOGS)/final.log
+
+.PHONY: l4_sp_eco_final
+l4_sp_eco_final: l4_sp_eco_def
+	@$(MAKE) --no-print-directory $(L4_SP_ECO)/final.odb
+
+# Reset in four states on the patched RTL and on the fixed netlist, with the patched reset testbench
+L4_SP_ECO_XCHECK = $(L4_SP_ECO)/xcheck
+.PHONY: l4_sp_eco_xcheck_as_built
+l4_sp_eco_xcheck_as_built:
+	@echo "== reset check in four states, patched RTL"
+	@tclsh scripts/cell_models.tcl $(L4_SP_ECO_XCHECK)/rtl $$(grep -v '^+' $(L4_SP_ECO_REF)/rtl.f)
+	@$(call run_bench,$(L4_SP_ECO_XCHECK)/rtl/cells.f $(L4_SP_ECO_REF)/rtl.f $(L4_SP_ECO_SRC)/tb/reset_xcheck_tb.sv,reset_xcheck_tb,$(L4_SP_ECO_XCHECK)/rtl/sim.log,xcheck)
+	@echo "== reset check in four states, $(L4_SP_ECO)/final.v"
+	@tclsh scripts/cell_models.tcl $(L4_SP_ECO_XCHECK)/netlist $(L4_SP_ECO)/final.v
+	@$(call run_bench,$(L4_SP_ECO_XCHECK)/netlist/cells.f $(L4_SP_ECO_SRC)/rtl/xfmr_pkg.sv $(L4_SP_ECO)/final.v $(L4_SP_ECO_SRC)/tb/reset_xcheck_tb.sv,reset_xcheck_tb,$(L4_SP_ECO_XCHECK)/netlist/sim.log,xcheck)
+
+# Scan shift through the 16 chains of the fixed netlist, whose chains are release 2.3's
+.PHONY: l4_sp_eco_scan_sim_as_built
+l4_sp_eco_scan_sim_as_built:
+	@$(MAKE) --no-print-directory scan_sim_as_built SCAN_NETLIST=$(L4_SP_ECO)/final.v \
+		CHAIN_REPORT=$(L4_SP_BUILD)/reports/scan_chains.txt SCAN_SIM_DIR=$(L4_SP_ECO)/scan_sim
+
+# Release 2.2's gating check, on the patched RTL and the fixed netlist
+L4_SP_ECO_AS_LP = L4_LP=$(L4_SP_ECO) L4_LP_BUILD=$(L4_SP_ECO) L4_LP_PATCHES="$(L4_SP_PATCHES) $(L4_SP_ECO_PATCHES)"
+L4_SP_ECO_GATING_NETLIST ?= $(L4_SP_ECO)/final.v
+.PHONY: l4_sp_eco_gating_rtl l4_sp_eco_gating_rtl_as_built l4_sp_eco_gating_netlist_as_built
+l4_sp_eco_gating_rtl: $(L4_SP_ECO)/design.json
+	@$(MAKE) --no-print-directory l4_sp_eco_gating_rtl_as_built
+l4_sp_eco_gating_rtl_as_built:
+	@$(MAKE) --no-print-directory l4_lp_gating_rtl_as_built $(L4_SP_ECO_AS_LP)
+l4_sp_eco_gating_netlist_as_built:
+	@$(MAKE) --no-print-directory l4_lp_gating_netlist_as_built $(L4_SP_ECO_AS_LP) L4_LP_GATING_NETLIST=$(L4_SP_ECO_GATING_NETLIST)
+
+# Whole sign-off of the fixed GDS, then the project's own checks of the fixed design.
+# Every check runs even when an earlier one fails, and the target fails if any did.
+L4_SP_ECO_SIGNOFF_OUT = build/signoff/xfmr_engine_l4_sp-eco
+.PHONY: l4_sp_eco_signoff
+l4_sp_eco_signoff: l4_sp_eco_gds l4_sp_eco_synth
+	@mkdir -p $(L4_SP_ECO_LOGS)
+	@echo "== fix signoff, log in $(L4_SP_ECO_LOGS)/signoff.log"
+	@status=0; \
+	signoff run signoff/xfmr_engine_l4_sp_eco.toml -j $(THREADS) --out $(L4_SP_ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(L4_SP_ECO_LOGS)/signoff.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF' $(L4_SP_ECO_LOGS)/signoff.log; \
+	echo "== project checks of the fixed design"; \
+	tclsh scripts/count_banned.tcl $(L4_SP_ECO)/final.v $(CELLS) || status=1; \
+	tclsh scripts/slvt_share.tcl $(L4_SP_ECO)/final.v $(CELLS) || status=1; \
+	tclsh scripts/check_floorplan.tcl $(L4_SP_ECO)/final.def $(L4_SP_BUILD)/reports/floorplan.txt legal > $(L4_SP_ECO_LOGS)/floorplan_check.log 2>&1 || status=1; \
+	grep 'FAIL' $(L4_SP_ECO_LOGS)/floorplan_check.log; tail -1 $(L4_SP_ECO_LOGS)/floorplan_check.log; \
+	$(MAKE) --no-print-directory $(L4_SP_ECO_ROUTE_CHECK) || status=1; \
+	$(MAKE) --no-print-directory l4_sp_eco_scan_sim_as_built || status=1; \
+	$(MAKE) --no-print-directory l4_sp_eco_xcheck_as_built || status=1; \
+	$(MAKE) --no-print-directory l4_sp_eco_spares_as_built || status=1; \
+	$(MAKE) --no-print-directory l4_sp_eco_gating_rtl_as_built l4_sp_eco_gating_netlist_as_built || status=1; \
+	exit $$status
