@@ -158,9 +158,9 @@ l4_sp_eco_spares_fault_as_built:
 	@echo "l4_sp_eco_spares_fault: PASS, the report failed on the spare that the table leaves out"
 
 # Database and parasitics of the fixed layout, for the hand-off, and the flow's own timing of it
-$(L4_SP_ECO)/final.odb $(L4_SP_ECO)/final.spef &: $(L4_SP_ECO)/final.def flow/l4_sp_eco_final.tcl flow/corners.tcl flow/setup.tcl
+$(L4_SP_ECO)/final.odb $(L4_SP_ECO)/final.spef &: $(L4_SP_ECO)/final.def $(L4_SP_ECO_EDITS) flow/l4_sp_eco_final.tcl flow/corners.tcl flow/setup.tcl
 	@echo "== fix: database, parasitics and timing"
-	@FLOW_BUILD=$(L4_SP_ECO) L4_SP_ECO_DEF=$(L4_SP_ECO)/final.def SDC_FILE=$(L4_SP_CONSTRAINTS)/func.sdc \
+	@FLOW_BUILD=$(L4_SP_ECO) L4_SP_ECO_DEF=$(L4_SP_ECO)/final.def L4_SP_ECO_EDITS=$(L4_SP_ECO_EDITS) SDC_FILE=$(L4_SP_CONSTRAINTS)/func.sdc \
 		SHIFT_SDC_FILE=$(L4_SP_CONSTRAINTS)/shift.sdc $(PNR) flow/l4_sp_eco_final.tcl > $(L4_SP_ECO_LOGS)/final.log 2>&1 \
 		|| { tail -20 $(L4_SP_ECO_LOGS)/final.log; exit 1; }
 	@grep '^final:' $(L4_SP_ECO_LOGS)/final.log
