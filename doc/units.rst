@@ -102,7 +102,19 @@ flag_inf              1      lanes,         infinite result
                              history
 flag_zero_pivot       1      recip          zero pivot
 flag_rule             1      sched_seq      a word broke a rule of the op format
+step_not_converged    1      sched_seq      version 3: a slot's step ends not converged, in the
+                                            cycle in which its count is added
 ====================  =====  =============  ===================================================
+
+Version 3 (release 2.3.1) holds the not-converged bit of FLAGS in a spare
+flip-flop of the top, u_spares.u_island_34.u_flop_a, because that release
+is a metal-only fix of release 2.3. The flip-flop has only an inverted
+output. pkt_ctrl computes its next state and both read terms in
+nonconv_flag (u_pkt_ctrl.u_nonconv_flag), which takes step_not_converged,
+the FLAGS write decode, write data bit 5, core_rst and the whole word
+address, and xfmr_engine connects the flip-flop's data input and output
+through u_spares. The two read terms are bit 5 at address 0x03 and bit 16,
+the low bit of the version, at address 0x00.
 
 Issue engine and the other units
 --------------------------------

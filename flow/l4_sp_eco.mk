@@ -218,3 +218,91 @@ l4_sp_eco_signoff: l4_sp_eco_gds l4_sp_eco_synth
 	$(MAKE) --no-print-directory l4_sp_eco_spares_as_built || status=1; \
 	$(MAKE) --no-print-directory l4_sp_eco_gating_rtl_as_built l4_sp_eco_gating_netlist_as_built || status=1; \
 	exit $$status
+
+# Hand-off of the fixed tile: release 2.3's views written from the fixed database, its abstract against release
+# 2.3's, and the edit table, the spare list marked used or free and the mask list against release 2.3's GDS.
+# The database must be none of releases 2.0, 2.2 and 2.3 (runs/release.rst).
+L4_SP_ECO_HANDOFF_SOURCE ?= $(L4_SP_ECO)
+L4_SP_ECO_HANDOFF_DIR ?= build/handoff_l4_sp_eco
+L4_SP_ECO_MASKS = $(L4_SP_ECO_HANDOFF_DIR)/$(DESIGN_NAME)_masks.txt
+L4_SP_ECO_HANDOFF_EDITS = $(L4_SP_ECO_HANDOFF_DIR)/$(DESIGN_NAME)_edits.txt
+L4_SP_ECO_HANDOFF_ARGS = L4_SP_HANDOFF_SOURCE=$(L4_SP_ECO_HANDOFF_SOURCE) L4_SP_HANDOFF_DIR=$(L4_SP_ECO_HANDOFF_DIR) \
+	L4_SP_EARLIER_DEF_MD5="$(L4_SP_EARLIER_DEF_MD5) a6abb2cdcc7aaa55ae094fc08e3ee408" \
+	L4_SP_SPARE_LIST_EDITS=$(L4_SP_ECO_EDITS) L4_SP_HANDOFF_EXTRA="$(L4_SP_ECO_MASKS) $(L4_SP_ECO_HANDOFF_EDITS)" \
+	L4_SP_HANDOFF_SOURCES="$(L4_SP_HANDOFF_SOURCES) eco/l4_sp flow/l4_sp_eco.mk $(wildcard flow/l4_sp_eco_*.tcl scripts/l4_sp_eco_*)"
+.PHONY: l4_sp_eco_handoff l4_sp_eco_masks l4_sp_eco_abstract_check l4_sp_eco_handoff_fault
+
+l4_sp_eco_masks:
+	@test -f $(L4_SP_BUILD)/final.gds || { echo "l4_sp_eco_masks: FAIL, no $(L4_SP_BUILD)/final.gds, run make l4_sp_gds first"; exit 1; }
+	@test -f $(L4_SP_ECO_HANDOFF_SOURCE)/final.gds \
+		|| { echo "l4_sp_eco_masks: FAIL, no $(L4_SP_ECO_HANDOFF_SOURCE)/final.gds, run make l4_sp_eco_gds first"; exit 1; }
+	@mkdir -p $(L4_SP_ECO_HANDOFF_DIR)/work/logs
+	@echo "== mask list of $(L4_SP_ECO_HANDOFF_SOURCE)/final.gds against $(L4_SP_BUILD)/final.gds"
+	@python3 scripts/l4_sp_eco_masks.py --before $(L4_SP_BUILD)/final.gds --after $(L4_SP_ECO_HANDOFF_SOURCE)/final.gds \
+		--top $(DESIGN_NAME) --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --threads $(THREADS) --out $(L4_SP_ECO_MASKS) \
+		> $(L4_SP_ECO_HANDOFF_DIR)/work/logs/masks.log 2>&1 || { tail -3 $(L4_SP_ECO_HANDOFF_DIR)/work/logs/masks.log; exit 1; }
+	@tail -2 $(L4_SP_ECO_HANDOFF_DIR)/work/logs/masks.log
+
+l4_sp_eco_abstract_check:
+	@test -f $(L4_SP_HANDOFF_DIR)/$(DESIGN_NAME).lef \
+		|| { echo "l4_sp_eco_abstract_check: FAIL, no release 2.3 abstract, run make l4_sp_handoff first"; exit 1; }
+	@test -f $(L4_SP_ECO_HANDOFF_DIR)/$(DESIGN_NAME).lef || { echo "l4_sp_eco_abstract_check: FAIL, no abstract of the fix"; exit 1; }
+	@cmp $(L4_SP_HANDOFF_DIR)/$(DESIGN_NAME).lef $(L4_SP_ECO_HANDOFF_DIR)/$(DESIGN_NAME).lef \
+		&& echo "l4_sp_eco_abstract_check: PASS, the abstract equals release 2.3's byte for byte" \
+		|| { diff $(L4_SP_HANDOFF_DIR)/$(DESIGN_NAME).lef $(L4_SP_ECO_HANDOFF_DIR)/$(DESIGN_NAME).lef | head -20; \
+			echo "l4_sp_eco_abstract_check: FAIL, the abstracts differ"; exit 1; }
+
+l4_sp_eco_handoff:
+	@$(MAKE) --no-print-directory l4_sp_eco_masks
+	@cp $(L4_SP_ECO_EDITS) $(L4_SP_ECO_HANDOFF_EDITS)
+	@$(MAKE) --no-print-directory l4_sp_handoff $(L4_SP_ECO_HANDOFF_ARGS)
+	@$(MAKE) --no-print-directory l4_sp_eco_abstract_check
+	@echo "l4_sp_eco_handoff: PASS, views, edit table, spare list and mask list in $(L4_SP_ECO_HANDOFF_DIR)"
+
+# The hand-off must refuse release 2.3's database
+L4_SP_ECO_HANDOFF_FAULT_DIR = build/handoff_l4_sp_eco_fault
+l4_sp_eco_handoff_fault:
+	@echo "== l4_sp_eco_handoff on release 2.3's database, which must fail"
+	@if $(MAKE) --no-print-directory l4_sp_eco_handoff L4_SP_ECO_HANDOFF_SOURCE=$(L4_SP_BUILD) \
+		L4_SP_ECO_HANDOFF_DIR=$(L4_SP_ECO_HANDOFF_FAULT_DIR) > $(L4_SP_ECO_HANDOFF_FAULT_DIR).log 2>&1; then \
+		echo "l4_sp_eco_handoff_fault: FAIL, the hand-off took release 2.3's database"; exit 1; fi
+	@grep -E 'FAIL' $(L4_SP_ECO_HANDOFF_FAULT_DIR).log
+	@grep -q "no layer differs" $(L4_SP_ECO_HANDOFF_FAULT_DIR).log \
+		|| { echo "l4_sp_eco_handoff_fault: FAIL, the hand-off failed for another reason, see $(L4_SP_ECO_HANDOFF_FAULT_DIR).log"; exit 1; }
+	@echo "l4_sp_eco_handoff_fault: PASS, release 2.3's database was refused"
+
+# The table's rules must fail on a row that moves a spare flip-flop's scan input
+L4_SP_ECO_TABLE_FAULT = $(L4_SP_ECO)/table_fault
+L4_SP_ECO_TABLE_FAULT_ROW = u_spares.u_island_34.u_flop_a SI _017307_ u_spares.u_island_34.tie_lo
+.PHONY: l4_sp_eco_table_fault
+l4_sp_eco_table_fault:
+	@mkdir -p $(L4_SP_ECO_TABLE_FAULT)
+	@echo "== rules of the edit table with the row: $(L4_SP_ECO_TABLE_FAULT_ROW)"
+	@{ cat $(L4_SP_ECO_EDITS); echo "$(L4_SP_ECO_TABLE_FAULT_ROW)"; } > $(L4_SP_ECO_TABLE_FAULT)/edits.txt
+	@if python3 scripts/l4_sp_eco_edits.py --table $(L4_SP_ECO_TABLE_FAULT)/edits.txt --islands $(L4_SP_ISLANDS) \
+		> $(L4_SP_ECO_TABLE_FAULT)/rules.log 2>&1; then \
+		echo "l4_sp_eco_table_fault: FAIL, the rules passed a row on a spare flip-flop's SI"; exit 1; fi
+	@grep 'u_spares.u_island_34.u_flop_a SI is not an input that a fix may move' $(L4_SP_ECO_TABLE_FAULT)/rules.log \
+		|| { cat $(L4_SP_ECO_TABLE_FAULT)/rules.log; echo "l4_sp_eco_table_fault: FAIL, the rules failed for another reason"; exit 1; }
+	@echo "l4_sp_eco_table_fault: PASS, the rules failed on the row"
+
+# Picture of the fixed layout in the style of the release picture, with a ring on each spare that the fix uses
+L4_SP_ECO_PICTURE_BUILD = build/picture_l4_sp_eco
+.PHONY: l4_sp_eco_picture
+l4_sp_eco_picture: runs/l4_sp_eco_layout.png
+$(L4_SP_ECO_PICTURE_BUILD)/cell_units.txt: $(L4_SP_ECO)/final.v scripts/cell_units.py
+	@mkdir -p $(L4_SP_ECO_PICTURE_BUILD)
+	@echo "== cell units of the fixed layout"
+	@python3 scripts/cell_units.py $(L4_SP_ECO)/final.v $@ $(LEF_FILES) > $(L4_SP_ECO_PICTURE_BUILD)/cell_units.log
+$(L4_SP_ECO_PICTURE_BUILD)/used.txt: $(L4_SP_ECO_EDITS)
+	@mkdir -p $(L4_SP_ECO_PICTURE_BUILD)
+	@awk '!/^#/ && NF == 4 && $$1 ~ /^u_spares\./ { print $$1 }' $< | sort -u > $@
+runs/l4_sp_eco_layout.png: $(L4_SP_ECO)/final.def $(L4_SP_ECO_PICTURE_BUILD)/cell_units.txt $(L4_SP_ECO_PICTURE_BUILD)/used.txt \
+		flow/unit_picture.py flow/png_palette.py
+	@echo "== fixed layout unit picture"
+	@QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd design_name=$(DESIGN_NAME) -rd def_file=$(L4_SP_ECO)/final.def \
+		-rd units_file=$(L4_SP_ECO_PICTURE_BUILD)/cell_units.txt -rd marks_file=$(L4_SP_ECO_PICTURE_BUILD)/used.txt \
+		-rd marks_label="spares used by the fix" -rd lef_files="$(LEF_FILES)" \
+		-rd target=$(L4_SP_ECO_PICTURE_BUILD)/layout_units.png -r flow/unit_picture.py
+	@klayout -zz -rd source=$(L4_SP_ECO_PICTURE_BUILD)/layout_units.png -rd target=$@ -rd max_bytes=$(PICTURE_MAX_BYTES) \
+		-rd note="Generated by make l4_sp_eco_picture" -r flow/png_palette.py

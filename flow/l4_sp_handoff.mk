@@ -13,7 +13,10 @@ L4_SP_HANDOFF_ARGS = HANDOFF_SOURCE=$(L4_SP_HANDOFF_SOURCE) HANDOFF_DIR=$(L4_SP_
 # Final DEFs of releases 2.0 and 2.2 (runs/release.rst), which the level's database must not be
 L4_SP_EARLIER_DEF_MD5 = 7b6821930602cde5b9bf554b0450bab1 204aac985770cbab6aa0c150cbfb32c2
 L4_SP_SPARE_LIST = $(L4_SP_HANDOFF_DIR)/$(DESIGN_NAME)_spares.txt
-L4_SP_HANDOFF_ARGS += HANDOFF_EXTRA_VIEWS=$(L4_SP_SPARE_LIST)
+# A fix on the level marks its used spares in the list from its edit table, and adds views of its own
+L4_SP_SPARE_LIST_EDITS ?=
+L4_SP_HANDOFF_EXTRA ?=
+L4_SP_HANDOFF_ARGS += HANDOFF_EXTRA_VIEWS="$(L4_SP_SPARE_LIST) $(L4_SP_HANDOFF_EXTRA)"
 
 .PHONY: l4_sp_handoff l4_sp_handoff_fault
 
@@ -36,7 +39,7 @@ l4_sp_handoff:
 	elif echo "$(L4_SP_EARLIER_DEF_MD5)" | grep -qw "$$digest"; then \
 		echo "l4_sp_handoff: FAIL, $(L4_SP_HANDOFF_SOURCE)/final.def is an earlier release's final DEF (MD5 $$digest)"; failed=$$((failed + 1)); \
 	else \
-		echo "l4_sp_handoff: $(L4_SP_HANDOFF_SOURCE)/final.def has MD5 $$digest, not release 2.0's or 2.2's"; \
+		echo "l4_sp_handoff: $(L4_SP_HANDOFF_SOURCE)/final.def has MD5 $$digest, none of $(L4_SP_EARLIER_DEF_MD5)"; \
 	fi; \
 	echo "== l4_sp_handoff: memory clock gates in the database"; \
 	mkdir -p $(L4_SP_HANDOFF_WORK)/logs; \
@@ -49,7 +52,7 @@ l4_sp_handoff:
 	[ $$gates -eq 0 ] || failed=$$((failed + 1)); \
 	echo "== l4_sp_handoff: spare list"; \
 	python3 scripts/l4_sp_spare_list.py $(L4_SP_HANDOFF_SOURCE)/final.def $(L4_SP_ISLANDS) $(L4_SP_SPARE_LIST) \
-		|| failed=$$((failed + 1)); \
+		$(L4_SP_SPARE_LIST_EDITS) || failed=$$((failed + 1)); \
 	if [ $$failed -ne 0 ]; then \
 		echo "l4_sp_handoff: FAIL, $$failed of 5 checks failed on $(L4_SP_HANDOFF_SOURCE), no view written"; \
 		exit 1; \

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Spare list of the hand-off.
 
-Usage: l4_sp_spare_list.py DEF ISLANDS LIST
+Usage: l4_sp_spare_list.py DEF ISLANDS LIST [EDITS]
 
 Writes one line for each spare cell of DEF: instance, master, lower left
-corner, orientation, island, region and the tie nets on its pins. Fails when
-the DEF holds no spare or an island of the table has none.
+corner, orientation, island, region and the tie nets on its pins, and with the
+edit table of a fix also whether the fix uses it. Fails when the DEF holds no
+spare, an island of the table has none, or the edit table names a spare that
+the DEF lacks.
 """
 
 import re
@@ -15,9 +17,10 @@ SPARE = re.compile(r"^u_spares\.(u_island_\d+)\.(\w+)$")
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         sys.exit(__doc__)
-    def_path, islands_path, list_path = sys.argv[1:]
+    def_path, islands_path, list_path = sys.argv[1:4]
+    edits_path = sys.argv[4] if len(sys.argv) == 5 else None
 
     regions = {}
     with open(islands_path) as channel:
@@ -73,16 +76,30 @@ def main():
     if missing:
         sys.exit(f"spare_list: FAIL, islands without cells in {def_path}: {' '.join(missing)}")
 
+    # Spares that the fix's edit table uses
+    used = set()
+    if edits_path:
+        with open(edits_path) as channel:
+            for line in channel:
+                fields = line.split("#", 1)[0].split()
+                if fields and SPARE.match(fields[0]):
+                    used.add(fields[0])
+        unknown = sorted(used - set(cells))
+        if unknown:
+            sys.exit(f"spare_list: FAIL, the edit table names spares that {def_path} lacks: {' '.join(unknown)}")
+
     with open(list_path, "w") as channel:
         channel.write(f"# Spare cells of xfmr_engine, written by scripts/l4_sp_spare_list.py from {def_path}\n")
-        channel.write("# instance master x_um y_um orientation island region tie_nets\n")
+        channel.write("# instance master x_um y_um orientation island region tie_nets" + (" use\n" if edits_path else "\n"))
         for name in sorted(cells):
             master, x, y, orient, _ = cells[name]
             island = SPARE.match(name).group(1)
             nets = ",".join(sorted(tie_nets.get(name, ()))) or "-"
+            use = (" used" if name in used else " free") if edits_path else ""
             channel.write(f"{name} {master} {x / units:.3f} {y / units:.3f} {orient} {island} "
-                          f"{regions.get(island, '-')} {nets}\n")
-    print(f"spare_list: {len(cells)} spare cells in {len(found)} islands written to {list_path}")
+                          f"{regions.get(island, '-')} {nets}{use}\n")
+    marked = f", {len(used)} of them used by {edits_path}" if edits_path else ""
+    print(f"spare_list: {len(cells)} spare cells in {len(found)} islands written to {list_path}{marked}")
 
 
 if __name__ == "__main__":
