@@ -66,20 +66,23 @@ l4_sp_eco_equiv_netlist: $(L4_SP_ECO_EQUIV)/ref.v $(L4_SP_ECO_EQUIV_NETLIST)
 # Layout of the fix on release 2.3's routed database: the table's edits with dont_touch lifted on exactly the
 # table's instances and nets, the changed nets routed in a scratch database where every other net is special
 # and holds its wiring, and their wiring spliced into the edited DEF. Nets that lose a pin are routed whole,
-# and a tapped net keeps its wiring and gains the route's new shapes only.
+# and a tapped net keeps its wiring and gains the route's new shapes only. The spliced wiring is then written
+# into the edited database, which gives the final database, DEF and netlist, and the final DEF must hold the
+# spliced DEF's content.
 L4_SP_ECO_LAYOUT = $(L4_SP_ECO)/layout
 L4_SP_ECO_LOGS = $(L4_SP_ECO)/logs
 L4_SP_ECO_ROUTE_ITERATIONS = 64
 L4_SP_ECO_WINDOW_MARGIN = 10
-L4_SP_ECO_LAYOUT_SOURCES = flow/l4_sp_eco_edit.tcl flow/l4_sp_eco_route.tcl flow/l4_sp_eco_check.tcl \
-	scripts/l4_sp_eco_def.py scripts/l4_sp_eco_scratch.py scripts/l4_sp_eco_splice.py
+L4_SP_ECO_LAYOUT_SOURCES = flow/l4_sp_eco_edit.tcl flow/l4_sp_eco_route.tcl flow/l4_sp_eco_final.tcl \
+	flow/corners.tcl flow/setup.tcl scripts/l4_sp_eco_def.py scripts/l4_sp_eco_scratch.py scripts/l4_sp_eco_splice.py \
+	scripts/l4_sp_eco_wires.py
 L4_SP_ECO_ENV = THREADS=$(THREADS) TECH_LEF=$(TECH_LEF) LEF_FILES="$(LEF_FILES)"
 
 .PHONY: l4_sp_eco_def l4_sp_eco_gds l4_sp_eco_route_check
 $(L4_SP_ECO)/hash/layout: $(L4_SP_BUILD)/final.odb $(L4_SP_BUILD)/final.def $(L4_SP_ECO_EDITS) $(L4_SP_ECO_LAYOUT_SOURCES) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^) -- $(THREADS) $(L4_SP_ECO_ROUTE_ITERATIONS) $(L4_SP_ECO_WINDOW_MARGIN)
 
-$(L4_SP_ECO)/final.def $(L4_SP_ECO)/final.v &: $(L4_SP_ECO)/hash/layout
+$(L4_SP_ECO)/final.def $(L4_SP_ECO)/final.v $(L4_SP_ECO)/final.odb $(L4_SP_ECO)/final.spef &: $(L4_SP_ECO)/hash/layout
 	@mkdir -p $(L4_SP_ECO_LAYOUT) $(L4_SP_ECO_LOGS)
 	@echo "== fix: edits on $(L4_SP_BUILD)/final.odb"
 	@L4_SP_ECO_START=$(L4_SP_BUILD)/final.odb L4_SP_ECO_EDITS=$(L4_SP_ECO_EDITS) L4_SP_ECO_OUT=$(L4_SP_ECO_LAYOUT)/edited \
@@ -96,10 +99,17 @@ $(L4_SP_ECO)/final.def $(L4_SP_ECO)/final.v &: $(L4_SP_ECO)/hash/layout
 	@grep 'Number of violations' $(L4_SP_ECO_LOGS)/route.log | tail -1
 	@echo "== fix: wiring spliced into the edited DEF"
 	@python3 scripts/l4_sp_eco_splice.py --edited $(L4_SP_ECO_LAYOUT)/edited.def --routed $(L4_SP_ECO_LAYOUT)/routed.def \
-		--plan $(L4_SP_ECO_LAYOUT)/plan.json --tech-lef $(TECH_LEF) --out $(L4_SP_ECO)/final.def \
+		--plan $(L4_SP_ECO_LAYOUT)/plan.json --tech-lef $(TECH_LEF) --out $(L4_SP_ECO_LAYOUT)/spliced.def \
 		> $(L4_SP_ECO_LOGS)/splice.log || { cat $(L4_SP_ECO_LOGS)/splice.log; exit 1; }
 	@tail -2 $(L4_SP_ECO_LOGS)/splice.log
-	@cp $(L4_SP_ECO_LAYOUT)/edited.v $(L4_SP_ECO)/final.v
+	@python3 scripts/l4_sp_eco_wires.py --def $(L4_SP_ECO_LAYOUT)/spliced.def --plan $(L4_SP_ECO_LAYOUT)/plan.json \
+		--out $(L4_SP_ECO_LAYOUT)/wires.tcl
+	@echo "== fix: database, parasitics and timing"
+	@FLOW_BUILD=$(L4_SP_ECO) L4_SP_ECO_EDITED=$(L4_SP_ECO_LAYOUT)/edited.odb L4_SP_ECO_WIRES=$(L4_SP_ECO_LAYOUT)/wires.tcl \
+		L4_SP_ECO_EDITS=$(L4_SP_ECO_EDITS) SDC_FILE=$(L4_SP_CONSTRAINTS)/func.sdc SHIFT_SDC_FILE=$(L4_SP_CONSTRAINTS)/shift.sdc \
+		$(PNR) flow/l4_sp_eco_final.tcl > $(L4_SP_ECO_LOGS)/final.log 2>&1 || { tail -20 $(L4_SP_ECO_LOGS)/final.log; exit 1; }
+	@grep -E '^(wires|final):' $(L4_SP_ECO_LOGS)/final.log
+	@python3 scripts/l4_sp_eco_def.py $(L4_SP_ECO_LAYOUT)/spliced.def $(L4_SP_ECO)/final.def
 
 # The routing rules on the fixed DEF, checked by the router with nothing routed
 L4_SP_ECO_ROUTE_CHECK = $(L4_SP_ECO)/reports/route_check.txt
@@ -157,17 +167,8 @@ l4_sp_eco_spares_fault_as_built:
 		|| { grep FAIL $(L4_SP_ECO_SPARES_FAULT_DIR)/report.log; echo "l4_sp_eco_spares_fault: FAIL, the report did not name the spare"; exit 1; }
 	@echo "l4_sp_eco_spares_fault: PASS, the report failed on the spare that the table leaves out"
 
-# Database and parasitics of the fixed layout, for the hand-off, and the flow's own timing of it
-$(L4_SP_ECO)/final.odb $(L4_SP_ECO)/final.spef &: $(L4_SP_ECO)/final.def $(L4_SP_ECO_EDITS) flow/l4_sp_eco_final.tcl flow/corners.tcl flow/setup.tcl
-	@echo "== fix: database, parasitics and timing"
-	@FLOW_BUILD=$(L4_SP_ECO) L4_SP_ECO_DEF=$(L4_SP_ECO)/final.def L4_SP_ECO_EDITS=$(L4_SP_ECO_EDITS) SDC_FILE=$(L4_SP_CONSTRAINTS)/func.sdc \
-		SHIFT_SDC_FILE=$(L4_SP_CONSTRAINTS)/shift.sdc $(PNR) flow/l4_sp_eco_final.tcl > $(L4_SP_ECO_LOGS)/final.log 2>&1 \
-		|| { tail -20 $(L4_SP_ECO_LOGS)/final.log; exit 1; }
-	@grep '^final:' $(L4_SP_ECO_LOGS)/final.log
-
 .PHONY: l4_sp_eco_final
 l4_sp_eco_final: l4_sp_eco_def
-	@$(MAKE) --no-print-directory $(L4_SP_ECO)/final.odb
 
 # Reset in four states on the patched RTL and on the fixed netlist, with the patched reset testbench
 L4_SP_ECO_XCHECK = $(L4_SP_ECO)/xcheck
@@ -306,3 +307,9 @@ runs/l4_sp_eco_layout.png: $(L4_SP_ECO)/final.def $(L4_SP_ECO_PICTURE_BUILD)/cel
 		-rd target=$(L4_SP_ECO_PICTURE_BUILD)/layout_units.png -r flow/unit_picture.py
 	@klayout -zz -rd source=$(L4_SP_ECO_PICTURE_BUILD)/layout_units.png -rd target=$@ -rd max_bytes=$(PICTURE_MAX_BYTES) \
 		-rd note="Generated by make l4_sp_eco_picture" -r flow/png_palette.py
+
+# Equivalence of a netlist of the fix as it stands, with no stage remade, for the planted fault
+.PHONY: l4_sp_eco_equiv_netlist_as_built
+l4_sp_eco_equiv_netlist_as_built:
+	@echo "== equivalence of $(L4_SP_ECO_EQUIV_NETLIST) with the patched RTL, as built"
+	@$(call eco_equivalence,$(L4_SP_ECO_EQUIV)/as_built,$(L4_SP_ECO_EQUIV)/ref.v,$(L4_SP_ECO_EQUIV_NETLIST),$(L4_SP_ECO_REF)/synth_stages $(L4_SP_BUILD)/synth_stages)

@@ -2,16 +2,17 @@
 
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_lef $::env(TECH_LEF)
-foreach lef $::env(LEF_FILES) {
-    read_lef $lef
-}
-read_def $::env(L4_SP_ECO_DEF)
+read_db $::env(L4_SP_ECO_EDITED)
+
+# Write the spliced wiring of the fix's nets into the edited database
+source $::env(L4_SP_ECO_WIRES)
 finish_setup
 set_propagated_clock [all_clocks]
 
 # Save before extraction, which drops the router's patches
 write_db [file join $build final.odb]
+write_def [file join $build final.def]
+write_verilog [file join $build final.v]
 
 # Time the fixed design on extracted wires
 set spef [file join $build final.spef]

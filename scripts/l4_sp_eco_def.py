@@ -213,3 +213,21 @@ def covered(box, boxes):
         if not pieces:
             return True
     return not pieces
+
+
+def same_content(first, second):
+    """Whether two DEF files hold the same words in the same order"""
+    with open(first) as handle:
+        words = handle.read().split()
+    with open(second) as handle:
+        return words == handle.read().split()
+
+
+if __name__ == "__main__":
+    import sys
+
+    if len(sys.argv) != 3:
+        sys.exit("usage: l4_sp_eco_def.py DEF DEF")
+    if not same_content(sys.argv[1], sys.argv[2]):
+        sys.exit(f"l4_sp_eco_def: FAIL, {sys.argv[1]} and {sys.argv[2]} hold different content")
+    print(f"l4_sp_eco_def: {sys.argv[2]} holds the content of {sys.argv[1]}")

@@ -164,3 +164,18 @@ scheme = "qualified"
 from = ["u_link_port.u_rx_fifo.storage*", "u_link_port.u_tx_fifo.storage*"]
 modes = ["func", "shift"]
 reason = "FIFO words, read only once the synchronized Gray pointer shows them"
+
+# The reset check's identity value put back to version 2
+[[fault]]
+name = "version_two_identity"
+needs = ["build/l4_sp_eco/final.v", "build/l4_sp_eco/ref/rtl.f"]
+build = "tclsh tests/faults/version_two_identity.tcl build/l4_sp_eco/src/tb/reset_xcheck_tb.sv"
+command = "make -s l4_sp_eco_xcheck_as_built"
+says = "xcheck: ID reads 58464d4500030404, expected 58464d4500020404"
+
+# The schedule memory's gate enable tied to 0 in the fix's sources: the gating check must miss its pulses
+[[fault]]
+name = "schedule_memory_gate_held_low"
+build = "tclsh l4_lp/hold_gate_low.tcl build/l4_sp_eco/src/rtl/sram_sched.sv u_clock_gate enable build/l4_sp_eco/src/rtl/sram_sched.sv"
+command = "make -s l4_sp_eco_gating_rtl_as_built"
+says = "gating: FAIL u_sched_seq.u_sched clk: ce_in is 1 and the pin did not pulse"
