@@ -745,6 +745,78 @@ and reviewed in the same way. Rows S1 to S5 are that review's findings.
      - the level's stitch log, the scan shift check of all 16 chains in
        make l4_sp_signoff, and the crossing check of the sign-off
 
+Release 2.3.1
+-------------
+
+The metal-only fix on the spare-cell tile was planned after release 2.3 and
+reviewed in the same way. Rows F1 to F4 are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - F1
+     - The equivalence pairs the flag with a same-named spare whose data
+       input is tied. The RTL names every spare flip-flop
+       (u_spares.u_island_NN.u_flop_a) with D on the tie net, and renaming
+       a cell in the database counts as a removed and an added cell. A
+       patch that adds the flag as a new register of pkt_ctrl leaves
+       u_flop_a with next state 0 and the flag with no partner.
+     - high
+     - The RTL patch makes island 34's u_flop_a the flag register. The
+       island takes a parameter and a data input that only that instance
+       uses, and nonconv_flag computes the next state from the cell's
+       inverted output.
+     - the fix level's equiv and rtl checks; the equivalence of the
+       netlist edited by the table with the patched RTL (make
+       l4_sp_eco_equiv_netlist)
+   * - F2
+     - The read terms need whole-address selects, and bit 16 has no net to
+       join. The read value is decoded from word_address[7:0] and chosen
+       against memory data later, so a bit-5 term joined after that choice
+       through the 8-bit decode returns bit 5 on a read of curve
+       breakpoint word 0x0001_0003. The identity's bit 16 is a constant 0.
+     - high
+     - The RTL patch is written from the specification first, with both
+       terms from nonconv_flag selected by the whole word address. The
+       routed netlist already holds whole-address selects of addresses 3
+       and 0 (the overrun bit's decode and its address-0 twin), found by
+       evaluating the functions of the nets behind the word address
+       register, so no decode is built from spares. The terms join the
+       read value after the memory choice, which the whole-address selects
+       keep correct.
+     - bench reads of memory words at low addresses 0x03 and 0x00 in all
+       five memories with the bit set (not_converged), the identity read
+       in the workload run, equiv
+   * - F3
+     - The edits are refused on release 2.3's database, which holds
+       dont_touch on the spare gates, their tie nets and the spare
+       flip-flops.
+     - medium
+     - The edit stage lifts dont_touch on exactly the table's 13 spare
+       instances and 4 tie nets, applies the edits and sets it again. Its
+       log shows the first edit refused while dont_touch holds (ODB-0370).
+     - the edit stage's log; make l4_sp_eco_spares (every free spare tied,
+       unloaded and in its chain)
+   * - F4
+     - Rerouting a tapped net whole can change a held layer. A tapped net
+       with an M5 segment or a V4 cut loses it when routed again, and
+       [frozen] layers fails though no new wire reaches M5.
+     - medium
+     - Each candidate net's layers are listed from the start DEF. The
+       first table tapped four nets that reach M5 to M7, and the router
+       routed those four again whole, so the table was rewritten to tap
+       only nets that stay on M1 to M4. A tapped net keeps every old
+       wiring statement and gains only the route's new shapes, and a net
+       that loses a pin is routed whole.
+     - the splice log (no held layer lost or gained), [frozen] layers, the
+       mask list of the hand-off (six layers: M2 to M4 and V1 to V3)
+
 Known weaknesses
 ----------------
 

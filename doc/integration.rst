@@ -442,6 +442,61 @@ release 2.2's, the 19 memory clock gates, and that the spare list can be
 written, and it fails if any check misses; ``make l4_sp_handoff_fault``
 shows it refusing release 2.2's database.
 
+Release 2.3.1
+-------------
+
+Release 2.3.1 is a metal-only fix of release 2.3. It changes two register
+bits and nothing else at the ports: FLAGS bit 5, not converged, and the
+identity's version, which reads 3 (0x58464D45_00030404). The interface
+specification gives the bit's cases. A host that watches convergence can
+poll FLAGS alone and read the four SLOT_STATUS registers only when bit 5 is
+set. Software that reads the version can tell the revision; software made
+for version 2 reads bit 5 as reserved and is not affected.
+
+The die, pins, abstract, supplies, clocks, modes, port budgets, latencies,
+schedules and cell name are release 2.3's, and so are the base layers and
+every cell of the tile: the fix moves pins of 13 spare cells and two other
+cells onto new nets and routes 29 nets on M2 to M4. A chip that holds
+release 2.3 takes release 2.3.1 in the same place, with the same
+floorplan, budgets and delivered SDC files.
+
+=============================  ====================================================
+Item                           Release 2.3.1 against release 2.3
+=============================  ====================================================
+ID                             0x58464D45_00030404 (version 3), was
+                               0x58464D45_00020404
+FLAGS                          bit 5, not converged, added
+GDS layers changed             M2, M3, M4, V1, V2, V3 (xfmr_engine_masks.txt)
+GDS layers unchanged           every base layer, M1, M5 to M9, V0 and V4 to V9,
+                               pins and labels
+abstract (LEF)                 equal byte for byte
+timing models                  rebuilt from the fixed database
+pins, budgets, SDC             unchanged
+=============================  ====================================================
+
+A chip team that has made release 2.3's masks re-makes the six masks of
+the list and keeps the rest. ``make l4_sp_eco_handoff`` builds release
+2.3's views from the fixed database into ``build/handoff_l4_sp_eco``, and
+adds three files to the manifest:
+
+==============================  =====================================================
+File                            Contents
+==============================  =====================================================
+``xfmr_engine_edits.txt``       the edit table: spare instance, pin, the net it
+                                leaves and the net it joins, one line an edit
+``xfmr_engine_spares.txt``      the spare list, each spare marked used or free
+``xfmr_engine_masks.txt``       the GDS layers whose merged shapes differ from
+                                release 2.3's GDS, with the count of changed shapes
+==============================  =====================================================
+
+The target fails if either GDS cannot be read, if no layer differs, if the
+final DEF is release 2.0's, 2.2's or 2.3's, or if the abstract differs from
+release 2.3's; ``make l4_sp_eco_handoff_fault`` shows it refusing release
+2.3's database. The free spares still reach every point of the rows within
+release 2.3's bounds in 43 of the 49 regions and kinds; around island 34
+the control region's NAND2, NOR2, OAI22, XOR2 and AO21 are now up to
+28.1 um away, and its inverters 20.1 um (runs/l4_sp_eco.rst).
+
 Outline and orientation
 -----------------------
 

@@ -1209,6 +1209,136 @@ at 56.9% and kept the clock report, so the level synthesizes whole.
 Layout and sign-off read release 2.2's files as before. The runs are in
 runs/l4_sp_closure.rst.
 
+Release 2.3.1
+-------------
+
+Release 2.3.1 is the first fix on release 2.3's spares, made as on a tile
+whose masks exist: a small change of function mapped by hand onto spare
+cells of release 2.3's routed database and routed on the metal and via
+layers from M2 to M4 and V1 to V3 alone. No cell is added, removed, moved
+or resized. The die, pins, clocks, modes, budgets and locked targets are
+release 2.3's, and so is every port's behaviour cycle for cycle, apart from
+the two register bits below. The sources are release 2.3's with the patches
+of eco/l4_sp (``make l4_sp_eco_src``), the edit table is
+eco/l4_sp/edits.txt, and the targets (``make l4_sp_eco_*``) stand in
+flow/l4_sp_eco.mk and build in build/l4_sp_eco. Release 2.3's sources,
+scripts and database are not touched, so ``make l4_sp_gds`` still builds
+its final DEF and GDS byte for byte.
+
+The change
+~~~~~~~~~~
+
+FLAGS bit 5, not converged, is set at the clock edge at which a slot's
+not-converged step is added to SLOT_STATUS bits 31:16, is sticky, is
+cleared by a write of 1, stays set when a write of 1 meets a set, and is
+cleared by rst_core_n. The identity's version goes from 2 to 3
+(0x58464D45_00030404). The sequencer already holds each slot's event, the
+counter's enable, in the cycle of the count, so the flag needs no extra
+register on its way and is set in the same cycle as the count.
+
+The RTL patch (eco/l4_sp/rtl.patch) adds ``nonconv_flag`` to pkt_ctrl. It
+takes the OR of the slots' events from sched_seq (step_not_converged), the
+FLAGS write decode, write data bit 5 and core_rst, and gives the next state
+of the flag register and two read terms, both selected by the whole word
+address as release 1.1's overrun bit is: bit 5 at address 0x03, and bit
+16, the low bit of the version, at address 0x00. The flag register is the
+spare flip-flop u_spares.u_island_34.u_flop_a itself: the island takes a
+parameter and a data input that only that instance uses, and since the
+cell has only QN, the flag is its inverted output.
+
+Nets of the terms
+~~~~~~~~~~~~~~~~~
+
+Each term was found in release 2.3's routed netlist from the cones of the
+registers that use it, and the address selects by evaluating the
+functions of the nets behind the word address register. The layers are
+those of the net's wiring in the start DEF; a net that reaches M5 was
+not tapped, since its wiring must hold (review row F4).
+
+=========================  ===========  ==========================================  =========
+Term                       Net          Driver                                      Layers
+=========================  ===========  ==========================================  =========
+FLAGS write decode         _073143_     AND3 _132562_ (the clear of bits 0 to 3)    M1 to M3
+write data bit 5           _002249_     QN of u_link_port.rx_flit[5], inverted      M1 to M3
+                                        by island 34's XOR2
+slot 0 to 2 not converged  _076792_,    the AND2 enables of the counters'           M1 to M4
+                           _074836_,    low bits
+                           _074903_
+slot 3 not converged       _074987_     OR2, the enable inverted, through island    M1 to M3
+                                        34's first inverter
+core_rst                   net4915      BUFx3 rebuffer4915 of the reset tree        M1 to M3
+not core_rst               net4983      BUFx2 rebuffer4983 of the reset tree        M1 to M4
+address 0x03, inverted     _067930_     INV _127535_ of the overrun bit's decode    M1 to M2
+address 0x00               _068296_     AND2 _127854_, inverted by island 32's      M1 to M4
+                                        second inverter
+read value bit 5,          _077998_     AND4 remap9231, into BUFx3 rebuffer6633,    M1 to M3
+inverted                                which drives the 15 reply words
+read value bit 16,         _074718_     OA332 _134054_, one input of the AND5       M1 to M3
+inverted, one term                      whose inverted output drives the 15 reply
+                                        words
+=========================  ===========  ==========================================  =========
+
+The two read terms join the read value after its choice between register
+and memory data, which the whole-address selects keep correct: an address
+that selects a memory word never equals 0x00 or 0x03. The first table also
+tapped four nets that reach M5 to M7 (the inverted write data bit, two
+reset buffers and the address-0 select's inverse); the router routed all
+four again whole at its layer bound, so the table was rewritten around
+nets that stay on M1 to M4, at the cost of the XOR2 and one inverter as
+inverters.
+
+Spares
+~~~~~~
+
+The fix takes 12 gates and one flip-flop of two islands of the control
+region, island 34 (lower left corner at 85.32, 37.80 um), among the
+sequencer's counters and the packet control's flag logic, and island 32
+(97.20, 46.44 um), beside the reply words' read logic:
+
+===========================  ========================================================
+Island 34                    Function
+===========================  ========================================================
+u_flop_a                     the flag, D from the OAI22
+u_xor (B tied high)          write data bit 5 from the flip-flop's inverted output
+u_nand_a                     not (write decode and data bit 5)
+u_nand_b                     core_rst or clear, from not core_rst
+u_nor_a, u_nor_b, u_inv_a,   no slot ends a step not converged
+u_ao (B tied low)
+u_oai                        next state: not ((core_rst or clear or not flag) and
+                             (core_rst or no slot not converged))
+===========================  ========================================================
+
+===========================  ========================================================
+Island 32                    Function
+===========================  ========================================================
+u_oai, u_inv_a               inverted read bit 5 and not (flag and address 0x03),
+                             into rebuffer6633's input
+u_inv_b, u_ao (B tied low)   inverted read bit 16 and not address 0x00, into the
+                             AND5's input A
+===========================  ========================================================
+
+The table moves 26 spare pins and two existing loads (rebuffer6633 A and
+the AND5's A) and touches 29 nets, 11 of them tapped existing nets. The
+drivers of the tapped nets lie 7 to 17 um from island 34, but for write
+data bit 5 (39 um) and for the address-0x03 select, 47 um from island 32.
+The spare flip-flop keeps its clock, scan input and scan enable, so the
+chains and their lengths are release 2.3's.
+
+Masks and targets
+~~~~~~~~~~~~~~~~~
+
+Only the 29 nets of the table are routed, in a scratch database in which
+every other net is special and holds its wiring (flow/l4_sp_eco_route.tcl).
+A net that loses a pin is routed whole, and a tapped net keeps its wiring
+and gains the route's new shapes only (scripts/l4_sp_eco_splice.py). The
+new wiring stays on M2 to M4 with V1 to V3, so six of the 17 metal and via
+masks up to M9 change: M2, M3, M4, V1, V2 and V3, as the hand-off's mask
+list shows. The configuration's frozen table holds the base layers,
+placement, pins and their order, outline, ports and clock tree, and the
+layers V4 to V8 and M5 to M9; its goals, set before the first layout run
+of the fix, hold cells added, removed, moved and resized at 0 and the
+rerouted nets at 69, the table's 29 and a margin of 40. The fix routed 29.
+
 Open figures
 ------------
 
