@@ -878,7 +878,9 @@ Chains                               Clock     Length   Inverts
 15                                   clk_link  633      yes
 ===================================  ========  =======  ========
 
-The lengths come from the chain report of the layout
+The lengths are release 1.0's; each later release gives its own in its
+section above (release 2.3 and 2.3.1: 14 chains of 1,079 to 1,080 and 2
+of 639 to 640 flip-flops). They come from the chain report of the layout
 (``build/flow/reports/scan_chains.txt``), and the shift simulation of the
 ninth whole sign-off passed all bits of the 16 chains on the routed
 netlist. The chains hold 14,744 flip-flops, and a load of the longest
@@ -891,13 +893,28 @@ Port         Use
 ===========  ==================================================================
 test_mode    1 for the whole test and 0 in operation, static in each mode. It
              holds link_tx_valid and link_rx_credit at 0, so that shift sends
-             nothing to the neighbour.
+             nothing to the neighbour; link_tx_flit follows the shifted data
+             while link_tx_valid is 0.
 scan_en      1 while the chains shift and 0 for the capture, so it changes
              between the last shift and the capture. It enables all clock
              gates and selects the scan input of all flip-flops.
 scan_in      16 chain inputs, each timed in its chain's clock
 scan_out     16 chain outputs, each timed in its chain's clock
 ===========  ==================================================================
+
+After the last shift, keep test_mode at 1 and both resets low, with both
+clocks running, for at least 8 cycles of clk_link and 8 cycles of
+clk_core. Then drop test_mode, and release the resets only after that. The
+shift leaves scan data in the link's reset synchronizer and in the link
+port's registers, so a test_mode that falls before the held rst_link_n has
+passed the three synchronizer stages lets the tile send the neighbour tile
+up to three flits built from that data, and credits that it does not owe.
+Release 2.3's final netlist needs 4 cycles of clk_link, over random, all-one,
+all-zero and worst-case loads at operating and shift rates, and no
+clk_core logic takes part. The margin covers a test_mode fall at the
+fourth edge, since test_mode is not timed, and a count that starts an edge
+or two early. The fix of release 2.3.1 changes no cell or net of the link
+port.
 
 In shift mode both clocks run at 10 ns. scan_in, scan_out and scan_en have
 40% of the period (4.0 ns) outside the tile, with a minimum of 0, counted from

@@ -243,9 +243,12 @@ The level draws 0.28 mW more than release 2.2, against the plan's 0.12 mW
 for the spare flip-flops' clock pins alone; the difference was not split
 further. The setup slack at SS is 22 ps below release 2.2's. The flow's
 own final report gave +63.8 ps for release 2.2, +31.7 ps for run C and
-+39.3 ps for run D, so the loss came with the islands and not with the
-constraints in synthesis; its path was not traced further, and the slack
-stays positive in both modes at every corner. The bench passed 16 of 16
++39.3 ps for run D, so the loss came with the islands' layout and not with
+the constraints in synthesis, and the slack stays positive in both modes at
+every corner. Its path was traced later, for release 2.3.1
+(runs/l4_sp_eco.rst, Setup loss of release 2.3): the repairs of placement
+and of the tree left slower cells in the reciprocal unit, and no wire or
+island effect could be measured on it. The bench passed 16 of 16
 runs at 81.22 cycles a solve and 4 lanes, with the workload's worst
 NORTON latency at 1,312 cycles, as release 2.2.
 

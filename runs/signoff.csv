@@ -92,3 +92,18 @@ xfmr_engine_l4_sp,setup_slack_ns,0.050358
 xfmr_engine_l4_sp,synth_cells,76372
 xfmr_engine_l4_sp,timed_endpoints,85343
 xfmr_engine_l4_sp,wire_length_um,682164
+xfmr_engine_l4_sp-eco,bench_cycles_per_solve,81.22
+xfmr_engine_l4_sp-eco,bench_lanes,4
+xfmr_engine_l4_sp-eco,cell_area_um2,13603.7
+xfmr_engine_l4_sp-eco,core_area_um2,32677.9
+xfmr_engine_l4_sp-eco,die_area_um2,34292.2
+xfmr_engine_l4_sp-eco,excepted_endpoints,484
+xfmr_engine_l4_sp-eco,exceptions,15
+xfmr_engine_l4_sp-eco,hold_slack_ns,0.007563
+xfmr_engine_l4_sp-eco,max_delays_ns,11
+xfmr_engine_l4_sp-eco,period_ns,1.25
+xfmr_engine_l4_sp-eco,power_mw,72.9669
+xfmr_engine_l4_sp-eco,setup_slack_ns,0.050358
+xfmr_engine_l4_sp-eco,synth_cells,76094
+xfmr_engine_l4_sp-eco,timed_endpoints,85345
+xfmr_engine_l4_sp-eco,wire_length_um,682412
