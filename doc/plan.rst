@@ -1221,9 +1221,10 @@ release 2.3's, and so is every port's behaviour cycle for cycle, apart from
 the two register bits below. The sources are release 2.3's with the patches
 of eco/l4_sp (``make l4_sp_eco_src``), the edit table is
 eco/l4_sp/edits.txt, and the targets (``make l4_sp_eco_*``) stand in
-flow/l4_sp_eco.mk and build in build/l4_sp_eco. Release 2.3's sources,
-scripts and database are not touched, so ``make l4_sp_gds`` still builds
-its final DEF and GDS byte for byte.
+flow/l4_sp_eco.mk and build in build/l4_sp_eco. Release 2.3's sources and
+database are not touched, so ``make l4_sp_gds`` still builds its final DEF
+and GDS byte for byte; its spare report, spare list and hand-off take
+options for the fix and give release 2.3 the same output as before.
 
 The change
 ~~~~~~~~~~

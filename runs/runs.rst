@@ -101,3 +101,10 @@ without the 4,869 um2 of macros.
    "CI with release 2.3's lanes, locked files beside the clone, 15 cores, every lane at one thread (22.6 min)", f15ca91, "CI, 33 passed", , , , , , , release
    "CI with the long benches at 2 threads, locked files beside the clone, 15 cores (15.0 min)", d073376, "CI, 33 passed", , , , , , , release
    "CI with the long benches at 2 threads, locked files beside the clone, 7 cores (27.0 min)", d073376, "CI, 33 passed", , , , , , , release
+   "metal-only fix, routing 1: tapped nets held whole, branch nets from their nearest old pins", uncommitted, scratch route, , , , , , , l4_sp_eco
+   "metal-only fix, routing 2: tapped nets routed on from their wiring, four of them reaching M5 to M7", uncommitted, scratch route, , , , , 0, , l4_sp_eco
+   "metal-only fix, routing 3: taps on M1 to M4 only, old wiring kept by the splice (kept)", 323e428, final database, "+39.3 core (SS)", 0, "+8.2 (FF)", 0, 0, "13,604", l4_sp_eco
+   "metal-only fix: whole sign-off with --record, 29 nets rerouted, 72.97 mW", 4534f42, sign-off, "+50.4 (SS)", 0, "+7.6 (FF)", 0, 0, "13,604", l4_sp_eco
+   "CI with the fix's bench lane, locked files beside the clone, 7 cores beside a sign-off (22.8 min)", 69e5d65, "CI, 37 passed", , , , , , , release
+   "metal-only fix: release run and hand-off views, clean clone (release 2.3.1)", 6db6ef0, sign-off, "+50.4 (SS)", 0, "+7.6 (FF)", 0, 0, "13,604", release
+   "CI with the fix's bench lane, locked files beside the clone, 15 cores (11.6 min)", 6db6ef0, "CI, 37 passed", , , , , , , release

@@ -16,23 +16,110 @@ a 900 MHz speed grade of release 2.0 on the same die and pins. Release 2.2
 is release 2.0's tile with gated memory clocks, which draws 72.7 mW instead of
 106.4 mW in the sign-off workload, with the same function, die and pins, and
 release 2.3 is release 2.2's tile with 50 spare-cell islands in its base
-layers, for later fixes in the metal and via layers alone.
+layers, for later fixes in the metal and via layers alone. Release 2.3.1 is
+the first such fix: a not-converged bit in FLAGS and identity version 3,
+built from 13 spare cells of release 2.3 on the M2 to M4 and V1 to V3 masks.
 
-![xfmr_engine release 1.1, cells coloured by unit and the ECO cells ringed](runs/eco_layout.png)
+![xfmr_engine release 2.3.1, cells coloured by unit and the spares that the fix uses ringed](runs/l4_sp_eco_layout.png)
 
-The picture shows the layout of release 1.1: the release 1.0 layout with the
-402 cells of the overrun ECO ringed in magenta (`make eco_picture`, from the
-ECO's final DEF). Each standard cell is coloured by its unit, and the memories
-are outlined with their instance names: the history banks in the north-west
-corner, the curve memories west of the centre, the two factor bank pairs on
-the south and north core edges, and the schedule memory on the east edge.
-The link pins are on the west edge. Synthesis flattened the design, so a
-logic cell without a unit in its name takes the unit of most of the cells
-that it drives (scripts/cell_units.py). Clock, scan and repair buffers are
-grey. runs/layout.png is the same picture of release 1.0, and
-runs/layout_routed.png its routing without M1 to M3.
+The picture shows the layout of release 2.3.1, the newest release: release
+2.3's four-lane tile with the 13 spare cells of the fix ringed, in islands
+34 and 32 of the control region (`make l4_sp_eco_picture`, from the fix's
+final DEF). Each standard cell is coloured by its unit, and the memories are
+outlined with their instance names. The link pins are on the west edge.
+Synthesis flattened the design, so a logic cell without a unit in its name
+takes the unit of most of the cells that it drives (scripts/cell_units.py).
+Clock, scan and repair buffers are grey. runs/eco_layout.png shows release
+1.1 with its ECO cells ringed, runs/layout.png release 1.0, and
+runs/layout_routed.png release 1.0's routing without M1 to M3.
 
 ## Status
+
+### Release 2.3.1, a metal-only fix on the spare-cell tile
+
+Release 2.3.1 is the first fix on release 2.3's spares, made as on a tile
+whose masks exist. FLAGS bit 5, not converged, is set in the cycle in which
+any slot's step is counted as not converged, is sticky and is cleared by
+writing 1, and the identity reads version 3 (0x58464D45_00030404);
+everything else is release 2.3's cycle for cycle at every port. The change
+is mapped by hand onto 13 spare cells of release 2.3's routed database and
+routed on M2 to M4 alone: no cell is added, removed, moved or resized. Its
+patches (RTL, model, bench) and its edit table stand in eco/l4_sp/, which
+`make l4_sp_eco_src` applies to a copy of release 2.3's sources in
+build/l4_sp_eco/src; its targets (`make l4_sp_eco_*`) stand in
+flow/l4_sp_eco.mk and flow/l4_sp_eco_bench.mk, it builds in build/l4_sp_eco,
+and `make l4_sp_eco_signoff` judges it with
+signoff/xfmr_engine_l4_sp_eco.toml (name `xfmr_engine_l4_sp-eco`), which
+includes the locked signoff/xfmr_engine_l4_sp.limits.toml unchanged and
+holds the [frozen] table and the fix's goals. Release 2.3's sources and
+database are untouched, and its scripts still build its final DEF and GDS
+byte for byte; its spare report, spare list and hand-off took options for
+the fix that leave their release 2.3 output as it was. doc/interface.rst gives the bit and the
+identity, doc/plan.rst (Release 2.3.1) the mapping, doc/design_review.rst
+rows F1 to F4 cover the review of its plan, runs/l4_sp_eco.rst records its
+runs, and doc/integration.rst (Release 2.3.1) says what a chip team
+re-makes.
+
+State: the table moves 26 spare pins and two existing loads and touches 29
+nets; every tapped net stays on M1 to M4 in release 2.3's DEF and keeps its
+wiring. The fix changes six masks, M2, M3, M4, V1, V2 and V3 (573 changed
+shapes in all), and leaves the base layers, M1 and M5 to M9 equal. The whole
+sign-off with --record ended in **SIGNOFF PASS** (30 passed) on the layout of
+commit 4534f42, with [frozen] keeping the base layers, placement, pins and
+their order, outline, ports, clock tree and the layers V4 to V8 and M5 to M9
+(17 of 17), 0 cells added, removed, moved or resized, 29 nets rerouted (goal
+at most 69), **72.97 mW** (goal at most 90), setup +50.4 ps at SS and hold
++7.6 ps at FF, as release 2.3. **Release 2.3.1 is signed off at commit 6db6ef0**: the release run from a
+clean clone of that commit, with the locked files beside it, an empty HOME
+and an empty build folder, built release 2.3 from its sources to its final
+DEF and GDS, applied the fix to a DEF and a GDS equal byte for byte to the
+checkout's (GDS MD5 9b01974ec46cee01596106af55fd3163), ended in SIGNOFF
+PASS with the release bars (31 passed), and its hand-off with the edit
+table, spare list and mask list and its spare report passed; releases 1.0,
+1.1, 2.0, 2.1, 2.2 and 2.3 rebuilt to final DEFs equal byte for byte to
+those of their releases (runs/release.rst, Release 2.3.1). The test exit
+is now in the integration notes: test_mode stays 1 for 8 cycles of each
+clock after the last shift, with the resets held (4 clk_link cycles
+measured).
+
+Open in release 2.3.1, each with its reason in runs/l4_sp_eco.rst: the free
+spares around islands 34 and 32 no longer reach the control region's 20 um
+for six kinds (farthest 28.1 um, reported by the spare report, not judged);
+the union of old and new wiring leaves three loops on tapped nets, within
+one net each; no planted fault of the equivalence was kept, since the
+checker ended inconclusive on two wrongly connected netlists; the exit from
+test was measured on release 2.3's netlist in zero-delay simulation; the
+model test test_step_overruns_tell_the_slots_apart (tests/model, from
+release 1.1's locked bench patch) expects three-lane overrun counts and
+fails on the four-lane sources since release 2.0, outside CI and the
+sign-off; and release 2.3's open items, which stand for this release too.
+Release 2.3's setup loss against release 2.2 is traced (runs/l4_sp_eco.rst,
+Setup loss of release 2.3): the repairs left slower cells in the reciprocal
+unit, with no island or wire effect measured.
+
+#### Targets of release 2.3.1
+
+Figures from the fix's whole sign-off with --record on the layout of commit
+4534f42 (`make l4_sp_eco_signoff SIGNOFF_ARGS=--record`, runs/l4_sp_eco.rst,
+Sign-off), unless a row names another run.
+
+| Target (requirement) | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Metal-only: frozen base layers, placement, pins, pin order, outline, ports, clock tree, V4 to V8 and M5 to M9 | unchanged | 17 of 17 items pass | fix sign-off, frozen | 4534f42 |
+| ECO goals | 0 cells added, removed, moved, resized; nets rerouted at most 69 (the table's 29 and 40) | 0, 0, 0, 0; 29 | fix sign-off, goals | 4534f42 |
+| Masks | M2 to M4 and V1 to V3 | M2 79, V1 65, V2 98, M3 120, V3 143, M4 68 changed shapes; 38 other layers equal | make l4_sp_eco_handoff (mask list) | 4534f42 |
+| Power at SS in the workload | <= 90 mW (locked goal) | 72.97 mW (release 2.3: 72.97 mW) | fix sign-off, power | 4534f42 |
+| Setup at SS, both clocks, both modes, OCV | slack >= 0 at 1.25 ns | +50.4 ps (func); through the fix's spares at least +246.5 ps at slow | fix sign-off; flow timing (final_spare_paths.txt) | 4534f42 |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +7.6 ps at FF, +10.4 ps at TT, +14.5 ps at SS; through the spares at least +40.4 ps at fast | fix sign-off | 4534f42 |
+| Function | FLAGS bit 5 and version 3 as specified; release 2.3's figures otherwise | bench 16 of 16 with the bit's tests; 81.22 cycles a solve, lanes 4, last NORTON packet at cycle 1,312; gatesim 24 of 24 | fix sign-off | 4534f42 |
+| Equivalence with the patched RTL | proved | equiv and rtl pass; the table's netlist proved before layout | fix sign-off; make l4_sp_eco_equiv_netlist | 4534f42 |
+| Coverage, mutants | 90%, 85% and 70%; the patch's mutants caught or equivalent | 99.0% lines, 98.4% branches; 28 of 30 and 19 of 20; patch: 60 caught, 53 equivalent set aside | fix sign-off; make l4_sp_eco_mutants | 4534f42, 459ebd8 |
+| Spare report | used spares as the table says; free spares tied, unloaded, kept, in their chains; reach reported | 10 passed, 0 failed; 43 of 49 regions and kinds within release 2.3's reach; fails on a used spare missing from the table | make l4_sp_eco_spares, l4_sp_eco_spares_fault | 4534f42 |
+| Scan shift, reset in four states, memory gating | 16 chains, lengths unchanged; no X; release 2.2's gating check | 16 chains pass; reset check passes on RTL and netlist; gating 0 missed pulses on RTL (12 runs) and netlist (2 runs) | make l4_sp_eco_signoff | 4534f42 |
+| Hand-off | release 2.3's views, abstract equal, edit table, spare list, mask list | PASS; abstract equal byte for byte; refuses release 2.3's database | make l4_sp_eco_handoff, l4_sp_eco_handoff_fault | 4534f42 |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed (record written) | fix sign-off | 4534f42 |
+| Release bars, clean clone | SIGNOFF PASS, nothing open | **SIGNOFF PASS** with --release, 31 passed, record 17 of 17, lock judged, faults 2 of 2; fixed DEF and GDS equal to the checkout's (GDS MD5 9b01974ec46cee01596106af55fd3163); hand-off PASS with the edit table, spare list and mask list, abstract equal to release 2.3's; spare report PASS; 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3 DEFs equal byte for byte, 2.3's GDS too | release run (runs/release.rst, Release 2.3.1) | 6db6ef0 |
+
 
 ### Release 2.3, the power-recovered tile with spare cells
 
@@ -518,7 +605,8 @@ It ends with a line 'N passed, N failed' and runs, for each release:
 | 2.0 | the derivative's sources with every case written again and the model's case check (`make l4_src`), and their lock, design, bench, coverage and mutant checks; its flow through global placement (`make l4_global_place`) with its constraint, banned-cell, SLVT and floorplan checks, the die's aspect among them (`make l4_check`), and the early sign-off of its constraints and taps (`make l4_early`) |
 | 2.1 | the grade's design description (`make l4_900_src`) and the lock, design, bench, coverage and mutant checks with release 2.0's sources and bench at clk_core 1.111 ns; the grade's flow at 1.111 ns through global placement (`make l4_900_global_place`), with release 2.0's pins, its constraint, banned-cell, SLVT and floorplan checks (`make l4_900_check`) and the early sign-off of its constraints and taps (`make l4_900_early`) |
 | 2.2 | the level's sources (`make l4_lp_src`) and the mutants of the lines that its patch adds (`make l4_lp_mutants`); its bench and flow lanes gave way to release 2.3's, which hold its RTL and flow with the islands added |
-| 2.3 | the level's sources (`make l4_sp_src`), their lock, design, bench and coverage checks and release 2.2's gating check on its RTL (`make l4_sp_gating_rtl`); its flow through the islands' stage and global placement (`make l4_sp_global_place`), with the whole constraints' check before the floorplan, its constraint, banned-cell, SLVT and floorplan checks (`make l4_sp_check`), the early sign-off (`make l4_sp_early`), the spare report on the islands' stage (`make l4_sp_spares_floorplan_as_built`) and on its two damaged inputs (`make l4_sp_spares_fault_as_built`, with release 1.0's global placement as the DEF without spares) |
+| 2.3 | the level's sources (`make l4_sp_src`); its bench lane gave way to release 2.3.1's, which holds its RTL with the fix added; its flow through the islands' stage and global placement (`make l4_sp_global_place`), with the whole constraints' check before the floorplan, its constraint, banned-cell, SLVT and floorplan checks (`make l4_sp_check`), the early sign-off (`make l4_sp_early`), the spare report on the islands' stage (`make l4_sp_spares_floorplan_as_built`) and on its two damaged inputs (`make l4_sp_spares_fault_as_built`, with release 1.0's global placement as the DEF without spares) |
+| 2.3.1 | the fix's sources (`make l4_sp_eco_src`), their lock, design, bench and coverage checks, release 2.2's gating check on its RTL (`make l4_sp_eco_gating_rtl`), release 2.2's patch mutants (`make l4_lp_mutants`), the mutants of the fix's RTL lines on the run that holds its tests (`make l4_sp_eco_mutants`), and the edit table's rules and their fault (`make l4_sp_eco_table`, `make l4_sp_eco_table_fault`); the fix's layout needs release 2.3's routed database and runs in the release run |
 
 The five benches and the four flows run side by side, each with a ninth
 of the machine's cores, and the four benches with coverage and mutants
@@ -565,14 +653,22 @@ failed). On 7 cores, where the benches keep one thread, a clone of commit
 7d5ca12 took 27.6 minutes beside the level's whole sign-off and one of
 commit d073376 27.0 minutes alone (33 passed, 0 failed, each;
 runs/release.rst, Release 2.3, CI).
+Release 2.3.1's bench lane took the place of release 2.3's, whose RTL it
+holds with the fix added, and adds the fix's patch mutants and the edit
+table's rules. A clone of commit 69e5d65 ran CI in 22.8 minutes on 7 cores
+beside the fix's whole sign-off, and one of commit 6db6ef0 in **11.6
+minutes on 15 cores** with an empty HOME and the locked files beside it
+(37 passed, 0 failed, each;
+runs/release.rst, Release 2.3.1, CI).
 The whole sign-offs are not part of CI: `make signoff` rebuilds release 1.0
 to the GDS and takes about 25 minutes on 8 cores, `make eco_signoff` builds
 the ECO on that database and judges release 1.1 in about 27 minutes, and
 `make l4_signoff` builds and judges the derivative in about 31 minutes,
 and `make l4_900_signoff` builds and judges the 900 MHz grade in about
 31 minutes, `make l4_lp_signoff` builds and judges release 2.2 in about
-30 minutes, and `make l4_sp_signoff` builds and judges release 2.3 in about
-40 minutes.
+30 minutes, `make l4_sp_signoff` builds and judges release 2.3 in about
+40 minutes, and `make l4_sp_eco_signoff` applies the fix to release 2.3's
+database and judges release 2.3.1 in about 31 minutes.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make signoff`, `make report`, `make check`, `make equiv`, `make early`,
@@ -595,11 +691,18 @@ release 2.3's targets (`make l4_sp_src`, `make l4_sp_global_place`,
 `make l4_sp_spares_floorplan`, `make l4_sp_spares_fault`, `make l4_sp_gating`,
 `make l4_sp_gds`, `make l4_sp_signoff`, `make l4_sp_picture`,
 `make l4_sp_handoff_fault`),
+release 2.3.1's targets (`make l4_sp_eco_src`, `make l4_sp_eco_synth`,
+`make l4_sp_eco_table`, `make l4_sp_eco_netlist`, `make l4_sp_eco_equiv_netlist`,
+`make l4_sp_eco_def`, `make l4_sp_eco_gds`, `make l4_sp_eco_spares`,
+`make l4_sp_eco_spares_fault`, `make l4_sp_eco_mutants`, `make l4_sp_eco_gating_rtl`,
+`make l4_sp_eco_signoff`, `make l4_sp_eco_picture`, `make l4_sp_eco_masks`,
+`make l4_sp_eco_handoff_fault`),
 the bench and gate-level runs of every level at the other period
 (`make bench_periods`, about 8 minutes),
 and for the chip team `make handoff`, `make eco_handoff`, `make l4_handoff`,
 `make l4_900_handoff`, `make l4_lp_handoff`, `make l4_sp_handoff` (with the
-spare list) and
+spare list), `make l4_sp_eco_handoff` (with the edit table, the spare list
+marked used or free and the mask list) and
 `make approved_list APPROVED_DIR=folder`
 (see flow/README.rst and doc/integration.rst). The reference model and the
 schedule compiler are Python (`python3 model/report.py`,
@@ -616,7 +719,7 @@ and which one runs each step are in [tools/README.rst](tools/README.rst).
 | Folder | Contents |
 |---|---|
 | doc/ | the plan (plan.rst), the interface specification (interface.rst), the unit connections (units.rst), the design review (design_review.rst), the integration guide for the chip team (integration.rst) |
-| eco/ | the patches of release 1.1 to the RTL, the model and the testbench, applied by `make eco_src` to a copy in build/eco/src |
+| eco/ | the patches of release 1.1 to the RTL, the model and the testbench, applied by `make eco_src` to a copy in build/eco/src; in eco/l4_sp/ those of release 2.3.1, applied after release 2.3's by `make l4_sp_eco_src` to a copy in build/l4_sp_eco/src, and its edit table (edits.txt) |
 | l4/ | the patches of the four-lane derivative (release 2.0), applied after those of eco/ by `make l4_src` to a copy in build/l4/src |
 | l4_900/ | release 2.0's pins, which the 900 MHz grade (release 2.1) places and its hand-off compares (generated by `make l4_900_release_pins`) |
 | l4_lp/ | the RTL patch of release 2.2 (memory clock gates), applied after those of l4/ by `make l4_lp_src` to a copy in build/l4_lp/src, and its gating check with its fault script |
@@ -627,8 +730,8 @@ and which one runs each step are in [tools/README.rst](tools/README.rst).
 | tb/ | the self-checking testbench (tb/README.rst), and the list of its items that stand open (tb/pending) |
 | tests/ | cases/ (generated by model/make_cases.py), model/ (model tests), unit/ (unit benches of the RTL), faults/ (the faults that the sign-off plants to see the project's own checks fail) |
 | constraints/ | func.sdc and shift.sdc, the 900 MHz grade's in constraints/l4_900/, and release 2.2's in constraints/l4_lp/ |
-| flow/ | one script per layout stage and per ECO stage, the flow's settings, the derivative's targets (flow/l4.mk), the 900 MHz grade's (flow/l4_900.mk), release 2.2's (flow/l4_lp*.mk), release 2.3's (flow/l4_sp*.mk), and the bench runs of every level at the other period (flow/bench_periods.mk) |
-| scripts/ | the approved-cell list, banned-cell, SLVT and floorplan checks, unit attribution, track usage, the hand-off scripts, and release 2.3's island generator, spare report, spare list and whole synthesis constraints |
-| signoff/ | the locked limits and the sign-off configurations of release 1.0, of the ECO, of the four-lane derivative, of its 900 MHz grade and of releases 2.2 and 2.3 |
+| flow/ | one script per layout stage and per ECO stage, the flow's settings, the derivative's targets (flow/l4.mk), the 900 MHz grade's (flow/l4_900.mk), release 2.2's (flow/l4_lp*.mk), release 2.3's and 2.3.1's (flow/l4_sp*.mk), and the bench runs of every level at the other period (flow/bench_periods.mk) |
+| scripts/ | the approved-cell list, banned-cell, SLVT and floorplan checks, unit attribution, track usage, the hand-off scripts, release 2.3's island generator, spare report, spare list and whole synthesis constraints, and release 2.3.1's edit table, scratch routing, splice, wires and mask list scripts |
+| signoff/ | the locked limits and the sign-off configurations of release 1.0, of the ECO, of the four-lane derivative, of its 900 MHz grade and of releases 2.2, 2.3 and 2.3.1 |
 | runs/ | the run table, run records, the sign-off and release records and the layout pictures |
 | tools/ | everything that names the four tools |
