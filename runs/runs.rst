@@ -108,3 +108,4 @@ without the 4,869 um2 of macros.
    "CI with the fix's bench lane, locked files beside the clone, 7 cores beside a sign-off (22.8 min)", 69e5d65, "CI, 37 passed", , , , , , , release
    "metal-only fix: release run and hand-off views, clean clone (release 2.3.1)", 6db6ef0, sign-off, "+50.4 (SS)", 0, "+7.6 (FF)", 0, 0, "13,604", release
    "CI with the fix's bench lane, locked files beside the clone, 15 cores (11.6 min)", 6db6ef0, "CI, 37 passed", , , , , , , release
+   "CI with the fix's bench lane, locked files beside the clone, 7 cores (22.8 min)", 521ba60, "CI, 37 passed", , , , , , , release

@@ -657,8 +657,9 @@ Release 2.3.1's bench lane took the place of release 2.3's, whose RTL it
 holds with the fix added, and adds the fix's patch mutants and the edit
 table's rules. A clone of commit 69e5d65 ran CI in 22.8 minutes on 7 cores
 beside the fix's whole sign-off, and one of commit 6db6ef0 in **11.6
-minutes on 15 cores** with an empty HOME and the locked files beside it
-(37 passed, 0 failed, each;
+minutes on 15 cores** with an empty HOME and the locked files beside it,
+and one of commit 521ba60 in 22.8 minutes on 7 cores alone (37 passed, 0
+failed, each;
 runs/release.rst, Release 2.3.1, CI).
 The whole sign-offs are not part of CI: `make signoff` rebuilds release 1.0
 to the GDS and takes about 25 minutes on 8 cores, `make eco_signoff` builds
