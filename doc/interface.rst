@@ -80,7 +80,11 @@ rst_link_n alone                 Both FIFOs are flushed. Flits in them are lost,
                                  entries once the reset and the flush have ended
                                  and the credit delay has passed. A packet that
                                  the decoder had partly read is dropped and
-                                 counted as a framing error. The core keeps
+                                 counted as a framing error. The words of a
+                                 CONFIG_WRITE that were written before the
+                                 flush stay written, the one being written
+                                 included, which can be all of them. The core
+                                 keeps
                                  running, and a NORTON packet that it writes
                                  during the flush is lost.
 both together                    Both outcomes above.
@@ -110,8 +114,9 @@ start of a packet, and after that the flit that follows the last payload flit
 of each packet. Every receive FIFO entry carries this start-of-packet bit.
 
 The transmit side sends a packet only once all of it is in the transmit FIFO.
-A packet is never longer than 16 flits, so it always fits. Flits of one packet
-can still be spread in time by a lack of credits.
+A packet is never longer than 16 flits, so it always fits. The link side sees
+the entries one per clk_core cycle, so while credits last a packet leaves at
+the rate of the slower clock, and a lack of credits can spread it further.
 
 Flits that arrive while the receive FIFO is full break the protocol. They are
 dropped.
@@ -146,7 +151,8 @@ VOLTAGE       1       3        flit k holds V(2k) in bits 31:0 and V(2k+1) in
                                bits 63:32, the six terminal voltages of the slot
 NORTON        2       6        flit k holds terminal k's conductance g(k) in
                                bits 31:0 and current source I(k) in bits 63:32
-CONFIG_WRITE  3       0 to 15  flit i is written to address + i
+CONFIG_WRITE  3       0 to 15  flit i is written to address + i, modulo
+                               2^32
 STATUS_READ   4       0        none; count words are read from address
 STATUS        5       0 to 15  flit i is the word at address + i
 ============  ======  =======  ==================================================
@@ -204,7 +210,7 @@ Case                                 Outcome
 ===================================  ==========================================
 strobe while the slot's VOLTAGE has  the strobe stays pending, the slot starts
 not arrived                          when the packet arrives, and a late packet
-                                     is counted in SLOT_STATUS
+                                     is counted in SLOT_STATUS when it arrives
 strobe while one is already pending  the strobe is lost and counted as a missed
                                      strobe
 VOLTAGE while the slot runs          written to the other set; used at the
@@ -304,12 +310,14 @@ Address                          Contents
 
 Any other address is outside the map. A CONFIG_WRITE word to an address
 outside the map, or to a register address that holds no register, is
-dropped and counted in ERRORS. Such a register address reads as 0.
+dropped and counted in ERRORS as a dropped write. Such a register address
+reads as 0.
 
 A CONFIG_WRITE to a memory while any slot is not idle is dropped and
 counted as a dropped write, so you write memories with the slots disabled
 and idle. A schedule word is written when its odd address is written, from
-that flit and the last flit written to its even address. A STATUS_READ of a
+that flit and the last flit written to any even schedule address, so you
+write both halves of a word, the even one first. A STATUS_READ of a
 memory takes cycles in which the engine leaves that memory's read port free.
 While slots run, the reply can therefore wait, and the packets behind it with
 it; read memories while the slots are idle when that matters.
@@ -319,6 +327,7 @@ Registers
 
 All registers are 64 bits wide. Bits that a table does not list read as 0
 and are ignored on a write. Counters wrap and are cleared only by rst_core_n.
+rst_core_n sets every field to 0 apart from ID.
 
 ===========  ===========  ======  ==================================================
 Address      Name         Access  Fields
@@ -337,7 +346,7 @@ Address      Name         Access  Fields
 0x07         HOLDS        RO      31:0 restamp holds
 0x10 + s     SLOT_CONFIG  RW      7:0 schedule start address; 15:8 saturable
                                   branches; 31:16 linear records; 37:32 terminals
-0x18 + s     SLOT_STATUS  RO      15:0 steps; 31:16 steps not converged;
+0x18 + s     SLOT_STATUS  RO      15:0 steps started; 31:16 steps not converged;
                                   47:32 late packets; 63:48 missed strobes
 0x20 + s     SEGMENTS     RW      3b+2:3b the current segment of saturable
                                   branch b (b from 0 to 7)
@@ -456,7 +465,8 @@ record in the slot's linear mask holds a linear branch: conductance G,
 history source J, captured branch voltage v and branch current i.
 
 An op that reads words 0 to 2 of a history bank reads the slot's active
-voltage set, so the schedule always addresses the voltages as words 0 to 2.
+voltage set, and an op that reads words 3 to 5 reads them as stored, so the
+schedule always addresses the voltages as words 0 to 2.
 Status reads and configuration writes address the sets as they are stored.
 
 Factor banks
@@ -613,7 +623,8 @@ The reciprocal of a pivot p is 1/p rounded to nearest even in the same way.
 A zero pivot gives zero of its sign and sets the zero-pivot flag. A NaN or an
 infinite pivot gives 0x7FC00000 and sets the NaN flag.
 
-The curve search compares IEEE values, with -0 equal to +0. With lower and
+The curve search compares IEEE values, subnormal breakpoints included, with
+-0 equal to +0. With lower and
 upper the breakpoints of the current segment, a flux below lower moves the
 segment down by one, a flux at or above upper moves it up by one, and a
 segment never moves below 0 or above 7. A NaN flux moves nothing.
