@@ -817,6 +817,41 @@ reviewed in the same way. Rows F1 to F4 are that review's findings.
      - the splice log (no held layer lost or gained), [frozen] layers, the
        mask list of the hand-off (six layers: M2 to M4 and V1 to V3)
 
+Release 2.4
+-----------
+
+Row V1 is a fault of releases 1.0 to 2.3.1, found in the delivered tile
+after release 2.3.1. Its fix is release 2.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - V1
+     - A VOLTAGE packet is written into its set before it is whole. The
+       decoder chose the set at the header and wrote each payload flit as
+       it arrived, and handed the packet over after the third write. A
+       step that started in between, or in the cycle of the handover, ran
+       on the new packet's voltages under the waiting packet's tag with no
+       voltage overrun counted, and the next step ran under the new tag on
+       old voltages. A link reset after one or two payload flits left them
+       over a waiting packet, whose step then ran on a mix of both.
+     - high
+     - The decoder holds the payload in its reply buffer and writes it
+       only once the packet is whole, into the set that the slot does not
+       use after the cycle of the first write. The slot does not start
+       from the next cycle to the cycle of the handover, and a flush does
+       not stop a whole packet.
+     - bench runs voltage_races (a strobe and a restart in each cycle
+       around the second packet's arrival and handover) and voltage_reset
+       (a link reset in each link cycle of its arrival), at four and three
+       lanes; both fail on release 2.3.1's RTL
+
 Known weaknesses
 ----------------
 

@@ -83,8 +83,10 @@ rst_link_n alone                 Both FIFOs are flushed. Flits in them are lost,
                                  counted as a framing error. The words of a
                                  CONFIG_WRITE that were written before the
                                  flush stay written, the one being written
-                                 included, which can be all of them. The core
-                                 keeps
+                                 included, which can be all of them. A
+                                 VOLTAGE packet cut short writes nothing, so
+                                 the set and a packet waiting in it are kept.
+                                 The core keeps
                                  running, and a NORTON packet that it writes
                                  during the flush is lost.
 both together                    Both outcomes above.
@@ -205,6 +207,17 @@ packet always writes the set that the slot does not use, and the slot
 switches to it when it starts the step. A VOLTAGE packet can therefore
 arrive while the slot still runs the previous step.
 
+The decoder holds the three payload flits of a VOLTAGE packet until the
+packet is whole, and only then writes them into the set and hands the packet
+to its slot, which makes it the slot's waiting packet (STATE bits 7:4). The
+first word is written in the cycle in which the last flit is read, and a
+step that starts in that cycle takes the packet that waited before, while
+the new one goes into the other set. From the next cycle to the cycle of the
+handover the slot does not start. Every step therefore runs on the six
+voltages of one packet, and its NORTON packet carries that packet's tag.
+With the history bank's port free, the handover comes 10 cycles after the
+last flit is read, and STATE shows the packet waiting one cycle later.
+
 ===================================  ==========================================
 Case                                 Outcome
 ===================================  ==========================================
@@ -217,6 +230,13 @@ VOLTAGE while the slot runs          written to the other set; used at the
                                      next start
 VOLTAGE while an earlier one has     overwrites it, and a voltage overrun is
 not been used                        counted in ERRORS
+strobe pending while the slot's      the step starts with the packet that
+VOLTAGE is still arriving            waited; the new packet is written once
+                                     whole and waits for the next start
+start due while the slot's VOLTAGE   the step starts in the cycle after the
+is being written                     handover, on the new packet, which has
+                                     overwritten the waiting one and counted a
+                                     voltage overrun
 strobe or VOLTAGE for a disabled     a strobe is ignored; the VOLTAGE packet is
 slot                                 written and waits
 slot disabled while it runs          the step finishes; no further step starts

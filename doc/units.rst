@@ -65,6 +65,9 @@ step_strobe           1      port           sched_seq       registered in sched_
 volt_valid            1      pkt_ctrl       sched_seq       pulse: a VOLTAGE packet's three words are written
 volt_slot             2      pkt_ctrl       sched_seq
 volt_tag              14     pkt_ctrl       sched_seq
+volt_writing          4      pkt_ctrl       sched_seq       the slot's VOLTAGE words are being written; it does
+                                                            not start
+slot_start            4      sched_seq      pkt_ctrl        the slot starts a step in this cycle
 slot_busy             4      sched_seq      pkt_ctrl        slot not idle
 volt_waiting          4      sched_seq      pkt_ctrl        a VOLTAGE packet waits for the slot's next start
 strobe_pending        4      sched_seq      pkt_ctrl
@@ -151,7 +154,7 @@ port. It keeps host_req and the request's fields steady until the owner
 answers with a one-cycle ack, which carries the read data. An owner serves a
 request in a cycle in which its own logic leaves the memory free, and never
 delays its own logic for it. pkt_ctrl also writes the VOLTAGE words through
-this port.
+this port, once the whole packet is held in its reply buffer.
 
 ====================  =====  =============  ===================================================
 Signal                Width  From           Meaning
