@@ -102,8 +102,7 @@ include flow/l4.mk
 include flow/l4_900.mk
 include flow/l4_lp.mk
 include flow/l4_sp.mk
-include flow/l4_sp_eco.mk
-include flow/l4_sp_eco_bench.mk
+include flow/l4_voltage.mk
 include flow/l4_lp_measure.mk
 include flow/bench_periods.mk
 

@@ -567,7 +567,7 @@ def spare_inventory(design, library, islands, regions, tally):
 
 
 def tie_check(design, tracer, found, tally, listed=frozenset()):
-    say("-- gate inputs and flip-flop D on their island's ties" + (", but for the edit table's pins" if listed else ""))
+    say("-- gate inputs and flip-flop D on their island's ties" + (", but for the pins in use" if listed else ""))
     checked = 0
     bad = 0
     for island in sorted(found):
@@ -597,7 +597,7 @@ def tie_check(design, tracer, found, tally, listed=frozenset()):
 
 
 def output_check(design, tracer, found, tally, used=frozenset()):
-    say("-- spare gate outputs" + (", but for the edit table's cells" if used else ""))
+    say("-- spare gate outputs" + (", but for the cells in use" if used else ""))
     checked = 0
     bad = 0
     for island in sorted(found):
@@ -832,6 +832,16 @@ def edits_check(design, tracer, edits, tally):
     return set(used), {(instance, pin) for instance, pin, _, _ in edits}
 
 
+def rtl_used_check(design, library, found, names, used, listed, tally):
+    say("-- spares that the RTL connects: " + " ".join(names))
+    spares = {name for cells in found.values() for name in cells.values()}
+    missing = [name for name in names if name not in spares]
+    tally.check(not missing, f"{len(names) - len(missing)} of {len(names)} spares that the RTL connects found"
+                + (f", not {' '.join(missing)}" if missing else ""))
+    pins = {(name, pin) for name in names if name in spares for pin in library.inputs(design.masters[name])}
+    return set(used) | set(names), set(listed) | pins
+
+
 def place_um(design, name):
     status, x, y, orient = design.places[name]
     if x is None:
@@ -914,6 +924,9 @@ def main():
     parser.add_argument("--lef", nargs="+", help="LEF files, by default those of flow/config.mk in FLOW_HOME")
     parser.add_argument("--edits", help="edit table of a metal-only fix: its spares are judged by the table, and the "
                         "reach of the free spares is reported against the regions' bounds")
+    parser.add_argument("--rtl-used", nargs="+", default=[], metavar="INSTANCE",
+                        help="spares that the RTL itself connects: their inputs are not judged against the ties, their "
+                        "outputs may drive loads, and they are left out of the reach")
     parser.add_argument("--unstitched", action="store_true",
                         help="the chains are not stitched yet, so every spare SI must still be on its own QN")
     arguments = parser.parse_args()
@@ -942,6 +955,8 @@ def main():
         used, listed = set(), set()
         if arguments.edits:
             used, listed = edits_check(design, tracer, read_edits(arguments.edits), tally)
+        if arguments.rtl_used:
+            used, listed = rtl_used_check(design, library, found, arguments.rtl_used, used, listed, tally)
         tie_check(design, tracer, found, tally, listed)
         output_check(design, tracer, found, tally, used)
         clocks = flop_check(design, tracer, found, islands, arguments.unstitched, tally)
