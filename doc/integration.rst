@@ -497,6 +497,34 @@ release 2.3's bounds in 43 of the 49 regions and kinds; around island 34
 the control region's NAND2, NOR2, OAI22, XOR2 and AO21 are now up to
 28.1 um away, and its inverters 20.1 um (runs/l4_sp_eco.rst).
 
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3.1's function laid out again from its RTL, with
+one fault mended. Releases 1.0 to 2.3.1 wrote each flit of a VOLTAGE packet
+into the voltage set as it arrived, so a step that started while a packet of
+its slot was being written could run on the new voltages under the old tag,
+and a link reset could leave part of a new packet over a waiting one. In
+release 2.4 a packet is written only once it is whole, and the slot does not
+start while its packet is written (interface specification, Time steps). A
+host whose steps start before the next packet of their slot arrives sees no
+difference. The fault needs a packet for a slot whose earlier packet still
+waits, arriving within about 13 cycles of that slot's start (on a strobe, or
+on the restart after a step overrun), or a link reset during such a packet.
+
+The die, pins, abstract size, supplies, clocks, modes, port budgets,
+latencies, schedules and cell name are release 2.3's, and so is the
+identity (version 3). The layout is new: every mask differs from release
+2.3.1's, and the timing models, netlists, parasitics and spare list are
+rebuilt. Island 34's first spare flip-flop holds the not-converged flag, as
+in release 2.3.1, and the spare list marks it used; the other 749 spares are
+free and where release 2.3 placed them. Global routing kept 10% of M6 in
+reserve, where the other layers keep 20%, so an ECO that crosses the factor
+banks has less M6 margin there. ``make l4_voltage_handoff`` builds the views
+into ``build/handoff_l4_voltage`` with the spare list, and fails if the
+final DEF is release 2.0's, 2.2's, 2.3's or 2.3.1's (``make
+l4_voltage_handoff_fault``).
+
 Outline and orientation
 -----------------------
 

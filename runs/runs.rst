@@ -109,3 +109,8 @@ without the 4,869 um2 of macros.
    "metal-only fix: release run and hand-off views, clean clone (release 2.3.1)", 6db6ef0, sign-off, "+50.4 (SS)", 0, "+7.6 (FF)", 0, 0, "13,604", release
    "CI with the fix's bench lane, locked files beside the clone, 15 cores (11.6 min)", 6db6ef0, "CI, 37 passed", , , , , , , release
    "CI with the fix's bench lane, locked files beside the clone, 7 cores (22.8 min)", 521ba60, "CI, 37 passed", , , , , , , release
+   "release 2.4, run 1: release 2.3's settings", uncommitted, global route, , , , 1, , , l4_voltage
+   "release 2.4, run 2: routability target of global placement 0.85", uncommitted, global route, , , , 2, , , l4_voltage
+   "release 2.4, run 3: 10% of M6 in reserve (kept)", d433967, final database, "+35.2 core (SS)", 0, "+5.8 (FF)", 0, 0, "13,645", l4_voltage
+   "release 2.4: whole sign-off with --record, 72.83 mW", 7f0b985, sign-off, "+49.0 (SS)", 0, "+3.4 (FF)", 0, 0, "13,524", l4_voltage
+   "CI with release 2.4's lanes, locked files beside the clone, 7 cores beside a sign-off (30.3 min)", 7f0b985, "CI, 36 passed", , , , , , , release

@@ -107,3 +107,18 @@ xfmr_engine_l4_sp-eco,setup_slack_ns,0.050358
 xfmr_engine_l4_sp-eco,synth_cells,76094
 xfmr_engine_l4_sp-eco,timed_endpoints,85345
 xfmr_engine_l4_sp-eco,wire_length_um,682412
+xfmr_engine_l4_sp-voltage,bench_cycles_per_solve,81.22
+xfmr_engine_l4_sp-voltage,bench_lanes,4
+xfmr_engine_l4_sp-voltage,cell_area_um2,13524.2
+xfmr_engine_l4_sp-voltage,core_area_um2,32677.9
+xfmr_engine_l4_sp-voltage,die_area_um2,34292.2
+xfmr_engine_l4_sp-voltage,excepted_endpoints,484
+xfmr_engine_l4_sp-voltage,exceptions,15
+xfmr_engine_l4_sp-voltage,hold_slack_ns,0.003412
+xfmr_engine_l4_sp-voltage,max_delays_ns,11
+xfmr_engine_l4_sp-voltage,period_ns,1.25
+xfmr_engine_l4_sp-voltage,power_mw,72.8313
+xfmr_engine_l4_sp-voltage,setup_slack_ns,0.04897
+xfmr_engine_l4_sp-voltage,synth_cells,76708
+xfmr_engine_l4_sp-voltage,timed_endpoints,85330
+xfmr_engine_l4_sp-voltage,wire_length_um,687463

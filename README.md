@@ -19,21 +19,110 @@ release 2.3 is release 2.2's tile with 50 spare-cell islands in its base
 layers, for later fixes in the metal and via layers alone. Release 2.3.1 is
 the first such fix: a not-converged bit in FLAGS and identity version 3,
 built from 13 spare cells of release 2.3 on the M2 to M4 and V1 to V3 masks.
+Release 2.4 is release 2.3.1's function laid out again from its RTL, with a
+VOLTAGE packet written into its voltage set only once it is whole. Releases
+1.0 to 2.3.1 carry the fault that this mends: a step that started while a
+VOLTAGE packet of its slot was being written, or a link reset that cut such
+a packet short, could run on voltages of another packet or of two, under
+the wrong tag.
 
-![xfmr_engine release 2.3.1, cells coloured by unit and the spares that the fix uses ringed](runs/l4_sp_eco_layout.png)
+![xfmr_engine release 2.4, cells coloured by unit and the spare islands ringed](runs/l4_voltage_layout.png)
 
-The picture shows the layout of release 2.3.1, the newest release: release
-2.3's four-lane tile with the 13 spare cells of the fix ringed, in islands
-34 and 32 of the control region (`make l4_sp_eco_picture`, from the fix's
-final DEF). Each standard cell is coloured by its unit, and the memories are
+The picture shows the layout of release 2.4, the newest release: release
+2.3's four-lane tile and islands, laid out again with the mended RTL
+(`make l4_voltage_picture`, from its final DEF), with the 50 spare islands
+ringed. Each standard cell is coloured by its unit, and the memories are
 outlined with their instance names. The link pins are on the west edge.
 Synthesis flattened the design, so a logic cell without a unit in its name
 takes the unit of most of the cells that it drives (scripts/cell_units.py).
-Clock, scan and repair buffers are grey. runs/eco_layout.png shows release
+Clock, scan and repair buffers are grey. runs/l4_sp_eco_layout.png shows
+release 2.3.1 with the spares of its fix ringed, runs/eco_layout.png release
 1.1 with its ECO cells ringed, runs/layout.png release 1.0, and
 runs/layout_routed.png release 1.0's routing without M1 to M3.
 
 ## Status
+
+Every release before 2.4 (1.0, 1.1, 2.0, 2.1, 2.2, 2.3 and 2.3.1) carries
+the VOLTAGE fault that release 2.4 mends.
+
+### Release 2.4, VOLTAGE packets written whole
+
+Release 2.4 is release 2.3.1's function, FLAGS bit 5 and identity version 3
+included, laid out again from its RTL with one fault mended. The decoder
+held no VOLTAGE packet back: it wrote each payload flit into the slot's
+unused voltage set as it arrived and handed the packet over after the third
+write, so a step that started in between, or in the cycle of the handover,
+ran on the new packet's voltages under the waiting packet's tag, and a link
+reset after one or two payload flits left them over a waiting packet. Now
+the decoder holds the payload in its reply buffer and writes it only once
+the packet is whole, into the set that the slot does not use after the
+cycle of the first write, and the slot does not start from the next cycle
+to the cycle of the handover (doc/interface.rst, Time steps). A packet whose
+flits arrive together is handed over in the same cycle as before, so every
+figure of the Throughput section is release 2.3's. The patches stand in
+l4_voltage/ and are applied after release 2.3.1's by `make l4_voltage_src`;
+its targets (`make l4_voltage_*`) stand in flow/l4_voltage.mk, it builds in
+build/l4_voltage with release 2.3's stages, die, pins and islands, and `make
+l4_voltage_signoff` judges it with signoff/xfmr_engine_l4_sp_voltage.toml
+(name `xfmr_engine_l4_sp-voltage`), which includes the locked
+signoff/xfmr_engine_l4_sp.limits.toml unchanged. doc/plan.rst (Release 2.4)
+describes it, doc/design_review.rst row V1 gives the fault and its tests,
+doc/integration.rst (Release 2.4) says what a chip team re-makes, and
+runs/l4_voltage.rst records its runs.
+
+State: the bench's voltage_races and voltage_reset fail on release 2.3.1's
+RTL at four and three lanes and pass on release 2.4's, with the 12 runs, at
+1.25 and 1.111 ns. The layout needed one change from release 2.3's
+settings: its placement put all of factor bank 3's write logic west of the
+bank pair, and global routing now keeps 10% of M6 in reserve where release
+2.3 keeps 20%, since M6 is the only horizontal layer over the pair. The
+whole sign-off with --record ended in **SIGNOFF PASS** (29 passed) on the
+layout of commit 7f0b985, with setup +49.0 ps at SS, hold +3.4 ps at FF,
+**72.83 mW** (goal at most 90) and 56.7% routed. Release 2.3.1's metal-only
+fix is not needed by this layout: its edit table, layout scripts,
+configuration and make files stay in the tree, outside the build and CI,
+and run at commit 582a532.
+
+Open in release 2.4, each with its reason in runs/l4_voltage.rst: the M6
+reserve of 10% over the whole die, where the tile needs it only over the
+factor banks (the router's region form cut capacity far below the layer's);
+the restart sweep's handover figures printed but not checked, since the
+specification gives the handover time only with the history bank's port
+free; the model test test_step_overruns_tell_the_slots_apart (tests/model),
+which expects three-lane overrun counts and fails on the four-lane sources,
+outside CI and the sign-off; and release 2.3's open items that concern the
+tile as laid out: the history corner's 30 um bound, typical-only memory
+views, DRC on sampled windows, mutants W1 to W3, one budget set per corner
+in the hand-off SDC and chip LVS with the netlist that has supply pins not
+run.
+
+#### Targets of release 2.4
+
+Figures from the release's whole sign-off with --record on the layout of
+commit 7f0b985 (`make l4_voltage_signoff SIGNOFF_ARGS=--record`,
+runs/l4_voltage.rst, Sign-off), unless a row names another run.
+
+| Target (requirement) | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Function: VOLTAGE packets written whole | each step on one whole packet under its tag; a cut packet leaves the waiting one | voltage_races and voltage_reset pass at four and three lanes (and at 1.111 ns in runs by hand); both fail on release 2.3.1's RTL | release sign-off, bench; make l4_voltage_three_bench | 7f0b985 |
+| Throughput at four lanes | <= 96 cycles a solve; every NORTON packet within 1,600 cycles | 81.22 cycles a solve, lanes 4; worst NORTON latency 1,312 cycles, as release 2.3 | release sign-off, goals, workload | 7f0b985 |
+| Throughput at three lanes | <= 128 cycles a solve; within 2,134 cycles | 99.16 cycles a solve; worst NORTON latency 1,599 cycles, as the three-lane workload of runs/throughput.rst | make l4_voltage_three_bench | 7f0b985 |
+| Power at SS in the workload | <= 90 mW (locked goal) | 72.83 mW (release 2.3: 72.97 mW) | release sign-off, power | 7f0b985 |
+| Setup at SS, both clocks, both modes, OCV | slack >= 0 at 1.25 ns | +49.0 ps (func), +4,241 ps (shift) | release sign-off | 7f0b985 |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +3.4 ps at FF, +15.6 ps at TT, +27.4 ps at SS | release sign-off | 7f0b985 |
+| Die and pins | release 2.0's die (locked goal) and pins | 226.8 x 151.2 um; 173 pins equal release 2.0's | release sign-off, goals; make l4_voltage_handoff | 7f0b985 |
+| Routed utilization | 55% to 57% | 56.7% (13,645 um2 of cells by the floorplan check) | make l4_voltage_signoff (floorplan) | 7f0b985 |
+| Spare islands | release 2.3's places, ties and reach | 750 cells where release 2.3 put them; 58 passed, island 34's first flip-flop used by the RTL; fails on its three damaged inputs | make l4_voltage_spares, l4_voltage_spares_fault_as_built | 7f0b985 |
+| Memory clocks in the tree | inside the registers' spread at SS and FF, slew under 60 ps at TT | 19 of 19 after the tree and on the final database, slew up to 33.7 ps at TT; hold buffers 4,149 (release 2.3: 5,030) | make l4_voltage_clock_report | 7f0b985 |
+| Scan shift, reset in four states, memory gating | 16 chains; no X; release 2.2's gating check | 16 chains shift; reset check passes on RTL and netlist; gating passes on RTL and netlist | make l4_voltage_signoff | 7f0b985 |
+| Clock tree | sign-off clocks check | passes; 23.5 ps skew, 263.1 ps latency on clk_core at SS | release sign-off | 7f0b985 |
+| Banned cells, SLVT share | 0; <= 25% | 0; 4.6% | make l4_voltage_signoff | 7f0b985 |
+| Static IR drop, SRAMs at 4 mW | <= 3% per rail | 1.26% | release sign-off | 7f0b985 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC (sampled windows) and LVS pass | release sign-off | 7f0b985 |
+| Coverage, mutants | 90%, 85% and 70%; the patch's mutants caught or equivalent | 99.0% lines, 98.3% branches; 28 of 30 and 19 of 20 (survivors W1 to W3); patch: 95 of 108 caught, 13 set aside with reasons | release sign-off; make l4_voltage_mutants | 7f0b985 |
+| Size | ceiling 100,000 cells | 76,708 synthesized | release sign-off | 7f0b985 |
+| Hand-off | release 2.3's views, spare list marked used or free | PASS; refuses release 2.3's database | make l4_voltage_handoff, l4_voltage_handoff_fault | 7f0b985 |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (record written) | release sign-off | 7f0b985 |
 
 ### Release 2.3.1, a metal-only fix on the spare-cell tile
 
@@ -605,8 +694,9 @@ It ends with a line 'N passed, N failed' and runs, for each release:
 | 2.0 | the derivative's sources with every case written again and the model's case check (`make l4_src`), and their lock, design, bench, coverage and mutant checks; its flow through global placement (`make l4_global_place`) with its constraint, banned-cell, SLVT and floorplan checks, the die's aspect among them (`make l4_check`), and the early sign-off of its constraints and taps (`make l4_early`) |
 | 2.1 | the grade's design description (`make l4_900_src`) and the lock, design, bench, coverage and mutant checks with release 2.0's sources and bench at clk_core 1.111 ns; the grade's flow at 1.111 ns through global placement (`make l4_900_global_place`), with release 2.0's pins, its constraint, banned-cell, SLVT and floorplan checks (`make l4_900_check`) and the early sign-off of its constraints and taps (`make l4_900_early`) |
 | 2.2 | the level's sources (`make l4_lp_src`) and the mutants of the lines that its patch adds (`make l4_lp_mutants`); its bench and flow lanes gave way to release 2.3's, which hold its RTL and flow with the islands added |
-| 2.3 | the level's sources (`make l4_sp_src`); its bench lane gave way to release 2.3.1's, which holds its RTL with the fix added; its flow through the islands' stage and global placement (`make l4_sp_global_place`), with the whole constraints' check before the floorplan, its constraint, banned-cell, SLVT and floorplan checks (`make l4_sp_check`), the early sign-off (`make l4_sp_early`), the spare report on the islands' stage (`make l4_sp_spares_floorplan_as_built`) and on its two damaged inputs (`make l4_sp_spares_fault_as_built`, with release 1.0's global placement as the DEF without spares) |
-| 2.3.1 | the fix's sources (`make l4_sp_eco_src`), their lock, design, bench and coverage checks, release 2.2's gating check on its RTL (`make l4_sp_eco_gating_rtl`), release 2.2's patch mutants (`make l4_lp_mutants`), the mutants of the fix's RTL lines on the run that holds its tests (`make l4_sp_eco_mutants`), and the edit table's rules and their fault (`make l4_sp_eco_table`, `make l4_sp_eco_table_fault`); the fix's layout needs release 2.3's routed database and runs in the release run |
+| 2.3 | the level's sources (`make l4_sp_src`); its bench and flow lanes gave way to release 2.4's, which hold its RTL with release 2.3.1's and 2.4's patches added, and its flow |
+| 2.3.1 | nothing: release 2.4 lays out its function again, so its fix's steps are outside the build and CI and run at commit 582a532 |
+| 2.4 | the release's sources (`make l4_voltage_src`), their lock, design, bench and coverage checks, the bench at three lanes (`make l4_voltage_three_bench`), release 2.2's gating check on its RTL (`make l4_voltage_gating_rtl`), release 2.2's patch mutants (`make l4_lp_mutants`), the mutants of the release's RTL lines on the two runs that hold its voltage tests (`make l4_voltage_mutants`); its flow through the islands' stage and global placement (`make l4_voltage_global_place`), with the whole constraints' check before the floorplan, its constraint, banned-cell, SLVT and floorplan checks (`make l4_voltage_check`), the early sign-off (`make l4_voltage_early`), the spare report on the islands' stage (`make l4_voltage_spares_floorplan_as_built`) and on its three damaged inputs (`make l4_voltage_spares_fault_as_built`, with release 1.0's global placement as the DEF without spares) |
 
 The five benches and the four flows run side by side, each with a ninth
 of the machine's cores, and the four benches with coverage and mutants
@@ -661,6 +751,12 @@ minutes on 15 cores** with an empty HOME and the locked files beside it,
 and one of commit 521ba60 in 22.8 minutes on 7 cores alone (37 passed, 0
 failed, each;
 runs/release.rst, Release 2.3.1, CI).
+Release 2.4's bench and flow lanes took the place of release 2.3.1's bench
+lane and release 2.3's flow lane, whose RTL and flow they hold, and add the
+bench at three lanes and the mutants of release 2.4's patch on the two runs
+that hold its voltage tests. A clone of commit 7f0b985 ran CI in 30.3
+minutes on 7 cores beside release 2.4's whole sign-off (36 passed, 0
+failed), the patch's mutants at one thread taking 13.4 minutes of it.
 The whole sign-offs are not part of CI: `make signoff` rebuilds release 1.0
 to the GDS and takes about 25 minutes on 8 cores, `make eco_signoff` builds
 the ECO on that database and judges release 1.1 in about 27 minutes, and
@@ -668,8 +764,10 @@ the ECO on that database and judges release 1.1 in about 27 minutes, and
 and `make l4_900_signoff` builds and judges the 900 MHz grade in about
 31 minutes, `make l4_lp_signoff` builds and judges release 2.2 in about
 30 minutes, `make l4_sp_signoff` builds and judges release 2.3 in about
-40 minutes, and `make l4_sp_eco_signoff` applies the fix to release 2.3's
-database and judges release 2.3.1 in about 31 minutes.
+40 minutes, `make l4_voltage_signoff` builds and judges release 2.4 in
+about 40 minutes, and at commit 582a532 `make l4_sp_eco_signoff` applies
+release 2.3.1's fix to release 2.3's database and judges it in about 31
+minutes.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make signoff`, `make report`, `make check`, `make equiv`, `make early`,
@@ -692,18 +790,21 @@ release 2.3's targets (`make l4_sp_src`, `make l4_sp_global_place`,
 `make l4_sp_spares_floorplan`, `make l4_sp_spares_fault`, `make l4_sp_gating`,
 `make l4_sp_gds`, `make l4_sp_signoff`, `make l4_sp_picture`,
 `make l4_sp_handoff_fault`),
-release 2.3.1's targets (`make l4_sp_eco_src`, `make l4_sp_eco_synth`,
-`make l4_sp_eco_table`, `make l4_sp_eco_netlist`, `make l4_sp_eco_equiv_netlist`,
-`make l4_sp_eco_def`, `make l4_sp_eco_gds`, `make l4_sp_eco_spares`,
-`make l4_sp_eco_spares_fault`, `make l4_sp_eco_mutants`, `make l4_sp_eco_gating_rtl`,
-`make l4_sp_eco_signoff`, `make l4_sp_eco_picture`, `make l4_sp_eco_masks`,
-`make l4_sp_eco_handoff_fault`),
+release 2.3.1's targets, at commit 582a532 (`make l4_sp_eco_src`,
+`make l4_sp_eco_gds`, `make l4_sp_eco_signoff`, `make l4_sp_eco_handoff` and
+the others that flow/l4_sp_eco.mk names),
+release 2.4's targets (`make l4_voltage_src`, `make l4_voltage_synth`,
+`make l4_voltage_global_place`, `make l4_voltage_check`, `make l4_voltage_early`,
+`make l4_voltage_gds`, `make l4_voltage_signoff`, `make l4_voltage_clock_report`,
+`make l4_voltage_spares`, `make l4_voltage_spares_fault_as_built`,
+`make l4_voltage_gating`, `make l4_voltage_mutants`, `make l4_voltage_three_bench`,
+`make l4_voltage_picture`, `make l4_voltage_handoff_fault`),
 the bench and gate-level runs of every level at the other period
 (`make bench_periods`, about 8 minutes),
 and for the chip team `make handoff`, `make eco_handoff`, `make l4_handoff`,
 `make l4_900_handoff`, `make l4_lp_handoff`, `make l4_sp_handoff` (with the
-spare list), `make l4_sp_eco_handoff` (with the edit table, the spare list
-marked used or free and the mask list) and
+spare list), `make l4_voltage_handoff` (with the spare list marked used or
+free) and
 `make approved_list APPROVED_DIR=folder`
 (see flow/README.rst and doc/integration.rst). The reference model and the
 schedule compiler are Python (`python3 model/report.py`,
@@ -720,19 +821,20 @@ and which one runs each step are in [tools/README.rst](tools/README.rst).
 | Folder | Contents |
 |---|---|
 | doc/ | the plan (plan.rst), the interface specification (interface.rst), the unit connections (units.rst), the design review (design_review.rst), the integration guide for the chip team (integration.rst) |
-| eco/ | the patches of release 1.1 to the RTL, the model and the testbench, applied by `make eco_src` to a copy in build/eco/src; in eco/l4_sp/ those of release 2.3.1, applied after release 2.3's by `make l4_sp_eco_src` to a copy in build/l4_sp_eco/src, and its edit table (edits.txt) |
+| eco/ | the patches of release 1.1 to the RTL, the model and the testbench, applied by `make eco_src` to a copy in build/eco/src; in eco/l4_sp/ those of release 2.3.1, which release 2.4's sources apply after release 2.3's, and its edit table (edits.txt), used at commit 582a532 |
 | l4/ | the patches of the four-lane derivative (release 2.0), applied after those of eco/ by `make l4_src` to a copy in build/l4/src |
 | l4_900/ | release 2.0's pins, which the 900 MHz grade (release 2.1) places and its hand-off compares (generated by `make l4_900_release_pins`) |
 | l4_lp/ | the RTL patch of release 2.2 (memory clock gates), applied after those of l4/ by `make l4_lp_src` to a copy in build/l4_lp/src, and its gating check with its fault script |
 | l4_sp/ | the RTL patch of release 2.3 (spare-cell islands), applied after release 2.2's by `make l4_sp_src` to a copy in build/l4_sp/src, the island table and the regions of the spare reach (islands.txt, generated by scripts/l4_sp_islands.py; regions.txt) |
+| l4_voltage/ | the RTL and testbench patches of release 2.4 (VOLTAGE packets written whole), applied after release 2.3.1's by `make l4_voltage_src` to a copy in build/l4_voltage/src, and the spares that its RTL connects (used_spares.txt) |
 | rtl/ | the SystemVerilog RTL, one module per file; rtl/xfmr_pkg.sv holds the parameter set that the compiler also reads |
 | models/ | the project's own models of the four SRAM macros |
 | model/ | the bit-exact reference model, the schedule compiler, the transformer model and the case generator |
 | tb/ | the self-checking testbench (tb/README.rst), and the list of its items that stand open (tb/pending) |
 | tests/ | cases/ (generated by model/make_cases.py), model/ (model tests), unit/ (unit benches of the RTL), faults/ (the faults that the sign-off plants to see the project's own checks fail) |
 | constraints/ | func.sdc and shift.sdc, the 900 MHz grade's in constraints/l4_900/, and release 2.2's in constraints/l4_lp/ |
-| flow/ | one script per layout stage and per ECO stage, the flow's settings, the derivative's targets (flow/l4.mk), the 900 MHz grade's (flow/l4_900.mk), release 2.2's (flow/l4_lp*.mk), release 2.3's and 2.3.1's (flow/l4_sp*.mk), and the bench runs of every level at the other period (flow/bench_periods.mk) |
-| scripts/ | the approved-cell list, banned-cell, SLVT and floorplan checks, unit attribution, track usage, the hand-off scripts, release 2.3's island generator, spare report, spare list and whole synthesis constraints, and release 2.3.1's edit table, scratch routing, splice, wires and mask list scripts |
-| signoff/ | the locked limits and the sign-off configurations of release 1.0, of the ECO, of the four-lane derivative, of its 900 MHz grade and of releases 2.2, 2.3 and 2.3.1 |
+| flow/ | one script per layout stage and per ECO stage, the flow's settings, the derivative's targets (flow/l4.mk), the 900 MHz grade's (flow/l4_900.mk), release 2.2's (flow/l4_lp*.mk), release 2.3's and 2.3.1's (flow/l4_sp*.mk; flow/l4_sp_eco*.mk outside the build, at commit 582a532), release 2.4's (flow/l4_voltage.mk), and the bench runs of every level at the other period (flow/bench_periods.mk) |
+| scripts/ | the approved-cell list, banned-cell, SLVT and floorplan checks, unit attribution, track usage, the hand-off scripts, release 2.3's island generator, spare report, spare list and whole synthesis constraints, and release 2.3.1's edit table, scratch routing, splice, wires and mask list scripts (used at commit 582a532) |
+| signoff/ | the locked limits and the sign-off configurations of release 1.0, of the ECO, of the four-lane derivative, of its 900 MHz grade and of releases 2.2, 2.3, 2.3.1 (used at commit 582a532) and 2.4 |
 | runs/ | the run table, run records, the sign-off and release records and the layout pictures |
 | tools/ | everything that names the four tools |
