@@ -126,6 +126,12 @@ runs/l4_voltage.rst, Sign-off), unless a row names another run.
 
 ### Release 2.3.1, a metal-only fix on the spare-cell tile
 
+Release 2.4 lays release 2.3.1's function out again, so the fix's own
+files below (flow/l4_sp_eco*.mk, its layout scripts, edit table and
+sign-off configuration) stand outside the build and CI, and its targets run
+at commit 582a532. Its RTL, model and bench patches in eco/l4_sp/ are part
+of release 2.4's sources.
+
 Release 2.3.1 is the first fix on release 2.3's spares, made as on a tile
 whose masks exist. FLAGS bit 5, not converged, is set in the cycle in which
 any slot's step is counted as not converged, is sticky and is cleared by
