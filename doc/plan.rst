@@ -1344,17 +1344,14 @@ Release 2.4
 -----------
 
 Release 2.4 is release 2.3.1's function laid out again from its RTL, with
-one fault mended: a VOLTAGE packet was written into its voltage set flit by
-flit as it arrived and handed to its slot only after the third word. A step
-that started in that window, or in the cycle of the handover, ran on the new
-packet's voltages under the old packet's tag, and a link reset that cut the
-packet short left its first words over a packet that waited in the set.
-Releases 1.0 to 2.3.1 carry the fault. The die, pins, clocks, modes,
-budgets, islands and locked targets are release 2.3's, and the identity
-reads version 3, as release 2.3.1's. The sources are release 2.3's with the
-patches of eco/l4_sp and of l4_voltage (``make l4_voltage_src``), the
-targets (``make l4_voltage_*``) stand in flow/l4_voltage.mk, and the layout
-builds in build/l4_voltage with release 2.3's stages and settings.
+VOLTAGE packets written into their voltage set only once they are whole.
+It mends a fault of releases 1.0 to 2.3.1 (design review, row V1). The die,
+pins, clocks, modes, budgets, islands and locked targets are release 2.3's,
+and the identity reads version 3, as release 2.3.1's. The sources are
+release 2.3's with the patches of eco/l4_sp and of l4_voltage (``make
+l4_voltage_src``), the targets (``make l4_voltage_*``) stand in
+flow/l4_voltage.mk, and the layout builds in build/l4_voltage with release
+2.3's stages and settings.
 
 The decoder holds the three payload flits in its reply buffer, which is free
 while it reads a VOLTAGE packet, and writes them through the host port only
@@ -1363,9 +1360,9 @@ last one is answered. The target set is the one that the slot does not use
 after the cycle of the first write, so a step that starts in that cycle
 takes the packet that waited and the new packet goes into the other set.
 From the next cycle to the cycle of the handover, sched_seq holds the
-slot's start (volt_writing and volt_valid), and a flush no longer stops a
+slot's start (volt_writing and volt_valid), and a flush does not stop a
 packet that is whole. A packet whose three flits arrive together is handed
-over in the same cycle as before, 13 cycles after its header is read.
+over 13 cycles after its header is read, as in the releases before.
 
 Synthesis gives 76,719 cells and 15,995 um2, 336 cells and 16 um2 above
 release 2.3 with release 2.3.1's flag logic included: the reply buffer's
@@ -1374,16 +1371,14 @@ the start condition take two terms. The tile routes at 56.7% in release
 2.3's die, with its islands and their places unchanged. Island 34's first
 spare flip-flop holds the not-converged flag in the RTL, as in release
 2.3.1, and the spare report and the spare list take it as used
-(l4_voltage/used_spares.txt). The metal-only fix of release 2.3.1 is not
-needed by this layout, so its edit table and layout scripts are outside the
-build.
+(l4_voltage/used_spares.txt). Release 2.3.1's edit table and layout
+scripts are not part of this layout.
 
-Release 2.4's placement puts factor bank 3's write and address logic west
-of the bank pair, where release 2.3 put half of it east, next to the bank's
-pins, so more nets cross the pair. M6 is the only horizontal signal layer
-over the banks, and its power straps leave one or two tracks in some gcell
-rows there. Global routing therefore keeps 10% of M6 in reserve for this
-release, where release 2.3 keeps 20%, and routes without overflow.
+M6 is the only horizontal signal layer over the factor bank pairs, and its
+power straps leave one or two tracks in some gcell rows there. The
+release's placement puts all of factor bank 3's write logic west of the
+pair, away from the bank's pins, so global routing keeps 10% of M6 in
+reserve, where release 2.3 keeps 20% (runs/l4_voltage.rst, Layout).
 
 Open figures
 ------------

@@ -52,7 +52,10 @@ flits arrive together is handed over 13 cycles after its header is read,
 as before. With release 2.4's RTL the 12 runs pass at four and three lanes,
 and at 1.25 and 1.111 ns; voltage_races gives ``AAAAAAAAABBBBBBBBBBBBBB``
 in each sweep, and exactly 11 strobes start the first step on B, counted in
-link cycles, as a handover 10 cycles after the last flit gives.
+link cycles, as a handover 10 cycles after the last flit gives. The
+restart sweep prints its own count (11) without checking it, because the
+specification gives the handover time only with the history bank's port
+free, and a restart meets the end of the running step.
 
 Mutants of the patch
 --------------------
@@ -116,8 +119,9 @@ left the same two edges, and 10% routed without overflow (tightest 112%
 over bank 3). A reserve of 0 on M6 with 20% given back outside the banks as
 region adjustments left 90 edges over, since the router cuts a region's
 capacity much further than the layer's, so that form was dropped. Run 3
-keeps 10% on M6 and routes clean. The tree, the reserve elsewhere and every
-other setting are release 2.3's.
+keeps 10% on M6 and routes clean. The reserve applies to M6 over the whole
+die, where only the factor banks need it. The tree, the reserve of the
+other layers and every other setting are release 2.3's.
 
 Run 3 was built again from the committed scripts to the same final DEF (MD5
 d96bb5c8ca50da0bc33ece89eb28d832). A clock report that remade its stages at

@@ -48,16 +48,12 @@ the VOLTAGE fault that release 2.4 mends.
 ### Release 2.4, VOLTAGE packets written whole
 
 Release 2.4 is release 2.3.1's function, FLAGS bit 5 and identity version 3
-included, laid out again from its RTL with one fault mended. The decoder
-held no VOLTAGE packet back: it wrote each payload flit into the slot's
-unused voltage set as it arrived and handed the packet over after the third
-write, so a step that started in between, or in the cycle of the handover,
-ran on the new packet's voltages under the waiting packet's tag, and a link
-reset after one or two payload flits left them over a waiting packet. Now
-the decoder holds the payload in its reply buffer and writes it only once
-the packet is whole, into the set that the slot does not use after the
-cycle of the first write, and the slot does not start from the next cycle
-to the cycle of the handover (doc/interface.rst, Time steps). A packet whose
+included, laid out again from its RTL with one fault mended
+(doc/design_review.rst, row V1). The decoder holds a VOLTAGE packet's
+payload in its reply buffer and writes it only once the packet is whole,
+into the set that the slot does not use after the cycle of the first
+write, and the slot does not start from the next cycle to the cycle of the
+handover (doc/interface.rst, Time steps). A packet whose
 flits arrive together is handed over in the same cycle as before, so every
 figure of the Throughput section is release 2.3's. The patches stand in
 l4_voltage/ and are applied after release 2.3.1's by `make l4_voltage_src`;
@@ -72,12 +68,11 @@ runs/l4_voltage.rst records its runs.
 
 State: the bench's voltage_races and voltage_reset fail on release 2.3.1's
 RTL at four and three lanes and pass on release 2.4's, with the 12 runs, at
-1.25 and 1.111 ns. The layout needed one change from release 2.3's
-settings: its placement put all of factor bank 3's write logic west of the
-bank pair, and global routing now keeps 10% of M6 in reserve where release
-2.3 keeps 20%, since M6 is the only horizontal layer over the pair. The
-whole sign-off with --record ended in **SIGNOFF PASS** (29 passed) on the
-layout of commit 7f0b985, with setup +49.0 ps at SS, hold +3.4 ps at FF,
+1.25 and 1.111 ns. Global routing keeps 10% of M6 in reserve where release
+2.3 keeps 20%, since M6 is the only horizontal layer over the factor bank
+pairs and the release's placement puts all of bank 3's write logic west of
+its pair. The whole sign-off with --record ended in **SIGNOFF PASS** (29
+passed) on the layout of commit 7f0b985, with setup +49.0 ps at SS, hold +3.4 ps at FF,
 **72.83 mW** (goal at most 90) and 56.7% routed. Release 2.3.1's metal-only
 fix is not needed by this layout: its edit table, layout scripts,
 configuration and make files stay in the tree, outside the build and CI,
