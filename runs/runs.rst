@@ -114,3 +114,5 @@ without the 4,869 um2 of macros.
    "release 2.4, run 3: 10% of M6 in reserve (kept)", d433967, final database, "+35.2 core (SS)", 0, "+5.8 (FF)", 0, 0, "13,645", l4_voltage
    "release 2.4: whole sign-off with --record, 72.83 mW", 7f0b985, sign-off, "+49.0 (SS)", 0, "+3.4 (FF)", 0, 0, "13,524", l4_voltage
    "CI with release 2.4's lanes, locked files beside the clone, 7 cores beside a sign-off (30.3 min)", 7f0b985, "CI, 36 passed", , , , , , , release
+   "release 2.4: release run and hand-off views, clean clone", 32946de, sign-off, "+49.0 (SS)", 0, "+3.4 (FF)", 0, 0, "13,524", release
+   "CI with release 2.4's lanes, locked files beside the clone, 15 cores (23.9 min)", aa72fc3, "CI, 36 passed", , , , , , , release

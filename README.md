@@ -73,8 +73,17 @@ RTL at four and three lanes and pass on release 2.4's, with the 12 runs, at
 pairs and the release's placement puts all of bank 3's write logic west of
 its pair. The whole sign-off with --record ended in **SIGNOFF PASS** (29
 passed) on the layout of commit 7f0b985, with setup +49.0 ps at SS, hold +3.4 ps at FF,
-**72.83 mW** (goal at most 90) and 56.7% routed. Release 2.3.1's metal-only
-fix is not needed by this layout: its edit table, layout scripts,
+**72.83 mW** (goal at most 90) and 56.7% routed. **Release 2.4 is signed
+off at commit 32946de**: the release run from a clean clone of that commit,
+with the locked files beside it, an empty HOME and an empty build folder,
+built the release from its sources to the checkout's final DEF and GDS
+(GDS MD5 373002304d8ea1cf915c2d62a167aaa4), ended in SIGNOFF PASS with the
+release bars (30 passed), and its hand-off, spare report, clock report,
+bench at three lanes and patch mutants passed; releases 1.0, 1.1, 2.0, 2.1,
+2.2 and 2.3 rebuilt to final DEFs equal byte for byte to those of their
+releases, and release 2.3.1's fix, built at commit 582a532, to its DEF and
+GDS (runs/release.rst, Release 2.4). Release 2.3.1's metal-only fix is not
+needed by this layout: its edit table, layout scripts,
 configuration and make files stay in the tree, outside the build and CI,
 and run at commit 582a532.
 
@@ -118,6 +127,7 @@ runs/l4_voltage.rst, Sign-off), unless a row names another run.
 | Size | ceiling 100,000 cells | 76,708 synthesized | release sign-off | 7f0b985 |
 | Hand-off | release 2.3's views, spare list marked used or free | PASS; refuses release 2.3's database | make l4_voltage_handoff, l4_voltage_handoff_fault | 7f0b985 |
 | Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (record written) | release sign-off | 7f0b985 |
+| Release bars, clean clone | SIGNOFF PASS, nothing open | **SIGNOFF PASS** with --release, 30 passed, record 17 of 17, lock judged, faults 3 of 3; final DEF and GDS equal to the checkout's (GDS MD5 373002304d8ea1cf915c2d62a167aaa4); hand-off PASS with the spare list; spare report, clock report, three-lane bench and patch mutants PASS; 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3 DEFs equal byte for byte, 2.3's GDS too; 2.3.1's DEF and GDS equal at commit 582a532 | release run (runs/release.rst, Release 2.4) | 32946de |
 
 ### Release 2.3.1, a metal-only fix on the spare-cell tile
 
