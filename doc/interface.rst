@@ -388,7 +388,9 @@ Release 2.0 has the function of release 1.1 and differs only in the lane
 count, so software that reads LANES can tell the two apart and size its
 schedules and step rate by it. Releases 2.1 to 2.3 read as release 2.0.
 Version 3 adds the not-converged bit of FLAGS and is otherwise version 2,
-cycle for cycle at every port.
+cycle for cycle at every port. Release 2.4 reads as release 2.3.1 and
+differs from it only where a VOLTAGE packet meets the start of its slot's
+step or a link reset (Time steps).
 
 A register write takes effect at once, with two exceptions. SLOT_CONFIG is
 read by the slot when it starts a step, so a write during a step applies from
