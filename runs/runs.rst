@@ -116,3 +116,4 @@ without the 4,869 um2 of macros.
    "CI with release 2.4's lanes, locked files beside the clone, 7 cores beside a sign-off (30.3 min)", 7f0b985, "CI, 36 passed", , , , , , , release
    "release 2.4: release run and hand-off views, clean clone", 32946de, sign-off, "+49.0 (SS)", 0, "+3.4 (FF)", 0, 0, "13,524", release
    "CI with release 2.4's lanes, locked files beside the clone, 15 cores (23.9 min)", aa72fc3, "CI, 36 passed", , , , , , , release
+   "CI with release 2.4's mutant steps at the long benches' share, locked files beside the clone, 15 cores (18.1 min)", 0103271, "CI, 36 passed", , , , , , , release

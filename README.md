@@ -766,8 +766,12 @@ Release 2.4's bench and flow lanes took the place of release 2.3.1's bench
 lane and release 2.3's flow lane, whose RTL and flow they hold, and add the
 bench at three lanes and the mutants of release 2.4's patch on the two runs
 that hold its voltage tests. A clone of commit 7f0b985 ran CI in 30.3
-minutes on 7 cores beside release 2.4's whole sign-off (36 passed, 0
-failed), the patch's mutants at one thread taking 13.4 minutes of it.
+minutes on 7 cores beside release 2.4's whole sign-off, and one of commit
+aa72fc3 in 23.9 minutes on 15 cores, where the lane's two mutant steps at
+one thread were its longest. Commit 0103271 gives them the long benches'
+share, and a clone of it ran CI in **18.1 minutes on 15 cores** with an
+empty HOME and the locked files beside it (36 passed, 0 failed, each;
+runs/release.rst, Release 2.4, CI).
 The whole sign-offs are not part of CI: `make signoff` rebuilds release 1.0
 to the GDS and takes about 25 minutes on 8 cores, `make eco_signoff` builds
 the ECO on that database and judges release 1.1 in about 27 minutes, and
