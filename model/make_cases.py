@@ -82,7 +82,9 @@ def config_readback():
     writable register is written and every register is read. Reads of 15
     words, of 16 and of 0 words, reads that leave the map, and writes to a
     register address without a register and to an address outside the map
-    check the reply codes and the dropped-write count.
+    check the reply codes and the dropped-write count. Last, every register
+    address other than the writable registers is written with ones, ERRORS is
+    read after each packet, and the writable registers are read back.
     """
     session = Session("config_readback")
     generator = random.Random(1)
@@ -160,6 +162,30 @@ def config_readback():
     session.read(0x08, 1, tag)
     session.read(packets.REG_SEGMENTS + 4, 1, tag + 1)
     session.read(packets.REG_ID, 8, tag + 2)
+    tag += 3
+
+    # write ones to every address but the writable registers
+    writable = {packets.REG_CONTROL, packets.REG_FLAGS}
+    for slot in range(4):
+        writable.update((packets.REG_SLOT_CONFIG + slot, packets.REG_SEGMENTS + slot))
+    runs = []
+    for address in range(0x100):
+        if address in writable:
+            continue
+        if runs and runs[-1][-1] == address - 1 and len(runs[-1]) < packets.MAX_PAYLOAD:
+            runs[-1].append(address)
+        else:
+            runs.append([address])
+    for run in runs:
+        session.write(run[0], [0xFFFFFFFFFFFFFFFF] * len(run))
+        session.read(packets.REG_ERRORS, 1, tag)
+        tag += 1
+
+    # read back the writable registers
+    session.read(packets.REG_CONTROL, 1, tag)
+    session.read(packets.REG_FLAGS, 1, tag + 1)
+    session.read(packets.REG_SLOT_CONFIG, 4, tag + 2)
+    session.read(packets.REG_SEGMENTS, 4, tag + 3)
     session.drain()
     session.end()
     return session

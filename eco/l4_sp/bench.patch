@@ -623,7 +623,7 @@ diff -ruN -x __pycache__ -x '*.orig' -x '*.hex' a/tests/model/test_cases.py b/te
      engine = session.engine
 @@ -349,7 +363,7 @@
      session = session_of("config_readback")
-     assert session.engine.err_dropped == 3
+     assert session.engine.err_dropped == 239
      text = session.text()
 -    identity = "%016x" % (0x58464D45 << 32 | 2 << 16 | 4 << 8 | params.get()["DEFAULT_LANES"])
 +    identity = "%016x" % (0x58464D45 << 32 | 3 << 16 | 4 << 8 | params.get()["DEFAULT_LANES"])

@@ -310,7 +310,7 @@ def test_dependent_words_repeats():
 
 def test_id_and_status_codes():
     session = session_of("config_readback")
-    assert session.engine.err_dropped == 3
+    assert session.engine.err_dropped == 239
     text = session.text()
     identity = "%016x" % (0x58464D45 << 32 | 1 << 16 | 4 << 8 | params.get()["DEFAULT_LANES"])
     assert identity in text
