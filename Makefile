@@ -105,6 +105,7 @@ include flow/l4_sp.mk
 include flow/l4_voltage.mk
 include flow/l4_lp_measure.mk
 include flow/bench_periods.mk
+include flow/bench_faults.mk
 
 $(BUILD)/%.def $(BUILD)/%.v: $(BUILD)/%.odb
 	@test -f $@
