@@ -117,3 +117,8 @@ without the 4,869 um2 of macros.
    "release 2.4: release run and hand-off views, clean clone", 32946de, sign-off, "+49.0 (SS)", 0, "+3.4 (FF)", 0, 0, "13,524", release
    "CI with release 2.4's lanes, locked files beside the clone, 15 cores (23.9 min)", aa72fc3, "CI, 36 passed", , , , , , , release
    "CI with release 2.4's mutant steps at the long benches' share, locked files beside the clone, 15 cores (18.1 min)", 0103271, "CI, 36 passed", , , , , , , release
+   "register write sweep in config_readback: release 2.4's bench, coverage and mutants", 01936d1, RTL simulation, , , , , , , register_decode
+   "HOLDS write decode on bits 6:0: bench fails at releases 1.0 and 2.4 (make holds_fault)", 74161f3, RTL simulation, , , , , , , register_decode
+   "the same with the case file of 58a734d: bench passes on the fault, target fails", uncommitted, RTL simulation, , , , , , , register_decode
+   "probe: register read decode on bits 6:0, release 1.0's whole bench passes", uncommitted, RTL simulation, , , , , , , register_decode
+   "CI with make holds_fault in release 2.4's bench lane, locked files beside the clone, 15 cores (11.7 min)", 74161f3, "CI, 37 passed", , , , , , , register_decode
